@@ -3,7 +3,7 @@
 # Build, flow and check targets of bolan_rrx
 # ----------------------------------------------------------------------------
 
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 DESIGN    := bolan_rrx
 FLOW_WORK := $(abspath build/flow)

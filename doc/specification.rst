@@ -946,27 +946,37 @@ The block of macros is 4 x 683.1 + 80 + 200 + 80 = 3,092.4 um wide and is
 centred on the core. The central gap is the widest because it carries the read
 data bus, the window's clock branch and the write paths of the two middle
 banks. With 60 um gaps the first global route overflowed there (run record
-R04). Each macro's top edge is aimed 0.8 um above a multiple of 6.9 um,
-where the macro pins route cleanly, and each macro is then moved by less than
-half a track so that its pins lie on the routing tracks. This puts the south
-row's top at 1,070.30 um and the north row's at 1,587.80 um from the die's
-lower edge. The sizes of the arrangement as placed at RTL freeze are given
-below.
+R04). Global routing works on gcells of 6.9 um from the die's lower edge,
+and counts a met4 track as blocked across a whole gcell when a macro's
+obstruction enters the gcell at all. A macro's obstruction ends 0.62 um inside
+its pin edge, and the macro placement puts the pin centres, 0.53 um inside
+that edge, on a 0.68 um grid. The south row's top edge therefore lies 0.2 to
+0.45 um above a gcell line, so that its read pins lie in gcells that the
+macro does not block; with that edge 1.35 um above the line, 84 read data
+nets overflowed at those pins (run record R04). The north row faces its pins
+down, and its bottom edge lies 6.0 to 6.6 um above a gcell line, which leaves
+at most 0.5 um of obstruction in the pins' gcells. The south row's top is the
+first such edge above a 640 um logic band, at 1,090.57 um from the die's lower
+edge, and the north row's bottom the first such edge at least 100 um above it,
+at 1,192.87 um. The sizes of the arrangement are given below
+(floorplan of run route_5).
 
 ============  ======================  ========================================================================================
 Size                           Value  Derivation
 ============  ======================  ========================================================================================
 column gaps     80.5, 200.1, 80.5 um  80 um for the read address drivers of two macros, 200 um for the buses, and the track snap
 side strips             35.9 um each  (core width - 3,092.4) / 2
-logic band                 642.88 um  640 um, raised to put the south row's top edge on the 6.9 um pattern
-read channel               100.96 um  75 x 6.9 - 416.54 less the track snap, the first value of 100 um or more
-north strip                531.08 um  the rest of the core height
+logic band                 663.15 um  640 um, raised to put the south row's pin edge 0.2 to 0.45 um above a gcell line
+read channel               102.30 um  the first value of 100 um or more that puts the north row's pin edge on its pattern
+north strip                509.47 um  the rest of the core height
 ============  ======================  ========================================================================================
 
 The depth of the band is set by the window's clock branch. The hub lies in the
-middle of the band, 320 um from the core edge, and the window gate in the
-middle of the read channel, so that branch is 322.9 + 416.54 + 50.5 = 790 um
-long, within the 800 um of section 7.1. A deeper band would lengthen it. In the
+middle of the band, about 320 um from the core edge, and the window gate in the
+middle of the read channel, so that branch is about 1,141.7 - 330.9 = 811 um
+long, 11 um over the 800 um of section 7.1, since the south row moved north
+by 20 um for the read pins' gcells. The gate arrival that the clock report
+measures is the binding figure. A deeper band would lengthen the branch. In the
 band the correlator is in the middle around the clock entry, the estimator and
 regenerator east of it, control west of it, and the interface registers beside
 their pins.

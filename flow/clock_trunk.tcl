@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_trunk.tcl
-# core_clk trunk and branches from the entry to the gates
+# core_clk trunk and branches from the entry to the gates, apb_clk entry
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] cell_padding.tcl]
@@ -104,6 +104,29 @@ foreach pin [$hub_net getITerms] {
 }
 
 # ============================================================================
+# apb_clk entry
+# ============================================================================
+
+# The apb_clk root mux sits at its pin on the north edge, and the tree's
+# root buffer at the middle of the APB strip's flops. Driven by the mux
+# alone, that wire reached a slew of 1.33 ns at the slow corner (clock
+# report of run cts_3, limit 1.0 ns); a buffer beside the mux drives it.
+set apb_mux     [$block findInst u_apb_mux/u_cell]
+set apb_mux_net [[$apb_mux findITerm X] getNet]
+set apb_loads {}
+foreach pin [$apb_mux_net getITerms] {
+    if {[$pin isInputSignal]} {
+        lappend apb_loads $pin
+    }
+}
+set apb_box [$apb_mux getBBox]
+set apb_net [trunk_buffer clock_apb_entry [ord::dbu_to_microns [$apb_box xMin]] \
+    [expr {[ord::dbu_to_microns [$apb_box yMin]] - 4.0}] $apb_mux_net]
+foreach pin $apb_loads {
+    move_load $pin $apb_net
+}
+
+# ============================================================================
 # Wires and protection
 # ============================================================================
 
@@ -118,7 +141,7 @@ foreach net [$block getNets] {
         }
     }
 }
-lappend trunk_nets $root_net
+lappend trunk_nets $root_net $apb_net
 foreach net $trunk_nets {
     $net setSigType CLOCK
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -136,7 +159,7 @@ utl::info FLW 937 [format "Ungated branch %d sinks" [expr {[llength [$free_net g
 
 # The tree step builds trees only on the nets listed, so the trunk above
 # the gates stays as placed here
-set tree_nets [list [$free_net getName] [[[[$block findInst u_apb_mux/u_cell] findITerm X] getNet] getName]]
+set tree_nets [list [$free_net getName] [$apb_net getName]]
 foreach name {u_gate_corr u_gate_win u_gate_est u_gate_ctl} {
     lappend tree_nets [[[[$block findInst "$name/u_cell"] findITerm GCLK] getNet] getName]
 }

@@ -114,7 +114,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
-# The last overflow sits on read data pins at the top edge of the south
-# macros (84 of 2.7 million tracks after 30 rounds); the detailed router
-# takes it from there (run record R04)
+# With the south macros' top edges 1.35 um above a gcell line, 84 read data
+# nets overflowed at their pins (run record R04); the macro rows now keep
+# those pins' gcells free (macro_place.tcl). Should a few gcells still
+# overflow, routing goes on and the detailed router takes them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

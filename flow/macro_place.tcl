@@ -10,7 +10,6 @@ set band_depth  640.0
 set column_gap  80.0
 set central_gap 200.0
 set grid_pitch  6.9
-set grid_offset 0.8
 set site_width  0.46
 set met4_pitch  0.92
 
@@ -58,14 +57,42 @@ set column_x     [list $first_x \
                        [expr {$first_x + $side_pitch + $middle_pitch}] \
                        [expr {$first_x + 2 * $side_pitch + $middle_pitch}]]
 
-# Each top edge sits 0.8 um above a multiple of 6.9 um, where the SRAM pins
-# on that edge routed cleanly. The south row's top is the first such line
-# above the logic band, and the read channel is the next whole multiple
-# above 100 um that keeps the north row's top on the same pattern.
-set south_top [expr {ceil(($core_bottom + $band_depth + $macro_height - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
-set south_y   [expr {$south_top - $macro_height}]
-set channel   [expr {ceil(($macro_height + 100.0) / $grid_pitch) * $grid_pitch - $macro_height}]
-set north_y   [expr {$south_top + $channel}]
+# Global routing counts a met4 track as blocked across a whole 6.9 um gcell
+# when the macro's obstruction enters that gcell at all. The obstruction
+# ends 0.62 um inside the pin edge, and place_macro puts the pin centres
+# (0.53 um inside that edge) on a 0.68 um grid. The south row's top edge
+# therefore sits 0.2 to 0.45 um above a gcell line: its read pins then lie
+# in a gcell that the macro does not block. With the top edge 1.35 um above
+# the line, the pins' gcells kept one met4 track or none, and 84 read data
+# nets overflowed there (run record R04). The north row faces its pins down;
+# its bottom edge sits 6.0 to 6.6 um above a gcell line, which leaves the
+# obstruction at most 0.5 um into the pins' gcell, as in the run that routed
+# those pins cleanly, with a read channel of at least 100 um.
+set pin_grid   0.68
+set pin_inset  0.53
+proc grid_offset_of {y pitch} {
+    return [expr {$y - floor($y / $pitch + 1e-9) * $pitch}]
+}
+set k [expr {int(ceil(($core_bottom + $band_depth + $macro_height - $pin_inset) / $pin_grid))}]
+while {1} {
+    set south_top [expr {$k * $pin_grid + $pin_inset}]
+    set offset    [grid_offset_of $south_top $grid_pitch]
+    if {$offset >= 0.2 && $offset <= 0.45} {
+        break
+    }
+    incr k
+}
+set south_y [expr {$south_top - $macro_height}]
+set m [expr {int(ceil(($south_top + 100.0 + $pin_inset) / $pin_grid))}]
+while {1} {
+    set north_y [expr {$m * $pin_grid - $pin_inset}]
+    set offset  [grid_offset_of $north_y $grid_pitch]
+    if {$offset >= 6.0 && $offset <= 6.6} {
+        break
+    }
+    incr m
+}
+set channel [expr {$north_y - $south_top}]
 
 # ============================================================================
 # Placement
@@ -73,15 +100,29 @@ set north_y   [expr {$south_top + $channel}]
 
 # Banks 0 to 3 form the south row (R0, write ports south to the logic band),
 # banks 4 to 7 the north row (MX, write ports north to the APB strip).
-# place_macro moves each by less than half a track to put its pins on the
-# met3 and met4 tracks, which lifts the top edges about 0.55 um.
+# place_macro moves a macro to put its pins on the routing grid; the rows
+# above already have them there, and each pin edge is checked once placed.
 for {set column 0} {$column < 4} {incr column} {
     set x [lindex $column_x $column]
     foreach {index y orient} [list $column $south_y R0 [expr {$column + 4}] $north_y MX] {
         set inst [dict get $banks $index]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
-        utl::info FLW 912 [format "%s %s at (%.2f, %.2f)" [$inst getName] $orient $x $y]
+        set box [$inst getBBox]
+        if {$orient eq "R0"} {
+            set edge   [ord::dbu_to_microns [$box yMax]]
+            set window {0.2 0.45}
+        } else {
+            set edge   [ord::dbu_to_microns [$box yMin]]
+            set window {6.0 6.6}
+        }
+        set offset [grid_offset_of $edge $grid_pitch]
+        if {$offset < [lindex $window 0] - 0.005 || $offset > [lindex $window 1] + 0.005} {
+            utl::error FLW 914 [format "%s pin edge %.2f um lies %.2f um above a gcell line, outside %s" \
+                [$inst getName] $edge $offset $window]
+        }
+        utl::info FLW 912 [format "%s %s at (%.2f, %.2f), pin edge %.2f um, %.2f um above a gcell line" \
+            [$inst getName] $orient [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $edge $offset]
     }
 }
 

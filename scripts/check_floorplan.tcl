@@ -13,8 +13,8 @@ set column_gap   80.0
 set central_gap  200.0
 set band_depth   640.0
 set grid_pitch   6.9
-set grid_offset  0.8
-set grid_high    1.5
+set south_window {0.2 0.45}
+set north_window {6.0 6.6}
 set tap_row      14.0
 set max_placed   0.60
 
@@ -94,10 +94,18 @@ for {set index 0} {$index < 8} {incr index} {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
         lappend problems "bank $index is not fixed"
     }
-    set top [um [$box yMax]]
-    set off [expr {fmod($top, $grid_pitch)}]
-    if {$off < $grid_offset - 0.01 || $off > $grid_high + 0.01} {
-        lappend problems [format "bank %d top edge %.2f um is %.2f um above the 6.9 um pattern" $index $top $off]
+    # The pin edge (top in the south row, bottom in the north row) against
+    # the 6.9 um gcell lines of global routing
+    if {$index < 4} {
+        set edge [um [$box yMax]]
+        set window $south_window
+    } else {
+        set edge [um [$box yMin]]
+        set window $north_window
+    }
+    set off [expr {$edge - floor($edge / $grid_pitch + 1e-9) * $grid_pitch}]
+    if {$off < [lindex $window 0] - 0.01 || $off > [lindex $window 1] + 0.01} {
+        lappend problems [format "bank %d pin edge %.2f um is %.2f um above a gcell line, outside %s" $index $edge $off $window]
     }
     foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
                       [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {

@@ -420,6 +420,82 @@ set status [catch {
         }
     }
 
+    # ========================================================================
+    # Clock slew
+    # ========================================================================
+
+    # The SDC's one set_max_transition on the design binds every pin, the
+    # clock paths' too. Its slew is measured at every input pin on either
+    # tree: the sinks, the regional gates and the tree's buffers and muxes.
+    set slew_limits {}
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_max_transition\M} $line]} {
+            if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*$} $line -> value]} {
+                close $channel
+                error "unread line in $sdc: $line"
+            }
+            lappend slew_limits $value
+        }
+    }
+    close $channel
+    if {[llength $slew_limits] != 1} {
+        error "$sdc sets [llength $slew_limits] design slew limits, not one"
+    }
+    set slew_limit [lindex $slew_limits 0]
+    if {[info exists ::env(CLOCK_SLEW_NS)] && $::env(CLOCK_SLEW_NS) ne ""} {
+        if {![string is double -strict $::env(CLOCK_SLEW_NS)] || $::env(CLOCK_SLEW_NS) > $slew_limit} {
+            error "CLOCK_SLEW_NS = $::env(CLOCK_SLEW_NS) would relax the limit of $slew_limit"
+        }
+        set slew_limit $::env(CLOCK_SLEW_NS)
+    }
+    set slew_pins [dict create]
+    foreach tree {core apb} {
+        foreach sink [set ${tree}_sinks] {
+            dict set slew_pins [get_full_name [lindex $sink 0]] [lindex $sink 0]
+        }
+    }
+    foreach driver $clock_drivers {
+        set net [$driver net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pins [$net connected_pin_iterator]
+        while {[$pins has_next]} {
+            set other [$pins next]
+            if {[$other is_load] && ![$other is_top_level_port]} {
+                dict set slew_pins [get_full_name $other] $other
+            }
+        }
+        $pins finish
+    }
+    set worst_slew -1.0
+    set worst_slew_pin ""
+    set over_slew 0
+    dict for {name pin} $slew_pins {
+        set value -1.0
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {![string is double -strict $slew] || abs($slew) > 1e6} {
+                error "no $property at $name"
+            }
+            set value [expr {max($value, $slew)}]
+        }
+        if {$value > $slew_limit} {
+            incr over_slew
+        }
+        if {$value > $worst_slew} {
+            set worst_slew $value
+            set worst_slew_pin $name
+        }
+    }
+    if {[dict size $slew_pins] == 0} {
+        unmeasured "Clock slew" "no clock pin was found"
+    } else {
+        judge "Largest clock slew, over [dict size $slew_pins] clock input pins" $worst_slew $slew_limit max ns \
+            "at $worst_slew_pin; $over_slew pins over"
+    }
+
     set clock_of [expr {$mode eq "func" ? {core core_clk apb apb_clk} : {core scan_clk apb scan_clk}}]
     set source "from the [dict get $clock_of core] port"
 
