@@ -809,11 +809,13 @@ met4. The correlator's gate u_gate_corr sits at the hub, in the middle of the
 logic band 320 um above the core edge, because the correlator holds two thirds
 of the flops and its tree below the gate is the deepest. Three buffers at the
 hub each drive one branch: 630 um east to u_gate_est, 570 um west to
-u_gate_ctl, and about 790 um north through the central gap of the south macro
+u_gate_ctl, and about 811 um north through the central gap of the south macro
 row to u_gate_win in the middle of the read channel. A fourth buffer at the
 hub drives the ungated branch. The regional gates are
 sky130_fd_sc_hd__sdlclkp_4 cells behind the wrapper clock_gate. u_apb_mux
-sits at the apb_clk pin on the north edge and drives the apb_clk tree.
+sits at the apb_clk pin on the north edge, and a clkbuf_16 beside it drives the
+wire to the root of the apb_clk tree, which the multiplexer alone drove at a
+slew of 1.33 ns at the slow corner (clock report of cts_3, run record R05).
 
 Each gate closes while its unit idles between passes. The sequencer, the
 interface registers, the report queue pointers, the slot counter, the
@@ -876,8 +878,11 @@ The enable flops are on the ungated branch at the insertion target, about
 enable path and leaves 6.6 to 7.5 ns of slack at the slow corner. The
 per-region clock report (scripts/clock_report.sh, run by make checks) gives
 gate arrival, insertion delay, skew, gated share, enable slack and enable depth
-for each region at both corners and in both modes, fails where a figure misses
-its limit, and is part of the hand-off.
+for each region at both corners and in both modes, and the largest slew at
+every input pin of both trees (the flops' and macros' clock pins, the gates,
+and the trees' buffers and multiplexers) against the SDC's one design limit of
+1.0 ns. It fails where a figure misses its limit, and is part of the
+hand-off.
 
 7.3 Macro clocks and read capture
 ---------------------------------
