@@ -854,24 +854,27 @@ was one insertion target of about 3.2 ns. The planned figures at the slow
 corner are given below against the specification's limits.
 
 ===============================================  =============  ==============  ==========================
-Figure                                           Plan           Limit           Measured after the tree
+Figure                                           Plan           Limit           Measured after routing
 ===============================================  =============  ==============  ==========================
-root, port buffer and multiplexer                0.45 ns                        0.36 ns
-arrival at u_gate_corr                           0.9 ns         at most 1.5 ns  0.77 ns
-arrival at the other three gates                 1.35 ns        at most 1.5 ns  1.21 to 1.28 ns
-insertion delay, every flop and macro clock pin  3.2 ns target  at most 3.5 ns  3.99 to 4.79 ns (missed)
-skew on core_clk                                 0.4 ns         at most 0.6 ns  0.80 ns (missed)
-skew on apb_clk                                  0.2 ns         at most 0.8 ns  0.16 ns
+root, port buffer and multiplexer                0.45 ns                        0.35 ns
+arrival at u_gate_corr                           0.9 ns         at most 1.5 ns  0.75 ns
+arrival at the other three gates                 1.35 ns        at most 1.5 ns  1.19 to 1.27 ns
+insertion delay, every flop and macro clock pin  3.2 ns target  at most 3.5 ns  4.29 to 5.61 ns (missed)
+skew on core_clk                                 0.4 ns         at most 0.6 ns  1.33 ns (missed)
+skew on apb_clk                                  0.2 ns         at most 0.8 ns  0.23 ns
+clock slew at every clock input pin                             at most 1.0 ns  1.58 ns (missed)
 core_clk flops behind a regional gate            95%            at least 85%    96.1%
 gates between an enable flop and its gate        0              at most 3       0
 ===============================================  =============  ==============  ==========================
 
 The measured figures are those of the per-region clock report at the slow
-corner on the database after the clock tree, with placement parasitics
-(run record R04). At the fast corner the insertion delay is at most 1.9 ns
-and the skew 0.48 ns. The plan's tree below the correlator's gate holds
-(about 2.4 ns below a gate at 0.77 ns), but the window and estimator
-branches are later, and every branch is padded to the latest one.
+corner on the routed database of run route_5, with OpenRCX parasitics (run
+record R05). At the fast corner the largest clock slew is 0.72 ns. The
+plan's tree below the correlator's gate holds (its flops reach 4.38 to
+4.64 ns after padding), but the window branch is later: the tree step groups
+its 16 SRAM clock pins four to a leaf net, up to 1,366 um across, and after
+routing the far clk0 pins arrive at up to 5.61 ns with a slew of 1.58 ns.
+The window's SRAM clock pins need drivers of their own (run record R05).
 
 The enable flops are on the ungated branch at the insertion target, about
 3.5 ns later than their gates see the clock. That difference comes off every
@@ -1037,8 +1040,9 @@ straps of its net. The chip's grid joins the met5 straps at the west and east
 core edges, which are the sources for IR analysis. Each macro is taken as 4 mW
 for IR analysis, 32 mW in all, and the logic's power comes from the activity of
 the workload run. The static IR drop must stay within 3% on VPWR and on VGND.
-The block is one flat level, so it takes the whole of that limit. The IR drop
-is not yet measured.
+The block is one flat level, so it takes the whole of that limit. The
+sign-off of run route_5 measured 0.040% on VGND and 0.027% on VPWR, with
+139.1 mW on the workload at the typical corner (run record R05).
 
 ==============================================
 9 Scan

@@ -119,3 +119,11 @@ export SKIP_ANTENNA_REPAIR   = 1
 # those pins' gcells free (macro_place.tcl). Should a few gcells still
 # overflow, routing goes on and the detailed router takes them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# ============================================================================
+# Repair on the routed database
+# ============================================================================
+
+# Slew, capacitance, setup and hold repaired with the routed wires extracted,
+# and the changed nets routed again, before the fill cells (run record R05)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl

@@ -36,6 +36,7 @@ route_2   as cts_2                      adjustments .45 to .10    global route  
 cts_3     6463df4 (24924f0 flow)        gaps 80/200/80, subtrees  clock tree        -         -          -         -         -    -
 route_3   as cts_3                      congestion allowed        global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
 route_4   as cts_3, this record         3 rounds in antenna step  global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
+route_5   6463df4 (803cd6e flow)        pin edges, met3 reserve   sign-off          -0.22 ns  -0.30 ns   -0.23 ns  0         0    986,058 um2, 50.0%
 ========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -53,4 +54,10 @@ layout_placed.png shows place_11 (correlator red, estimator blue,
 regenerator green, window orange, control purple, bridge brown, macros grey).
 r04_clock_tree_and_routing.rst covers cts_2 to route_4: the trunk stages,
 the branch, subtree and leaf balancing, the overflow in the macro gaps and
-the congestion left at the macro read pins.
+the congestion left at the macro read pins. r05_routing_and_signoff.rst
+covers route_5: the macro rows against the gcell lines, global and detailed
+routing, the first whole sign-off (signoff_route5.txt, signoff.csv), the
+clock tree after routing (clock_report_route5.md) and the repair on the
+routed database. Its WNS, TNS and hold are the sign-off's worst over both
+modes and all three corners, with OpenRCX parasitics; the hold figure is
+from the shift mode. layout_routed.png shows route_5.

@@ -80,3 +80,125 @@ check_antennas then found 5 nets over the rule on the global routes, which
 were left to the repair after detailed routing. The count of diodes is
 large: 2,422 nets broke the rule before repair, long nets on met1 to met4
 across a 3.2 mm die.
+
+3 Detailed routing and GDS
+==========================
+
+Detailed routing (twelve threads) took 59 minutes, of which the first
+route went from 70,125 violations to none in 13 rounds. The repair after
+detailed routing then ran four antenna rounds, each followed by a detailed
+route, with 401, 101, 8 and 1 diodes, and ended with no violation::
+
+    v = 70125, 27304, 24424, 4759, 1117, 266, 137, 65, 20, 9, 8, 8, 0
+    [INFO GRT-0015] Inserted 401 diodes.   ... [INFO ANT-0002] Found 20 net violations.
+    [INFO GRT-0015] Inserted 101 diodes.   ... [INFO ANT-0002] Found 4 net violations.
+    [INFO GRT-0015] Inserted 8 diodes.     ... [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 1 diodes.     ... [INFO ANT-0002] Found 0 net violations.
+
+Fill, the flow's final report (OpenRCX and its own IR estimate) and the GDS
+merge followed. The run took about 23 minutes from synthesis through the tree and
+72 minutes from global routing to GDS. runs/layout_routed.png shows the routed database
+(correlator red, estimator blue, regenerator green, window orange, control
+purple, bridge brown, macros grey).
+
+4 Sign-off of route_5
+=====================
+
+`signoff run signoff/bolan_rrx.toml --record` ran complete on route_5 in 34
+minutes, in the func and shift modes at ss 100 C 1.60 V, tt 25 C 1.80 V and
+ff -40 C 1.95 V, and wrote runs/signoff.csv. runs/signoff_route5.txt holds
+its printed verdicts. The block is one flat level, so its sign-off timing is
+its flat timing::
+
+    SIGNOFF FAIL bolan_rrx (not signed off): 25 passed; failed: slack, clocks,
+    electrical; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+Passed: lock, design, bench (12 runs), coverage (98.1% of lines, 97.9% of
+branches), mutants (29 of 30, 18 of 20 in control), gatesim (both netlists,
+four starts), size (64,821 logic cells), equiv (13,384 registers), structure,
+crossings, placement (utilization 50.0%), macros, grid, routing (no open,
+short or rule violation), antenna, power (139.1 mW on the workload at the
+typical corner), ir (0.040% on VGND, 0.027% on VPWR), drc (236 KLayout rules,
+no marker), lvs, corners, parasitics, constrained, exceptions, sdc and goals.
+
+Failed:
+
+=============  ==========================================================================================
+Check          Items
+=============  ==========================================================================================
+slack          setup, func, slow: -0.215 ns, 2 endpoints, u_win/u_residual/base_q[16] to fresh_q[23]
+               hold, func, typical and fast: -0.046 and -0.024 ns, 5 endpoints each, SRAM address pins
+               hold, shift, slow, typical and fast: -0.234, -0.210 and -0.136 ns from scan_in[7]
+electrical     slew over 1.0 ns: 2,351 pins at the slow corner, 89 typical, 46 fast; worst 3.75 ns
+               capacitance: 9 drivers at the slow corner, worst u_apb/place21027 at 444 fF (limit 199 fF)
+               port buffer: scan_in[7] reaches a flop with no buffer
+clocks         clock slew at the typical corner: 1,031 ps against 150 ps at 15 of 13,383 pins
+               port skew: 0.621 ns against 0.5 ns at u_win/gen_bank[0].capture_q[31]
+rtl (open)     3,272 of 12,632 registers' next states differ; 1,221 RTL registers unpaired
+=============  ==========================================================================================
+
+The flow's own repair at global routing had ended with setup WNS
++0.008 ns. Extracted, the long nets carry more: the slew misses sit on nets
+that the detailed router took around the macros, and on their antenna
+diodes.
+
+5 Clock tree after routing
+==========================
+
+scripts/clock_report.sh on the final database of route_5, with OpenRCX
+parasitics, at the slow corner in the func mode (runs/clock_report_route5.md
+holds its summary tables):
+
+============================================  ===============  ==================
+Figure                                        Limit            route_5
+============================================  ===============  ==================
+arrival at the four regional gates            at most 1.5 ns   0.75 to 1.27 ns
+insertion delay, latest flop or macro pin     at most 3.5 ns   5.61 ns (missed)
+skew on core_clk                              at most 0.6 ns   1.33 ns (missed)
+skew on apb_clk                               at most 0.8 ns   0.23 ns
+largest clock slew, 16,238 clock input pins   at most 1.0 ns   1.58 ns (missed)
+core_clk flops behind a regional gate         at least 85%     96.1%
+enable slack                                  at least 0       6.27 ns
+gates between an enable flop and its gate     at most 3        0
+============================================  ===============  ==================
+
+The latest pins, the largest slew and the skew all sit on the window's tree.
+The tree step builds the 16 SRAM clock pins of a gated net as a macro tree
+of their own and hangs the registers' tree below it; it grouped the pins
+four to a leaf net, up to 1,366 um across::
+
+    [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 1366.2 um.
+
+One such net, clknet_leaf_3_win_clk, runs from x = 31 to 1,693 um and
+y = 665 to 1,119 um with 114 pins, the clk0 pins of banks 0, 1 and 2 among
+them. Before routing, with estimated wires, the same tree showed a largest
+slew of 0.93 ns and a skew of 0.62 ns; the router took those wires around
+the macros. Flops on the other branches reach 4.3 to 4.6 ns, and the clock
+report's slew check passed at the fast corner (0.72 ns).
+
+Three attempts on the same placement, at the tree step only, did not
+serve and are not in the flow:
+
+- -macro_clustering_size 1: the tree step found no sink after clustering
+  (CTS-0019, 0 sinks) and dropped the window's gated net; the balancing
+  script then found no u_gate_win/u_cell.
+- -macro_clustering_size 2 with a diameter of 120 um: 14 clusters, but only
+  two leaf buffers with an average sink wire of 1,206 um, and a latest pin
+  of 4.90 ns before routing.
+- Taking the SRAM clock pins off the net for the tree step and hanging each
+  on the window leaf net with the nearest flop: the clk0 pins then lie 375
+  to 964 um from any window flop, since the window's flops sit in the read
+  channel and the clk0 pins on the far edges.
+
+The next step is the project's own drivers for the SRAM clock pins, placed
+beside them and fed from the window gate, at the tree step.
+
+The clock report's slew item was seen to fail on the database of cts_3,
+where the apb_clk root multiplexer drove the wire to the tree's root buffer
+at 1.33 ns, before the entry buffer of section 1 was added::
+
+    | Largest clock slew, over 15797 clock input pins | 1.329 ns (at clkbuf_0_apb_root/A; 1 pins over) | at most 1.0 ns | MISS |
+
+The antenna diodes that the routing step put on clock nets (309 pins) are
+counted apart from other loads; any other load on a clock tree still fails
+the report.

@@ -133,6 +133,10 @@ proc trace_tree {root registers gates} {
 
             if {[$master isBlock] && $port in {clk0 clk1}} {
                 lappend sinks [list $pin macro $region $inversions]
+            } elseif {[string match "sky130_fd_sc_hd__diode_*" [$master getName]] && $port eq "DIODE"} {
+                # Antenna diodes of the routing step load the net but take no clock
+                upvar #0 clock_diodes clock_diodes
+                lappend clock_diodes $name
             } elseif {[dict exists $gates $wrapper] && [file tail $name] eq "u_cell" && $port eq "CLK"} {
                 dict set found_gates $wrapper [list $pin $region]
                 lappend queue [list [$inst find_pin GCLK] $wrapper $inversions]
@@ -678,6 +682,8 @@ set status [catch {
         judge "Register and macro clock pins on neither tree" [llength $outside] 0 max pins [join [lrange $outside 0 2] ", "]
 
         set strays [concat $core_others $apb_others]
+        set diodes [expr {[info exists ::clock_diodes] ? [llength [lsort -unique $::clock_diodes]] : 0}]
+        judge "Antenna diodes on the clock trees" $diodes "" info pins
         judge "Other loads on the clock trees" [llength $strays] 0 max pins [join [lrange $strays 0 2] ", "]
 
         dict for {wrapper region} $regions {

@@ -10,52 +10,61 @@ hardened level in sky130 (sky130_fd_sc_hd and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) at an 82.5 MHz core clock, built
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed layout](runs/layout_placed.png)
+![routed layout, run route_5](runs/layout_routed.png)
 
 ## Status
 
 The RTL is frozen at commit 6463df4 (specification, section 1.3); the die
 outline at freeze is 3,185.72 x 2,130.72 um, 6,787,877 um2. The block is
-**not signed off**. The flow runs through the clock trunk and trees to
-global routing, but no routed database exists yet: global routing ends with
-84 overflowing tracks at the south macros' read pins, and the antenna repair
-stops on them (run record R04). Detailed routing, GDS and the whole `signoff`
-run have therefore not been done, and no DRC, LVS, antenna, IR, power or
-extracted timing figure exists. The continuous integration (`make ci`) runs
-`signoff run --only lock,design,bench,coverage`, the mutant draw, placement
-with its own checks, `signoff run --early` on the placed database and the
-floorplan and scan check, and passes.
+**not signed off**. The flow of commit 803cd6e took the frozen RTL to a
+routed GDS (run route_5, run record R05), and `signoff run
+signoff/bolan_rrx.toml` ran complete on it, in the func and shift modes at
+the slow, typical and fast corners: SIGNOFF FAIL, with 25 checks passed,
+slack, clocks and electrical failed and rtl open (runs/signoff_route5.txt,
+runs/signoff.csv). The block is one flat level, so its sign-off timing is its
+flat timing. DRC (236 KLayout rules), LVS, routing, antennas, the supply
+grid, IR drop (0.04%), power (139 mW on the workload) and every logic check
+but rtl pass there. The continuous integration (`make ci`) runs `signoff run
+--only lock,design,bench,coverage`, the mutant draw, placement with its own
+checks, `signoff run --early` on the placed database and the floorplan and
+scan check.
 
-Open items:
+Open items (signoff/pending holds each with its figure):
 
-- Clock insertion delay and skew: after the tree, with every core_clk branch
-  and subtree padded to the latest, the latest clock pin is 4.79 ns from the
-  port at the slow corner (limit 3.5 ns) and the core_clk skew is 0.80 ns
-  (limit 0.6 ns). Gate arrival, gated share, enable slack and enable depth
-  meet their limits (cts_3, run record R04, signoff/pending).
-- Routing: the first global routes overflowed in the 60 um gaps between the
-  macro columns; the gaps are now 80, 200 and 80 um. On that floorplan 84
-  tracks stay over capacity at read data pins on the top edge of the south
-  macros, and the antenna repair after global routing (8,606 diodes) stops
-  in its own incremental route there (GRT-0232). Setup after the repair at
-  global route is -0.26 ns (TNS -5.4 ns) in the regenerator's NCO products.
-- Not yet run: detailed routing, GDS, DRC, LVS, antennas, IR drop, power,
-  extracted timing in both modes at both corners, the hand-off views, and
-  `make signoff`. The scan flush, the reset X-check and utilization have run
-  on the placed database only, the clock report on the database after the
-  tree only. The sign-off's logic checks ran on the database after the tree:
-  equiv, gatesim, structure and crossings pass, and rtl fails on 3,271
-  registers whose next state it finds different, with 1,221 RTL registers
-  unpaired after synthesis renamed array registers (signoff/pending).
-- A leaf step of the clock balancing, which pads leaf nets whose earliest
-  pin is over 0.45 ns ahead of the tree's latest, took the skew from 0.80 to
-  0.62 to 0.70 ns on databases after the tree; it is in the flow, but no
-  database after it has been routed (run record R04).
+- Timing and electrical rules on route_5: setup -0.215 ns at the slow
+  corner on two endpoints behind a driver at 373 fF (limit 194 fF); hold at
+  SRAM address pins down to -0.046 ns at the typical corner; hold in the
+  shift mode from scan_in[7] down to -0.234 ns; 2,351 pins over the 1.0 ns
+  slew limit at the slow corner and nine drivers over their capacitance
+  limit, on long nets that the repairs at global routing saw as estimated
+  wires. The repair on the routed database (flow/eco.tcl, run record R05)
+  is aimed at these.
+- Clock tree: the tree step puts the window's 16 SRAM clock pins on four
+  leaf nets up to 1,366 um across. After routing the latest core_clk pin is
+  5.61 ns from the port (limit 3.5 ns), the skew is 1.33 ns (limit 0.6 ns)
+  and the clock slew 1.58 ns (limit 1.0 ns) at the slow corner, and the
+  sign-off finds clock slew up to 1,031 ps at 15 pins at the typical corner
+  (limit 150 ps) and a port skew of 0.621 ns (limit 0.5 ns). Gate arrival
+  (0.75 to 1.27 ns), gated share (96.1%), enable slack (at least 6.27 ns)
+  and enable depth (0) meet their limits. Two attempts to give each pin its
+  own leaf failed (run record R05); the next is the project's own drivers
+  for the SRAM clock pins.
+- rtl: the proof against the RTL finds 3,272 of 12,632 registers' next
+  states different, with 1,221 RTL registers unpaired. Most are arrays that
+  synthesis maps to flops under other names; a synthesis that keeps flop
+  names left the same registers unpaired. equiv, gatesim, and all 133
+  outputs proved equal to the RTL pass.
+- u_apb/u_req_sync/stage1_q drives 263 fF (limit 181 fF at the typical
+  corner) over an unbuffered synchronizer wire: placement put the two
+  stages far apart.
 - Placed cells: 75,039 without taps against about 38,000 in the
   specification (place_11). About 270 cells a lane, and about 50,000 in the
   shared logic against 17,100 planned. LANES stays at 64, the smallest value
   at which four rounds end at least 2,000 cycles before the overwrite
   deadline (run record R02).
+- The window's clock branch is about 811 um long, 11 um over the 800 um of
+  the specification's section 7.1, since the south macro row moved north by
+  20 um to keep its read pins out of blocked gcells.
 - Mutant survivors: three of the last draw's 30. Two are equivalent in the
   whole design: regenerator base_q loads outside IDLE only when regen_start
   comes in ANGLE, which the sequencer never does, and the estimator's
@@ -71,11 +80,15 @@ Open items:
   cases avoid that amplitude, and the weakness stands.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
+- The hand-off views (`make handoff`) have not been written from route_5.
 
 ## Targets and results
 
-The figures below come from commit 6463df4 (RTL) with the flow of the
-commit that carries this README, unless the row names another run.
+The figures below come from commit 6463df4 (RTL) with the flow of commit
+803cd6e, run route_5, unless the row names another run. Sign-off figures
+are those of `signoff run signoff/bolan_rrx.toml` on route_5
+(runs/signoff_route5.txt); clock report figures are those of
+scripts/clock_report.sh on its final database with OpenRCX parasitics.
 
 | Target | Specification | Measured | Run |
 |--------|---------------|----------|-----|
@@ -83,26 +96,28 @@ commit that carries this README, unless the row names another run.
 | Epoch with four rounds and its residual, cycles | at most 56,320 | 48,523 | testbench run workload (`FIGURE epoch_cycles`) |
 | LANES | 56 to 96, four rounds 2,000 cycles before the deadline | 64 | run record R02 |
 | Placed standard cells | about 38,000 | 75,039 (open) | place_11 |
-| Utilization from the synthesized area | 45% | 45.0% (48.6% placed) | check_floorplan, scripts/utilization.tcl on the placed database |
+| Utilization from the synthesized area | 45% | 45.1% (48.6% placed, 50.0% routed) | check_floorplan; scripts/utilization.tcl on the final database |
 | Die at RTL freeze | 3:2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | specification 8.1 |
-| Setup WNS after the tree, ss 1.60 V 100 C, OCV | 0 at sign-off | -0.12 ns (TNS -0.4 ns), placement parasitics | cts_2 |
-| Testbench runs | all pass | 12 of 12 | `signoff --only lock,design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI mutant draw |
-| Line and branch coverage | 90% | 98.1% of lines, 97.9% of branches | CI `signoff --only coverage` |
-| Early sign-off (constraints, exceptions, taps) | pass | pass | CI `signoff run --early` |
-| Floorplan and scan targets | pass | pass | CI check_floorplan |
-| Scan flush, eight chains | pass | pass: seven chains of 1,899 to 1,900 flops and one of 87 | scripts/scan_flush.py on the placed database of cts_3 |
-| No unknown control output after reset | pass | pass | scripts/reset_xcheck.py on the placed database of cts_3 |
-| Gate arrival, slow | at most 1.5 ns | 0.77 to 1.28 ns | clock report, cts_3 |
-| Insertion delay, slow | at most 3.5 ns | 4.79 ns (open) | clock report, cts_3 |
-| Skew, core_clk and apb_clk, slow | 0.6 and 0.8 ns | 0.80 ns (open) and 0.16 ns | clock report, cts_3 |
-| core_clk flops behind a regional gate | at least 85% | 96.1% | clock report, cts_3 |
-| Enable slack and depth | positive, at most 3 gates | 6.55 ns, 0 gates | clock report, cts_3 |
-| Setup WNS after global route repair, slow | 0 at sign-off | -0.26 ns (TNS -5.4 ns, 70 endpoints) | route_3 |
-| Global route overflow | 0 | 84 of 2.7 million tracks (open) | route_3 |
-| Sign-off logic checks on the database after the tree | pass | equiv, gatesim, structure, crossings pass; rtl fails (open) | run record R04 |
-| Static IR drop | at most 3% | not yet measured | |
-| Sign-off in both modes at both corners | SIGNOFF PASS | not yet run | |
+| Testbench runs | all pass | 12 of 12; gate-level on both netlists from four starts | sign-off bench, gatesim |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| Line and branch coverage | 90% | 98.1% of lines, 97.9% of branches | sign-off coverage |
+| Global route overflow | 0 | 0 | route_5 |
+| Detailed route violations, antennas | 0 | 0, 0 | route_5; sign-off routing, antenna |
+| DRC, LVS | clean | pass, pass | sign-off drc, lvs |
+| Static IR drop | at most 3% | 0.040% (VGND), 0.027% (VPWR) | sign-off ir |
+| Power on the workload, typical corner | - | 139.1 mW | sign-off power |
+| Setup slack, slow corner | at least 0 | -0.215 ns, 2 endpoints (open) | sign-off slack |
+| Hold slack, all corners and modes | at least 0 | -0.234 ns, shift mode (open) | sign-off slack |
+| Slew and capacitance | Liberty and SDC limits | 2,351 pins over slew, 9 over capacitance at the slow corner (open) | sign-off electrical |
+| Scan flush, eight chains | pass | pass: seven chains of 1,899 to 1,900 flops and one of 87 | scripts/scan_flush.py on the final database |
+| No unknown control output after reset | pass | pass | scripts/reset_xcheck.py on the final database |
+| Gate arrival, slow | at most 1.5 ns | 0.75 to 1.27 ns | clock report |
+| Insertion delay, slow | at most 3.5 ns | 5.61 ns (open) | clock report |
+| Skew, core_clk and apb_clk, slow | 0.6 and 0.8 ns | 1.33 ns (open) and 0.23 ns | clock report |
+| Clock slew, every clock input pin | at most 1.0 ns | 1.58 ns at the slow corner, 122 pins (open) | clock report |
+| core_clk flops behind a regional gate | at least 85% | 96.1% | clock report |
+| Enable slack and depth | positive, at most 3 gates | 6.27 ns, 0 gates | clock report |
+| Sign-off in both modes at all corners | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical; rtl open | route_5 |
 
 ## Layout of the repository
 
