@@ -163,11 +163,5 @@ set tree_nets [list [$free_net getName] [$apb_net getName]]
 foreach name {u_gate_corr u_gate_win u_gate_est u_gate_ctl} {
     lappend tree_nets [[[[$block findInst "$name/u_cell"] findITerm GCLK] getNet] getName]
 }
-# The tree step builds the window's 16 SRAM clock pins as a macro tree of
-# its own. Left to itself it grouped them four to a leaf net, up to 1,366 um
-# across, and after routing the far clk0 pins saw a slew of 1.58 ns and an
-# insertion delay of 5.61 ns at the slow corner (route_5, limit 1.0 and
-# 3.5 ns). Each pin now gets its own leaf buffer.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
-    -macro_clustering_size 1 -macro_clustering_max_diameter 50 -clk_nets $tree_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -clk_nets $tree_nets]
 utl::info FLW 938 "Clock trees on $tree_nets"
