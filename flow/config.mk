@@ -124,6 +124,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Repair on the routed database
 # ============================================================================
 
-# Slew, capacitance, setup and hold repaired with the routed wires extracted,
-# and the changed nets routed again, before the fill cells (run record R05)
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+# flow/eco.tcl, the repair with extracted wires before fill, is not yet a
+# stage of the flow: its detailed route after the antenna repair stops on
+# guides that the repair's incremental route marks congested (DRT-0352, run
+# record R05). To try it: make finish PRE_FILLCELL_TCL=$PWD/flow/eco.tcl

@@ -3,6 +3,11 @@
 # Repair on the routed database, with extracted parasitics, before fill
 # ----------------------------------------------------------------------------
 
+# Run as PRE_FILLCELL_TCL. It is not yet part of the flow (config.mk): on
+# route_5 the repairs and the first detailed route ran clean, and the
+# detailed route after the antenna round stopped on guides marked congested
+# (DRT-0352), although the allowance is set (run record R05).
+
 # Repairs up to global routing see estimated wires. On the first routed
 # database the sign-off found, at the slow corner, 2,351 pins over the slew
 # limit on long nets, nine drivers over their capacitance limit, two setup
@@ -188,6 +193,10 @@ dict for {name net} $changed_nets {
 }
 utl::info FLW 983 "ECO: $new_cells new, $resized resized, $moved moved and $removed removed cells; wires of $destroyed nets rerouted"
 
+# Guides that an incremental route saves without the allowance are marked
+# congested, and the detailed router then refuses them (DRT-0352); the
+# repair's own incremental routes after each antenna round need it too
+grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args

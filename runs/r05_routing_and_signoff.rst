@@ -202,3 +202,44 @@ at 1.33 ns, before the entry buffer of section 1 was added::
 The antenna diodes that the routing step put on clock nets (309 pins) are
 counted apart from other loads; any other load on a clock tree still fails
 the report.
+
+6 Repair on the routed database
+===============================
+
+The flow's repairs up to global routing see estimated wires. flow/eco.tcl
+repairs the routed database before the fill cells (as PRE_FILLCELL_TCL):
+it extracts the routed wires with OpenRCX at both corners in a session of
+its own, reads the SPEF files, repairs slew and capacitance (10% margin),
+setup (0.05 ns) and hold (0.1 ns), adds a delay cell after scan_in[7],
+legalizes only new and resized cells, destroys the wires of every net whose
+pins changed or moved, and routes those again. On route_5 its timing at the
+start equalled the sign-off's::
+
+    worst slack max -0.215
+    worst slack min -0.024
+    tns max -0.295
+
+The repair then found 409 slew and 5 capacitance violations, resized 318
+cells and added 35 buffers, found no setup miss left, and added 18 hold
+buffers; with the delay cell, 54 cells were new, and the wires of 738 nets
+were routed again. The first detailed route went from 10,714 violations to
+none. The check after it found 12 nets over the antenna rule; the repair put
+in 42 diodes, and the detailed route after it stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The stage's incremental global route ends with congestion (GRT-0115) in a
+session loaded from the routed database, although the flow's route of the
+same layout had none; guides that such a route saves are marked congested,
+and the detailed router refuses them. grt::set_allow_congestion did not
+change that for the route inside repair_antennas, and odb gives no way to
+clear the mark. Earlier attempts stopped on OpenRCX in the same session,
+which left wires that the detailed router refused (DRT-1010, now in a
+session of its own), on the padding of tie cells next to new cells (tie
+cells now move), on the router's removed layer options, and on the
+floorplan's layer capacities that the database keeps (the stage now sets
+the flow's).
+
+The stage is therefore not in the flow, and the sign-off figures of this
+record are those of route_5 without it. A trial with the antenna round left
+out ran afterwards; its outcome is in section 7.

@@ -37,8 +37,9 @@ Open items (signoff/pending holds each with its figure):
   shift mode from scan_in[7] down to -0.234 ns; 2,351 pins over the 1.0 ns
   slew limit at the slow corner and nine drivers over their capacitance
   limit, on long nets that the repairs at global routing saw as estimated
-  wires. The repair on the routed database (flow/eco.tcl, run record R05)
-  is aimed at these.
+  wires. flow/eco.tcl repairs them on the routed database with extracted
+  wires, but is not yet a stage of the flow: its detailed route after the
+  antenna round stops on guides marked congested (DRT-0352, run record R05).
 - Clock tree: the tree step puts the window's 16 SRAM clock pins on four
   leaf nets up to 1,366 um across. After routing the latest core_clk pin is
   5.61 ns from the port (limit 3.5 ns), the skew is 1.33 ns (limit 0.6 ns)
@@ -149,7 +150,7 @@ Icarus Verilog, Python 3 with NumPy, and sky130A in `$PDK_ROOT`. Only a
 | `make place` | synthesis, floorplan and placement under build/ |
 | `make cases` | rewrites tests/cases/ from the model |
 | `make units` | the unit benches |
-| `make cts`, `make route`, `make finish` | the flow through the clock tree, routing, and fill and GDS |
+| `make cts`, `make route`, `make finish` | the flow through the clock tree, routing, and fill and GDS; `make finish PRE_FILLCELL_TCL=$PWD/flow/eco.tcl` adds the repair on the routed database (not yet working, run record R05) |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF and Liberty at each corner under build/handoff/ |
 | `make checks` | the own checks on the final database: clock report, scan flush, reset X-check, utilization |
 | `make signoff` | from a clean tree to GDS, then `signoff run` and `make checks` (hours, outside CI) |
