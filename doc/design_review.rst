@@ -114,7 +114,10 @@ the bolan_rrx specification, and run names to its section 11.1.
        tree the correlator's gate is at 0.78 ns and its tree about 2.5 ns,
        but the window and estimator branches are later, and with every
        branch padded to the latest the insertion delay reaches 4.8 ns and
-       the skew 1.2 ns at the slow corner (run record R04; open)
+       the skew 1.2 ns at the slow corner (run record R04; open). After
+       routing (route_5, extracted) the correlator's flops reach 4.38 to
+       4.64 ns; the window's SRAM clock pins on leaf nets up to 1,366 um
+       across reach 5.61 ns, with a skew of 1.33 ns (run record R05; open)
    * - R10
      - The root was budgeted at 0.35 ns, but the port buffer and the clock
        multiplexer take about 0.45 ns, and a falling edge 0.3 ns more.
@@ -123,7 +126,9 @@ the bolan_rrx specification, and run names to its section 11.1.
        width and spacing, and the other three gates lie within 800 um of the
        hub (section 7.1).
      - per-region clock report: root 0.37 ns, far gates 1.22 to 1.29 ns
-       at the slow corner after the first tree (run record R04)
+       at the slow corner after the first tree (run record R04); root
+       0.35 ns and far gates 1.19 to 1.27 ns after routing (route_5, run
+       record R05)
    * - R11
      - Four rounds fit below L = 64, so L = 64 is not the floor. The 38,000
        cells are placed cells, which include 2,000 to 4,000 clock tree, port

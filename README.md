@@ -81,7 +81,10 @@ Open items (signoff/pending holds each with its figure):
   cases avoid that amplitude, and the weakness stands.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
-- The hand-off views (`make handoff`) have not been written from route_5.
+- The hand-off views of route_5 (`make handoff`: GDS, abstract LEF, netlist,
+  SPEF and Liberty at the slow and fast corners, one corner a session, and the
+  two SDC files) were written in 3.4 minutes and carry route_5's misses; no
+  check reads them back yet.
 
 ## Targets and results
 
