@@ -9,8 +9,13 @@ R05 Routing to GDS and the first whole sign-off
 ###############################################
 
 Run route_5 took the frozen RTL (6463df4) from synthesis to GDS with the flow
-of commit 776d8cd and the global-route changes of section 2. Every figure
-below is from that run unless it names another.
+of commit 803cd6e, twelve threads, in an emptied build/flow: synthesis to
+the tree ran with commit 776d8cd, whose stages up to the tree 803cd6e leaves
+unchanged, and global routing onward ran again with 803cd6e after the first
+attempt stopped (section 2). The sign-off, make checks and make handoff then
+ran on it one after another, which is what make signoff does; make signoff
+itself has not run as one command. Every figure below is from that run
+unless it names another.
 
 1 Macro rows and the read pins
 ==============================
@@ -243,3 +248,32 @@ the flow's).
 The stage is therefore not in the flow, and the sign-off figures of this
 record are those of route_5 without it. A trial with the antenna round left
 out ran afterwards; its outcome is in section 7.
+
+7 Trial without the antenna round (eco_trial)
+=============================================
+
+A copy of the stage with the antenna round left out ran on the routed
+database of route_5 (run eco_trial, not in the flow), and `signoff run` ran
+on its GDS with an output folder of its own. Against route_5 it gave:
+
+===========================================  =========================  ===========================
+Item                                         route_5                    eco_trial
+===========================================  =========================  ===========================
+setup, slow corner                           -0.215 ns, 2 endpoints     -0.108 ns, 1 endpoint
+hold, func mode                              -0.046 ns, SRAM addresses  met
+hold, shift mode                             -0.234 ns from scan_in[7]  -0.040 ns from apb_pwrite
+pins over the slew limit, slow corner        2,351                      420
+drivers over the capacitance limit, slow     9                          11
+clock slew over 150 ps, typical corner       15 pins, 1,031 ps          10 pins, 967 ps
+port skew, slow corner                       0.621 ns                   0.577 ns
+antenna                                      pass                       12 nets fail
+parasitics                                   pass                       3 trunk nets without
+===========================================  =========================  ===========================
+
+The twelve antenna misses are the nets that the round left out would have
+taken. The three nets without parasitics are the trunk's branch drivers,
+clock_branch_est_drive_net, clock_branch_ctl_drive_net and
+clock_branch_win_drive_net, which carry the trunk's non-default rule; why
+they lost their parasitics in the trial is not yet known. The worst slew is now at the select pin of the apb_clk root
+multiplexer (3.53 ns). The trial shows what the stage gains once its
+antenna round routes, and what it must not break.
