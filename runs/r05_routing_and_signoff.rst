@@ -267,13 +267,15 @@ drivers over the capacitance limit, slow     9                          11
 clock slew over 150 ps, typical corner       15 pins, 1,031 ps          10 pins, 967 ps
 port skew, slow corner                       0.621 ns                   0.577 ns
 antenna                                      pass                       12 nets fail
-parasitics                                   pass                       3 trunk nets without
+parasitics, LVS                              pass, pass                 3 trunk nets open
 ===========================================  =========================  ===========================
 
 The twelve antenna misses are the nets that the round left out would have
 taken. The three nets without parasitics are the trunk's branch drivers,
 clock_branch_est_drive_net, clock_branch_ctl_drive_net and
-clock_branch_win_drive_net, which carry the trunk's non-default rule; why
-they lost their parasitics in the trial is not yet known. The worst slew is now at the select pin of the apb_clk root
+clock_branch_win_drive_net, which carry the trunk's non-default rule. The
+trial's LVS found each of them in two pieces, so the stage left them open;
+why is not yet known. The trial's DRC had not ended when this record was
+written. The worst slew is now at the select pin of the apb_clk root
 multiplexer (3.53 ns). The trial shows what the stage gains once its
 antenna round routes, and what it must not break.
