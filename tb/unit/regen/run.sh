@@ -30,5 +30,5 @@ verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -j 4 --top-module
   "$root/rtl/rrc_filter.sv" "$root/rtl/regenerator.sv" "$here/tb_regenerator.sv" \
   > "$build/regen_build.log" 2>&1
 "$build/obj_regen/Vtb_regenerator" +cases="$build/regen_cases.hex" +sigs="$build/regen_sigs.hex" \
-  +expect="$build/regen_expect.hex" $(cat "$build/regen_counts.txt") | tee "$build/regen_run.log"
+  +expect="$build/regen_expect.hex" $(cat "$build/regen_counts.txt") "$@" | tee "$build/regen_run.log"
 grep -q "^PASS regenerator" "$build/regen_run.log"

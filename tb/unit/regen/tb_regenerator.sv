@@ -144,9 +144,6 @@ module tb_regenerator;
   int sub_sent = 0;
   int longest = 0;
   int elapsed = 0;
-  int start_cycle = 0;
-  int first_cycle = 0;
-  int last_cycle = 0;
 
   task automatic fail(input string text);
     errors++;
@@ -170,7 +167,6 @@ module tb_regenerator;
       if (strm_start) begin
         start_seen++;
         since_start = 0;
-        start_cycle = elapsed;
         if (strm_base !== t_floor - 24'd4) fail($sformatf("strm_base %h", strm_base));
         if (strm_len !== 10'd264) fail($sformatf("strm_len %0d", strm_len));
         if (strm_sub !== 1'b1) fail("strm_sub low");
@@ -184,8 +180,6 @@ module tb_regenerator;
           fail($sformatf("word %0d: %h, expected %h", received, regen_data,
                          expected[current * SAMPLES + received]));
         end
-        if (received == 0) first_cycle = elapsed;
-        last_cycle = elapsed;
         received++;
       end else if (received > 0 && received < SAMPLES) begin
         fail($sformatf("gap after word %0d", received));
@@ -197,6 +191,81 @@ module tb_regenerator;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Regeneration timing
+  // --------------------------------------------------------------------------
+
+  // Cycle 0 is the edge that samples regen_start while busy is low, and an
+  // event is in cycle n when its signal is high at the n-th edge after that.
+  // A +NAME=N plusarg replaces one expected cycle.
+  localparam int EVENTS = 9;
+
+  string event_name [EVENTS];
+  int    expected_cycle [EVENTS];
+  int    measured_cycle [EVENTS];
+  int    cycle = -1;
+  int    sub_done_cycle = -1;
+
+  // Each plusarg is read into a scratch variable and copied only on a match,
+  // because Verilator 5.046 also writes the target when none is given.
+  initial begin
+    int value;
+
+    event_name = '{
+      "cordic_first",
+      "cordic_last",
+      "cordic_done",
+      "taps_first",
+      "taps_last",
+      "stream_request",
+      "first_word",
+      "last_word",
+      "done_after_sub_done"
+    };
+    expected_cycle = '{1, 64, 66, 68, 80, 90, 92, 355, 1};
+    for (int i = 0; i < EVENTS; i++) begin
+      if ($value$plusargs({event_name[i], "=%d"}, value)) expected_cycle[i] = value;
+    end
+  end
+
+  task automatic note_first(input int index, input logic level);
+    if (level && measured_cycle[index] < 0) measured_cycle[index] = cycle;
+  endtask
+
+  task automatic note_last(input int index, input logic level);
+    if (level) measured_cycle[index] = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && regen_start && !busy) begin
+      cycle          = 0;
+      sub_done_cycle = -1;
+      measured_cycle = '{default: -1};
+    end else if (cycle >= 0) begin
+      cycle++;
+    end
+    if (cycle >= 0) begin
+      note_first(0, u_dut.u_cordic.running);
+      note_last(1, u_dut.u_cordic.running);
+      note_last(2, u_dut.u_cordic.done);
+      note_first(3, u_dut.tap_issue_q[0]);
+      note_last(4, u_dut.tap_issue_q[4]);
+      note_last(5, strm_start);
+      note_first(6, regen_valid);
+      note_last(7, regen_valid);
+      if (sub_done) sub_done_cycle = cycle;
+      if (regen_done && sub_done_cycle >= 0) measured_cycle[8] = cycle - sub_done_cycle;
+    end
+  end
+
+  task automatic check_timing();
+    for (int i = 0; i < EVENTS; i++) begin
+      if (measured_cycle[i] != expected_cycle[i]) begin
+        fail($sformatf("timing %s %0d, expected %0d", event_name[i], measured_cycle[i], expected_cycle[i]));
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -233,12 +302,15 @@ module tb_regenerator;
       if (done_seen != 1) fail($sformatf("regen_done seen %0d times", done_seen));
       if (busy) fail("busy after regen_done");
       if (received != SAMPLES) fail($sformatf("%0d words", received));
+      check_timing();
       if (elapsed > longest) longest = elapsed;
     end
     if (errors == 0) begin
       $display("PASS regenerator: %0d bursts of %0d words match the model", cases, SAMPLES);
-      $display("  cycles after regen_start: strm_start %0d, first word %0d, last word %0d, longest burst %0d",
-               start_cycle, first_cycle, last_cycle, longest);
+      $display("  longest burst %0d cycles", longest);
+      for (int i = 0; i < EVENTS; i++) begin
+        $display("  timing %-20s %0d", event_name[i], measured_cycle[i]);
+      end
       $display("  borrowed NCO: %0d answers match the reference", borrowed);
     end else begin
       $display("FAIL regenerator: %0d errors", errors);

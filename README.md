@@ -88,8 +88,11 @@ Open items (signoff/pending holds each with its figure):
   cases avoid that amplitude, and the weakness stands.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
-- The timing table of specification section 4.3 was not measured again; the
-  testbench measured 92 cycles from a report to its stream's first read.
+- Specification section 4.3: the regenerator's unit testbench now checks
+  the timing table up to the last regenerated word (the CORDIC takes 64
+  cycles, not 16, and the first word comes in cycle 92). The last
+  write-back, window done and done rows were measured once in the top-level
+  testbench with a probe that is not committed, and no check holds them.
 - The hand-off views (`make handoff-views`, `make handoff-readback`) were
   written from route_6's final database and read back at the slow, typical
   and fast corners: every check passed (the stand-alone SDC of each mode
