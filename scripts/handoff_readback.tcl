@@ -218,7 +218,7 @@ if {$step eq "views"} {
         fail "no pin table ($table)"
     } else {
         set file [open $table]
-        gets $file
+        while {[gets $file line] >= 0 && [string match "#*" $line]} {}
         set listed 0
         while {[gets $file line] >= 0} {
             lassign [split $line ,] name direction side layer x y order
