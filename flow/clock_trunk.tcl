@@ -189,15 +189,17 @@ foreach inst [$block getInsts] {
     drive $driver [list $pin]
     set reads [list [$driver findITerm A]]
 
-    # Capture registers spread over more than 400 um are split at their
-    # median into two groups, each with a driver
+    # Capture registers in runs of at most 12 along x, each run with a
+    # driver. On route_6 one driver for 16 to 32 of them ramped over the
+    # sign-off's 150 ps at the typical corner.
     set flops [lsort -real -index 1 [lmap flop [dict get $captures $bank] {list $flop [lindex [pin_center $flop] 0]}]]
-    set span [expr {[lindex $flops end 1] - [lindex $flops 0 1]}]
-    set groups [list [lmap item $flops {lindex $item 0}]]
-    if {$span > 400.0} {
-        set half [expr {[llength $flops] / 2}]
-        set groups [list [lmap item [lrange $flops 0 [expr {$half - 1}]] {lindex $item 0}] \
-                         [lmap item [lrange $flops $half end] {lindex $item 0}]]
+    set runs [expr {int(ceil([llength $flops] / 12.0))}]
+    set size [expr {double([llength $flops]) / $runs}]
+    set groups {}
+    for {set run 0} {$run < $runs} {incr run} {
+        set first [expr {int(round($run * $size))}]
+        set last [expr {int(round(($run + 1) * $size)) - 1}]
+        lappend groups [lmap item [lrange $flops $first $last] {lindex $item 0}]
     }
     set index 0
     foreach group $groups {
