@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 SKIP_REPORT_METRICS ?= 1
 
-.PHONY: all synth floorplan place cts route finish handoff handoff-views handoff-readback checks signoff views signoff-early check-floorplan picture cases units ci clean
+.PHONY: all synth floorplan place cts route finish eco handoff handoff-views handoff-readback release-views checks signoff views signoff-early check-floorplan picture cases units ci clean
 
 all: place
 
@@ -66,6 +66,13 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# Repair on the final database with extracted wires, as a variant of its
+# own (build/flow/results/sky130hd/bolan_rrx/eco/). It is not yet part of
+# make signoff, whose views and sign-off read the base variant.
+eco: finish
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # ============================================================================
 # Checks
@@ -132,6 +139,14 @@ handoff-readback:
 	    done; \
 	done; \
 	exit $$status
+
+# The release's LEF, Liberty and pin table, committed under release/; the
+# sign-off holds them equal to the views just built ([[rebuilt]])
+RELEASE_VIEWS := bolan_rrx.lef bolan_rrx.slow.lib bolan_rrx.typ.lib bolan_rrx.fast.lib bolan_rrx.pins.csv
+
+release-views:
+	mkdir -p release
+	for view in $(RELEASE_VIEWS); do cp $(HANDOFF)/$$view release/ || exit 1; done
 
 # The project's own checks on the final database; each runs, and any miss
 # fails the target

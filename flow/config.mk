@@ -134,7 +134,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Repair on the routed database
 # ============================================================================
 
-# flow/eco.tcl, the repair with extracted wires before fill, is not yet a
-# stage of the flow: on route_6 its detailed route stopped on pins beside the
-# changed cells that had lost their access points (DRT-1231, run record R06).
-# To try it: make finish PRE_FILLCELL_TCL=$PWD/flow/eco.tcl
+# flow/eco.tcl repairs the final database with extracted wires as a variant
+# of its own (make eco), each detailed route in a session of its own
+# (flow/eco_route.tcl). It is not yet part of make signoff (run record R07).

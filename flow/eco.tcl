@@ -1,41 +1,38 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Repair on the routed database, with extracted parasitics, before fill
+# Slew and capacitance repair on the final database
 # ----------------------------------------------------------------------------
 
-# Run as PRE_FILLCELL_TCL; not yet part of the flow. On route_5 the
-# detailed route after an antenna round on the routed nets stopped on guides
-# marked congested (DRT-0352), so the antenna repair now runs once on the
-# incremental global route, with a ratio margin, ahead of the one detailed
-# route. On route_6 the detailed route stopped with DRT-1231 on pins beside
-# the changed cells, with and without their neighbours' nets routed again
-# (run record R06).
+# Runs after the finish stage, through ORFS's run target with
+# FLOW_VARIANT=eco (Makefile, target eco). It reads the base variant's
+# 6_final.odb and writes this variant's 6_1_fill.odb and .sdc, from which
+# do-6_report and do-gds build 6_final.odb and the GDS.
 
-# Repairs up to global routing see estimated wires. On the first routed
-# database the sign-off found, at the slow corner, 2,351 pins over the slew
-# limit on long nets, nine drivers over their capacitance limit, two setup
-# misses (-0.22 ns) behind one of them, five hold misses of up to 0.05 ns at
-# SRAM address pins at the typical and fast corners, and a hold miss of
-# 0.23 ns from scan_in[7] in the shift mode (run record R05). This stage
-# extracts the routed wires at both corners, repairs slew, capacitance,
-# setup and hold on them, legalizes only new and resized cells, and routes
-# again only the nets whose pins changed.
+source $::env(SCRIPTS_DIR)/load.tcl
 
-# ORFS sources this file inside a procedure, so what eco_extract reads is
-# global
-set ::eco_dir  $::env(RESULTS_DIR)
-set ::rules_of [dict create slow max typical nom fast min]
+set ::eco_dir   $::env(RESULTS_DIR)
+set base_dir    [file join [file dirname $::env(RESULTS_DIR)] base]
+set ::rules_of  [dict create slow max typical nom fast min]
+set ::stage_start [clock seconds]
+set ::step_start  $::stage_start
+
+proc eco_step {label} {
+    set now [clock seconds]
+    utl::info FLW 990 [format "ECO step %-32s %5d s (stage %5d s)" $label \
+        [expr {$now - $::step_start}] [expr {$now - $::stage_start}]]
+    set ::step_start $now
+}
 
 proc eco_slack {label} {
     utl::info FLW 981 "$label:"
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
+    utl::info FLW 987 "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-# OpenRCX runs in a session of its own on the routed database as written:
-# in this session it leaves wires that the detailed router then refuses
-# (DRT-1010, a non-orthogonal wire)
+# OpenRCX runs in a session of its own: in this session it leaves wires
+# that the detailed router then refuses (DRT-1010, a non-orthogonal wire)
 proc eco_extract {database} {
     set script $::eco_dir/eco_extract.tcl
     set channel [open $script w]
@@ -50,37 +47,72 @@ proc eco_extract {database} {
         puts $channel "write_spef {$::eco_dir/eco_$corner.spef}"
     }
     close $channel
-    exec [info nameofexecutable] -exit -no_init -no_splash -threads 4 $script > $::eco_dir/eco_extract.log 2>@1
+    exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+        > $::env(LOG_DIR)/6_0_eco_extract.log 2>@1
     foreach corner [dict keys $::rules_of] {
         read_spef -corner $corner $::eco_dir/eco_$corner.spef
     }
 }
 
+# Connectivity of every signal and clock net, to find what the repairs
+# changed
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set names {}
+        foreach pin [$net getITerms] {
+            lappend names [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
 # ============================================================================
-# Constraints and parasitics
+# Inputs of the variant
 # ============================================================================
 
+# The report and GDS steps and the sign-off read these from the variant's
+# own folder; the netlist and constraints are the base variant's
+file mkdir $::eco_dir $::env(LOG_DIR) $::env(REPORTS_DIR) $::env(OBJECTS_DIR)
+foreach name {1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 5_route.sdc clock_period.txt} {
+    file copy -force [file join $base_dir $name] [file join $::eco_dir $name]
+}
+
+load_design ../base/6_final.odb ../base/6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-eco_extract $::env(RESULTS_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+
+remove_fillers
+eco_step "read and remove fillers"
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+eco_extract [file join $base_dir 6_final.odb]
+eco_step "extraction"
 eco_slack "Before the repair"
 report_check_types -max_slew -max_capacitance -violators
 
 # ============================================================================
-# Repairs
+# Held nets
 # ============================================================================
 
-set block [ord::get_db_block]
-
-# What the repairs change is found by comparing every cell with this list
+# What the repairs change is found by comparing every cell and net with
+# these
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set pins_before [net_pins $block]
 
-# The synchronizer nets stay unbuffered (scan_replace.tcl); the antenna
-# step released them for its diodes
+# The synchronizer nets stay unbuffered (scan_replace.tcl)
 set held {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Q]
@@ -90,35 +122,112 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The trunk's nets keep their non-default rule only if they are not routed
-# again: on route_5 this stage left the three branch nets open (run record
-# R05). Their drivers and loads are held, and their wires never destroyed.
+# The trunk's nets keep their non-default rule only if they are never
+# routed again (route_5 left the three branch nets open, run record R05).
+# Their drivers and loads are held, and their wires never destroyed.
+set ::trunk_names {}
 set trunk_nets {}
 set trunk_cells {}
+set trunk_wires [dict create]
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend trunk_nets $net
-        $net setDoNotTouch 1
-        foreach pin [$net getITerms] {
-            if {![[$pin getInst] isDoNotTouch]} {
-                [$pin getInst] setDoNotTouch 1
-                lappend trunk_cells [$pin getInst]
-            }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    lappend trunk_nets $net
+    lappend ::trunk_names [$net getName]
+    dict set trunk_wires [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+    $net setDoNotTouch 1
+    foreach pin [$net getITerms] {
+        if {![[$pin getInst] isDoNotTouch]} {
+            [$pin getInst] setDoNotTouch 1
+            lappend trunk_cells [$pin getInst]
         }
     }
 }
-utl::info FLW 984 "[llength $trunk_nets] trunk nets and [llength $trunk_cells] of their cells held"
+utl::info FLW 984 "[llength $held] synchronizer nets, [llength $trunk_nets] trunk nets and [llength $trunk_cells] of their cells held"
+
+# ============================================================================
+# Repairs
+# ============================================================================
 
 # The layer capacities of the flow's global route; the database keeps the
-# floorplan's 0.2 on every layer, with which the incremental routes of the
-# antenna repair came out congested and the detailed router refused their
-# guides (DRT-0352)
+# floorplan's 0.2 on every layer
 source [file join [file dirname [info script]] global_route_setup.tcl]
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+# Sign-off holds slew to 1.0 ns on the extracted wires; a margin of 20%
+# leaves room for the few nets that the detailed router lengthens
+repair_design -slew_margin 20 -cap_margin 20
+eco_step "repair_design"
+eco_slack "After repair_design"
+
+# repair_design sizes a changed net on wire-load estimates (EST-0027), so a
+# driver can stay too weak for its extracted wire. The driver of every pin
+# still over the limit is stepped up within its cell family, one size a
+# pass, and timed again on the same extracted net.
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(.+)_([0-9]+)$} [$master getName] -> family size]} {
+            dict lappend sizes $family $size
+        }
+    }
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    set unmatched 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> path]} {
+            continue
+        }
+        set inst [$block findInst [string range $path 0 [expr {[string last / $path] - 1}]]]
+        if {$inst eq "NULL"} {
+            incr unmatched
+            continue
+        }
+        set pin [$inst findITerm [string range $path [expr {[string last / $path] + 1}] end]]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set upsized 0
+    dict for {name inst} $drivers {
+        if {[$inst isDoNotTouch] || ![regexp {^(.+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set larger [lsort -integer [lmap candidate [dict get $sizes $family] {
+            expr {$candidate > $size ? $candidate : [continue]}
+        }]]
+        if {$larger ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster ${family}_[lindex $larger 0]]
+            incr upsized
+        }
+    }
+    utl::info FLW 988 "Upsizing pass $pass: [dict size $drivers] drivers of slow pins, $upsized upsized, $unmatched pins not found"
+    if {$upsized == 0} {
+        break
+    }
+}
+eco_step "driver upsizing"
+eco_slack "After driver upsizing"
+
+# Setup and hold passed before the repair. Resizing can move them, so
+# timing is repaired only where a margin is lost, to keep new cells few.
+if {[sta::worst_slack -max] < 0.05} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    eco_step "repair_timing -setup"
+}
+if {[sta::worst_slack -min] < 0.02} {
+    repair_timing -hold -hold_margin 0.05
+    eco_step "repair_timing -hold"
+}
 
 foreach net $held {
     $net setDoNotTouch 0
@@ -140,8 +249,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
         continue
     }
-    # Tie cells stay free: their padding (legalize.tcl) may have to move
-    # them away from a new neighbour
+    # Tie cells stay free: their padding (cell_padding.tcl) may have to
+    # move them away from a new neighbour
     if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
         ![string match "*__conb_*" [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
@@ -154,11 +263,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+eco_step "legalization"
 
 # ============================================================================
-# Routing of the changed nets
+# Nets to route again
 # ============================================================================
 
+set pins_after [net_pins $block]
 set changed_nets [dict create]
 set new_cells 0
 set resized 0
@@ -191,69 +302,141 @@ dict for {name entry} $before {
         incr removed
     }
 }
-# A new or resized cell can take the access points of a neighbour's pins,
-# and the detailed router then stops on a net that was not touched
-# (DRT-1231 on route_6, at a flop beside a hold buffer). The nets of every
-# cell within 6 um of a changed one are routed again as well.
-set reach [ord::microns_to_dbu 6.0]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
-        [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        lappend changed_boxes [$inst getBBox]
+# A removed buffer changes the pins of nets whose cells all stayed
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set changed_nets $name [$block findNet $name]
     }
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach changed $changed_boxes {
-        if {[$box xMax] + $reach >= [$changed xMin] && [$box xMin] - $reach <= [$changed xMax] &&
-            [$box yMax] + $reach >= [$changed yMin] && [$box yMin] - $reach <= [$changed yMax]} {
-            foreach pin [$inst getITerms] {
-                set net [$pin getNet]
-                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                    dict set changed_nets [$net getName] $net
-                }
-            }
-            incr neighbours
-            break
+
+foreach net $held {
+    set name [$net getName]
+    if {[dict get $pins_before $name] ne [dict get $pins_after $name]} {
+        utl::error FLW 991 "The repair changed the synchronizer net $name"
+    }
+}
+foreach name $::trunk_names {
+    if {[dict get $pins_before $name] ne [dict get $pins_after $name]} {
+        utl::error FLW 992 "The repair changed the trunk net $name"
+    }
+    dict unset changed_nets $name
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net getName] in $::trunk_names} {
+            utl::error FLW 993 "The trunk net [$net getName] would lose its wires"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
         }
     }
+    return $count
 }
-utl::info FLW 986 "ECO: $neighbours cells beside the changed ones"
+set destroyed [destroy_wires [dict values $changed_nets]]
+utl::info FLW 983 "ECO: $new_cells new, $resized resized, $moved moved and $removed removed cells; wires of $destroyed nets destroyed"
 
-set destroyed 0
-foreach net $trunk_nets {
-    dict unset changed_nets [$net getName]
-}
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-utl::info FLW 983 "ECO: $new_cells new, $resized resized, $moved moved and $removed removed cells; wires of $destroyed nets rerouted"
-
-# Guides that an incremental route saves without the allowance are marked
-# congested, and the detailed router then refuses them (DRT-0352). The
-# antenna repair runs here, on the global routes of the changed nets, so
-# that no antenna round follows the detailed route.
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
-utl::info FLW 985 "ECO: $antenna_nets nets over the antenna ratio after the detailed route"
+eco_step "incremental global route"
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# The trunk's wires as they were, for eco_route.tcl to compare
+set channel [open $::eco_dir/6_0_eco_trunk.txt w]
+dict for {name signature} $trunk_wires {
+    puts $channel "$name $signature"
+}
+close $channel
+
+set ::env(ECO_INPUT)  $::eco_dir/6_0_eco_unrouted.odb
+set ::env(ECO_OUTPUT) $::eco_dir/6_1_fill.odb
+set ::env(ECO_PINS)   $::eco_dir/6_0_eco_pins.txt
+set ::env(ECO_TRUNK)  $::eco_dir/6_0_eco_trunk.txt
+set reach [ord::microns_to_dbu 6.0]
+
+# Every round routes in a session of its own (eco_route.tcl). DRT-1231 names
+# a pin that the router cannot reach inside its guide: the wires of its net
+# and of the signal nets of every cell within 6 um are destroyed here, the
+# net is routed globally again, and the next round starts from that
+# database. A database with a pin still unreached is never written.
+set rounds 3
+for {set round 0} {$round <= $rounds} {incr round} {
+    write_db $::env(ECO_INPUT)
+    file delete -force $::env(ECO_PINS) $::env(ECO_OUTPUT)
+    set code 0
+    if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                    [file join [file dirname [info script]] eco_route.tcl] \
+                    > $::env(LOG_DIR)/6_0_eco_route_$round.log 2>@1} message options]} {
+        set status [dict get $options -errorcode]
+        if {[lindex $status 0] ne "CHILDSTATUS"} {
+            utl::error FLW 994 "ECO route round $round did not run: $message"
+        }
+        set code [lindex $status 2]
+    }
+    eco_step "detailed route, round $round"
+    if {$code == 0} {
+        break
+    }
+    if {$code != 2 || $round == $rounds} {
+        utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_$round.log"
+    }
+
+    set channel [open $::env(ECO_PINS)]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+    set nets [dict create]
+    set pin_terms {}
+    foreach path $pins {
+        set inst_name [string range $path 0 [expr {[string last / $path] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 996 "DRT-1231 names $path, which the database does not hold"
+        }
+        set pin [$inst findITerm [string range $path [expr {[string last / $path] + 1}] end]]
+        lappend pin_terms $pin
+        dict set nets [[$pin getNet] getName] [$pin getNet]
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] + $reach < [$box xMin] || [$near xMin] - $reach > [$box xMax] ||
+                [$near yMax] + $reach < [$box yMin] || [$near yMin] - $reach > [$box yMax]} {
+                continue
+            }
+            foreach other_pin [$other getITerms] {
+                set net [$other_pin getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $::trunk_names} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    set count [destroy_wires [dict values $nets]]
+    utl::info FLW 997 "Access round [expr {$round + 1}]: wires of $count nets destroyed around [join $pins {, }]"
+
+    # Disconnecting and connecting again marks the net for the incremental
+    # global route
+    global_route -start_incremental
+    foreach pin $pin_terms {
+        set net [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+    }
+    global_route -end_incremental -allow_congestion
+}
 
 # ============================================================================
 # Result
 # ============================================================================
 
-# The final report and the sign-off extract the repaired layout; here the
-# routes' own estimate gives a first look
-estimate_parasitics -global_routing
-eco_slack "After the repair, global-route parasitics"
+file copy -force $::eco_dir/5_route.sdc $::eco_dir/6_1_fill.sdc
+utl::info FLW 986 "ECO: 6_1_fill.odb written after [expr {$round + 1}] routing rounds"
+eco_step "result"
