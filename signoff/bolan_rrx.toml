@@ -92,3 +92,20 @@ reason = "The core side holds the read data and error while its acknowledge is h
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Registers sit at word addresses, so address bits 1:0 are ignored (bolan_rrx interface, section 6.1)."
+
+# ============================================================================
+# Release views
+# ============================================================================
+
+# Written by make handoff and copied by make release-views
+[[rebuilt]]
+committed = "release/bolan_rrx.lef"
+built     = "build/handoff/bolan_rrx.lef"
+
+[[rebuilt]]
+committed = "release/bolan_rrx.*.lib"
+built     = "build/handoff/bolan_rrx.*.lib"
+
+[[rebuilt]]
+committed = "release/bolan_rrx.pins.csv"
+built     = "build/handoff/bolan_rrx.pins.csv"
