@@ -18,11 +18,11 @@ sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The
 outline is a 3,185.72 x 2,130.72 um rectangle. Signals use met1 to met4
 inside the block, and met5 carries only its supply grid.
 
-Every figure in this document comes from the final database of run route_5
-and its hand-off views. The block is not signed off on that run. Its setup,
-hold, clock insertion, skew and clock slew misses are listed in the README,
-and they are carried by every view described here. The tables are the parts
-to refresh when a later run replaces route_5.
+Every figure in this document comes from the final database of run route_7,
+the release 1.0 build, and its hand-off views. The block is not signed off on
+that run. Its misses are listed in the README, and they are carried by every
+view described here. The tables are the parts to refresh when a later run
+replaces route_7.
 
 ==============================================
 2 Clocks
@@ -62,16 +62,16 @@ The insertion delay below is the earliest and latest arrival of the rising
 clock edge at the block's clock sinks, counted from the clock port with an
 ideal edge. It is the pair of clock tree path arcs (min_clock_tree_path,
 max_clock_tree_path) in each Liberty model, without the 5% OCV derate of the
-block's constraints (run route_5).
+block's constraints (run route_7).
 
 =========  =================  =================  =================
 Clock      slow               typ                fast
 =========  =================  =================  =================
-core_clk   4.020 to 5.303 ns  2.181 to 2.964 ns  1.428 to 1.921 ns
-apb_clk    1.904 to 2.142 ns  1.063 to 1.206 ns  0.711 to 0.802 ns
+core_clk   3.252 to 4.493 ns  1.784 to 2.472 ns  1.172 to 1.598 ns
+apb_clk    1.664 to 2.426 ns  0.922 to 1.359 ns  0.618 to 0.899 ns
 =========  =================  =================  =================
 
-With the derate the latest core_clk pin is at 5.61 ns at the slow corner,
+With the derate the latest core_clk pin is at 4.78 ns at the slow corner,
 against the specification's 3.5 ns. The four copies of the block carry the
 same tree, so the chip can balance them to one figure, but not to the 3.5 ns
 that was planned. The shift mode has no model, and its insertion delay is
@@ -104,19 +104,19 @@ port register whose clock arrival lies nearest the mean. Each number is the
 budget plus the clock arrival at that register for an input delay, and the
 budget less that arrival for an output delay, taking the late arrival for the
 maximum and the early arrival for the minimum. The arrivals of run
-route_5 are listed below, with the OCV derate.
+route_7 are listed below, with the OCV derate.
 
 =========  =====  ==================  ==================  ==================
 Clock      Mode   slow, early / late  typ, early / late   fast, early / late
 =========  =====  ==================  ==================  ==================
-core_clk   func   4.043 / 4.490 ns    2.207 / 2.451 ns    1.444 / 1.602 ns
-apb_clk    func   1.973 / 2.202 ns    1.089 / 1.215 ns    0.728 / 0.811 ns
-scan_clk   shift  6.110 / 6.774 ns    3.299 / 3.658 ns    2.119 / 2.348 ns
+core_clk   func   3.3908 / 3.7492 ns  1.8641 / 2.0609 ns  1.2225 / 1.3512 ns
+apb_clk    func   2.1260 / 2.3522 ns  1.1722 / 1.2964 ns  0.7751 / 0.8568 ns
+scan_clk   shift  5.1454 / 5.6885 ns  2.8345 / 3.1334 ns  1.8460 / 2.0404 ns
 =========  =====  ==================  ==================  ==================
 
-For example, smp_data at the slow corner reads an input delay of 9.290 ns
-(-max) and 4.043 ns (-min), and res_data an output delay of 0.310 ns (-max)
-and -4.043 ns (-min). The numbers move with every new layout, because they
+For example, smp_data at the slow corner reads an input delay of 8.5492 ns
+(-max) and 3.3908 ns (-min), and res_data an output delay of 1.0508 ns (-max)
+and -3.3908 ns (-min). The numbers move with every new layout, because they
 follow the block's own tree.
 
 The constraints keep three exceptions, each with a reason in the block's
@@ -133,7 +133,7 @@ south and north edges and on met3 on the west edge. Pins within a group are
 10.12 um apart on the south and north edges and 20.40 um apart on the west
 edge. The east edge has no pins. The groups are listed below in order from
 the west, or from the south on the west edge, with the centre coordinates of
-their first and last pins from the die's lower left corner (run route_5).
+their first and last pins from the die's lower left corner (run route_7).
 
 =====  ============================  =====  =====  ===========  ======================
 Edge   Group                         Pins   Layer  Order        Position
@@ -189,12 +189,12 @@ The block holds eight scan chains, stitched by location, which the macros do
 not join. Chain k runs from scan_in[k] to scan_out[k]. The chip shifts them
 at 25 MHz on scan_clk with scan_mode and scan_en at 1. In func mode scan_out
 carries the last flop of each chain and has no defined value. The chains of
-run route_5 are listed below.
+run route_7 are listed below.
 
 =======  ==========  =========================
 Chains   Clock tree  Length
 =======  ==========  =========================
-0 to 6   core_clk    1,899 to 1,900 flops each
+0 to 6   core_clk    1,891 to 1,892 flops each
 7        apb_clk     87 flops
 =======  ==========  =========================
 
@@ -209,9 +209,9 @@ the block's own IR analysis. The SRAM macros take their supplies (vccd1 and
 vssd1) from the block's grid.
 
 The analysis took 4 mW for each macro (32 mW in all) and the logic's power
-from the activity of the workload run, 139.1 mW in all at the typical corner.
+from the activity of the workload run, 141.5 mW in all at the typical corner.
 The static IR drop inside the block was 0.040% on VGND and 0.027% on VPWR on
-run route_5. The chip's drop up to the block's feed points adds to these
+run route_7. The chip's drop up to the block's feed points adds to these
 figures, and the two together must stay within the specification's 3%.
 
 ==============================================
@@ -266,17 +266,17 @@ one table against load, used for both the late and the early arrival.
 
 make handoff-readback reads every view back in a fresh session. It runs all
 three corners and fails on any disagreement. Its checks are listed below with
-the result of run route_5.
+the result of run route_7.
 
 =============================================================  =========================================================  =======================================
-Check                                                          Tolerance                                                  route_5
+Check                                                          Tolerance                                                  route_7
 =============================================================  =========================================================  =======================================
 stand-alone SDC: no sourced file, reference pin or variable    none                                                       pass, six files
 port slacks with the stand-alone SDC against the project SDC   1 ps at every port, both modes, three corners              pass, largest difference 0.1 ps
 LEF with the kit's technology and cell LEF                     loads, pins equal to the database within 5 nm              pass, 238 signal pins
 LEF pins on their edge, supplies on met5, obstructions         met1 to met4 obstructed, nothing on met5                   pass
 Liberty with the kit's Liberty in a one-instance netlist       loads, instance bound to the model                         pass
-setup and hold at nine named inputs against flat timing        1% or 5 ps, whichever is larger                            pass, within 0.1 ps at every corner
+setup and hold at nine named inputs against flat timing        1% or 5 ps, whichever is larger                            pass, under 0.05 ps at every corner
 clock-to-output at seven named outputs against flat timing     1% or 5 ps, whichever is larger                            pass, within 0.2 ps at every corner
 =============================================================  =========================================================  =======================================
 
@@ -284,26 +284,27 @@ Flat timing here is the final database with the corner's SPEF and the
 written SDC of the func mode, without derate or uncertainty, with the clock
 ports ideal and the named ports at zero delay and no external load, as the
 models were written. The model figures come from the same constraints on a
-netlist of one bolan_rrx instance. The read-back of run route_5 is listed
+netlist of one bolan_rrx instance. The read-back of run route_7 is listed
 below at the slow corner.
 
-================  ===============  ==========  ==========  ========
-Port              Arc              Liberty     flat        diff
-================  ===============  ==========  ==========  ========
-smp_data[0]       setup            -1.886 ns   -1.886 ns    0.0 ps
-smp_data[0]       hold              2.158 ns    2.158 ns    0.0 ps
-rpt_ready         setup            -0.259 ns   -0.259 ns    0.0 ps
-apb_pwdata[31]    hold             -0.686 ns   -0.686 ns    0.0 ps
-smp_ready         clock to output   6.852 ns    6.852 ns    0.0 ps
-res_data[31]      clock to output   6.953 ns    6.953 ns   -0.1 ps
-rpt_data[63]      clock to output   7.760 ns    7.760 ns    0.0 ps
-apb_prdata[0]     clock to output   3.957 ns    3.956 ns    0.2 ps
-================  ===============  ==========  ==========  ========
+================  ===============  ===========  ===========  ========
+Port              Arc              Liberty      flat         diff
+================  ===============  ===========  ===========  ========
+smp_data[0]       setup            -0.8554 ns   -0.8554 ns    0.0 ps
+smp_data[0]       hold              1.1181 ns    1.1181 ns    0.0 ps
+rpt_ready         setup             0.5025 ns    0.5025 ns    0.0 ps
+apb_pwdata[31]    hold             -0.2901 ns   -0.2901 ns    0.0 ps
+smp_ready         clock to output   5.3584 ns    5.3584 ns    0.0 ps
+res_data[31]      clock to output   6.1671 ns    6.1673 ns   -0.2 ps
+rpt_data[63]      clock to output   6.4960 ns    6.4959 ns    0.1 ps
+apb_prdata[0]     clock to output   3.6232 ns    3.6232 ns    0.0 ps
+================  ===============  ===========  ===========  ========
 
 The models are written with no external load on the outputs. Written with
-the constraints' 20 fF in place, the clock-to-output arcs of run route_5 read
-13 to 76 ps later than flat timing, because the arcs already held the 20 fF
-and the chip's load came on top of it.
+the constraints' 20 fF in place, the clock-to-output arcs would read later
+than flat timing, because the arcs would already hold the 20 fF and the
+chip's load would come on top of it. That load case was not measured on
+route_7.
 
 The following were not checked on the hand-off. The GDS was copied from the
 flow and was not read back, and the block's DRC and LVS come from the
@@ -331,5 +332,5 @@ make checks              the per-region clock report and the project's other che
 make signoff             the block from a clean checkout, views, read-back and sign-off
 =======================  ===================================================================
 
-make handoff-views took about ten minutes on the final database of run
-route_5, and make handoff-readback about seven.
+make handoff-views took about nine minutes on the final database of run
+route_7, and make handoff-readback about seven.

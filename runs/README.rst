@@ -38,6 +38,10 @@ route_3   as cts_3                      congestion allowed        global route  
 route_4   as cts_3, this record         3 rounds in antenna step  global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
 route_5   6463df4 (803cd6e flow)        pin edges, met3 reserve   sign-off          -0.22 ns  -0.30 ns   -0.23 ns  0         0    986,058 um2, 50.0%
 route_6   6463df4 (28d726d flow)        clock budget, margins     sign-off          +0.24 ns  0          +0.07 ns  0         0    1,027,757 um2, 50.6%
+cts_7a    6463df4 (clone of 936ef9a)    leaf copies, one round    clock tree        -         -          -         -         -    25 register pins over 0.15 ns
+cts_7b    as cts_7a                     copies, three rounds      clock tree        -         -          -         -         -    0 over, window 0.2 ns later
+cts_7c    as cts_7a                     moves on upper levels     clock tree        -         -          -         -         -    5 over, skew 0.575 ns
+route_7   6463df4 (f8f7a2f flow)        cts_7c, five rounds       sign-off          +0.37 ns  0          +0.03 ns  0         0    1,034,274 um2, 50.7%
 ========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -66,4 +70,9 @@ of the proof against the RTL, the clock tree built to a budget with the
 trial trees that chose it, the scan and test-mode nets, the repair margins
 and corners, the second whole sign-off (signoff_route6.txt, signoff.csv),
 the clock report (clock_report_route6.md) and the trial of the repair on
-the routed database. layout_routed.png shows route_6.
+the routed database. r07_release.rst covers the release build route_7:
+the split clock leaves with the tree-stage trials cts_7a to cts_7c (figures
+at the slow corner on placement parasitics, clock gates left out), routing,
+the sign-off (signoff_route7.txt, signoff.csv), the clock report
+(clock_report_route7.md), the hand-off views and the repair on the final
+database. layout_routed.png shows route_7.
