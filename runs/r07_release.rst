@@ -158,17 +158,43 @@ under [[rebuilt]]; the sign-off's rebuilt check passed 5 of 5.
 6 Repair on the final database
 ==============================
 
-make eco (flow/eco.tcl and flow/eco_route.tcl) ran once, on route_6's
-final database, four threads, 63 minutes. Its detailed route stopped twice
-on DRT-1231 (RESET_B of u_corr/gen_lane[49].u_lane/chip_mark[1] and of
-u_ctl/u_regs/floor_held[23]); each time the wires of the 46 to 49 nets
-around the pin were destroyed and the next round, in a fresh session,
-routed clean (0 violations, 0 antenna nets after one antenna round). On
-its own extracted timing the repair took the slow-corner slew pins from
-157 to 46, leaving three drivers with no larger size; setup and hold were
-unchanged. Neither its report and GDS steps nor the sign-off ran on it,
-the router moved the wires of three trunk nets that the stage did not
-destroy, and the stage did not run on route_7.
+make eco (flow/eco.tcl and flow/eco_route.tcl) ran twice. On route_6's
+final database (four threads, 63 minutes) its detailed route stopped twice
+on DRT-1231, at RESET_B of u_corr/gen_lane[49].u_lane/chip_mark[1] and of
+u_ctl/u_regs/floor_held[23]. Each time the wires of the 46 to 49 nets
+around the pin were destroyed, and the next round, in a fresh session,
+routed clean. Its own timing took the slow-corner slew pins from 157 to
+46. Neither the report and GDS steps nor the sign-off ran on that result.
+
+On route_7's final database (ten threads, 32:51 with the report and GDS)
+one DRT-1231 round (80 nets around two RESET_B pins) preceded a clean
+route, and one antenna round with 41 diodes followed. Its own timing, with
+the flow's constraints, took the slow-corner slew pins from 141 to 38. The
+sign-off's electrical, slack, routing and antenna checks on the result
+(`--only`, its own output folder) show that the stage is not fit for the
+flow yet.
+
+===================================  ================  ================
+Sign-off figure                      route_7           route_7 with eco
+===================================  ================  ================
+slew pins over, slow / typical       140 / 18          74 / 31
+drivers over capacitance, slow       1                 7
+setup slack, func, slow              +0.369 ns         -0.732 ns
+hold slack, fast                     +0.033 ns         -0.008 ns
+open nets                            0                 2
+antenna                              pass              pass
+===================================  ================  ================
+
+The two open nets are the trunk's clock_branch_ctl_drive_net and
+clock_branch_win_drive_net, with met3 and met4 minimum-area violations on
+them: the stage holds the trunk's non-default-rule nets and never destroys
+their wires, but the router moved them, as it did on route_6. The setup
+miss (u_regen/u_product_i/data_q[17] to carry_q[31]) and the new
+capacitance misses lie in u_regen/u_product_i, where the stage upsized
+drivers; their cause was not analysed. The stage's own timing read the
+flow's SDC, not the sign-off's, and showed neither (runs/signoff_route7_eco.txt). make eco
+stays outside make signoff until it keeps the trunk's wires and checks its
+own result against the sign-off's constraints.
 
 7 Release run
 =============

@@ -26,7 +26,7 @@ Misses of release 1.0 (signoff/pending holds each with its figure):
 
 | Item | Limit | route_7 | Best run | Cause |
 |------|-------|---------|----------|-------|
-| Slew, sign-off electrical | 1.0 ns | 140 pins slow (worst 3.23 ns), 18 typical | 140 (route_7) | the repairs end at global routing, and the extracted wires are longer; make eco, the repair on the final database, routed route_6 clean but left 46 of 157 pins on its own timing and is not part of make signoff |
+| Slew, sign-off electrical | 1.0 ns | 140 pins slow (worst 3.23 ns), 18 typical | 140 (route_7) | the repairs end at global routing, and the extracted wires are longer; make eco, the repair on the final database, took route_7 to 74 but opened two trunk nets and broke setup, so it is not part of make signoff |
 | Capacitance, sign-off electrical | Liberty | u_regen/u_product_i/_2170_, 60.3 fF against 26.56 fF | 0 (route_6) | as above |
 | core_clk insertion delay, slow | 3.5 ns | 4.78 ns | 4.24 ns (route_6) | four tree levels below the correlator's gate at 0.42 to 0.75 ns each; the window tree's latest pin |
 | core_clk skew, slow | 0.6 ns | 1.302 ns | 0.864 ns (route_6) | the spread inside the window tree (1.23 ns) and the ungated tree (0.75 ns); the region means lie within 0.42 ns |
@@ -78,11 +78,12 @@ these items are open or limited:
   cycles before the overwrite deadline (run record R02).
 - The detailed route of route_7 needed four antenna rounds (141, 8, 2 and 1
   nets) after the antenna repair at global routing (route_6: one).
-- make eco ran only on route_6, and neither its report and GDS steps nor the
-  sign-off ran on its result. The router moved the wires of three trunk nets
-  that the stage did not destroy, and whether they keep their non-default
-  rule was not checked. Its DRT-1231 retry fired on real input; its failure
-  paths were never seen to fire.
+- make eco is not fit for the flow yet. On route_7 it took the sign-off's
+  slow-corner slew pins from 140 to 74 but left two trunk nets open
+  (clock_branch_ctl_drive_net, clock_branch_win_drive_net), seven drivers
+  over capacitance and setup at -0.732 ns behind the drivers it upsized in
+  u_regen/u_product_i (run record R07). Its DRT-1231 retry fired on real
+  input; its failure paths were never seen to fire.
 - Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
   control), both equivalent in the whole design. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
