@@ -4,10 +4,11 @@
 # ----------------------------------------------------------------------------
 
 # The synchronizer nets stay dont_touch through placement, tree and timing
-# repair, so that no buffer enters them. No buffering step follows here, and
-# a diode changes no logic, so they are released for the antenna repairs
-# after global and detailed routing (the repair stopped on one with
-# ODB-0373).
+# repair, so that no buffer enters them. A diode changes no logic, so they
+# are released for the antenna repairs after global and detailed routing
+# (the repair stopped on one with ODB-0373), and held again for the repair
+# that follows the diodes here.
+set block [ord::get_db_block]
 set released {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -27,3 +28,84 @@ grt::set_congestion_iterations 3
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+
+# ============================================================================
+# Repair with the diodes in place
+# ============================================================================
+
+# The diodes come after the step's repair and load their nets with their own
+# wires, since the placer puts them beside the gate where room is left: on
+# route_7, a 490 um net to one mux input carried 33 diodes and 187 fF of
+# wire, and 74 diode pins ended over the slow corner's 1.0 ns. So the nets
+# are repaired again with the diodes and the global routes, at the margins of
+# global_route_setup.tcl. The synchronizer nets are held again meanwhile.
+foreach name $released {
+    [$block findNet $name] setDoNotTouch 1
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# repair_design passes over nets whose driver is constant in the timing
+# graph. Hierarchical synthesis leaves logic behind constant module ports
+# (tie cells in u_ctl/u_epoch drive gates in u_corr), and the sign-off holds
+# those nets to the slew limit too: on route_7, u_corr/_2348_/X (and4b_1)
+# reached 1.79 ns. Each such net over the margin is repaired on its own.
+set slew_target [expr {1.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set constant_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$driver_pin eq "NULL" || [sta::pin_sim_logic_value $driver_pin] eq "X"} {
+        continue
+    }
+    if {[string match "*conb_1" [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set worst 0.0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        if {$sta_pin eq "NULL"} {
+            continue
+        }
+        foreach vertex [$sta_pin vertices] {
+            if {$vertex eq "NULL"} {
+                continue
+            }
+            foreach edge {rise fall} {
+                set worst [expr {max($worst, [sta::time_sta_ui [$vertex slew $edge max]])}]
+            }
+        }
+    }
+    if {$worst > $slew_target} {
+        lappend constant_nets [list [$net getName] $worst]
+    }
+}
+foreach item $constant_nets {
+    lassign $item name worst
+    utl::info FLW 971 [format "Constant net %s: %.3f ns at the slowest load, repaired on its own" $name $worst]
+    rsz::repair_net_cmd [get_nets $name] 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+}
+
+global_route -start_incremental
+source [file join [file dirname [info script]] legalize.tcl]
+detailed_placement
+global_route -end_incremental
+
+# Diodes for the nets that the repair changed
+foreach name $released {
+    [$block findNet $name] setDoNotTouch 0
+}
+repair_antennas -iterations 3 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -digits 3
