@@ -37,12 +37,24 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 # wires, since the placer puts them beside the gate where room is left: on
 # route_7, a 490 um net to one mux input carried 33 diodes and 187 fF of
 # wire, and 74 diode pins ended over the slow corner's 1.0 ns. So the nets
-# are repaired again with the diodes and the global routes, at the margins of
+# are repaired again with the diodes in place, at the margins of
 # global_route_setup.tcl. The synchronizer nets are held again meanwhile.
 foreach name $released {
     [$block findNet $name] setDoNotTouch 1
 }
-estimate_parasitics -global_routing
+# The repair reads the placement's parasitics. From the global routes it
+# stopped on nets that the diodes leave marked invalid (EST-0104,
+# inconsistent parasitics state, in a trial of the global routing step), and
+# on a copy of route_7's database, whose routes came from a guide file
+# written before the diodes, on a net whose routes reached one of its two
+# pins (RSZ-0074). The
+# placement's wires read lower than the extracted ones (u_regen/net18672,
+# with 33 diodes: 119 fF against 187 fF), which the 50% margin covers. The
+# incremental route starts first, so that it routes every net that the
+# repair makes or changes, and only those: a full route of the copy moved
+# enough wires for 1,231 new antenna violations.
+estimate_parasitics -placement
+global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # repair_design passes over nets whose driver is constant in the timing
@@ -95,7 +107,6 @@ foreach item $constant_nets {
     rsz::repair_net_cmd [get_nets $name] 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 }
 
-global_route -start_incremental
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement
 global_route -end_incremental
