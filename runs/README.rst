@@ -42,6 +42,13 @@ cts_7a    6463df4 (clone of 936ef9a)    leaf copies, one round    clock tree    
 cts_7b    as cts_7a                     copies, three rounds      clock tree        -         -          -         -         -    0 over, window 0.2 ns later
 cts_7c    as cts_7a                     moves on upper levels     clock tree        -         -          -         -         -    5 over, skew 0.575 ns
 route_7   6463df4 (f8f7a2f flow)        cts_7c, five rounds       sign-off          +0.37 ns  0          +0.03 ns  0         0    1,034,274 um2, 50.7%
+cts_8a    6463df4 (clone of 936ef9a)    repeaters, every net      clock tree        -         -          -         -         -    stopped, free branch 4.80 ns
+cts_8b    as cts_8a                     four loads, all moved     clock tree        -         -          -         -         -    latest 4.65 ns, skew 0.584 ns
+cts_8c    as cts_8a                     over 500 um, apb left     clock tree        -         -          -         -         -    stopped, free branch 4.64 ns
+cts_8e    as cts_8a                     far loads only            clock tree        -         -          -         -         -    latest 4.47 ns, skew 0.596 ns
+grt_8     as route_7 (6756d7d flow)     repair after diodes       global route      -         -          -         0         -    stopped (EST-0104)
+grt_8b    as route_8                    second pass, global RC    global route      -         -          -         0         -    71 slew pins (251 before)
+route_8   6463df4 (9c3581d flow)        cts_8e, make signoff      sign-off          +0.07 ns  0          +0.03 ns  0         0    1,045,370 um2, 50.9%
 ========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -75,4 +82,11 @@ the split clock leaves with the tree-stage trials cts_7a to cts_7c (figures
 at the slow corner on placement parasitics, clock gates left out), routing,
 the sign-off (signoff_route7.txt, signoff.csv), the clock report
 (clock_report_route7.md), the hand-off views and the repair on the final
-database. layout_routed.png shows route_7.
+database. layout_routed.png shows route_7. r08_clean_build.rst covers
+route_8, the first build by one make signoff: the repeaters on far clock
+level nets with the tree-stage trials cts_8a to cts_8e (figures at the slow
+corner on placement parasitics), the repair after the antenna diodes with
+the global-routing trials grt_8 and grt_8b (slew pins at the slow corner on
+the router's parasitics), the sign-off (signoff_route8.txt, signoff.csv)
+and the clock report (clock_report_route8.md). layout_route8.png shows
+route_8.

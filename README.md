@@ -38,8 +38,8 @@ only the tree step's hooks), and the views, their read-back, the sign-off
 and the own checks at 96a65fd. The stages ran one after another, not as one
 `make signoff` (run record R07). `signoff run --record` ended SIGNOFF FAIL
 with 27 checks passed, electrical open and clocks failed only on a pending
-row with nothing left to cover, since removed (runs/signoff_route7.txt,
-runs/signoff.csv). `signoff run --release` ended SIGNOFF FAIL with 28
+row with nothing left to cover, since removed (runs/signoff_route7.txt;
+runs/signoff.csv held this record until route_8). `signoff run --release` ended SIGNOFF FAIL with 28
 passed; it failed electrical, as a release allows no open item, and clocks
 on the same pending row. The own checks pass except the clock report
 (runs/clock_report_route7.md).
@@ -65,6 +65,40 @@ LEF against the pin table, and the Liberty's setup, hold and clock-to-output
 at named ports against flat timing. doc/integration.rst gives the figures
 that chip integration needs.
 
+## Latest build, route_8
+
+Run route_8 (run record R08) is the first build of the level by one `make
+signoff` in a fresh clone, and it is **not signed off** either. It is not a
+release: release/ still holds route_7's views, so the sign-off's rebuilt
+check fails on route_8 (2 of 5: the three Liberty files differ), as it
+must while the flow changes. The run started at commit 6756d7d; the
+clone was moved to commit 9c3581d, which mends only
+flow/antenna_repair.tcl, during the tree step and before the global routing
+step read that file.
+
+`signoff run --record` on route_8 ended SIGNOFF FAIL with 27 checks
+passed: electrical open and rebuilt failed (runs/signoff_route8.txt;
+runs/signoff.csv now holds route_8's record). Setup slack is +0.073 ns
+and hold slack +0.031 ns. Against route_7:
+
+| Figure | route_7 | route_8 |
+|--------|---------|---------|
+| Slew pins over 1.0 ns, slow / typical | 140 / 18 | 373 / 71 (open) |
+| Drivers over capacitance | 1 | 0 |
+| Clock slew, slow, clock report | 1.655 ns (miss) | 0.981 ns (pass) |
+| core_clk insertion delay, slow | 4.78 ns | 4.94 ns (miss) |
+| core_clk skew, slow | 1.302 ns | 1.135 ns (miss) |
+
+flow/clock_repeat.tcl (repeaters for far loads of the tree builder's
+level nets) brought the clock slew under its limit and the skew down; the
+insertion delay rose, since one repeater serves two groups of far loads 450
+um apart. The repair that flow/antenna_repair.tcl now runs after the
+antenna diodes reads the placement's parasitics, which read the
+diode-laden nets under the margin, and the antenna rounds after it and
+after the detailed route (430 diodes) added more: 307 of the 373 slow pins
+are diode pins (run record R08). No clock pin and none of route_7's
+constant-driven nets is over the limit now.
+
 ## Status
 
 The RTL is frozen at commit 6463df4 (specification, section 1.3) and the die
@@ -77,7 +111,9 @@ these items are open or limited:
   stays at 64, the smallest value at which four rounds end at least 2,000
   cycles before the overwrite deadline (run record R02).
 - The detailed route of route_7 needed four antenna rounds (141, 8, 2 and 1
-  nets) after the antenna repair at global routing (route_6: one).
+  nets) after the antenna repair at global routing (route_6: one), and
+  route_8's three (150, 17 and 1 nets, 430 diodes). No repair follows
+  those diodes.
 - make eco is not fit for the flow yet. On route_7 it took the sign-off's
   slow-corner slew pins from 140 to 74 but left two trunk nets open
   (clock_branch_ctl_drive_net, clock_branch_win_drive_net), seven drivers
