@@ -22,7 +22,8 @@ skew and clock slew at the slow corner. Every other check of the sign-off
 passes, in the func and shift modes at the slow, typical and fast corners,
 setup and hold among them.
 
-Misses of release 1.0 (signoff/pending holds each with its figure):
+Misses of release 1.0 (signoff/pending holds the items still open, with
+the figures of route_8, the latest build; the clock slew passes there):
 
 | Item | Limit | route_7 | Best run | Cause |
 |------|-------|---------|----------|-------|
