@@ -68,8 +68,9 @@ finish: route
 	$(ORFS) finish
 
 # Repair on the final database with extracted wires, as a variant of its
-# own (build/flow/results/sky130hd/bolan_rrx/eco/). It is not yet part of
-# make signoff, whose views and sign-off read the base variant.
+# own (build/flow/results/sky130hd/bolan_rrx/eco/). Its 6_final.odb and GDS
+# are the block's final results: the views, the sign-off and the project's
+# checks read them.
 eco: finish
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
@@ -95,13 +96,14 @@ picture: place
 
 HANDOFF := build/handoff
 CHECKS  := build/checks
-FINAL   := $(RESULTS)/6_final.odb
+ECO_RESULTS := build/flow/results/sky130hd/$(DESIGN)/eco
+FINAL   := $(ECO_RESULTS)/6_final.odb
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 OPENROAD        := openroad -threads 4 -exit -no_init -no_splash
 
-handoff: finish
+handoff: eco
 	$(MAKE) handoff-views
 
 # SPEF, Liberty, LEF and netlist, one corner a session; then the
@@ -119,7 +121,7 @@ handoff-views:
 	    done; \
 	done
 	ODB=$(FINAL) OUT=$(HANDOFF)/$(DESIGN).pins.csv $(OPENROAD) scripts/pin_order.tcl
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 
 # Each view read back in a fresh session: the written SDC against the
 # project's at every port, then LEF and Liberty with the kit's views against

@@ -98,6 +98,8 @@ export PLACE_DENSITY          = 0.55
 # that extraction adds; global routing raises the margins to 50% for the
 # antenna diodes (global_route_setup.tcl)
 export SLEW_MARGIN            = 30
+# Slew margin of the repair on the final database (flow/eco.tcl)
+export ECO_SLEW_MARGIN        = 20
 export CAP_MARGIN             = 30
 
 # The stock choice of port buffer is a delay cell

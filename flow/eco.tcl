@@ -37,6 +37,11 @@ proc eco_extract {database} {
     set script $::eco_dir/eco_extract.tcl
     set channel [open $script w]
     puts $channel "read_db {$database}"
+    # Resistance of one cut, ohms, as the kit's nominal technology LEF and
+    # the sign-off's extraction give them; the flow's platform LEF has none
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        puts $channel "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
     foreach {corner side} $::rules_of {
         set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$side.calibre
         if {![file readable $rules]} {
@@ -155,66 +160,139 @@ utl::info FLW 984 "[llength $held] synchronizer nets, [llength $trunk_nets] trun
 source [file join [file dirname [info script]] global_route_setup.tcl]
 global_route -start_incremental
 
-# Sign-off holds slew to 1.0 ns on the extracted wires; a margin of 20%
-# leaves room for the few nets that the detailed router lengthens
-repair_design -slew_margin 20 -cap_margin 20
-eco_step "repair_design"
-eco_slack "After repair_design"
+# The sign-off holds every pin to the SDC's 1.0 ns slew on the extracted
+# wires. On route_8, 373 slow-corner pins lay over it on 23 nets, most of
+# them repair buffers (buf_4 to buf_6) that lead a 500 um run to one mux
+# input, with up to 46 antenna diodes and 2,100 um of wire on the net. Each
+# such driver is stepped up its cell family until the net's slowest pin is
+# under the target on the same extracted net; a trial on route_8's final
+# database with the sign-off's parasitics found 3 of 76 nets still over
+# 0.8 ns at the largest size, and none over 1.0 ns but two. A general
+# repair_design (route_7's ECO) reads wire-load estimates for each net it
+# changes (EST-0027), buffered and resized 10 times as many cells, and lost
+# setup in u_regen/u_product_i. Clock nets and held cells are left alone.
+set slew_limit  1.0
+set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 
-# repair_design sizes a changed net on wire-load estimates (EST-0027), so a
-# driver can stay too weak for its extracted wire. The driver of every pin
-# still over the limit is stepped up within its cell family, one size a
-# pass, and timed again on the same extracted net.
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || [[[$pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        if {$sta_pin eq "NULL"} {
+            continue
+        }
+        set slew [get_property $sta_pin slew_max]
+        if {![string is double -strict $slew]} {
+            utl::error FLW 979 "No slew for [[$pin getInst] getName]/[[$pin getMTerm] getName]: '$slew'"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+# Sizes of each family, without the platform's dont-use cells
+proc usable {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
 set sizes [dict create]
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[regexp {^(.+)_([0-9]+)$} [$master getName] -> family size]} {
+        if {[regexp {^(.+)_([0-9]+)$} [$master getName] -> family size] && [usable [$master getName]]} {
             dict lappend sizes $family $size
         }
     }
 }
-for {set pass 1} {$pass <= 4} {incr pass} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set drivers [dict create]
-    set unmatched 0
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> path]} {
-            continue
-        }
-        set inst [$block findInst [string range $path 0 [expr {[string last / $path] - 1}]]]
-        if {$inst eq "NULL"} {
-            incr unmatched
-            continue
-        }
-        set pin [$inst findITerm [string range $path [expr {[string last / $path] + 1}] end]]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-            continue
-        }
-        set driver [[$pin getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            dict set drivers [[$driver getInst] getName] [$driver getInst]
-        }
+
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} {
+        continue
     }
-    set upsized 0
-    dict for {name inst} $drivers {
-        if {[$inst isDoNotTouch] || ![regexp {^(.+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
-            continue
-        }
+    set worst [net_worst_slew $net]
+    if {$worst > $slew_target} {
+        lappend slow_nets [list $net $worst]
+    }
+}
+utl::info FLW 978 "[llength $slow_nets] nets with a pin over [format %.2f $slew_target] ns"
+
+set upsized 0
+set still_over {}
+foreach entry $slow_nets {
+    lassign $entry net before_slew
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set now $before_slew
+    if {![$inst isDoNotTouch] && [regexp {^(.+)_([0-9]+)$} $master -> family size]} {
         set larger [lsort -integer [lmap candidate [dict get $sizes $family] {
             expr {$candidate > $size ? $candidate : [continue]}
         }]]
-        if {$larger ne ""} {
-            $inst swapMaster [[ord::get_db] findMaster ${family}_[lindex $larger 0]]
+        foreach candidate $larger {
+            $inst swapMaster [[ord::get_db] findMaster ${family}_$candidate]
+            set now [net_worst_slew $net]
+            if {$now < $slew_target} {
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $master} {
             incr upsized
         }
     }
-    utl::info FLW 988 "Upsizing pass $pass: [dict size $drivers] drivers of slow pins, $upsized upsized, $unmatched pins not found"
-    if {$upsized == 0} {
-        break
+    utl::info FLW 977 [format "%-44s %-26s %.3f ns -> %-26s %.3f ns" [$net getName] \
+        $master $before_slew [[$inst getMaster] getName] $now]
+    if {$now > $slew_limit} {
+        lappend still_over [$net getName]
     }
 }
+utl::info FLW 976 "$upsized drivers upsized; [llength $still_over] nets still over $slew_limit ns: [join $still_over {, }]"
+
+# A net still over the limit at its largest driver is split: its antenna
+# diodes are removed and a buffer goes halfway between the driver and its
+# loads. On route_8 the three such nets each led one mux4 input 530 to 650
+# um away and carried 33 to 46 diodes, whose detours gave them 2,100 to
+# 2,450 um of wire. Each half is routed afresh, and the routing rounds of
+# eco_route.tcl give each the diodes that its own route needs.
+set split_cell sky130_fd_sc_hd__buf_8
+set diodes_removed 0
+foreach name $still_over {
+    set net [$block findNet $name]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            odb::dbInst_destroy $inst
+            incr diodes_removed
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+        incr loads
+    }
+    if {$loads == 0} {
+        utl::error FLW 975 "The net $name has no load but diodes"
+    }
+    set x [ord::dbu_to_microns [expr {round(($driver_x + $load_x / $loads) / 2.0)}]]
+    set y [ord::dbu_to_microns [expr {round(($driver_y + $load_y / $loads) / 2.0)}]]
+    set buffer [insert_buffer -net $name -buffer_cell $split_cell -location [list $x $y] \
+                    -buffer_name eco_split -net_name eco_split_net]
+    utl::info FLW 974 [format "Net %s split by %s at (%.1f, %.1f) um" $name [get_full_name $buffer] $x $y]
+}
+utl::info FLW 973 "[llength $still_over] nets split, $diodes_removed antenna diodes removed"
+
 eco_step "driver upsizing"
 eco_slack "After driver upsizing"
 
@@ -337,6 +415,39 @@ proc destroy_wires {nets} {
     return $count
 }
 set destroyed [destroy_wires [dict values $changed_nets]]
+
+# The antenna repair names its diodes ANTENNA_1, ANTENNA_2 and so on from the
+# first number not in use, and takes every later number as free: after a
+# gap, the next diode's name is taken and the repair stops with a
+# segmentation fault (trial of this stage on route_8). The diodes with the
+# highest numbers move into the gaps, so that the numbers run without one.
+set diode_numbers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+        lappend diode_numbers $number
+    }
+}
+set diode_numbers [lsort -integer $diode_numbers]
+set diode_count [llength $diode_numbers]
+set gaps {}
+set expected 1
+foreach number $diode_numbers {
+    for {} {$expected < $number} {incr expected} {
+        lappend gaps $expected
+    }
+    set expected [expr {$number + 1}]
+}
+set renamed 0
+foreach gap $gaps {
+    set highest [lindex $diode_numbers end]
+    if {$highest < $gap} {
+        break
+    }
+    [$block findInst ANTENNA_$highest] rename ANTENNA_$gap
+    set diode_numbers [lrange $diode_numbers 0 end-1]
+    incr renamed
+}
+utl::info FLW 972 "$diode_count antenna diodes, $renamed renamed into [llength $gaps] gaps in their numbers"
 utl::info FLW 983 "ECO: $new_cells new, $resized resized, $moved moved and $removed removed cells; wires of $destroyed nets destroyed"
 
 grt::set_allow_congestion 1

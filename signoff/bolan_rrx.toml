@@ -15,8 +15,9 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/results/sky130hd/bolan_rrx/base/1_2_yosys.v"
-odb   = "$flow/results/sky130hd/bolan_rrx/base/6_final.odb"
-gds   = "$flow/results/sky130hd/bolan_rrx/base/6_final.gds"
+# The repair on the final database (make eco) writes the final results
+odb   = "$flow/results/sky130hd/bolan_rrx/eco/6_final.odb"
+gds   = "$flow/results/sky130hd/bolan_rrx/eco/6_final.gds"
 
 # ============================================================================
 # Modes
