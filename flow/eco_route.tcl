@@ -162,9 +162,10 @@ foreach net $trunk_nets {
     dict set trunk_fixed [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
     utl::info FLW 966 "Trunk net [$net getName] held as FIXED, [llength $rects] patches"
 }
-# The DEF of the copies equals the original's but for the wire type
+# The DEF of the copies equals the original's but for the wire type (the
+# original may be FIXED already, as after an earlier run of the stage)
 dict for {name text} [trunk_def $trunk_names] {
-    if {[string map {" FIXED " " ROUTED "} $text] ne [dict get $trunk_text $name]} {
+    if {[string map {" FIXED " " ROUTED "} $text] ne [string map {" FIXED " " ROUTED "} [dict get $trunk_text $name]]} {
         utl::error FLW 960 "The DEF of the FIXED copy of $name differs from the original's"
     }
 }
