@@ -49,6 +49,11 @@ cts_8e    as cts_8a                     far loads only            clock tree    
 grt_8     as route_7 (6756d7d flow)     repair after diodes       global route      -         -          -         0         -    stopped (EST-0104)
 grt_8b    as route_8                    second pass, global RC    global route      -         -          -         0         -    71 slew pins (251 before)
 route_8   6463df4 (9c3581d flow)        cts_8e, make signoff      sign-off          +0.07 ns  0          +0.03 ns  0         0    1,045,370 um2, 50.9%
+eco_8a    as route_8 (9bd87ae flow)     make eco, upsize, split   ECO route         -         -          -         -         -    stopped (segfault)
+eco_8b    as eco_8a                     ANTENNA_N gaps closed     ECO route         -         -          -         -         0    stopped, trunk rerouted
+eco_8c    as eco_8a                     trunk as special nets     ECO route         -         -          -         -         0    stopped (DRT-0300)
+eco_8     route_8 (9bd87ae flow)        trunk wires FIXED         sign-off --only   +0.11 ns  0          +0.03 ns  0         0    35 slew pins (373 before)
+eco_8r2   as eco_8 (b2aa032 flow)       second pass of make eco   ECO route         -         -          -         -         -    cut in its route
 ========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -89,4 +94,9 @@ corner on placement parasitics), the repair after the antenna diodes with
 the global-routing trials grt_8 and grt_8b (slew pins at the slow corner on
 the router's parasitics), the sign-off (signoff_route8.txt, signoff.csv)
 and the clock report (clock_report_route8.md). layout_route8.png shows
-route_8.
+route_8. r09_eco.rst covers make eco, the repair on the final
+database as a stage of the flow: the trials eco_8a to eco_8c, eco_8 and
+its sign-off (electrical, slack, clocks, routing and antenna with --only;
+the run with --record was cut when the machine stopped), the clock report
+(clock_report_eco8.md) and the cut trial eco_8r2. layout_eco8.png shows
+eco_8.

@@ -10,40 +10,51 @@ hardened level in sky130 (sky130_fd_sc_hd and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) at an 82.5 MHz core clock, built
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout, run route_7](runs/layout_routed.png)
+![routed layout, run eco_8](runs/layout_eco8.png)
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Its build, run route_7 (run record R07),
-ends SIGNOFF FAIL: the sign-off finds 140 pins over the 1.0 ns slew limit at
-the slow corner and 18 at the typical, and one driver over its capacitance
-limit, and the project's clock report misses the core_clk insertion delay,
-skew and clock slew at the slow corner. Every other check of the sign-off
-passes, in the func and shift modes at the slow, typical and fast corners,
-setup and hold among them.
+Release 1.0 is **not signed off**. Its build is run eco_8: run route_8,
+the first build of the level by one `make signoff` in a fresh clone (run
+record R08), followed by `make eco`, the repair on the final database (run
+record R09), which `make signoff` now runs after the finish stage.
+`signoff run --only electrical,slack,clocks,routing,antenna` on eco_8
+passed slack, clocks, routing and antenna and left electrical open; the
+whole sign-off with --record did not complete (below). Electrical stays open: 35
+pins over the 1.0 ns slew limit at the slow corner, 11 at the typical and
+3 at the fast, and four drivers over their capacitance limit (route_8:
+373, 71 and 0 pins, no driver). The project's clock report misses the
+core_clk insertion delay and skew at the slow corner. Every other check of
+the sign-off passes, in the func and shift modes at the slow, typical and
+fast corners, setup and hold among them, as far as they ran.
 
-Misses of release 1.0 (signoff/pending holds the items still open, with
-the figures of route_8, the latest build; the clock slew passes there):
+Misses of release 1.0 (signoff/pending holds the items still open):
 
-| Item | Limit | route_7 | Best run | Cause |
-|------|-------|---------|----------|-------|
-| Slew, sign-off electrical | 1.0 ns | 140 pins slow (worst 3.23 ns), 18 typical | 140 (route_7) | the repairs end at global routing, and the extracted wires are longer; make eco, the repair on the final database, took route_7 to 74 but opened two trunk nets and broke setup, so it is not part of make signoff |
-| Capacitance, sign-off electrical | Liberty | u_regen/u_product_i/_2170_, 60.3 fF against 26.56 fF | 0 (route_6) | as above |
-| core_clk insertion delay, slow | 3.5 ns | 4.78 ns | 4.24 ns (route_6) | four tree levels below the correlator's gate at 0.42 to 0.75 ns each; the window tree's latest pin |
-| core_clk skew, slow | 0.6 ns | 1.302 ns | 0.864 ns (route_6) | the spread inside the window tree (1.23 ns) and the ungated tree (0.75 ns); the region means lie within 0.42 ns |
-| Clock slew, slow, every clock input pin | 1.0 ns | 1.655 ns at 24 pins | 0.93 ns (route_6) | a window tree level net 700 to 1,000 um long, with one more leaf load on route_7 |
+| Item | Limit | eco_8 | Best run | Cause |
+|------|-------|-------|----------|-------|
+| Slew, sign-off electrical | 1.0 ns | 35 pins slow (worst 2.768 ns), 11 typical, 3 fast | 35 (eco_8) | the ECO's detailed router rerouted nets it was not asked to, with detours of up to 1,100 um through the congested u_regen region, and three upsized gates moved; route_8's 373 pins lay on 23 nets, whose drivers the stage upsized or split |
+| Capacitance, sign-off electrical | Liberty | 4 drivers slow, worst u_est/strm_base[15] 212.7 fF against 115.4 fF | 0 (route_6, route_8) | the same detours |
+| core_clk insertion delay, slow | 3.5 ns | 4.949 ns | 4.24 ns (route_6) | four tree levels below the correlator's gate at 0.42 to 0.75 ns each; the window tree's latest pin, whose leaf a repeater 450 um away serves |
+| core_clk skew, slow | 0.6 ns | 1.139 ns | 0.864 ns (route_6) | the spread inside the window tree and the ungated tree |
 
-The release was built from a fresh clone: synthesis to placement at commit
-936ef9a, the tree step, routing and finish at f8f7a2f (whose changes touch
-only the tree step's hooks), and the views, their read-back, the sign-off
-and the own checks at 96a65fd. The stages ran one after another, not as one
-`make signoff` (run record R07). `signoff run --record` ended SIGNOFF FAIL
-with 27 checks passed, electrical open and clocks failed only on a pending
-row with nothing left to cover, since removed (runs/signoff_route7.txt;
-runs/signoff.csv held this record until route_8). `signoff run --release` ended SIGNOFF FAIL with 28
-passed; it failed electrical, as a release allows no open item, and clocks
-on the same pending row. The own checks pass except the clock report
-(runs/clock_report_route7.md).
+How eco_8 was built: route_8 ran as one `make signoff` in a fresh clone,
+twelve threads, from commit 6756d7d; the clone was moved to commit 9c3581d,
+which mends only flow/antenna_repair.tcl, before the global routing step
+read that file (run record R08). `make eco` then ran in a copy of route_8's
+work folder with the stage of commit 9bd87ae, twelve threads, in 51
+minutes (run record R09). The views, their read-back, the sign-off with
+--record and the own checks ran at commit 8dcadf9, whose release/ holds
+eco_8's views. No single `make signoff` from a clean clone has yet run
+with the stage in it.
+
+`signoff run --record` on eco_8 did not complete: the machine stopped
+while it ran. Before that, rebuilt, design, size, structure, bench,
+crossings, coverage, antenna, grid, placement, macros, slack, corners and
+routing had passed, and IR was running; DRC, LVS, power and the rest had
+not run. runs/signoff.csv therefore still holds route_8's record. Setup
+slack is +0.110 ns and hold slack +0.030 ns (the `--only` run, worst mode
+and corner). `signoff run --release` has not run on eco_8. The own checks
+pass except the clock report (runs/clock_report_eco8.md).
 
 Hand-off (`make handoff` under build/handoff/; the views marked committed
 are in release/ and held equal to each new build by the sign-off's rebuilt
@@ -58,47 +69,13 @@ check):
 | bolan_rrx.slow.spef, .typ.spef, .fast.spef | parasitics | no |
 | bolan_rrx.func.*.sdc, bolan_rrx.shift.*.sdc | stand-alone constraints of each mode at each corner, port budgets as numbers | no |
 | bolan_rrx.pins.csv | every signal pin with side, layer, position and order | yes |
-| runs/clock_report_route7.md | per-region clock report of the same database | yes |
+| runs/clock_report_eco8.md | per-region clock report of the same database | yes |
 
-`make handoff-readback` passed every step at the three corners on route_7:
-the stand-alone SDC of both modes against the project's at every port, the
-LEF against the pin table, and the Liberty's setup, hold and clock-to-output
-at named ports against flat timing. doc/integration.rst gives the figures
-that chip integration needs.
-
-## Latest build, route_8
-
-Run route_8 (run record R08) is the first build of the level by one `make
-signoff` in a fresh clone, and it is **not signed off** either. It is not a
-release: release/ still holds route_7's views, so the sign-off's rebuilt
-check fails on route_8 (2 of 5: the three Liberty files differ), as it
-must while the flow changes. The run started at commit 6756d7d; the
-clone was moved to commit 9c3581d, which mends only
-flow/antenna_repair.tcl, during the tree step and before the global routing
-step read that file.
-
-`signoff run --record` on route_8 ended SIGNOFF FAIL with 27 checks
-passed: electrical open and rebuilt failed (runs/signoff_route8.txt;
-runs/signoff.csv now holds route_8's record). Setup slack is +0.073 ns
-and hold slack +0.031 ns. Against route_7:
-
-| Figure | route_7 | route_8 |
-|--------|---------|---------|
-| Slew pins over 1.0 ns, slow / typical | 140 / 18 | 373 / 71 (open) |
-| Drivers over capacitance | 1 | 0 |
-| Clock slew, slow, clock report | 1.655 ns (miss) | 0.981 ns (pass) |
-| core_clk insertion delay, slow | 4.78 ns | 4.94 ns (miss) |
-| core_clk skew, slow | 1.302 ns | 1.135 ns (miss) |
-
-flow/clock_repeat.tcl (repeaters for far loads of the tree builder's
-level nets) brought the clock slew under its limit and the skew down; the
-insertion delay rose, since one repeater serves two groups of far loads 450
-um apart. The repair that flow/antenna_repair.tcl now runs after the
-antenna diodes reads the placement's parasitics, which read the
-diode-laden nets under the margin, and the antenna rounds after it and
-after the detailed route (430 diodes) added more: 307 of the 373 slow pins
-are diode pins (run record R08). No clock pin and none of route_7's
-constant-driven nets is over the limit now.
+`make handoff-readback` on eco_8 did not complete: the machine stopped
+after the constraints at the slow corner and the views at the fast corner
+had passed. doc/integration.rst gives the figures that chip integration
+needs; its figures are still those of route_7, whose LEF and pin table
+eco_8's equal.
 
 ## Status
 
@@ -111,16 +88,18 @@ these items are open or limited:
   the shared logic against 17,100 planned (specification, section 2). LANES
   stays at 64, the smallest value at which four rounds end at least 2,000
   cycles before the overwrite deadline (run record R02).
-- The detailed route of route_7 needed four antenna rounds (141, 8, 2 and 1
-  nets) after the antenna repair at global routing (route_6: one), and
-  route_8's three (150, 17 and 1 nets, 430 diodes). No repair follows
-  those diodes.
-- make eco is not fit for the flow yet. On route_7 it took the sign-off's
-  slow-corner slew pins from 140 to 74 but left two trunk nets open
-  (clock_branch_ctl_drive_net, clock_branch_win_drive_net), seven drivers
-  over capacitance and setup at -0.732 ns behind the drivers it upsized in
-  u_regen/u_product_i (run record R07). Its DRT-1231 retry fired on real
-  input; its failure paths were never seen to fire.
+- The detailed route of route_8 needed three antenna rounds (150, 17 and 1
+  nets, 430 diodes) after the antenna repair at global routing, and make
+  eco on it two more (41 and 7 diodes).
+- make eco (run record R09) takes the sign-off's slew misses from 373 to 35
+  pins at the slow corner, but its detailed route reroutes nets that it
+  was not asked to touch, with long detours in the congested u_regen
+  region, and those bring new slew and capacitance misses. Its second pass
+  on its own result is a trial (eco_8r2), not part of make signoff. The
+  stage holds the trunk's wires by re-encoding them as FIXED; the router's
+  area patches on them are read from the DEF, and the copies are checked
+  against the DEF. Its DRT-1231 retry fired on route_6's and route_7's
+  input, and has not fired since.
 - Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
   control), both equivalent in the whole design. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
@@ -150,7 +129,8 @@ these items are open or limited:
 ## Targets and results
 
 The figures below come from commit 6463df4 (RTL) with the flow of commit
-f8f7a2f, run route_7, unless the row names another run. Sign-off figures
+f8f7a2f, run route_7, unless the row names another run; eco_8's sign-off
+figures are those of the section Release 1.0 above. Sign-off figures
 are those of `signoff run signoff/bolan_rrx.toml --record` on route_7
 (runs/signoff_route7.txt); clock report figures are those of
 scripts/clock_report.sh on its final database with OpenRCX parasitics
@@ -220,12 +200,12 @@ Icarus Verilog, Python 3 with NumPy, and sky130A in `$PDK_ROOT`. Only a
 | `make cases` | rewrites tests/cases/ from the model |
 | `make units` | the unit benches |
 | `make cts`, `make route`, `make finish` | the flow through the clock tree, routing, and fill and GDS |
-| `make eco` | the repair on the final database with extracted wires, as the variant eco (not yet part of `make signoff`) |
+| `make eco` | the repair on the final database with extracted wires, as the variant eco, whose final database and GDS the views, checks and sign-off read; `make signoff` runs it |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, stand-alone SDC for each mode and corner, and the pin table, under build/handoff/ |
 | `make release-views` | copies the LEF, the three Liberty files and the pin table from build/handoff/ to release/ |
 | `make handoff-readback` | reads each view back in a fresh session against the final database, and fails on any disagreement |
 | `make checks` | the own checks on the final database: clock report, scan flush, reset X-check, utilization |
-| `make signoff` | from a clean tree to GDS and the views, then their read-back, `signoff run --record` and `make checks` (hours, outside CI) |
+| `make signoff` | from a clean tree to GDS, `make eco` and the views, then their read-back, `signoff run --record` and `make checks` (hours, outside CI) |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt from
 the committed files.
