@@ -54,6 +54,7 @@ eco_8b    as eco_8a                     ANTENNA_N gaps closed     ECO route     
 eco_8c    as eco_8a                     trunk as special nets     ECO route         -         -          -         -         0    stopped (DRT-0300)
 eco_8     route_8 (9bd87ae flow)        trunk wires FIXED         sign-off --only   +0.11 ns  0          +0.03 ns  0         0    35 slew pins (373 before)
 eco_8r2   as eco_8 (b2aa032 flow)       second pass of make eco   ECO route         -         -          -         -         -    cut in its route
+eco_9     6463df4 (b2aa032 flow)        release, one make signoff sign-off          +0.11 ns  0          +0.03 ns  0         0    1,045,753 um2, 50.9%
 ========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -99,4 +100,8 @@ database as a stage of the flow: the trials eco_8a to eco_8c, eco_8 and
 its sign-off (electrical, slack, clocks, routing and antenna with --only;
 the run with --record was cut when the machine stopped), the clock report
 (clock_report_eco8.md) and the cut trial eco_8r2. layout_eco8.png shows
-eco_8.
+eco_8, and eco_9 byte for byte. r10_release.rst covers eco_9, the release
+1.0 build by one make signoff from a clean clone (route_9 and make eco):
+its stage times, its equality with route_8 and eco_8, the sign-off with
+--record (signoff.csv) and with --release (signoff_eco9.txt), the views
+and their read-back, and the clock report (clock_report_eco9.md).
