@@ -153,7 +153,9 @@ their own with an empty HOME (three cores; pass, pass), and `signoff run
 is the one that make ci's placement writes at twelve threads (pass, all
 16 checks of check_floorplan). .ci/run then ran whole, with an empty
 HOME, in a fresh clone of commit d5d2c0d, whose changes after b2aa032 are
-records and documents only (section 7).
+records and documents only, from 23:52:52 to 00:20:58 beside the record
+run's last checks, and ended with status 0 (every part passed, the
+floorplan check with all passed).
 
 7 Open after this build
 =======================
