@@ -13,6 +13,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import params as p  # noqa: E402
+import receiver  # noqa: E402
+from correlator import correlate_pass, norm_constant  # noqa: E402
 from pulse import rrc  # noqa: E402
 from receiver import OWNED, ACCEPTED, run, signed  # noqa: E402
 from regenerator import regenerate  # noqa: E402
@@ -118,6 +120,18 @@ def boundary():
     return {"samples": 4 * p.EPOCH, "bursts": bursts, "seed": 4401}
 
 
+def boundary_sidelobe():
+    # The boundary case with the burst at the first epoch's last offset at
+    # 1,792.8 and 900. That burst is deferred, and the code sidelobe of its
+    # first chips at offset 1600 passes the group test and is reported.
+    bursts = [(0.35, 12e3, 700.0, 0.2),
+              (1792.8, -8e3, 900.0, 1.3),
+              (3840.2, 20e3, 700.0, -0.7),
+              (5888.45, -25e3, 700.0, 2.4),
+              (900.0, 3e3, 600.0, 0.0)]
+    return {"samples": 4 * p.EPOCH, "bursts": bursts, "seed": 4401}
+
+
 def quiet():
     # Noise only, so the residual equals the input
     return {"samples": 3 * p.EPOCH, "bursts": [], "seed": 4501}
@@ -145,13 +159,14 @@ def strong():
 
 
 CASES = {
-    "workload":     workload,
-    "timing_sweep": timing_sweep,
-    "doppler":      doppler,
-    "boundary":     boundary,
-    "quiet":        quiet,
-    "sidelobe":     sidelobe,
-    "strong":       strong,
+    "workload":          workload,
+    "timing_sweep":      timing_sweep,
+    "doppler":           doppler,
+    "boundary":          boundary,
+    "boundary_sidelobe": boundary_sidelobe,
+    "quiet":             quiet,
+    "sidelobe":          sidelobe,
+    "strong":            strong,
 }
 
 # ----------------------------------------------------------------------------
@@ -234,6 +249,67 @@ def print_summary(name, case, result, rows):
 
 
 # ----------------------------------------------------------------------------
+# Reports against the bursts
+# ----------------------------------------------------------------------------
+
+TIME_TOLERANCE = 0.5          # chips between a report and its burst
+
+
+def traced_run(samples, sig_bits, config):
+    """The receiver's result, and the figures of each detecting pass in order."""
+    passes = []
+
+    # The receiver keeps no pass figures, so its correlator call is wrapped
+    # to record them before the round subtracts anything.
+    def traced(read, t0, sig, scale, floor, skip, skip_below, lanes):
+        found = correlate_pass(read, t0, sig, scale, floor, skip, skip_below, lanes)
+        if found.det:
+            group = ((found.peak_t - t0) & p.INDEX_MASK) // lanes
+            first = t0 + group * lanes
+            energy = 0
+            for n in range(first, first + lanes + p.CHIPS - 1):
+                i, q = read(n)
+                energy += i * i + q * q
+            passes.append({"metric_sum": found.metric_sum,
+                           "energy_256": (energy * norm_constant(lanes)) >> 16})
+        return found
+
+    receiver.correlate_pass = traced
+    try:
+        result = run(samples, sig_bits, **config)
+    finally:
+        receiver.correlate_pass = correlate_pass
+    return result, passes
+
+
+def false_reports(case, result, passes):
+    """Handled bursts whose refined time lies near no injected burst."""
+    scale = settings(case)["thr_scale"]
+    found = []
+    for entry, figures in zip(result.rounds, passes):
+        if entry["outcome"] not in (OWNED, ACCEPTED):
+            continue
+        est = entry["est"]
+        time = signed(est["t_floor"], p.INDEX_BITS) + est["frac"] / 32.0
+        nearest = min((burst[0] for burst in case["bursts"]), key=lambda start: abs(start - time), default=None)
+        if nearest is not None and abs(nearest - time) <= TIME_TOLERANCE:
+            continue
+        found.append({"head": entry["head"], "round": entry["round"], "peak": entry["peak"],
+                      "time": time, "nearest": nearest, "metric": entry["metric"],
+                      "group_threshold": scale * figures["energy_256"] / (1 << 17),
+                      "pass_threshold": scale * figures["metric_sum"] / (1 << 15)})
+    return found
+
+
+def describe(name, report):
+    where = "no burst" if report["nearest"] is None else "burst %.3f" % report["nearest"]
+    return ("%s: false report in round %d of the epoch with head %d, offset %d (time %.3f, nearest %s), "
+            "metric %d against a group threshold of %.0f and a pass threshold of %.0f"
+            % (name, report["round"], report["head"], report["peak"], report["time"], where,
+               report["metric"], report["group_threshold"], report["pass_threshold"]))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -242,11 +318,11 @@ def make(name, out_dir, summary):
     case = CASES[name]()
     sig_bits = signature()
     samples = synthesize(sig_bits, case["bursts"], case["samples"], NOISE, case["seed"])
-    result = run(samples, sig_bits, **settings(case))
+    result, passes = traced_run(samples, sig_bits, settings(case))
     write_case(name, case, sig_bits, samples, result, out_dir)
     if summary:
         print_summary(name, case, result, quality(sig_bits, case["bursts"], result))
-    return result
+    return false_reports(case, result, passes)
 
 
 def main():
@@ -256,8 +332,18 @@ def main():
     parser.add_argument("--summary", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    failures = []
     for name in args.only:
-        make(name, args.out, args.summary)
+        failures += [describe(name, report) for report in make(name, args.out, args.summary)]
+
+    # Every case is written before the verdict, so the testbench still gets
+    # the files of a case whose reports fail the check
+    for line in failures:
+        print("FAIL " + line)
+    if failures:
+        print("FAIL %d report(s) lie more than %.1f chip from every injected burst; all case files are written"
+              % (len(failures), TIME_TOLERANCE))
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -95,6 +95,30 @@ names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Registers sit at word addresses, so address bits 1:0 are ignored (bolan_rrx interface, section 6.1)."
 
 # ============================================================================
+# Testbench
+# ============================================================================
+
+# The top-level testbench with the regenerator's end-of-burst timing checks
+# bound into the units (specification, section 4.3). The design's own bench
+# may not reach inside the design, so these checks run with coverage, and
+# are absent from the mutant runs, which read the design flattened.
+[[extra_bench]]
+top       = "bolan_rrx_tb"
+files     = ["tb/bolan_rrx_port_checks.sv", "tb/bolan_rrx_tb.sv", "tb/regen_timing_checks.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=workload",
+  "+test=timing_sweep",
+  "+test=doppler",
+  "+test=boundary",
+  "+test=residual_paced",
+  "+test=sidelobe",
+  "+test=reset_core",
+  "+test=backpressure",
+  "+test=apb_errors"
+]
+
+# ============================================================================
 # Release views
 # ============================================================================
 

@@ -1110,10 +1110,14 @@ module bolan_rrx_tb;
   endtask
 
   // The strong case holds one burst just short of the group threshold and
-  // reports another whose lag products pass 2^32
+  // reports another whose lag products pass 2^32. In boundary_sidelobe the
+  // code sidelobe of a burst deferred at the first epoch's edge passes the
+  // group test, and its false report is expected here because the model
+  // gives it too.
   task automatic test_sidelobe();
     test_model_case("sidelobe");
     test_model_case("strong");
+    test_model_case("boundary_sidelobe");
   endtask
 
   task automatic test_workload();

@@ -105,15 +105,27 @@ these items are open or limited:
 - The carry rule that accepts a burst deferred by the previous epoch is
   covered by the control unit bench only: the estimator never moves a peak
   below its epoch's range, so no top-level case can reach it.
-- A burst of amplitude 900 at 1,792.8 with noise 200 gave a false report from
-  its code sidelobes in the first epoch during case generation; the committed
-  cases avoid that amplitude, and the weakness stands.
+- False report from code sidelobes, a listed miss (specification, section
+  4.1). In the case boundary_sidelobe a burst of chip amplitude 900 at
+  1,792.8, in noise of 200 LSB per component, is deferred from the first
+  epoch, and round 3 of that epoch reports its code sidelobe at offset 1,600
+  (time 1,599.625) with a metric of 30,464 against a group threshold of 28,611
+  and a pass threshold of 15,134. The RTL gives the same report as the model,
+  so the testbench passes the case in its sidelobe run. model/make_cases.py
+  checks every report against the injected bursts, prints this one as false
+  and exits with status 1 after writing every case, so `make cases` fails
+  while the miss stands.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
-- Specification section 4.3: the regenerator's unit testbench checks the
-  timing table up to the last regenerated word. The last write-back, window
-  done and done rows were measured once in the top-level testbench with a
-  probe that is not committed, and no check holds them.
+- Specification section 4.3: the last write-back, window done and done rows
+  of the regenerator's timing table are held by tb/regen_timing_checks.sv,
+  which is bound into the regenerator and the subtractor. The design's own
+  bench may not reach inside the design, so these checks run in an extra
+  bench of signoff/bolan_rrx.toml (nine of the testbench's runs, 81
+  regenerations), and a failing run fails the sign-off's coverage check.
+  They do not run in the bench check, on the netlists, in the mutant runs,
+  which read the design flattened, or with `--release`, where extra benches
+  do not count.
 - The continuous integration (`make ci`) runs `signoff run --only
   lock,design,bench,coverage`, the mutant draw, placement with its own
   checks, `signoff run --early` on the placed database and the floorplan and
