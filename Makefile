@@ -71,8 +71,20 @@ finish: route
 # own (build/flow/results/sky130hd/bolan_rrx/eco/). Its 6_final.odb and GDS
 # are the block's final results: the views, the sign-off and the project's
 # checks read them.
+# Up to ECO_PASSES repair passes, each a session on the result of the one
+# before, and a last session that only measures. The loop ends early on a
+# pass that changes no cell.
+ECO_PASSES ?= 3
+
 eco: finish
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(ECO_RESULTS)/6_0_eco_settled $(ECO_RESULTS)/6_0_eco_pass*
+	for pass in $$(seq 1 $$(($(ECO_PASSES) + 1))); do \
+	    $(ORFS) FLOW_VARIANT=eco ECO_PASS=$$pass ECO_PASSES=$(ECO_PASSES) run \
+	        RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_$$pass || exit 1; \
+	    cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_pass$$pass.odb || exit 1; \
+	    if [ -f $(ECO_RESULTS)/6_0_eco_settled ]; then break; fi; \
+	done
+	test -f $(ECO_RESULTS)/6_0_eco_settled
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # ============================================================================

@@ -53,7 +53,7 @@ proc eco_extract {database} {
     }
     close $channel
     exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
-        > $::env(LOG_DIR)/6_0_eco_extract.log 2>@1
+        > $::env(LOG_DIR)/6_0_eco_extract_$::eco_pass.log 2>@1
     foreach corner [dict keys $::rules_of] {
         read_spef -corner $corner $::eco_dir/eco_$corner.spef
     }
@@ -87,7 +87,20 @@ foreach name {1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 5_route.sdc clock_period.txt
     file copy -force [file join $base_dir $name] [file join $::eco_dir $name]
 }
 
-load_design ../base/6_final.odb ../base/6_final.sdc
+# Each pass of the stage is a session of its own (Makefile, target eco):
+# the first reads the base variant's final database, every later one the
+# result of the pass before it. The pass after the last one only measures.
+set ::eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set pass $::eco_pass
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+if {$pass == 1} {
+    set input [file join $base_dir 6_final.odb]
+    load_design ../base/6_final.odb ../base/6_final.sdc
+} else {
+    set input [file join $::eco_dir 6_0_eco_pass[expr {$pass - 1}].odb]
+    load_design [file tail $input] 5_route.sdc
+}
+utl::info FLW 982 "ECO pass $pass of $passes on $input"
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -100,10 +113,58 @@ eco_step "read and remove fillers"
 # Parasitics
 # ============================================================================
 
-eco_extract [file join $base_dir 6_final.odb]
+# Slew and capacitance misses at each corner, from the sign-off's limits in
+# the SDC; written to 6_0_eco_pass<N>.txt
+proc eco_measure {pass} {
+    set channel [open $::eco_dir/6_0_eco_pass$pass.txt w]
+    set total 0
+    foreach corner [dict keys $::rules_of] {
+        set report $::eco_dir/6_0_eco_pass${pass}_$corner.rpt
+        report_check_types -scenes $corner -max_slew -max_capacitance -violators -digits 3 > $report
+        set counts [dict create slew 0 capacitance 0]
+        set kind ""
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^max slew} $line]} {
+                set kind slew
+            } elseif {[regexp {^max capacitance} $line]} {
+                set kind capacitance
+            } elseif {[string match "*VIOLATED*" $line]} {
+                if {$kind eq ""} {
+                    utl::error FLW 923 "Unparsed line in $report: $line"
+                }
+                dict incr counts $kind
+            }
+        }
+        close $file
+        puts $channel [format "%-8s %5d pins over slew %5d drivers over capacitance" $corner \
+            [dict get $counts slew] [dict get $counts capacitance]]
+        utl::info FLW 922 [format "ECO pass %d, %s corner: %d pins over slew, %d drivers over capacitance" \
+            $pass $corner [dict get $counts slew] [dict get $counts capacitance]]
+        incr total [expr {[dict get $counts slew] + [dict get $counts capacitance]}]
+    }
+    close $channel
+    return $total
+}
+
+# A pass that changes nothing passes its input on as the variant's result
+proc eco_settle {input reason} {
+    file copy -force $input $::eco_dir/6_1_fill.odb
+    file copy -force $::eco_dir/5_route.sdc $::eco_dir/6_1_fill.sdc
+    set channel [open $::eco_dir/6_0_eco_settled w]
+    puts $channel $reason
+    close $channel
+    utl::info FLW 921 "ECO settled: $reason"
+    exit 0
+}
+
+eco_extract $input
 eco_step "extraction"
 eco_slack "Before the repair"
-report_check_types -max_slew -max_capacitance -violators
+set misses [eco_measure $pass]
+if {$pass > $passes} {
+    eco_settle $input "$misses slew and capacitance misses left after $passes passes"
+}
 
 # ============================================================================
 # Held nets
@@ -133,14 +194,12 @@ foreach inst [$block getInsts] {
 set ::trunk_names {}
 set trunk_nets {}
 set trunk_cells {}
-set trunk_wires [dict create]
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue
     }
     lappend trunk_nets $net
     lappend ::trunk_names [$net getName]
-    dict set trunk_wires [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
     $net setDoNotTouch 1
     foreach pin [$net getITerms] {
         if {![[$pin getInst] isDoNotTouch]} {
@@ -253,7 +312,30 @@ foreach entry $slow_nets {
 }
 utl::info FLW 976 "$upsized drivers upsized; [llength $still_over] nets still over $slew_limit ns: [join $still_over {, }]"
 
-# A net still over the limit at its largest driver is split: its antenna
+# A net of the slow list that carries many antenna diodes is split as well:
+# on route_8, u_regen/net19976 ran 533 um from driver to load over 2,104 um
+# of wire with 46 diodes (run record R09), and a buffer halfway gives each
+# half a short run that needs few diodes
+set diode_limit 20
+foreach entry $slow_nets {
+    set net [lindex $entry 0]
+    if {[$net getName] in $still_over} {
+        continue
+    }
+    set diodes 0
+    foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        }
+    }
+    if {$diodes >= $diode_limit} {
+        lappend still_over [$net getName]
+        utl::info FLW 920 "[$net getName]: $diodes antenna diodes, split"
+    }
+}
+
+# A net still over the limit at its largest driver, or with many diodes,
+# is split: its antenna
 # diodes are removed and a buffer goes halfway between the driver and its
 # loads. On route_8 the three such nets each led one mux4 input 530 to 650
 # um away and carried 33 to 46 diodes, whose detours gave them 2,100 to
@@ -449,6 +531,9 @@ foreach gap $gaps {
 }
 utl::info FLW 972 "$diode_count antenna diodes, $renamed renamed into [llength $gaps] gaps in their numbers"
 utl::info FLW 983 "ECO: $new_cells new, $resized resized, $moved moved and $removed removed cells; wires of $destroyed nets destroyed"
+if {$new_cells == 0 && $resized == 0 && $removed == 0} {
+    eco_settle $input "pass $pass adds and changes no cell, $misses slew and capacitance misses"
+}
 
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion
@@ -458,17 +543,18 @@ eco_step "incremental global route"
 # Detailed routing
 # ============================================================================
 
-# The trunk's wires as they were, for eco_route.tcl to compare
-set channel [open $::eco_dir/6_0_eco_trunk.txt w]
-dict for {name signature} $trunk_wires {
-    puts $channel "$name $signature"
+# The nets that the router may route; eco_route.tcl holds every other wire
+set ::free_nets [dict keys $changed_nets]
+proc write_free {} {
+    set channel [open $::env(ECO_FREE) w]
+    puts $channel [join [lsort -unique $::free_nets] \n]
+    close $channel
 }
-close $channel
 
 set ::env(ECO_INPUT)  $::eco_dir/6_0_eco_unrouted.odb
 set ::env(ECO_OUTPUT) $::eco_dir/6_1_fill.odb
 set ::env(ECO_PINS)   $::eco_dir/6_0_eco_pins.txt
-set ::env(ECO_TRUNK)  $::eco_dir/6_0_eco_trunk.txt
+set ::env(ECO_FREE)   $::eco_dir/6_0_eco_free.txt
 set reach [ord::microns_to_dbu 6.0]
 
 # Every round routes in a session of its own (eco_route.tcl). DRT-1231 names
@@ -478,12 +564,13 @@ set reach [ord::microns_to_dbu 6.0]
 # database. A database with a pin still unreached is never written.
 set rounds 3
 for {set round 0} {$round <= $rounds} {incr round} {
+    write_free
     write_db $::env(ECO_INPUT)
     file delete -force $::env(ECO_PINS) $::env(ECO_OUTPUT)
     set code 0
     if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
                     [file join [file dirname [info script]] eco_route.tcl] \
-                    > $::env(LOG_DIR)/6_0_eco_route_$round.log 2>@1} message options]} {
+                    > $::env(LOG_DIR)/6_0_eco_route_${::eco_pass}_$round.log 2>@1} message options]} {
         set status [dict get $options -errorcode]
         if {[lindex $status 0] ne "CHILDSTATUS"} {
             utl::error FLW 994 "ECO route round $round did not run: $message"
@@ -495,7 +582,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
         break
     }
     if {$code != 2 || $round == $rounds} {
-        utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_$round.log"
+        utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_${::eco_pass}_$round.log"
     }
 
     set channel [open $::env(ECO_PINS)]
@@ -531,6 +618,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
         }
     }
     set count [destroy_wires [dict values $nets]]
+    lappend ::free_nets {*}[dict keys $nets]
     utl::info FLW 997 "Access round [expr {$round + 1}]: wires of $count nets destroyed around [join $pins {, }]"
 
     # Disconnecting and connecting again marks the net for the incremental

@@ -12,49 +12,50 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # ============================================================================
-# Trunk wires held
+# Held wires
 # ============================================================================
 
 # The detailed router takes any net up again when it repairs a region: on
-# route_7's ECO it left two of the trunk's non-default-rule nets open, and
-# in a trial on route_8 (eco_8b) it rerouted all five. It never reroutes a
-# net whose wire is of type FIXED, so each trunk wire is encoded again,
-# shape for shape, as FIXED. The copy is decoded once more and compared with
-# the original, operation by operation, and any difference stops the round.
-# As special nets instead (trial eco_8c) the router routed clean and then
-# stopped writing its result (DRT-0300, no preferred access point).
+# route_7's ECO it left two of the trunk's non-default-rule nets open, in a
+# trial on route_8 (eco_8b) it rerouted all five, and on eco_8 it rerouted
+# nets that the stage had not touched through the congested u_regen region
+# (u_est/strm_base[15], 85 um before and 1,103 um after). It never
+# reroutes a net whose wire is of type FIXED, so every wire but those of
+# the nets that eco.tcl lists as free is encoded again, shape for shape, as
+# FIXED. The DEF of the nets is compared before and after, with the wire
+# type set aside, and any difference stops the round. As special nets
+# instead (trial eco_8c) the router routed clean and then stopped writing
+# its result (DRT-0300, no preferred access point).
 
 # The wire decoder's Tcl interface cannot return an area patch (RECT), so
-# the patches of these nets are read from the design's DEF, in order. The
-# DEF's text of each net is also kept, to compare with the FIXED copy's.
-proc trunk_def {names} {
-    set def $::env(RESULTS_DIR)/6_0_eco_trunk.def
+# the patches are read from the design's DEF, in order, net by net
+proc nets_def {} {
+    set def $::env(RESULTS_DIR)/6_0_eco_held.def
     write_def $def
     set channel [open $def]
     set text [read $channel]
     close $channel
     file delete $def
     set start [string first "\nNETS " $text]
-    set nets [dict create]
-    foreach name $names {
-        set from [string first "\n    - $name " $text $start]
-        if {$from < 0} {
-            set from [string first "\n- $name " $text $start]
-        }
-        if {$from < 0} {
-            utl::error FLW 963 "The DEF holds no net $name"
-        }
-        dict set nets $name [string range $text $from [string first " ;" $text $from]]
+    set end [string first "\nEND NETS" $text $start]
+    if {$start < 0 || $end < 0} {
+        utl::error FLW 963 "The DEF holds no NETS section"
     }
-    return $nets
+    return [string range $text $start $end]
 }
 
-proc def_rects {net_text} {
-    set found {}
-    foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)} $net_text] {
-        lappend found [list $x1 $y1 $x2 $y2]
+proc def_patches {nets_text} {
+    set patches [dict create]
+    set name ""
+    foreach line [split $nets_text \n] {
+        if {[regexp {^\s*- (\S+)} $line -> found]} {
+            set name $found
+        }
+        foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)} $line] {
+            dict lappend patches $name [list $x1 $y1 $x2 $y2]
+        }
     }
-    return $found
+    return $patches
 }
 
 proc wire_ops {wire rects} {
@@ -139,36 +140,43 @@ proc fix_wire {net rects} {
         }
     }
     $encoder end
-    set expected [lmap op $ops {
-        expr {[lindex $op 0] in {PATH JUNCTION} ? [lreplace $op end end FIXED] : $op}
-    }]
-    if {[wire_ops [$net getWire] $rects] ne $expected} {
-        utl::error FLW 967 "The FIXED copy of the wire of [$net getName] differs from the wire"
-    }
 }
 
-set trunk_nets {}
+set channel [open $::env(ECO_FREE)]
+set free [dict create]
+foreach name [split [string trim [read $channel]] \n] {
+    dict set free $name 1
+}
+close $channel
+
+set nets_text [nets_def]
+set patches [def_patches $nets_text]
+set held_wires [dict create]
+set held_rects 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend trunk_nets $net
+    set name [$net getName]
+    if {[dict exists $free $name] || [$net getWire] eq "NULL" || [$net isSpecial]} {
+        continue
     }
-}
-set trunk_names [lmap net $trunk_nets {$net getName}]
-set trunk_text [trunk_def $trunk_names]
-set trunk_fixed [dict create]
-foreach net $trunk_nets {
-    set rects [def_rects [dict get $trunk_text [$net getName]]]
+    set rects {}
+    foreach key [list $name [string map {\\ {}} $name]] {
+        if {[dict exists $patches $key]} {
+            set rects [dict get $patches $key]
+            break
+        }
+    }
     fix_wire $net $rects
-    dict set trunk_fixed [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
-    utl::info FLW 966 "Trunk net [$net getName] held as FIXED, [llength $rects] patches"
+    incr held_rects [llength $rects]
+    dict set held_wires $name [list [[$net getWire] length] [[$net getWire] count]]
 }
+utl::info FLW 966 "[dict size $held_wires] nets held as FIXED with $held_rects patches, [dict size $free] nets free to route"
+
 # The DEF of the copies equals the original's but for the wire type (the
-# original may be FIXED already, as after an earlier run of the stage)
-dict for {name text} [trunk_def $trunk_names] {
-    if {[string map {" FIXED " " ROUTED "} $text] ne [string map {" FIXED " " ROUTED "} [dict get $trunk_text $name]]} {
-        utl::error FLW 960 "The DEF of the FIXED copy of $name differs from the original's"
-    }
+# original may be FIXED already, as after an earlier pass of the stage)
+if {[string map {" FIXED " " ROUTED "} [nets_def]] ne [string map {" FIXED " " ROUTED "} $nets_text]} {
+    utl::error FLW 960 "The DEF of the FIXED copies differs from the original's"
 }
+unset nets_text patches
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 
 # ============================================================================
@@ -217,21 +225,19 @@ set violations [drt::detailed_route_num_drvs]
 set routed [design_is_routed]
 utl::info FLW 985 "ECO: $violations routing violations, $antenna_nets antenna nets after $antenna_rounds antenna rounds, routed $routed"
 
-# Trunk wires against their state before the stage (eco.tcl)
-set channel [open $::env(ECO_TRUNK)]
+# Held wires against their state before routing. Any change means that the
+# router took a held net up again: on route_7 it then left two trunk nets
+# open, with their lengths nonzero.
 set changed 0
-foreach line [split [string trim [read $channel]] \n] {
-    lassign $line name length count
+dict for {name signature} $held_wires {
     set wire [[$block findNet $name] getWire]
     set now [expr {$wire eq "NULL" ? {0 0} : [list [$wire length] [$wire count]]}]
-    utl::info FLW 989 "Trunk net $name: wire length and entries $length $count before the stage, [dict get $trunk_fixed $name] as FIXED, $now after routing"
-    # Any change means that the router took the net up again: on route_7
-    # it then left two of these nets open, with their lengths nonzero
-    if {$length != [lindex $now 0] || $now ne [dict get $trunk_fixed $name]} {
+    if {$now ne $signature} {
+        utl::warn FLW 989 "Held net $name: wire length and entries $signature before routing, $now after"
         incr changed
     }
 }
-close $channel
+utl::info FLW 988 "$changed of [dict size $held_wires] held nets changed"
 
 if {$violations > 0 || $antenna_nets > 0 || !$routed || $changed > 0} {
     puts "ECO route not clean"
