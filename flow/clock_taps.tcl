@@ -14,12 +14,12 @@ source [file join [file dirname [info script]] clock_place.tcl]
 # Taps
 # ============================================================================
 
-# The correlator's gate sits at the hub in the middle of the logic band,
-# and the estimator and control gates in the middle of their own regions,
-# so that each gate drives its tree's root over a short wire. The window
-# gate stands in the south row's central gap, halfway up the macros, where
-# the window registers' tree has its root; the SRAM subtree runs from there
-# to the read channel.
+# The correlator's gate sits at the hub above the clock pin, about 125 um
+# east of its region's middle (regions.tcl), and the estimator and control
+# gates in the middle of their own regions, so that each gate drives its
+# tree's root over a short wire. The window gate stands in the south row's
+# central gap, halfway up the macros, where the window registers' tree has
+# its root; the SRAM subtree runs from there to the read channel.
 set south_bottom [ord::microns_to_dbu 1e6]
 set south_top    0
 foreach inst [$block getInsts] {
@@ -31,16 +31,21 @@ foreach inst [$block getInsts] {
 }
 set south_middle [ord::dbu_to_microns [expr {($south_bottom + $south_top) / 2}]]
 set hub_y [expr {$bottom + 320.0}]
-set left  [ord::dbu_to_microns [$core xMin]]
-set right [ord::dbu_to_microns [$core xMax]]
 
-# The unit regions' inner edges lie 800 um either side of the middle
-# (regions.tcl)
+# Middle of a unit region of regions.tcl, um
+proc region_middle {name} {
+    set region [[ord::get_db_block] findRegion $name]
+    if {$region eq "NULL"} {
+        utl::error FLW 929 "No region $name"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
 set taps [dict create \
-    u_gate_corr [list $middle                                    $hub_y] \
-    u_gate_est  [list [expr {($middle + 800.0 + $right) / 2}]    $hub_y] \
-    u_gate_ctl  [list [expr {($left + $middle - 800.0) / 2}]     $hub_y] \
-    u_gate_win  [list $middle                                    $south_middle]]
+    u_gate_corr [list $middle                    $hub_y] \
+    u_gate_est  [list [region_middle estimation] $hub_y] \
+    u_gate_ctl  [list [region_middle control]    $hub_y] \
+    u_gate_win  [list $middle                    $south_middle]]
 
 # ============================================================================
 # Regional gates and their enable flops

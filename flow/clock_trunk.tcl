@@ -176,8 +176,7 @@ foreach inst [$block getInsts] {
 }
 
 # Drivers at the macros
-set read_west {}
-set read_east {}
+set read_columns [dict create]
 set write_columns [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![regexp {gen_bank\\\[(\d)\\\]} [$inst getName] -> bank]} {
@@ -209,14 +208,7 @@ foreach inst [$block getInsts] {
         lappend reads [$driver findITerm A]
         incr index
     }
-    foreach read $reads {
-        lassign [pin_center $read] x y
-        if {$x < $gate_x} {
-            lappend read_west $read
-        } else {
-            lappend read_east $read
-        }
-    }
+    dict lappend read_columns [format %.0f [ord::dbu_to_microns [[$inst getBBox] xMin]]] {*}$reads
 
     set pin [$inst findITerm clk0]
     lassign [pin_center $pin] x y
@@ -225,8 +217,10 @@ foreach inst [$block getInsts] {
     dict lappend write_columns [format %.0f $x] [$driver findITerm A]
 }
 
-# Middle level: one driver for each half of the read drivers, and one in
-# the channel for each column of clk0 pins
+# Middle level: one driver for each column of macros' read drivers, and one
+# in the channel for each column of clk0 pins. A driver for each half of the
+# read drivers took 0.81 ns at the slow corner on 16 loads over 1,300 um
+# (trial of the tree step on route_8's placement, run record R11).
 set write_west {}
 set write_east {}
 dict for {column pins} $write_columns {
@@ -238,14 +232,20 @@ dict for {column pins} $write_columns {
         lappend write_east [$driver findITerm A]
     }
 }
-set roots {}
-foreach {side pins} [list read_west $read_west read_east $read_east] {
+set read_west {}
+set read_east {}
+dict for {column pins} $read_columns {
     lassign [centroid $pins] x y
-    set driver [sram_buffer clock_sram_$side sky130_fd_sc_hd__clkbuf_16 $x $y]
+    set driver [sram_buffer clock_sram_read_column$column sky130_fd_sc_hd__clkbuf_16 $x $y]
     drive $driver $pins
-    lappend roots [list clock_sram_root_$side [list [$driver findITerm A]]]
+    if {$x < $gate_x} {
+        lappend read_west [$driver findITerm A]
+    } else {
+        lappend read_east [$driver findITerm A]
+    }
 }
-lappend roots [list clock_sram_root_write_west $write_west] [list clock_sram_root_write_east $write_east]
+set roots [list [list clock_sram_root_read_west $read_west] [list clock_sram_root_read_east $read_east] \
+    [list clock_sram_root_write_west $write_west] [list clock_sram_root_write_east $write_east]]
 
 # Roots beside the gate, joined to it after the tree step
 set offset 8.0
@@ -255,6 +255,119 @@ foreach root $roots {
     drive $driver $pins
     set offset [expr {$offset + 8.0}]
 }
+
+# ============================================================================
+# Sink groups
+# ============================================================================
+
+# The tree builder lays one H-tree over the bounding box of a net's sinks.
+# The window registers stand along the read channel and in the strip and
+# gaps under the south macros, over most of the core's width, and a few
+# beside the ports in the band, so on route_8 a level buffer of the window
+# tree stood in the band at y = 239 um and drove 1,270 um of wire up to a
+# repeater in the channel, which fed the latest pin of the block (run
+# record R08). The ungated branch has only 514 sinks, but its enable flops
+# stand at the four gates, and its third-level nets reached 1,040 to
+# 1,220 um. The sinks of both are therefore split into groups, and the tree
+# step builds one tree for each group. A sink's row is the band, the
+# strip up to the top of the south macros or the read channel above it, and
+# its column is the nearest gap of the south macro row.
+set ::band_top 1e6
+set ::channel_bottom 1e6
+set south_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+        set box [$inst getBBox]
+        set ::band_top [expr {min($::band_top, [ord::dbu_to_microns [$box yMin]] - 100.0)}]
+        set ::channel_bottom [expr {min($::channel_bottom, [ord::dbu_to_microns [$box yMax]])}]
+        lappend south_macros [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+}
+set ::gap_middles {}
+set south_macros [lsort -real -index 0 $south_macros]
+for {set index 1} {$index < [llength $south_macros]} {incr index} {
+    lappend ::gap_middles [expr {([lindex $south_macros $index-1 1] + [lindex $south_macros $index 0]) / 2.0}]
+}
+
+proc sink_group {pin} {
+    lassign [pin_center $pin] x y
+    if {$y > $::channel_bottom} {
+        set row channel
+    } elseif {$y > $::band_top} {
+        set row strip
+    } else {
+        set row band
+    }
+    set column 0
+    set distance 1e9
+    for {set index 0} {$index < [llength $::gap_middles]} {incr index} {
+        if {abs($x - [lindex $::gap_middles $index]) < $distance} {
+            set column $index
+            set distance [expr {abs($x - [lindex $::gap_middles $index])}]
+        }
+    }
+    return ${row}_$column
+}
+
+proc split_sinks {net prefix} {
+    set groups [dict create]
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            dict lappend groups [sink_group $pin] $pin
+        }
+    }
+    # A group of a few sinks joins the group whose centre is nearest, since
+    # balancing would pad its own tree to the others with a chain of buffers
+    set small {}
+    dict for {group pins} $groups {
+        if {[llength $pins] < 8} {
+            lappend small $group
+        }
+    }
+    if {[llength $small] < [dict size $groups]} {
+        foreach group $small {
+            lassign [centroid [dict get $groups $group]] x y
+            set nearest ""
+            dict for {other pins} $groups {
+                if {$other in $small} {
+                    continue
+                }
+                lassign [centroid $pins] other_x other_y
+                set distance [expr {hypot($x - $other_x, $y - $other_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $other
+                    set nearest_distance $distance
+                }
+            }
+            dict lappend groups $nearest {*}[dict get $groups $group]
+            dict unset groups $group
+        }
+    }
+
+    # The group drivers stand fixed beside the net's driver, since the
+    # regional gate drives no long wire and the tree step moves a free
+    # driver of a net that it builds to the net's centre
+    lassign [pin_center [$net getFirstOutput]] source_x source_y
+    set offset 8.0
+    set nets {}
+    dict for {group pins} $groups {
+        set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_$group]
+        set output [odb::dbNet_create [ord::get_db_block] ${prefix}_${group}_net]
+        $output setSigType CLOCK
+        [$driver findITerm X] connect $output
+        place_fixed $driver [expr {$source_x + $offset}] [expr {$source_y - 2 * $::row_height}]
+        set offset [expr {$offset + 8.0}]
+        lassign [centroid $pins] x y
+        drive $driver $pins
+        [$driver findITerm A] connect $net
+        lappend nets [[$driver findITerm X] getNet]
+        utl::info FLW 928 [format "%s: %d sinks at (%.0f, %.0f)" ${prefix}_$group [llength $pins] $x $y]
+    }
+    return $nets
+}
+
+set win_net [[$win_gate findITerm GCLK] getNet]
+set group_nets [concat [split_sinks $win_net clock_win] [split_sinks $free_net clock_free]]
 
 # ============================================================================
 # scan_clk to the root muxes
@@ -324,8 +437,11 @@ utl::info FLW 937 [format "Ungated branch %d sinks" [expr {[llength [$free_net g
 
 # The tree step builds trees only on the nets listed, so the trunk above
 # the gates stays as placed here
-set tree_nets [list [$free_net getName] [$apb_net getName]]
-foreach name {u_gate_corr u_gate_win u_gate_est u_gate_ctl} {
+set tree_nets [list [$apb_net getName]]
+foreach net $group_nets {
+    lappend tree_nets [$net getName]
+}
+foreach name {u_gate_corr u_gate_est u_gate_ctl} {
     lappend tree_nets [[[[$block findInst "$name/u_cell"] findITerm GCLK] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -clk_nets $tree_nets]

@@ -358,6 +358,14 @@ set status [catch {
         write_spef $spef_out
         read_spef $spef_out
         set parasitics "were extracted by OpenRCX with [file tail $rules]"
+    } elseif {[info exists ::env(GUIDES)] && $::env(GUIDES) ne ""} {
+        if {![file readable $::env(GUIDES)]} {
+            error "cannot read $::env(GUIDES)"
+        }
+        source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+        read_guides $::env(GUIDES)
+        estimate_parasitics -global_routing
+        set parasitics "were estimated from the global routes in $::env(GUIDES) with the platform's wire RC"
     } else {
         source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
         estimate_parasitics -placement
