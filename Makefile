@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 SKIP_REPORT_METRICS ?= 1
 
-.PHONY: all synth floorplan place cts route finish eco handoff handoff-views handoff-readback release-views checks signoff views signoff-early check-floorplan picture cases units ci clean
+.PHONY: all synth floorplan place cts route finish eco handoff handoff-views handoff-readback release-views checks signoff views signoff-early check-floorplan picture cases units ci ci-bench ci-mutants ci-place clean
 
 all: place
 
@@ -204,11 +204,21 @@ units:
 # The testbench, its coverage and the mutant draw from the sources, then the flow through
 # placement (its own checks stop it on an unconstrained endpoint, an illegal
 # macro or an unconnected supply), the early sign-off on the placed database
-# and the floorplan and scan check
+# and the floorplan and scan check. The three parts run side by side, with
+# threads shared out over the machine's 15 cores.
+CI_PLACE_CORES ?= 10
+
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/signoff/ci-bench
-	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/ci-mutants
-	$(MAKE) place
+	$(MAKE) -j 3 --output-sync=target ci-bench ci-mutants ci-place
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci-bench
+
+ci-mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants -j 3 --out build/signoff/ci-mutants
+
+ci-place:
+	$(MAKE) place NUM_CORES=$(CI_PLACE_CORES)
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
