@@ -217,10 +217,12 @@ ci-bench:
 ci-mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j 3 --out build/signoff/ci-mutants
 
+# The flow's own makefile is not safe to run in parallel (its floorplan
+# stage then misses 2_1_floorplan.sdc), so this part runs serially
 ci-place:
-	$(MAKE) place NUM_CORES=$(CI_PLACE_CORES)
-	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
+	$(MAKE) -j1 place NUM_CORES=$(CI_PLACE_CORES)
+	$(MAKE) -j1 signoff-early
+	$(MAKE) -j1 check-floorplan
 
 clean:
 	rm -rf $(FLOW_WORK) build/signoff/$(DESIGN).early $(CHECKS) $(HANDOFF)
