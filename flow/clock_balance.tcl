@@ -354,7 +354,8 @@ dict for {name net} $roots {
 # Leaves
 # ============================================================================
 
-# The skew limit is 0.6 ns; the leaves aim at 0.45 ns below the latest pin
-# to leave room for the routed wires
-balance_leaves [dict values $roots] 0.45
+# The skew limit is 0.6 ns, and the spread grew by up to 0.2 ns from the
+# tree step to extraction on route_8, so the leaves aim at 0.35 ns below the
+# latest pin (specification, section 7.2)
+balance_leaves [dict values $roots] 0.35
 global_connect

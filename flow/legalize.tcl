@@ -42,3 +42,34 @@ foreach inst [$block getInsts] {
     $inst setLocation [$box xMax] [$box yMin]
     $inst setPlacementStatus PLACED
 }
+
+# The detailed placer can still move a first stage away from its second in
+# a crowded row: at ten threads, with the regions of regions.tcl, it left
+# u_apb/u_req_sync/stage1_q 37 um away. After legalization such a stage goes
+# to the free site nearest the second stage.
+proc place_synchronizers {} {
+    source [file join $::flow_dir clock_place.tcl]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm Q]
+        if {![string match "*stage1_q*" [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach pin [[$output getNet] getITerms] {
+            if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "D"} {
+                continue
+            }
+            set box [[$pin getInst] getBBox]
+            set first [$inst getBBox]
+            if {abs([$first xMin] - [$box xMax]) + abs([$first yMin] - [$box yMin]) <= [ord::microns_to_dbu 10.0]} {
+                continue
+            }
+            $inst setPlacementStatus UNPLACED
+            place_fixed $inst [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    utl::info FLW 925 "$moved synchronizer first stages put beside their second stage"
+}
+set ::flow_dir [file dirname [info script]]

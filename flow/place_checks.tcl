@@ -19,6 +19,7 @@ if {[regexp -nocase {unconstrained endpoint} $report]} {
 # Legal placement
 # ============================================================================
 
+place_synchronizers
 check_placement -verbose
 
 # ============================================================================

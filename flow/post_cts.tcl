@@ -26,5 +26,6 @@ repair_timing_helper
 
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement
+place_synchronizers
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ set -u
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
 if [ -z "${ODB:-}" ] || [ -z "${OUT:-}" ]; then
-    echo "usage: ODB=database OUT=report.md [WORK=folder] [SRAM_LIB=lib] [SPEF_SLOW=spef SPEF_FAST=spef | GUIDES=route.guide] $0" >&2
+    echo "usage: ODB=database OUT=report.md [WORK=folder] [SRAM_LIB=lib] [SPEF_SLOW=spef SPEF_FAST=spef | GLOBAL_ROUTE=1] $0" >&2
     exit 2
 fi
 
@@ -20,7 +20,6 @@ export ODB=$(realpath -m "$ODB")
 export SRAM_LIB=$(realpath -m "${SRAM_LIB:-$repo/build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib}")
 spef_slow=${SPEF_SLOW:+$(realpath -m "$SPEF_SLOW")}
 spef_fast=${SPEF_FAST:+$(realpath -m "$SPEF_FAST")}
-export GUIDES=${GUIDES:+$(realpath -m "$GUIDES")}
 seconds=${CLOCK_REPORT_TIMEOUT:-1200}
 
 # Functional mode ties scan_en low, so the flow's setting must not leak in

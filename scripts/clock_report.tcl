@@ -358,14 +358,15 @@ set status [catch {
         write_spef $spef_out
         read_spef $spef_out
         set parasitics "were extracted by OpenRCX with [file tail $rules]"
-    } elseif {[info exists ::env(GUIDES)] && $::env(GUIDES) ne ""} {
-        if {![file readable $::env(GUIDES)]} {
-            error "cannot read $::env(GUIDES)"
-        }
+    } elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE) eq "1"} {
+        # The router's guides cannot be read back for an estimate
+        # (GRT-0008), so the session routes globally itself, with the
+        # flow's layer capacities
         source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-        read_guides $::env(GUIDES)
+        source [file join $repo flow global_route_setup.tcl]
+        global_route -allow_congestion
         estimate_parasitics -global_routing
-        set parasitics "were estimated from the global routes in $::env(GUIDES) with the platform's wire RC"
+        set parasitics "were estimated from a global route of this session with the platform's wire RC"
     } else {
         source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
         estimate_parasitics -placement
