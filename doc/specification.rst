@@ -885,15 +885,16 @@ core_clk enters at the middle of the south edge. Its root multiplexer
 u_core_mux, a mux2_8, sits at the pin and drives the trunk north to a hub
 inside the correlator itself. The trunk and the branch nets carry a
 non-default rule of double width and spacing on met3 and met4. The
-correlator's gate u_gate_corr sits at the hub, in the middle of the logic
-band 320 um above the core edge, because the correlator holds two thirds of
-the flops. Three buffers at the hub each drive one branch: about 1,190 um
-east to u_gate_est in the middle of the estimator and regenerator region,
-about 1,190 um west to u_gate_ctl in the middle of the control region, and
-about 550 um north into the central gap of the south macro row to
-u_gate_win, halfway up the macros. A fourth buffer at the hub drives the
-ungated branch. Each gate thus stands where its tree's root lands, and drives
-a short wire. The regional gates are sky130_fd_sc_hd__sdlclkp_4 cells behind
+correlator's gate u_gate_corr sits at the hub, above the pin 320 um from
+the core edge and about 125 um east of the correlator region's middle,
+because the correlator holds two thirds of the flops. Three buffers at the
+hub each drive one branch: about 1,120 um east to u_gate_est in the middle
+of the estimator and regenerator region, about 1,250 um west to u_gate_ctl
+in the middle of the control region, and about 550 um north into the
+central gap of the south macro row to u_gate_win, halfway up the macros. A
+fourth buffer at the hub drives the ungated branch. Each gate thus stands
+where its tree's root lands, and drives a short wire. The window's and the
+ungated branch's sinks are split into groups with a tree each (section 7.4). The regional gates are sky130_fd_sc_hd__sdlclkp_4 cells behind
 the wrapper clock_gate. u_apb_mux sits at the apb_clk pin on the north edge,
 and a clkbuf_16 beside it drives the wire to the root of the apb_clk tree.
 scan_clk enters on the west edge and reaches both root multiplexers through
@@ -928,37 +929,70 @@ The floorplan script places the root multiplexers, the gates and their enable
 flops. Before clock tree synthesis the trunk script adds the branch buffers
 and the window's SRAM subtree (section 7.3), and clock tree synthesis then
 builds trees only below the gates, on the ungated branch and on the apb_clk
-root. The budget below gives each stage of the core_clk path at the slow
-corner (ss, 1.60 V, 100 C). A clkbuf_16 takes 0.42 to 0.58 ns there for the
-0.06 to 0.23 pF that a tree level drives, so a region of 3,000 to 7,600 flops
-needs a root, two or three levels and a leaf below its gate.
+root. The budget below is set in the clock report's terms: late arrival at
+the slow corner (ss, 1.60 V, 100 C) with the constraints' 5% late derate, on
+extracted wires, against the limits of 3.5 ns insertion and 0.6 ns skew.
 
-=====================================  ===========  ========================================
-Stage                                  Budget       Built, clock tree stage (route_6)
-=====================================  ===========  ========================================
-root multiplexer, port to output       0.50 ns      0.56 ns
-trunk to u_gate_corr                   0.05 ns      0.01 ns
-branch buffer and wire to other gates  0.55 ns      0.49 to 0.63 ns
-arrival at the gates                   at most 1.5  0.56 ns (corr), 1.06 to 1.22 ns (others)
-gate                                   0.40 ns      0.43 to 0.65 ns
-root of the tree below the gate        0.45 ns      0.38 to 0.49 ns
-levels, each                           0.50 ns      0.42 to 0.75 ns, two or three
-leaf                                   0.40 ns      0.39 to 0.66 ns
-total, every flop and macro clock pin  3.2 ns       3.45 to 4.03 ns
-=====================================  ===========  ========================================
+The stage delays below were measured on the tree of route_8, rebuilt on its
+own placement by the tree step of the same flow (trial cts_11a, placement
+parasitics, derated), along the path to the latest pin of each region
+after balancing, without the balancing cells; the latest pin
+before balancing can lie on another path of the region. A clkbuf_16 takes
+0.42 to 0.59 ns there for the 0.1 to 0.3 pF that a level drives, and 0.29
+ns as a leaf, so every stage of a region's path costs close to half a
+nanosecond.
 
-The budget sums to 3.2 ns for the correlator (root, gate, root of the tree,
-two levels and a leaf) and to 3.25 ns for the other regions, whose gates sit
-behind a branch buffer and whose trees need one level less. The tree step
-builds the correlator with three levels and the window and ungated trees
-with one level at 0.33 to 0.46 pF, which is 0.3 to 0.5 ns over the budget.
+=====================================  ==============  ======================  ==============================
+Stage                                  correlator      estimator, regenerator  window (registers)
+=====================================  ==============  ======================  ==============================
+root multiplexer, port to output       0.51 ns         0.51 ns                 0.51 ns
+branch buffer and wire to the gate     0.01 ns         0.64 ns (1,180 um)      0.49 ns (600 um)
+gate                                   0.42 ns         0.49 ns                 0.46 ns
+root of the tree below the gate        0.42 ns         0.49 ns                 0.38 ns
+levels                                 three, 1.53 ns  two, 1.05 ns            three with a repeater, 1.78 ns
+leaf                                   0.29 ns         0.29 ns                 0.47 ns
+sum of the stages                      3.18 ns         3.47 ns                 4.09 ns
+latest pin, tree step, before padding  3.54 ns         3.71 ns                 4.46 ns
+latest pin, extracted (eco_9)          4.20 ns         4.46 ns                 4.95 ns
+=====================================  ==============  ======================  ==============================
+
+The growth from the tree step to the extracted database is measured on
+route_8 (tree step of cts_11a against the clock report of its final
+database eco_9): the regions' latest pins grew by 0.10 ns in the correlator,
+0.39 ns in the estimator and regenerator, 0.48 ns in the window, 0.31 ns on
+the ungated branch and -0.01 ns in control, and their means by -0.05 to
++0.23 ns. Growth of up to 0.4 ns therefore has to be left below the
+limit, so the tree step must bring every region's latest pin to 3.1 ns
+and its spread to 0.4 ns before detailed routing starts. These are the
+gates for detailed routing; the clock report on the tree step's database
+or on a global route of its own (GLOBAL_ROUTE=1) measures them.
+
+Counting back from 3.1 ns gives each region the levels it may have. The
+correlator's gate sees the clock at 0.54 ns and its own stage costs 0.42 ns,
+which leaves 2.14 ns for a root, its levels and a leaf: three levels at 0.48
+ns each fit. The estimator and regenerator and control gates sit behind a
+branch of 1,100 to 1,250 um and see the clock at 1.2 to 1.3 ns, so after the
+gate 1.3 to 1.4 ns remain, which is a root, one level and a leaf. Their trees
+of 3,000 and 1,200 flops are built with two levels, and for two levels the
+gate would have to see the clock by 0.8 ns. The window's registers have the
+same room as the estimator. Neither the tree step's settings nor the placement
+of the gates brings these regions within the budget: with the stock buffer
+choice every level is a clkbuf_16 already, and the tree builder's
+characterization slew does not change the levels it builds (section 7.4).
+The insertion limit is therefore missed by the regions behind a branch,
+and it stays open in the sign-off's pending list with this derivation.
+
+A stage's delay at the slow corner rises by about 0.27 ns for every
+nanosecond of input slew, and by about 1.1 ns for every picofarad that a
+clkbuf_16 drives. A level of 0.48 ns is a clkbuf_16 driving at most 0.15 pF
+from an input slew of 0.3 ns, which it passes on at about 0.25 ns; that is
+the slew the levels are built to, well inside the limit of 1.0 ns.
+
 After the trees are built a balancing script brings every early subtree below
 a branch root, then the root of every branch, to within half a buffer of the
 latest branch's mean with clkbuf_2 cells, and last pads every leaf net whose
-earliest pin is more than 0.45 ns ahead of the tree's latest pin. On route_6
-that took 59 cells (43 in the window, 14 on the ungated branch, one each
-below the correlator and control gates), which the clock report lists. The
-figures of the routed database are given in the README and run record R06.
+earliest pin is more than 0.35 ns ahead of the tree's latest pin. The clock
+report lists the cells it adds by region.
 
 The enable flops are on the ungated branch, about 2.5 ns later than their
 gates see the clock. That difference comes off every enable path and leaves
@@ -981,12 +1015,55 @@ clkbuf_16 of their own, two where they spread over more than 400 um. The
 read data leave the macro after the falling edge and only half a period
 (6.06 ns) is left to the capture edge, so a bank's capture drivers and its
 clk1 driver hang on the same driver above them. Above the macro drivers, one
-clkbuf_16 for each half of the read drivers and one in the channel for each
-column of clk0 drivers are fed by four roots beside the gate, so every SRAM
-clock pin is three buffers below the gate. The read path figures rest on the
+clkbuf_16 for each column of macros' read drivers and one in the channel for
+each column of clk0 drivers are fed by four roots beside the gate, so every
+SRAM clock pin is three buffers below the gate. One driver for each half of
+the read drivers took 0.81 ns on 16 loads over 1,300 um, and one for each
+column 0.74 ns (trials cts_11g and cts_11h). The read path figures rest on the
 typical-only macro model and are estimates. To cover that, the constraints
 derate the macro's cell delays by 10% early and late, twice the derate of the
 standard cells.
+
+7.4 Sink groups and tree settings
+---------------------------------
+
+The tree builder lays one H-tree over the bounding box of the sinks of each
+net that it is given, with its buffers at the branch points. The window's
+registers stand in the strip under the south macros, in its gaps and in the
+read channel, across most of the core's width, and a few in the band. On
+route_8 a level buffer of the window tree therefore stood in the band at
+y = 239 um, 860 um south of the sinks it served, and the latest pin of the
+block lay behind it. The ungated branch has only 514 sinks, but its enable
+flops stand at the four gates, so its third-level nets spanned 1,040 to
+1,220 um. The trunk script splits the sinks of both nets into groups by row
+(band, strip, read channel) and by the nearest gap of the south macro row,
+and a group of fewer than eight sinks joins the nearest larger group. Each
+group has a clkbuf_16 fixed beside the gate or branch driver, and the tree
+step builds one tree for each group from there. The drivers are fixed
+because the tree step moves a free driver of a net that it builds to the
+centre of the net's sinks, which on the first trial left the window gate
+driving 1,600 um of wire at 2.3 ns.
+
+The trials of the tree step below ran on route_8's placement; the figures
+are each tree's latest pin before balancing, derated, at the slow corner on
+placement parasitics.
+
+=================================================  ===========  =========  ==========  ========
+Trial                                              correlator   estimator  window      ungated
+=================================================  ===========  =========  ==========  ========
+cts_11a, route_8's settings                        3.54 ns      3.71 ns    4.46 ns     3.91 ns
+cts_11b, clkbuf_16 only, characterization 0.35 ns  3.54 ns      3.71 ns    4.46 ns     3.91 ns
+cts_11c, characterization slew 0.6 ns              3.54 ns      3.71 ns    4.46 ns     3.91 ns
+cts_11d, clusters of 30 sinks, 100 um              3.75 ns      3.74 ns    4.27 ns     4.10 ns
+cts_11g, window groups                             3.54 ns      3.71 ns    3.90 ns     3.61 ns
+cts_11h, ungated groups and read columns           3.54 ns      3.71 ns    3.73 ns     2.91 ns
+=================================================  ===========  =========  ==========  ========
+
+The buffer list and the characterization slew change nothing, since the
+tree builder already uses clkbuf_16 for every level and takes its levels
+from the sink clustering, not from the slew. Larger clusters made the
+correlator 0.2 ns later and were left out. No non-default rule was tried on
+the level nets.
 
 ==============================================
 8 Floorplan
@@ -1074,7 +1151,16 @@ branch is about 882.3 - 330.9 = 551 um long, and the gate arrival that the
 clock report measures is the binding figure. A deeper band would lengthen
 the branch. In the band the correlator is in the middle around the clock
 entry, the estimator and regenerator east of it, control west of it, and the
-interface registers beside their pins.
+interface registers beside their pins. Each unit is fenced into its part of
+the band by an inclusive region. The correlator's and the estimator and
+regenerator's regions are sized for 48% of their units' synthesized cell
+area (1,573 um and 924 um wide), and control takes the rest (668 um, at
+about 19%). With the former 1,600, 783 and 783 um the estimator and
+regenerator stood at 57% and made the most crowded part of the band: in the
+global routes of the tree step's database its region held 29 of the 32
+tiles of 50 um whose met1 and met2 guides exceeded 30 times the tile's
+area, against 3 of 4 at the new sizes (trials place_11f and cts_11a, run
+record R11).
 
 The cell rows are cut 5 um short of every macro, so no cell stands within 5 um
 of a macro pin. Every remaining row segment is at least 50 um long and gets
@@ -1110,8 +1196,11 @@ west         scan_clk, scan_mode, scan_en, scan_in, scan_out                    
 8.4 Routing and power
 ---------------------
 
-Signals route on met1 to met4, and clock nets on met3 and met4. The macro pins
-lie on met3 and met4. met5 carries only the power grid, which is given below.
+Signals route on met1 to met4, and clock nets on met3 and met4. The global
+router does not keep to the clock range on every level net: its guides for
+a level net of route_8's window tree held runs of 435 um on met1 and 300 um
+on met2 (run record R11), and the cause is open. The macro pins lie on met3
+and met4. met5 carries only the power grid, which is given below.
 
 =====  ===========  =======  ========  ===================================================
 Layer  Direction      Width     Pitch  Use

@@ -13,6 +13,7 @@
 # of the loads along the net's longer side, so that no level is added.
 set split_limit 0.15
 set split_parts_max 4
+set input_limit 0.45
 
 set block [ord::get_db_block]
 set site_dbu [ord::microns_to_dbu 0.46]
@@ -157,9 +158,18 @@ for {set round 1} {$round <= 5} {incr round} {
         lappend candidates [list $net $driver $loads $worst]
     }
 
-    # Driver copies
+    # Driver copies. Each copy hangs on the driver's input net, whose wire
+    # then reaches every copy: on place_11h, copies of copies on the apb_clk
+    # and window trees left 55 clock pins over the 1.0 ns limit, up to
+    # 1.38 ns, at the copies' inputs (run record R11). A driver whose input
+    # already ramps over the limit below is not copied.
     foreach candidate $candidates {
         lassign $candidate net driver loads worst
+        set input_slew [pin_slew [$driver findITerm A]]
+        if {$input_slew > $input_limit} {
+            utl::info FLW 926 [format "Round %d, clock net %s: driver input at %.3f ns, not split" $round [$net getName] $input_slew]
+            continue
+        }
         set parts [expr {min($split_parts_max, int(ceil($worst / $split_limit)))}]
         set parts [expr {max(2, min($parts, [llength $loads]))}]
 

@@ -16,46 +16,61 @@ parasitics after the flow's repair. The area is the standard cell
 area, taps aside, and the utilization counts cells, taps and macros over the
 core. A dash marks a figure that was not measured.
 
-========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
-Run       RTL                           Change                    Stage             WNS       TNS        Hold      Overflow  DRC  Area
-========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
-place_1   34b39f5 with working changes  first flow                global placement  -         -          -         -         -    stalled in repair
-place_2   as place_1                    scan_en joined after gpl  placement         +0.86 ns  0          +0.12 ns  -         -    977,050 um2, 48.4%
-place_3   as place_1                    ABC speed script          placement         -3.28 ns  -38.09 ns  -         -         -    1,020,753 um2
-place_4   dccde5c                       as place_2                placement         +1.24 ns  0          +0.12 ns  -         -    984,920 um2, 48.4%
-place_5   dccde5c                       column pitch              placement         +0.74 ns  0          -         -         -    984,678 um2, 48.4%
-place_6   dccde5c                       correlator fence          placement         -1.27 ns  -15.22 ns  -         -         -    1,006,522 um2, 48.7%
-place_7   1005df4                       stock full-adder map      placement         -7.89 ns  -1,153 ns  +0.47 ns  -         -    831,640 um2, 47%
-place_8   1005df4                       full adders in lanes      placement         -2.65 ns  -163 ns    +0.39 ns  -         -    857,032 um2, 47%
-place_9   191c560                       pipelined RTL             placement         -2.24 ns  -37.38 ns  +0.58 ns  -         -    936,406 um2, 47%
-place_10  191c560 (6fbc9fa flow)        unit regions              placement         -0.71 ns  -3.73 ns   +0.57 ns  -         -    884,597 um2, 47%
-place_11  6463df4                       NCO and squarer stages    placement         -0.08 ns  -0.15 ns   +0.55 ns  -         -    897,203 um2, 48%
-cts_2     6463df4 (284cb27 flow)        trunk, trees, padding     clock tree        -0.12 ns  -0.4 ns    met       -         -    331 hold buffers
-route_1   as cts_2                      adjustments .60 to .15    global route      -         -          -         > 20,000  -    stopped
-route_2   as cts_2                      adjustments .45 to .10    global route      -         -          -         25,699    -    stopped
-cts_3     6463df4 (24924f0 flow)        gaps 80/200/80, subtrees  clock tree        -         -          -         -         -    -
-route_3   as cts_3                      congestion allowed        global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
-route_4   as cts_3, this record         3 rounds in antenna step  global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
-route_5   6463df4 (803cd6e flow)        pin edges, met3 reserve   sign-off          -0.22 ns  -0.30 ns   -0.23 ns  0         0    986,058 um2, 50.0%
-route_6   6463df4 (28d726d flow)        clock budget, margins     sign-off          +0.24 ns  0          +0.07 ns  0         0    1,027,757 um2, 50.6%
-cts_7a    6463df4 (clone of 936ef9a)    leaf copies, one round    clock tree        -         -          -         -         -    25 register pins over 0.15 ns
-cts_7b    as cts_7a                     copies, three rounds      clock tree        -         -          -         -         -    0 over, window 0.2 ns later
-cts_7c    as cts_7a                     moves on upper levels     clock tree        -         -          -         -         -    5 over, skew 0.575 ns
-route_7   6463df4 (f8f7a2f flow)        cts_7c, five rounds       sign-off          +0.37 ns  0          +0.03 ns  0         0    1,034,274 um2, 50.7%
-cts_8a    6463df4 (clone of 936ef9a)    repeaters, every net      clock tree        -         -          -         -         -    stopped, free branch 4.80 ns
-cts_8b    as cts_8a                     four loads, all moved     clock tree        -         -          -         -         -    latest 4.65 ns, skew 0.584 ns
-cts_8c    as cts_8a                     over 500 um, apb left     clock tree        -         -          -         -         -    stopped, free branch 4.64 ns
-cts_8e    as cts_8a                     far loads only            clock tree        -         -          -         -         -    latest 4.47 ns, skew 0.596 ns
-grt_8     as route_7 (6756d7d flow)     repair after diodes       global route      -         -          -         0         -    stopped (EST-0104)
-grt_8b    as route_8                    second pass, global RC    global route      -         -          -         0         -    71 slew pins (251 before)
-route_8   6463df4 (9c3581d flow)        cts_8e, make signoff      sign-off          +0.07 ns  0          +0.03 ns  0         0    1,045,370 um2, 50.9%
-eco_8a    as route_8 (9bd87ae flow)     make eco, upsize, split   ECO route         -         -          -         -         -    stopped (segfault)
-eco_8b    as eco_8a                     ANTENNA_N gaps closed     ECO route         -         -          -         -         0    stopped, trunk rerouted
-eco_8c    as eco_8a                     trunk as special nets     ECO route         -         -          -         -         0    stopped (DRT-0300)
-eco_8     route_8 (9bd87ae flow)        trunk wires FIXED         sign-off --only   +0.11 ns  0          +0.03 ns  0         0    35 slew pins (373 before)
-eco_8r2   as eco_8 (b2aa032 flow)       second pass of make eco   ECO route         -         -          -         -         -    cut in its route
-eco_9     6463df4 (b2aa032 flow)        release, one make signoff sign-off          +0.11 ns  0          +0.03 ns  0         0    1,045,753 um2, 50.9%
-========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
+=========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
+Run        RTL                           Change                    Stage             WNS       TNS        Hold      Overflow  DRC  Area
+=========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
+place_1    34b39f5 with working changes  first flow                global placement  -         -          -         -         -    stalled in repair
+place_2    as place_1                    scan_en joined after gpl  placement         +0.86 ns  0          +0.12 ns  -         -    977,050 um2, 48.4%
+place_3    as place_1                    ABC speed script          placement         -3.28 ns  -38.09 ns  -         -         -    1,020,753 um2
+place_4    dccde5c                       as place_2                placement         +1.24 ns  0          +0.12 ns  -         -    984,920 um2, 48.4%
+place_5    dccde5c                       column pitch              placement         +0.74 ns  0          -         -         -    984,678 um2, 48.4%
+place_6    dccde5c                       correlator fence          placement         -1.27 ns  -15.22 ns  -         -         -    1,006,522 um2, 48.7%
+place_7    1005df4                       stock full-adder map      placement         -7.89 ns  -1,153 ns  +0.47 ns  -         -    831,640 um2, 47%
+place_8    1005df4                       full adders in lanes      placement         -2.65 ns  -163 ns    +0.39 ns  -         -    857,032 um2, 47%
+place_9    191c560                       pipelined RTL             placement         -2.24 ns  -37.38 ns  +0.58 ns  -         -    936,406 um2, 47%
+place_10   191c560 (6fbc9fa flow)        unit regions              placement         -0.71 ns  -3.73 ns   +0.57 ns  -         -    884,597 um2, 47%
+place_11   6463df4                       NCO and squarer stages    placement         -0.08 ns  -0.15 ns   +0.55 ns  -         -    897,203 um2, 48%
+cts_2      6463df4 (284cb27 flow)        trunk, trees, padding     clock tree        -0.12 ns  -0.4 ns    met       -         -    331 hold buffers
+route_1    as cts_2                      adjustments .60 to .15    global route      -         -          -         > 20,000  -    stopped
+route_2    as cts_2                      adjustments .45 to .10    global route      -         -          -         25,699    -    stopped
+cts_3      6463df4 (24924f0 flow)        gaps 80/200/80, subtrees  clock tree        -         -          -         -         -    -
+route_3    as cts_3                      congestion allowed        global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
+route_4    as cts_3, this record         3 rounds in antenna step  global route      -0.26 ns  -5.4 ns    met       84        -    stopped (GRT-0232)
+route_5    6463df4 (803cd6e flow)        pin edges, met3 reserve   sign-off          -0.22 ns  -0.30 ns   -0.23 ns  0         0    986,058 um2, 50.0%
+route_6    6463df4 (28d726d flow)        clock budget, margins     sign-off          +0.24 ns  0          +0.07 ns  0         0    1,027,757 um2, 50.6%
+cts_7a     6463df4 (clone of 936ef9a)    leaf copies, one round    clock tree        -         -          -         -         -    25 register pins over 0.15 ns
+cts_7b     as cts_7a                     copies, three rounds      clock tree        -         -          -         -         -    0 over, window 0.2 ns later
+cts_7c     as cts_7a                     moves on upper levels     clock tree        -         -          -         -         -    5 over, skew 0.575 ns
+route_7    6463df4 (f8f7a2f flow)        cts_7c, five rounds       sign-off          +0.37 ns  0          +0.03 ns  0         0    1,034,274 um2, 50.7%
+cts_8a     6463df4 (clone of 936ef9a)    repeaters, every net      clock tree        -         -          -         -         -    stopped, free branch 4.80 ns
+cts_8b     as cts_8a                     four loads, all moved     clock tree        -         -          -         -         -    latest 4.65 ns, skew 0.584 ns
+cts_8c     as cts_8a                     over 500 um, apb left     clock tree        -         -          -         -         -    stopped, free branch 4.64 ns
+cts_8e     as cts_8a                     far loads only            clock tree        -         -          -         -         -    latest 4.47 ns, skew 0.596 ns
+grt_8      as route_7 (6756d7d flow)     repair after diodes       global route      -         -          -         0         -    stopped (EST-0104)
+grt_8b     as route_8                    second pass, global RC    global route      -         -          -         0         -    71 slew pins (251 before)
+route_8    6463df4 (9c3581d flow)        cts_8e, make signoff      sign-off          +0.07 ns  0          +0.03 ns  0         0    1,045,370 um2, 50.9%
+eco_8a     as route_8 (9bd87ae flow)     make eco, upsize, split   ECO route         -         -          -         -         -    stopped (segfault)
+eco_8b     as eco_8a                     ANTENNA_N gaps closed     ECO route         -         -          -         -         0    stopped, trunk rerouted
+eco_8c     as eco_8a                     trunk as special nets     ECO route         -         -          -         -         0    stopped (DRT-0300)
+eco_8      route_8 (9bd87ae flow)        trunk wires FIXED         sign-off --only   +0.11 ns  0          +0.03 ns  0         0    35 slew pins (373 before)
+eco_8r2    as eco_8 (b2aa032 flow)       second pass of make eco   ECO route         -         -          -         -         -    cut in its route
+eco_9      6463df4 (b2aa032 flow)        release by make signoff   sign-off          +0.11 ns  0          +0.03 ns  0         0    1,045,753 um2, 50.9%
+route_11   6463df4 (9aaf6e9 flow)        route_8 again             see R11           -         -          -         -         -    base of the trials
+cts_11a    as route_11                   route_8's tree step       clock tree        -         -          -         -         -    latest 4.47 ns, skew 0.596 ns
+cts_11b    as cts_11a                    clkbuf_16, char. 0.35 ns  clock tree        -         -          -         -         -    same tree as cts_11a
+cts_11c    as cts_11a                    char. slew 0.6 ns         clock tree        -         -          -         -         -    same tree as cts_11a
+cts_11d    as cts_11a                    clusters 30, 100 um       clock tree        -         -          -         -         -    correlator 3.75 ns unpadded
+cts_11e    as cts_11a (working flow)     window groups at centres  tree builder      -         -          -         -         -    window 6.32 ns unpadded
+cts_11g    as cts_11a (working flow)     groups fixed at the gate  tree builder      -         -          -         -         -    window 3.90 ns unpadded
+cts_11h    as cts_11a (working flow)     ungated groups, columns   tree builder      -         -          -         -         -    window 3.73, ungated 2.91 ns
+place_11e  6463df4 (working flow)        regions equal density     clock tree        -         -          -         -         -    stopped, est 4.09 ns unpadded
+place_11f  6463df4 (working flow)        regions 48%               global route      -         -          -         0         -    crowded tiles 32 to 4
+place_11g  6463df4 (working flow)        hub above the pin         clock tree        -         -          -         -         -    latest 4.34 ns, skew 0.517 ns
+cts_11i    as place_11g (working flow)   hub rows searched         tree builder      -         -          -         -         -    multiplexer 0.51 ns again
+place_11h  6463df4 (0b26f3e flow)        leaf window 0.35 ns       clock tree        -         -          -         0         -    latest 4.31 ns, skew 0.254 ns
+cts_11j    as place_11h (working flow)   no far-load repeaters     clock tree        -         -          -         -         -    latest 4.29 ns, slew 1.57 ns
+cts_11k    as place_11h (working flow)   split guard at 0.45 ns    clock tree        -         -          -         -         -    latest 3.92 ns, skew 0.474 ns
+=========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
 database (placement parasitics, func.sdc, slow corner only); their hold
@@ -105,3 +120,12 @@ eco_8, and eco_9 byte for byte. r10_release.rst covers eco_9, the release
 its stage times, its equality with route_8 and eco_8, the sign-off with
 --record (signoff.csv) and with --release (signoff_eco9.txt), the views
 and their read-back, and the clock report (clock_report_eco9.md).
+r11_closure.rst covers the runs after release 1.0: route_11, which built
+route_8 again as the base of the trials, the tree-step trials
+cts_11a to cts_11k (figures at the slow corner on placement parasitics;
+"unpadded" is the latest pin before balancing, and the tree builder alone
+ran without balancing or repair), the floorplan trials place_11e to
+place_11h with the region sizes and the crowded tiles of the global routes,
+the clock reports of place_11h at the tree step and on global routes of
+its own (clock_report_place11h_cts.md and clock_report_place11h_grt.md),
+and the held ECO route.

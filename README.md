@@ -68,6 +68,40 @@ modes, the LEF with the kit's LEF, and 75 comparisons of the Liberty
 models with flat timing within 0.2 ps. doc/integration.rst gives the
 figures that chip integration needs, from eco_9.
 
+## After release 1.0
+
+The flow on main has changed since release 1.0, and no build of the whole
+level has run on it yet; the figures above are release 1.0's. The changes
+and the trials that chose them are in run record R11:
+
+- The unit regions are sized for 48% of their units' cell area
+  (specification, section 8.2). The estimator and regenerator stood at 57%,
+  and the crowded met1 and met2 of the global routes lay almost all in their
+  region.
+- The window's and the ungated branch's clock sinks are split into groups
+  with a tree each, each column of macros has its own read clock driver,
+  the hub's branch drivers stand beside the hub, and a clock driver whose
+  input already ramps slowly is no longer copied (specification, section
+  7.4). At the tree step on placement parasitics, on the same placement
+  (trial cts_11k), the block's latest pin came from route_8's 4.47 ns to
+  3.92 ns and its skew from 0.60 ns to 0.47 ns, with 46 balancing cells
+  instead of 2,016 and every clock pin under 0.61 ns.
+- Specification section 7.2 derives the clock budget per region from the
+  stage delays and from the growth between the tree step and extraction
+  measured on route_8. The estimator and regenerator and control regions sit
+  behind a branch of 1,100 to 1,250 um and have room for one tree level
+  where two are built, so the insertion limit stays open.
+- make eco routes only the nets that it changed, with every other wire held,
+  in up to three passes and a last measuring session (run record R11,
+  section 6).
+- make ci runs its three parts side by side. Its dry run in a fresh clone
+  with an empty HOME passed every part in 31 minutes beside a 12-thread
+  route and tree-step trials (run record R11, section 8); its time on an
+  idle machine was not measured.
+- The shift mode of the new trees was not timed: at the tree step the
+  apb_clk tree sees scan_clk 0.36 ns after the core_clk tree, which the
+  hold at scan_in and the APB inputs may not tolerate (run record R11).
+
 ## Status
 
 The RTL is frozen at commit 6463df4 (specification, section 1.3) and the die
@@ -83,16 +117,15 @@ these items are open or limited:
 - The detailed route of route_8 and route_9 needed three antenna rounds
   (150, 17 and 1 nets, 430 diodes) after the antenna repair at global
   routing, and make eco on it two more (41 and 7 diodes).
-- make eco (run record R09) takes the sign-off's slew misses from 373 to 35
-  pins at the slow corner, but its detailed route reroutes nets that it
-  was not asked to touch, with long detours in the congested u_regen
-  region, and those bring new slew and capacitance misses. Its second pass
-  on its own result is a trial (eco_8r2), not part of make signoff, and
-  was cut before its result. The
-  stage holds the trunk's wires by re-encoding them as FIXED; the router's
-  area patches on them are read from the DEF, and the copies are checked
-  against the DEF. Its DRT-1231 retry fired on route_6's and route_7's
-  input, and has not fired since.
+- make eco as release 1.0 ran it (run record R09) took the sign-off's slew
+  misses from 373 to 35 pins at the slow corner, but its detailed route
+  rerouted nets that it was not asked to touch, with long detours in the
+  congested u_regen region, and those brought new slew and capacitance
+  misses. The stage now holds every wire but those of the nets it changed
+  by re-encoding them as FIXED, as it held the trunk's before; the router's
+  area patches are read from the DEF, and the copies are checked against
+  the DEF. Its DRT-1231 retry fired on route_6's and route_7's input, and
+  has not fired since.
 - Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
   control), both equivalent in the whole design. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
@@ -127,9 +160,14 @@ these items are open or limited:
   which read the design flattened, or with `--release`, where extra benches
   do not count.
 - The continuous integration (`make ci`) runs `signoff run --only
-  lock,design,bench,coverage`, the mutant draw, placement with its own
-  checks, `signoff run --early` on the placed database and the floorplan and
-  scan check; the flow past placement and the full sign-off run outside it.
+  lock,design,bench,coverage`, the mutant draw, and placement with its own
+  checks followed by `signoff run --early` on the placed database and the
+  floorplan and scan check, the three side by side; the flow past placement
+  and the full sign-off run outside it.
+- The global router puts parts of some clock level nets on met1 and met2
+  although the clock layer range is met3 to met4 (run record R11, section 5);
+  the cause is open, and the clock report does not yet list wire length by
+  layer.
 
 ## Targets and results
 
@@ -146,7 +184,7 @@ OpenRCX parasitics (runs/clock_report_eco9.md).
 | Detect pass, cycles | at most 10,500 | 10,463 | testbench run workload (`FIGURE pass_cycles`) |
 | Epoch with four rounds and its residual, cycles | at most 56,320 | 48,523 | testbench run workload (`FIGURE epoch_cycles`) |
 | LANES | 56 to 96, four rounds 2,000 cycles before the deadline | 64 | run record R02 |
-| Placed standard cells | about 38,000 | 94,572 cells, 1,045,753 um2, with antenna diodes and without taps and fill (open) | eco_9, scripts/utilization.tcl |
+| Placed standard cells | about 38,000 (requirement), 38,900 planned at L = 64 (specification, section 2) | 94,572 cells, 1,045,753 um2, with antenna diodes and without taps and fill (open) | eco_9, scripts/utilization.tcl |
 | Cells at synthesis, buffers and ties aside | at most 114,000 | 64,690 | sign-off size |
 | Die | at most 6,788,000 um2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | eco_9 |
 | Utilization | 45% at freeze | 45.0% synthesized, 50.87% routed | check_floorplan; scripts/utilization.tcl |
@@ -201,12 +239,12 @@ Icarus Verilog, Python 3 with NumPy, and sky130A in `$PDK_ROOT`. Only a
 
 | Command | What it does |
 |---------|--------------|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage`, mutants, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage`, the mutants, and the flow through placement with its checks, `signoff run --early` on the placed database and the floorplan check, the three side by side |
 | `make place` | synthesis, floorplan and placement under build/ |
 | `make cases` | rewrites tests/cases/ from the model |
 | `make units` | the unit benches |
 | `make cts`, `make route`, `make finish` | the flow through the clock tree, routing, and fill and GDS |
-| `make eco` | the repair on the final database with extracted wires, as the variant eco, whose final database and GDS the views, checks and sign-off read; `make signoff` runs it |
+| `make eco` | the repair on the final database with extracted wires, as the variant eco, in up to ECO_PASSES (3) passes that route only the nets they change; its final database and GDS are what the views, checks and sign-off read, and `make signoff` runs it |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, stand-alone SDC for each mode and corner, and the pin table, under build/handoff/ |
 | `make release-views` | copies the LEF, the three Liberty files and the pin table from build/handoff/ to release/ |
 | `make handoff-readback` | reads each view back in a fresh session against the final database, and fails on any disagreement |
