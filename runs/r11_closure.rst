@@ -184,8 +184,11 @@ its own (GLOBAL_ROUTE=1, the flow's layer capacities; asked to estimate from
 the flow's route guides instead, the router refuses with GRT-0008 and the
 report ends INCOMPLETE, as it did on a first attempt). On the global routes
 the latest pin read 4.399 ns, 0.09 ns over the placement estimate, and the
-skew 0.442 ns (0.254 ns). runs/clock_report_place11h_cts.md and
-runs/clock_report_place11h_grt.md hold both reports. No detailed routing of
+skew 0.442 ns (0.254 ns). On cts_11k's global routes the latest pin read
+3.819 ns, 0.10 ns under its placement estimate, the skew 0.448 ns and the
+largest clock slew 0.72 ns. runs/clock_report_place11h_cts.md,
+runs/clock_report_place11h_grt.md, runs/clock_report_cts11k_cts.md and
+runs/clock_report_cts11k_grt.md hold the four reports. No detailed routing of
 place_11h or cts_11k was started, since both miss the insertion gate of
 section 7.2 by 0.8 ns or more.
 
