@@ -1065,6 +1065,15 @@ from the sink clustering, not from the slew. Larger clusters made the
 correlator 0.2 ns later and were left out. No non-default rule was tried on
 the level nets.
 
+After the tree step a script gives each leaf net whose register pins ramp
+over 0.15 ns parallel copies of its driver, each taking a run of the loads.
+A copy hangs on its driver's input net, so a driver whose input already
+ramps over 0.45 ns is not copied: on the sink groups, copies of copies had
+taken their parent nets to 1.3 to 1.6 ns. With that rule the whole tree
+step on the new regions (trial cts_11k) reads 3.92 ns of insertion and
+0.47 ns of skew on placement parasitics, 3.82 ns and 0.45 ns on global
+routes of its own, and 0.72 ns of clock slew at worst.
+
 ==============================================
 8 Floorplan
 ==============================================
