@@ -555,6 +555,7 @@ set ::env(ECO_INPUT)  $::eco_dir/6_0_eco_unrouted.odb
 set ::env(ECO_OUTPUT) $::eco_dir/6_1_fill.odb
 set ::env(ECO_PINS)   $::eco_dir/6_0_eco_pins.txt
 set ::env(ECO_FREE)   $::eco_dir/6_0_eco_free.txt
+set ::env(ECO_NETS)   $::eco_dir/6_0_eco_nets.txt
 set reach [ord::microns_to_dbu 6.0]
 
 # Every round routes in a session of its own (eco_route.tcl). DRT-1231 names
@@ -566,7 +567,7 @@ set rounds 3
 for {set round 0} {$round <= $rounds} {incr round} {
     write_free
     write_db $::env(ECO_INPUT)
-    file delete -force $::env(ECO_PINS) $::env(ECO_OUTPUT)
+    file delete -force $::env(ECO_PINS) $::env(ECO_NETS) $::env(ECO_OUTPUT)
     set code 0
     if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
                     [file join [file dirname [info script]] eco_route.tcl] \
@@ -581,8 +582,35 @@ for {set round 0} {$round <= $rounds} {incr round} {
     if {$code == 0} {
         break
     }
-    if {$code != 2 || $round == $rounds} {
+    if {$code ni {2 3} || $round == $rounds} {
         utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_${::eco_pass}_$round.log"
+    }
+
+    # Held nets that violations named are freed and routed again
+    if {$code == 3} {
+        set channel [open $::env(ECO_NETS)]
+        set names [split [string trim [read $channel]] \n]
+        close $channel
+        set nets {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || $name in $::trunk_names} {
+                utl::error FLW 998 "The violations name $name, which cannot be freed"
+            }
+            lappend nets $net
+        }
+        set count [destroy_wires $nets]
+        lappend ::free_nets {*}$names
+        utl::info FLW 999 "Violation round [expr {$round + 1}]: wires of $count held nets destroyed: [join $names {, }]"
+        global_route -start_incremental
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        continue
     }
 
     set channel [open $::env(ECO_PINS)]

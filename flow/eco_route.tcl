@@ -177,7 +177,10 @@ if {[string map {" FIXED " " ROUTED "} [nets_def]] ne [string map {" FIXED " " R
     utl::error FLW 960 "The DEF of the FIXED copies differs from the original's"
 }
 unset nets_text patches
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# With every other wire held, a short against a held wire stays: on
+# route_11 the violations fell from 3,573 to 105 in ten iterations and then
+# no further (71 met1 shorts). Twenty iterations are enough to find those.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1]
 
 # ============================================================================
 # Detailed routing
@@ -197,6 +200,37 @@ if {$failed} {
     puts $channel [join $pins \n]
     close $channel
     exit 2
+}
+
+# ============================================================================
+# Violations against held wires
+# ============================================================================
+
+# The router cannot move a held wire, so a violation between a routed net
+# and a held one can stay to the last iteration. The held nets that the
+# violation markers name go back to eco.tcl, which frees them for the next
+# round.
+if {[drt::detailed_route_num_drvs] > 0} {
+    set channel [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+    set text [read $channel]
+    close $channel
+    set blocking {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        foreach key [list $name [string map {\\ {}} $name]] {
+            if {[dict exists $held_wires $key]} {
+                lappend blocking $key
+                break
+            }
+        }
+    }
+    set blocking [lsort -unique $blocking]
+    if {[llength $blocking] > 0} {
+        set channel [open $::env(ECO_NETS) w]
+        puts $channel [join $blocking \n]
+        close $channel
+        utl::info FLW 927 "[drt::detailed_route_num_drvs] violations name [llength $blocking] held nets"
+        exit 3
+    }
 }
 
 # ============================================================================

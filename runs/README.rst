@@ -70,6 +70,7 @@ cts_11i    as place_11g (working flow)   hub rows searched         tree builder 
 place_11h  6463df4 (0b26f3e flow)        leaf window 0.35 ns       clock tree        -         -          -         0         -    latest 4.31 ns, skew 0.254 ns
 cts_11j    as place_11h (working flow)   no far-load repeaters     clock tree        -         -          -         -         -    latest 4.29 ns, slew 1.57 ns
 cts_11k    as place_11h (working flow)   split guard at 0.45 ns    clock tree        -         -          -         -         -    latest 3.92 ns, skew 0.474 ns
+place_11i  6463df4 (d90fe9a flow)        the flow of cts_11k       clock tree        -         -          -         -         -    equal to cts_11k
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -125,7 +126,7 @@ route_8 again as the base of the trials, the tree-step trials
 cts_11a to cts_11k (figures at the slow corner on placement parasitics;
 "unpadded" is the latest pin before balancing, and the tree builder alone
 ran without balancing or repair), the floorplan trials place_11e to
-place_11h with the region sizes and the crowded tiles of the global routes,
+place_11i with the region sizes and the crowded tiles of the global routes,
 the clock reports of place_11h at the tree step and on global routes of
 its own (clock_report_place11h_cts.md and clock_report_place11h_grt.md),
 and the held ECO route.

@@ -175,7 +175,10 @@ with far loads, then drove them itself. clock_split.tcl now leaves a driver
 whose input ramps over 0.45 ns uncopied; on place_11h's placement (cts_11k)
 it then split 44 nets instead of 183, every clock pin stayed under 0.61 ns,
 the balancing needed 46 cells, and the latest pin came to 3.920 ns with a
-skew of 0.474 ns. Against route_8's tree step that is 0.55 ns earlier and
+skew of 0.474 ns. place_11i ran commit d90fe9a's flow from the synthesized
+netlist through the tree step at three threads and gave cts_11k's figures
+exactly (3.920 ns, 0.474 ns, 46 balancing cells, 0.603 ns of clock slew).
+Against route_8's tree step that is 0.55 ns earlier and
 0.12 ns tighter, but still 0.8 ns over the insertion gate and 0.07 ns over
 the skew gate of specification section 7.2.
 
@@ -235,6 +238,27 @@ held wire as it was (0 of 495 changed). The same session with a wrapper
 that destroyed one held net's wire after detailed_route stopped with
 FLW-0989 (that net, 125 um and 59 entries before, none after) and wrote no
 database.
+
+eco_11 is make eco of commit 902620a's working tree (ECO_PASSES = 1) on
+route_11's final database, at twelve threads. route_11 repeats route_8:
+the stage's own measurement of its input found 373 pins over slew at the
+slow corner, 71 at the typical and none at the fast, and no driver over
+capacitance, as the sign-off of route_8 did. The repair upsized 69 drivers,
+split 14 nets (3 still over the limit at their largest driver, 11 with 20
+or more antenna diodes) and removed their 390 diodes, and freed 157 nets
+for routing; 83,546 wires were held, with 8,346 patches.
+
+The first attempt of eco_11 routed with up to 64 iterations. The violations
+fell from 3,573 to 105 in ten iterations and then stayed (71 met1 shorts,
+16 met1 and 9 met2 spacing): each lay between a routed net and a held
+wire, which the router may not move. It was stopped. The route session now
+ends after 20 iterations when violations remain, names the held nets in
+the violation markers, and eco.tcl frees them for the next round. In the
+second attempt the first round ended with 125 violations that named 46
+held nets, among them three clock leaf nets (clknet_6_63__leaf_corr_clk,
+clknet_leaf_276_corr_clk, clknet_leaf_68_est_clk) and u_regen/u_product_i
+nets, and took 55 minutes; the second round was running when this record
+was written.
 
 8 Continuous integration
 ========================
