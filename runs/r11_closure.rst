@@ -214,9 +214,15 @@ and finds 3,418 clock nets (GRT-0019). Its guides for the level net
 clknet_3_7_0_win_clk nevertheless hold 8 boxes on met1 and 13 on met2,
 among them a met1 run from x = 1,690 to 2,125 um and a met2 run from
 y = 531 to 835 um, so the global router, not the detailed router, put it
-there. The cause inside the router was not found in this session; the
-tree now avoids that net's 1,270 um span (section 3), and the clock
-report does not yet list wire length by layer.
+there. A global route of cts_11a's database in a session with the flow's
+timing loaded and set_routing_layers -clock met3-met4 given again just
+before it gave the same guides for that net, and over all level nets (the
+clock nets without register loads) 34% of the guides' extent lay on met1
+and met2, against 91% for the leaf nets. The router therefore does not
+apply the clock range to these nets, with or without the stored setting,
+and why was not found in this session. The sink groups avoid that net's
+1,270 um span (section 3), and the clock report does not yet list wire
+length by layer.
 
 7 The held ECO route
 ====================
@@ -239,7 +245,7 @@ that destroyed one held net's wire after detailed_route stopped with
 FLW-0989 (that net, 125 um and 59 entries before, none after) and wrote no
 database.
 
-eco_11 is make eco of commit 902620a's working tree (ECO_PASSES = 1) on
+eco_11 is make eco as commit 67fec17 has it (ECO_PASSES = 1) on
 route_11's final database, at twelve threads. route_11 repeats route_8:
 the stage's own measurement of its input found 373 pins over slew at the
 slow corner, 71 at the typical and none at the fast, and no driver over
