@@ -92,8 +92,10 @@ and the trials that chose them are in run record R11:
   behind a branch of 1,100 to 1,250 um and have room for one tree level
   where two are built, so the insertion limit stays open.
 - make eco routes only the nets that it changed, with every other wire held,
-  in up to three passes and a last measuring session (run record R11,
-  section 6).
+  in up to three passes and a last measuring session, and frees the held
+  nets that violations name when the route cannot finish without them (run
+  record R11, section 7). Its run on route_11, a repeat of route_8, is
+  described there.
 - make ci runs its three parts side by side. Its dry run in a fresh clone
   with an empty HOME passed every part in 31 minutes beside a 12-thread
   route and tree-step trials (run record R11, section 8); its time on an
