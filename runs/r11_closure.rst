@@ -263,8 +263,29 @@ the violation markers, and eco.tcl frees them for the next round. In the
 second attempt the first round ended with 125 violations that named 46
 held nets, among them three clock leaf nets (clknet_6_63__leaf_corr_clk,
 clknet_leaf_276_corr_clk, clknet_leaf_68_est_clk) and u_regen/u_product_i
-nets, and took 55 minutes; the second round was running when this record
-was written.
+nets, and took 55 minutes. The later rounds went as follows:
+
+=====  =========  =======================  ==============================
+Round  Free nets  Violations at end        Held nets named, freed next
+=====  =========  =======================  ==============================
+0      157        125 after 20 iterations  46
+1      203        30                       14, all in u_regen/u_product_i
+2      217        24                       12, all in u_regen/u_product_i
+3      229        109 at iteration 16      running at landing
+=====  =========  =======================  ==============================
+
+Every round after the first met new conflicts in u_regen/u_product_i, the
+multiplier of the regenerator, whose region is the crowded one of section
+4, and the fourth round, the last that the stage allows, was not converging
+when this record was written. If it ends with violations, make eco stops
+with FLW-0995 and writes no database, so eco_11 gives no sign-off figures;
+its route took 1 h 50 min up to that round. The held route therefore keeps
+the detours of eco_8 out, but on route_8's crowded placement it cannot
+finish the repaired nets around the upsized and split cells of
+u_regen/u_product_i. The regions of section 4 take that region from 57% to
+48%, and no routed database of them exists yet. A last round that may
+reroute the nets near its violations, not only the named ones, is the
+next change to try.
 
 8 Continuous integration
 ========================
