@@ -71,7 +71,7 @@ place_11h  6463df4 (0b26f3e flow)        leaf window 0.35 ns       clock tree   
 cts_11j    as place_11h (working flow)   no far-load repeaters     clock tree        -         -          -         -         -    latest 4.29 ns, slew 1.57 ns
 cts_11k    as place_11h (working flow)   split guard at 0.45 ns    clock tree        -         -          -         -         -    latest 3.92 ns, skew 0.474 ns
 place_11i  6463df4 (d90fe9a flow)        the flow of cts_11k       clock tree        -         -          -         -         -    equal to cts_11k
-eco_11     route_11 (67fec17 flow)       held wires, freed nets    ECO route         -         -          -         -         -    see R11, section 7
+eco_11     route_11 (67fec17 flow)       held wires, freed nets    ECO route         -         -          -         -         41   stopped (FLW-0995)
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed

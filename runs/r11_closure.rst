@@ -271,15 +271,17 @@ Round  Free nets  Violations at end        Held nets named, freed next
 0      157        125 after 20 iterations  46
 1      203        30                       14, all in u_regen/u_product_i
 2      217        24                       12, all in u_regen/u_product_i
-3      229        109 at iteration 16      running at landing
+3      229        41                       15, the last round
 =====  =========  =======================  ==============================
 
 Every round after the first met new conflicts in u_regen/u_product_i, the
 multiplier of the regenerator, whose region is the crowded one of section
-4, and the fourth round, the last that the stage allows, was not converging
-when this record was written. If it ends with violations, make eco stops
-with FLW-0995 and writes no database, so eco_11 gives no sign-off figures;
-its route took 1 h 50 min up to that round. The held route therefore keeps
+4, and the fourth round, the last that the stage allows, ended with 41
+violations that named 15 more. make eco then stopped as it should (ERROR
+FLW-0995, ECO route round 3 failed, exit 3) after 7,220 s and wrote no
+database, so eco_11 gives no sign-off figures; the sign-off run on it
+(electrical, antenna, routing, placement, slack, clocks) had no final
+database to read and failed at once. The held route therefore keeps
 the detours of eco_8 out, but on route_8's crowded placement it cannot
 finish the repaired nets around the upsized and split cells of
 u_regen/u_product_i. The regions of section 4 take that region from 57% to

@@ -95,9 +95,9 @@ and the trials that chose them are in run record R11:
   in up to three passes and a last measuring session, and frees the held
   nets that violations name when the route cannot finish without them (run
   record R11, section 7). On route_11, a repeat of route_8, each round met
-  new conflicts in the crowded u_regen/u_product_i (125, 30 and 24
-  violations), and its last round was still running, not converging, at
-  landing, so the stage has no sign-off figures yet.
+  new conflicts in the crowded u_regen/u_product_i (125, 30, 24 and 41
+  violations), and after its fourth and last round make eco stopped with
+  FLW-0995 and wrote no database, so the stage has no sign-off figures yet.
 - make ci runs its three parts side by side. Its dry run in a fresh clone
   with an empty HOME passed every part in 31 minutes beside a 12-thread
   route and tree-step trials (run record R11, section 8); its time on an
