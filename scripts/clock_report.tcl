@@ -102,6 +102,7 @@ proc trace_tree {root registers gates} {
     set buffers 0
     set others {}
     set drivers {}
+    set kinds {}
     set queue [list [list $root ungated 0]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
@@ -113,6 +114,7 @@ proc trace_tree {root registers gates} {
 
         # Dummy loads that balance the tree drive nets without a load
         set loads 0
+        set sink_count [llength $sinks]
         set pins [$net connected_pin_iterator]
         while {[$pins has_next]} {
             set pin [$pins next]
@@ -159,9 +161,10 @@ proc trace_tree {root registers gates} {
         $pins finish
         if {$loads} {
             lappend drivers $driver
+            lappend kinds [list $region [expr {[llength $sinks] > $sink_count ? "leaf" : "level"}]]
         }
     }
-    return [list $sinks $found_gates $buffers $others $drivers]
+    return [list $sinks $found_gates $buffers $others $drivers $kinds]
 }
 
 # Drivers from a root mux input back through buffers to the port
@@ -312,8 +315,8 @@ set status [catch {
         }
         dict set trees $tree [list $root_pin {*}[trace_tree $root_pin $registers $regions]]
     }
-    lassign [dict get $trees core] core_root core_sinks core_gates core_buffers core_others core_drivers
-    lassign [dict get $trees apb]  apb_root  apb_sinks  apb_gates  apb_buffers  apb_others  apb_drivers
+    lassign [dict get $trees core] core_root core_sinks core_gates core_buffers core_others core_drivers core_kinds
+    lassign [dict get $trees apb]  apb_root  apb_sinks  apb_gates  apb_buffers  apb_others  apb_drivers  apb_kinds
 
     set clock_drivers [concat $core_drivers $apb_drivers]
     foreach mux {u_core_mux u_apb_mux} {
@@ -751,6 +754,72 @@ set status [catch {
             }
         }
 
+        # Wire length by layer of each region's level and leaf nets, from
+        # the routed wires or from the guides of a global route
+        set layer_names {}
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] eq "ROUTING"} {
+                lappend layer_names [$layer getName]
+            }
+        }
+        set lengths [dict create]
+        set source ""
+        foreach tree {core apb} {
+            foreach driver [set ${tree}_drivers] kind [set ${tree}_kinds] {
+                lassign $kind region level
+                set name [expr {$tree eq "apb" ? "apb_clk tree" : ($region eq "ungated" ? "ungated core_clk" : [dict get $regions $region])}]
+                set key [list $name $level]
+                set net [sta::sta_to_db_net [$driver net]]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    set source wires
+                    set decoder [odb::dbWireDecoder]
+                    $decoder begin $wire
+                    set layer ""
+                    set last {}
+                    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+                            set layer [expr {$op == $odb::dbWireDecoder_PATH ? [[$decoder getLayer] getName] : ""}]
+                            set last {}
+                        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+                            set layer [[$decoder getLayer] getName]
+                        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+                            if {$last ne "" && $layer ne ""} {
+                                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                                dict set lengths $key $layer [expr {([dict exists $lengths $key $layer] ? [dict get $lengths $key $layer] : 0) + $length}]
+                            }
+                            set last $point
+                        }
+                    }
+                } else {
+                    foreach guide [$net getGuides] {
+                        set source guides
+                        set box [$guide getBox]
+                        set layer [[$guide getLayer] getName]
+                        set length [expr {max([$box dx], [$box dy])}]
+                        dict set lengths $key $layer [expr {([dict exists $lengths $key $layer] ? [dict get $lengths $key $layer] : 0) + $length}]
+                    }
+                }
+            }
+        }
+        set wire_lines {}
+        foreach name [list correlator window "estimator and regenerator" control "ungated core_clk" "apb_clk tree"] {
+            foreach level {level leaf} {
+                set key [list $name $level]
+                set line [list $name $level]
+                set total 0
+                foreach layer $layer_names {
+                    set length [expr {[dict exists $lengths $key $layer] ? [ord::dbu_to_microns [dict get $lengths $key $layer]] : 0}]
+                    lappend line [format %.0f $length]
+                    set total [expr {$total + $length}]
+                }
+                if {$total > 0} {
+                    lappend wire_lines [list {*}$line [format %.0f $total]]
+                }
+            }
+        }
+
         set structure_rows $rows
         set rows $timing_rows
     }
@@ -773,6 +842,12 @@ set status [catch {
         puts $channel "## Tree structure\n"
         puts $channel "The database is [expr {$routed ? "routed" : "not routed"}] and shows $stage. The structure of the trees is the same in both modes and at both corners, and is listed below.\n"
         write_table $channel {Figure Measured Limit Result} $structure_rows
+        if {$source eq ""} {
+            puts $channel "The database holds neither wires nor route guides for the clock nets, so their wire length by layer is not listed.\n"
+        } else {
+            puts $channel "The clock nets' length in um by layer, from the [expr {$source eq "wires" ? "routed wires" : "global route's guides (the longer side of each guide box)"}], is listed below. Level nets drive only clock buffers and gates, and leaf nets drive flops or macro pins.\n"
+            write_table $channel [list Region Nets {*}$layer_names Total] $wire_lines
+        }
         close $channel
     }
 
