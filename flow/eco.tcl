@@ -282,7 +282,48 @@ foreach net [$block getNets] {
 }
 utl::info FLW 978 "[llength $slow_nets] nets with a pin over [format %.2f $slew_target] ns"
 
+# A larger driver must fit into the free sites beside it. On route_11 the
+# repair upsized three nand2 gates of u_regen/u_product_i where no site was
+# free, legalization put them 40 to 49 um away, and the held route of
+# their nets then could not finish in that crowded patch (run record R12).
+# A driver that does not fit keeps the largest size that does, and a net
+# still over the limit is split below.
+set row_cells [dict create]
+set row_bottom ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_cells [$box yMin] [list [expr {[$box xMin] - 1}] [$box xMin] {}] [list [$box xMax] [expr {[$box xMax] + 1}] {}]
+    set row_height [$box dy]
+    set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set first [expr {$row_bottom + max(0, ([$box yMin] - $row_bottom + $row_height - 1) / $row_height) * $row_height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+        if {[dict exists $row_cells $y]} {
+            dict lappend row_cells $y [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+}
+dict for {y cells} $row_cells {
+    dict set row_cells $y [lsort -integer -index 0 $cells]
+}
+
+# Sites free on either side of a cell, up to its neighbours' present edges
+proc free_beside {inst} {
+    upvar #0 row_cells row_cells
+    set box [$inst getBBox]
+    set cells [dict get $row_cells [$box yMin]]
+    set index [lsearch -exact -index 2 $cells $inst]
+    set left [lindex $cells [expr {$index - 1}]]
+    set right [lindex $cells [expr {$index + 1}]]
+    set left_edge [expr {[lindex $left 2] eq "" ? [lindex $left 1] : [[[lindex $left 2] getBBox] xMax]}]
+    set right_edge [expr {[lindex $right 2] eq "" ? [lindex $right 0] : [[[lindex $right 2] getBBox] xMin]}]
+    return [expr {max(0, [$box xMin] - $left_edge) + max(0, $right_edge - [$box xMax])}]
+}
+
 set upsized 0
+set crowded 0
 set still_over {}
 foreach entry $slow_nets {
     lassign $entry net before_slew
@@ -293,8 +334,16 @@ foreach entry $slow_nets {
         set larger [lsort -integer [lmap candidate [dict get $sizes $family] {
             expr {$candidate > $size ? $candidate : [continue]}
         }]]
+        set room [expr {[free_beside $inst] + [[$inst getMaster] getWidth]}]
         foreach candidate $larger {
-            $inst swapMaster [[ord::get_db] findMaster ${family}_$candidate]
+            set bigger [[ord::get_db] findMaster ${family}_$candidate]
+            if {[$bigger getWidth] > $room} {
+                incr crowded
+                utl::info FLW 905 [format "%s: %s needs %.2f um, room for %.2f um" [$inst getName] \
+                    [$bigger getName] [ord::dbu_to_microns [$bigger getWidth]] [ord::dbu_to_microns $room]]
+                break
+            }
+            $inst swapMaster $bigger
             set now [net_worst_slew $net]
             if {$now < $slew_target} {
                 break
@@ -310,7 +359,7 @@ foreach entry $slow_nets {
         lappend still_over [$net getName]
     }
 }
-utl::info FLW 976 "$upsized drivers upsized; [llength $still_over] nets still over $slew_limit ns: [join $still_over {, }]"
+utl::info FLW 976 "$upsized drivers upsized, $crowded kept smaller for want of room; [llength $still_over] nets still over $slew_limit ns: [join $still_over {, }]"
 
 # A net of the slow list that carries many antenna diodes is split as well:
 # on route_8, u_regen/net19976 ran 533 um from driver to load over 2,104 um
@@ -423,6 +472,22 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Moves of the new and resized cells, for the record
+set far {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [string match "ANTENNA_*" $name]} {
+        continue
+    }
+    lassign [lindex [dict get $before $name] 1] x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+    if {$moved > 10.0} {
+        lappend far [format "%s %.1f um" $name $moved]
+    }
+}
+utl::info FLW 906 "[llength $far] cells moved more than 10 um in legalization: [join $far {, }]"
 eco_step "legalization"
 
 # ============================================================================
@@ -557,15 +622,21 @@ set ::env(ECO_PINS)   $::eco_dir/6_0_eco_pins.txt
 set ::env(ECO_FREE)   $::eco_dir/6_0_eco_free.txt
 set ::env(ECO_NETS)   $::eco_dir/6_0_eco_nets.txt
 set reach [ord::microns_to_dbu 6.0]
+# Held nets within this many um of a violation marker are freed in the next
+# round, times the round's number (eco_route.tcl)
+if {![info exists ::env(ECO_REACH)]} {
+    set ::env(ECO_REACH) 4.0
+}
 
 # Every round routes in a session of its own (eco_route.tcl). DRT-1231 names
 # a pin that the router cannot reach inside its guide: the wires of its net
 # and of the signal nets of every cell within 6 um are destroyed here, the
 # net is routed globally again, and the next round starts from that
 # database. A database with a pin still unreached is never written.
-set rounds 3
+set rounds 4
 for {set round 0} {$round <= $rounds} {incr round} {
     write_free
+    set ::env(ECO_ROUND) $round
     write_db $::env(ECO_INPUT)
     file delete -force $::env(ECO_PINS) $::env(ECO_NETS) $::env(ECO_OUTPUT)
     set code 0
@@ -586,22 +657,32 @@ for {set round 0} {$round <= $rounds} {incr round} {
         utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_${::eco_pass}_$round.log"
     }
 
-    # Held nets that violations named are freed and routed again
+    # Held nets that violations named, and those near the violations, are
+    # freed and routed again
     if {$code == 3} {
         set channel [open $::env(ECO_NETS)]
-        set names [split [string trim [read $channel]] \n]
+        set lines [split [string trim [read $channel]] \n]
         close $channel
         set nets {}
-        foreach name $names {
+        set names {}
+        set named {}
+        foreach line $lines {
+            if {![regexp {^(named|near) (\S+)$} $line -> kind name]} {
+                utl::error FLW 903 "Unreadable line in 6_0_eco_nets.txt: $line"
+            }
             set net [$block findNet $name]
             if {$net eq "NULL" || $name in $::trunk_names} {
                 utl::error FLW 998 "The violations name $name, which cannot be freed"
             }
             lappend nets $net
+            lappend names $name
+            if {$kind eq "named"} {
+                lappend named $name
+            }
         }
         set count [destroy_wires $nets]
         lappend ::free_nets {*}$names
-        utl::info FLW 999 "Violation round [expr {$round + 1}]: wires of $count held nets destroyed: [join $names {, }]"
+        utl::info FLW 999 "Violation round [expr {$round + 1}]: wires of $count held nets destroyed, [llength $named] named by violations ([join $named {, }]) and [expr {[llength $names] - [llength $named]}] near them"
         global_route -start_incremental
         foreach net $nets {
             foreach pin [$net getITerms] {

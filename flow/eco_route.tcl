@@ -178,9 +178,14 @@ if {[string map {" FIXED " " ROUTED "} [nets_def]] ne [string map {" FIXED " " R
 }
 unset nets_text patches
 # With every other wire held, a short against a held wire stays: on
-# route_11 the violations fell from 3,573 to 105 in ten iterations and then
-# no further (71 met1 shorts). Twenty iterations are enough to find those.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1]
+# route_11 the violations fell from 3,573 to 105 in ten iterations and
+# then no further (97 after 16, 125 after 20; the last ten iterations took
+# 43 of the round's 51 minutes). Ten iterations are enough to find them.
+# A later round frees hundreds of nets around the violations, and in the
+# trial eco_12t they were still falling after ten (165, 149, 119), so it
+# gets 25.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter [expr {$round == 0 ? 10 : 25}] -verbose 1]
 
 # ============================================================================
 # Detailed routing
@@ -209,7 +214,47 @@ if {$failed} {
 # The router cannot move a held wire, so a violation between a routed net
 # and a held one can stay to the last iteration. The held nets that the
 # violation markers name go back to eco.tcl, which frees them for the next
-# round.
+# round. Freeing only those did not converge on route_11 (125, 30, 24 and
+# 41 violations in four rounds, all in one 25 um patch of
+# u_regen/u_product_i, each round naming other nets of the same patch), so
+# every held net with a wire within ECO_REACH um of a marker is freed too,
+# the reach growing with the round: the router then has the patch's nets to
+# move, as in a full route. Nets under a non-default rule (the trunk) and
+# nets marked do-not-touch stay held.
+
+# Wire segments and vias of a net, as boxes in database units
+proc wire_boxes {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set boxes {}
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [lrange [$decoder getPoint] 0 1]
+            } else {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            }
+            if {$last eq ""} {
+                set last $point
+            }
+            lassign $last x1 y1
+            lassign $point x2 y2
+            lappend boxes [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+            set last $point
+        }
+    }
+    return $boxes
+}
+
+proc boxes_meet {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
 if {[drt::detailed_route_num_drvs] > 0} {
     set channel [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
     set text [read $channel]
@@ -224,11 +269,60 @@ if {[drt::detailed_route_num_drvs] > 0} {
         }
     }
     set blocking [lsort -unique $blocking]
-    if {[llength $blocking] > 0} {
+
+    set reach [ord::microns_to_dbu [expr {$::env(ECO_REACH) * ($round + 1)}]]
+    set markers {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\) - \(\s*(-?[0-9.]+),\s*(-?[0-9.]+)\)} $text] {
+        lappend markers [list [expr {[ord::microns_to_dbu $x1] - $reach}] [expr {[ord::microns_to_dbu $y1] - $reach}] \
+                             [expr {[ord::microns_to_dbu $x2] + $reach}] [expr {[ord::microns_to_dbu $y2] + $reach}]]
+    }
+    if {[llength $markers] == 0} {
+        utl::error FLW 904 "[drt::detailed_route_num_drvs] violations, but no marker box could be read from 6_0_eco_drc.rpt"
+    }
+    # One box round all markers bounds the search
+    set all [lindex $markers 0]
+    foreach box $markers {
+        set all [list [expr {min([lindex $all 0], [lindex $box 0])}] [expr {min([lindex $all 1], [lindex $box 1])}] \
+                      [expr {max([lindex $all 2], [lindex $box 2])}] [expr {max([lindex $all 3], [lindex $box 3])}]]
+    }
+    set near {}
+    dict for {name signature} $held_wires {
+        if {$name in $blocking} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set found 0
+        foreach segment [wire_boxes [$net getWire]] {
+            if {![boxes_meet $segment $all]} {
+                continue
+            }
+            foreach box $markers {
+                if {[boxes_meet $segment $box]} {
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                break
+            }
+        }
+        if {$found} {
+            lappend near $name
+        }
+    }
+    if {[llength $blocking] + [llength $near] > 0} {
         set channel [open $::env(ECO_NETS) w]
-        puts $channel [join $blocking \n]
+        foreach name $blocking {
+            puts $channel "named $name"
+        }
+        foreach name $near {
+            puts $channel "near $name"
+        }
         close $channel
-        utl::info FLW 927 "[drt::detailed_route_num_drvs] violations name [llength $blocking] held nets"
+        utl::info FLW 927 "[drt::detailed_route_num_drvs] violations name [llength $blocking] held nets; [llength $near] more held nets lie within [ord::dbu_to_microns $reach] um of [llength $markers] markers"
         exit 3
     }
 }
