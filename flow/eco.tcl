@@ -621,6 +621,7 @@ set ::env(ECO_OUTPUT) $::eco_dir/6_1_fill.odb
 set ::env(ECO_PINS)   $::eco_dir/6_0_eco_pins.txt
 set ::env(ECO_FREE)   $::eco_dir/6_0_eco_free.txt
 set ::env(ECO_NETS)   $::eco_dir/6_0_eco_nets.txt
+set ::env(ECO_ANTENNAS) $::eco_dir/6_0_eco_antennas.txt
 set reach [ord::microns_to_dbu 6.0]
 # Held nets within this many um of a violation marker are freed in the next
 # round, times the round's number (eco_route.tcl)
@@ -633,12 +634,12 @@ if {![info exists ::env(ECO_REACH)]} {
 # and of the signal nets of every cell within 6 um are destroyed here, the
 # net is routed globally again, and the next round starts from that
 # database. A database with a pin still unreached is never written.
-set rounds 4
+set rounds 6
 for {set round 0} {$round <= $rounds} {incr round} {
     write_free
     set ::env(ECO_ROUND) $round
     write_db $::env(ECO_INPUT)
-    file delete -force $::env(ECO_PINS) $::env(ECO_NETS) $::env(ECO_OUTPUT)
+    file delete -force $::env(ECO_PINS) $::env(ECO_NETS) $::env(ECO_ANTENNAS) $::env(ECO_OUTPUT)
     set code 0
     if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
                     [file join [file dirname [info script]] eco_route.tcl] \
@@ -653,8 +654,75 @@ for {set round 0} {$round <= $rounds} {incr round} {
     if {$code == 0} {
         break
     }
-    if {$code ni {2 3} || $round == $rounds} {
+    if {$code ni {2 3 4} || $round == $rounds} {
         utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_${::eco_pass}_$round.log"
+    }
+
+    # A diode beside each pin that the antenna check lists, legalized with
+    # every other cell locked, and the nets routed again
+    if {$code == 4} {
+        set channel [open $::env(ECO_ANTENNAS)]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        set last 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+                set last [expr {max($last, $number)}]
+            }
+        }
+        set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+        set nets [dict create]
+        set diodes {}
+        foreach line $lines {
+            lassign $line name path
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            set inst_name [string range $path 0 [expr {[string last / $path] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$net eq "NULL" || $inst eq "NULL" || $name in $::trunk_names} {
+                utl::error FLW 909 "The antenna check names $name at $path, which cannot be repaired here"
+            }
+            set diode [odb::dbInst_create $block $diode_master ANTENNA_[incr last]]
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            lappend diodes $diode
+            dict set nets [$net getName] $net
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set held_nets {}
+        dict for {name net} $nets {
+            if {$name ni $::free_nets} {
+                lappend held_nets $net
+            }
+        }
+        destroy_wires $held_nets
+        lappend ::free_nets {*}[dict keys $nets]
+        utl::info FLW 915 "Antenna round [expr {$round + 1}]: [llength $diodes] diodes on [dict size $nets] nets: [join [dict keys $nets] {, }]"
+        global_route -start_incremental
+        foreach diode $diodes {
+            set pin [$diode findITerm DIODE]
+            set net [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+        }
+        global_route -end_incremental -allow_congestion
+        continue
     }
 
     # Held nets that violations named, and those near the violations, are

@@ -331,27 +331,14 @@ if {[drt::detailed_route_num_drvs] > 0} {
 # Antennas
 # ============================================================================
 
-# Rerouted long nets can break the antenna rule again. Each round adds
-# diodes and routes their nets again, in this session, as the flow's own
-# route stage does after a clean detailed route.
-source [file join [file dirname [info script]] cell_padding.tcl]
-set antenna_rounds 0
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
-while {$antenna_nets > 0 && $antenna_rounds < 3} {
-    incr antenna_rounds
-    repair_antennas -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
-}
-
-# ============================================================================
-# Exit state
-# ============================================================================
-
+# Rerouted long nets can break the antenna rule again. repair_antennas in
+# this session took the wires of 104 held nets on route_12 and left them
+# unrouted (FLW-0989), so the nets that break the rule go back to eco.tcl,
+# which places a diode beside each of their listed pins for the next round.
 set violations [drt::detailed_route_num_drvs]
-
 set routed [design_is_routed]
-utl::info FLW 985 "ECO: $violations routing violations, $antenna_nets antenna nets after $antenna_rounds antenna rounds, routed $routed"
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+utl::info FLW 985 "ECO: $violations routing violations, $antenna_nets antenna nets, routed $routed"
 
 # Held wires against their state before routing. Any change means that the
 # router took a held net up again: on route_7 it then left two trunk nets
@@ -367,9 +354,32 @@ dict for {name signature} $held_wires {
 }
 utl::info FLW 988 "$changed of [dict size $held_wires] held nets changed"
 
-if {$violations > 0 || $antenna_nets > 0 || !$routed || $changed > 0} {
+if {$violations > 0 || !$routed || $changed > 0} {
     puts "ECO route not clean"
     exit 1
+}
+
+if {$antenna_nets > 0} {
+    set channel [open $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+    set net ""
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            if {$net eq ""} {
+                utl::error FLW 907 "Antenna report: pin $pin before any net"
+            }
+            lappend pins "$net $pin"
+        }
+    }
+    close $channel
+    if {[llength $pins] == 0} {
+        utl::error FLW 908 "check_antennas found $antenna_nets nets, but its report lists no pin"
+    }
+    set channel [open $::env(ECO_ANTENNAS) w]
+    puts $channel [join [lsort -unique $pins] \n]
+    close $channel
+    exit 4
 }
 
 # ============================================================================
