@@ -249,6 +249,19 @@ proc net_worst_slew {net} {
         }
         set worst [expr {max($worst, $slew)}]
     }
+
+    # Output ports: on route_12, rpt_valid and rpt_data[36] ran 1.3 to 1.6 mm
+    # from their output buffers to the pins (1.15 and 1.23 ns)
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set slew [get_property [sta::find_pin [$bterm getName]] slew_max]
+        if {![string is double -strict $slew]} {
+            utl::error FLW 979 "No slew for port [$bterm getName]: '$slew'"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
     return $worst
 }
 
@@ -411,6 +424,12 @@ foreach name $still_over {
         lassign [$inst getLocation] x y
         set load_x [expr {$load_x + $x}]
         set load_y [expr {$load_y + $y}]
+        incr loads
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2}]
+        set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2}]
         incr loads
     }
     if {$loads == 0} {
