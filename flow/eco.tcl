@@ -580,6 +580,104 @@ proc destroy_wires {nets} {
     }
     return $count
 }
+# Held wires over a new or changed cell. On route_12 (eco_12) split buffers
+# were placed under a clock leaf's met1 wire, the router reached their pins
+# through that wire, and its own check did not report the shorts, which the
+# sign-off's LVS found (6 shorts). The nets with a li1, met1 or met2 wire
+# over such a cell are routed again with it.
+proc wire_segments {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set last {}
+    set layer ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+            set last {}
+            if {$op == $odb::dbWireDecoder_PATH} {
+                set layer [[$decoder getLayer] getName]
+            }
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$last eq ""} {
+                set last $point
+            }
+            lassign $last x1 y1
+            lassign $point x2 y2
+            lappend segments [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+            set last $point
+        }
+    }
+    return $segments
+}
+
+proc nets_over {insts exclude} {
+    upvar #0 block block
+    set margin [ord::microns_to_dbu 0.5]
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set found {}
+    if {[llength $boxes] == 0} {
+        return $found
+    }
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $exclude [$net getName]]} {
+            continue
+        }
+        set hit 0
+        foreach segment [wire_segments $wire] {
+            lassign $segment layer x1 y1 x2 y2
+            if {$layer ni {li1 met1 met2}} {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+set placed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend placed_cells $inst
+    }
+}
+set covering 0
+foreach net [nets_over $placed_cells $changed_nets] {
+    if {[$net getName] in $::trunk_names} {
+        utl::warn FLW 916 "Trunk net [$net getName] runs over a new or changed cell and stays held"
+        continue
+    }
+    dict set changed_nets [$net getName] $net
+    set pin [lindex [$net getITerms] 0]
+    if {$pin ne ""} {
+        $pin disconnect
+        $pin connect $net
+    }
+    incr covering
+}
+utl::info FLW 917 "$covering held nets with wires over [llength $placed_cells] new or changed cells routed again"
+
 set destroyed [destroy_wires [dict values $changed_nets]]
 
 # The antenna repair names its diodes ANTENNA_1, ANTENNA_2 and so on from the
@@ -724,6 +822,21 @@ for {set round 0} {$round <= $rounds} {incr round} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
+        global_route -start_incremental
+        set exclude [dict create]
+        foreach name $::free_nets {
+            dict set exclude $name 1
+        }
+        foreach net [nets_over $diodes $exclude] {
+            if {[$net getName] ni $::trunk_names} {
+                dict set nets [$net getName] $net
+                set pin [lindex [$net getITerms] 0]
+                if {$pin ne ""} {
+                    $pin disconnect
+                    $pin connect $net
+                }
+            }
+        }
         set held_nets {}
         dict for {name net} $nets {
             if {$name ni $::free_nets} {
@@ -732,8 +845,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
         }
         destroy_wires $held_nets
         lappend ::free_nets {*}[dict keys $nets]
-        utl::info FLW 915 "Antenna round [expr {$round + 1}]: [llength $diodes] diodes on [dict size $nets] nets: [join [dict keys $nets] {, }]"
-        global_route -start_incremental
+        utl::info FLW 915 "Antenna round [expr {$round + 1}]: [llength $diodes] diodes, [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
         foreach diode $diodes {
             set pin [$diode findITerm DIODE]
             set net [$pin getNet]
