@@ -72,6 +72,13 @@ cts_11j    as place_11h (working flow)   no far-load repeaters     clock tree   
 cts_11k    as place_11h (working flow)   split guard at 0.45 ns    clock tree        -         -          -         -         -    latest 3.92 ns, skew 0.474 ns
 place_11i  6463df4 (d90fe9a flow)        the flow of cts_11k       clock tree        -         -          -         -         -    equal to cts_11k
 eco_11     route_11 (67fec17 flow)       held wires, freed nets    ECO route         -         -          -         -         41   stopped (FLW-0995)
+route_12   6463df4 (4b0545f flow)        regions 48%, sink groups  route             -         -          -         0         0    187 slew pins before make eco
+eco_12t    route_11 (working flow)       nets near violations      ECO route         -         -          -         -         90   stopped by hand
+eco_12u    route_11 (working flow)       room check for upsizing   ECO route         -         -          -         -         22   stopped by hand
+eco_12a    route_12 (b987000 flow)       the two changes above     ECO route         -         -          -         -         0    stopped (FLW-0995), 104 nets
+eco_12b    route_12 (135300e flow)       diodes between rounds     ECO, 2 passes     -         -          -         -         0    2 port slew pins, stopped
+eco_12c    route_12 (958cacc flow)       output ports in the search sign-off         +0.25 ns  0          +0.12 ns  0         6    shorts under split buffers
+eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route         -         -          -         -         -    antenna rounds, not finished
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -130,4 +137,13 @@ ran without balancing or repair), the floorplan trials place_11e to
 place_11i with the region sizes and the crowded tiles of the global routes,
 the clock reports of place_11h at the tree step and on global routes of
 its own (clock_report_place11h_cts.md and clock_report_place11h_grt.md),
-and the held ECO route.
+and the held ECO route. r12_build.rst covers route_12, the first build
+of that flow (its tree step, shift-mode hold and stage times), the cause of
+the clock level nets on met1 and met2, the trials eco_12t and eco_12u of
+make eco on route_11 (violations at the end of their routing rounds), the
+runs eco_12a to eco_12 of make eco on route_12, the sign-off of eco_12c
+(its DRC column counts its shorts, and its DRC check was not reached) and
+its clock slew at the typical corner. clock_report_route12_cts.md and
+clock_report_route12_grt.md are route_12's clock reports at the tree step
+and on a global route of the report's own session, with the clock wire
+length by layer. layout_eco12c.png shows eco_12c.

@@ -10,11 +10,12 @@ hardened level in sky130 (sky130_fd_sc_hd and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) at an 82.5 MHz core clock, built
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout, run eco_9 (the picture of eco_8 is the same, byte for byte)](runs/layout_eco8.png)
+![routed layout, run eco_12c: control purple, correlator red, estimator blue, regenerator green, window orange, macros grey](runs/layout_eco12c.png)
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. `signoff run --release` on its build
+Release 1.0 (commit b2aa032) is **not signed off**. Its layout is
+runs/layout_eco8.png (eco_9's picture is the same, byte for byte). `signoff run --release` on its build
 ended SIGNOFF FAIL: 29 checks passed, and electrical failed on the open
 slew and capacitance misses below, since a release allows no open item.
 `signoff run --record` on the same build ended SIGNOFF OPEN: 28 checks
@@ -68,43 +69,63 @@ modes, the LEF with the kit's LEF, and 75 comparisons of the Liberty
 models with flat timing within 0.2 ps. doc/integration.rst gives the
 figures that chip integration needs, from eco_9.
 
-## After release 1.0
+## Build eco_12c (after release 1.0)
 
-The flow on main has changed since release 1.0, and no build of the whole
-level has run on it yet; the figures above are release 1.0's. The changes
-and the trials that chose them are in run record R11:
+eco_12c is the first build of the whole level on the flow that followed
+release 1.0. It is **not a release and not signed off**. `signoff run
+--record` on it was stopped before its DRC check reported, after 29 checks
+had: 24 passed, the frozen check had nothing to judge, and four failed.
+Electrical failed only because nothing fails under its pending row any
+more, which the sign-off asks to remove: no pin is over its slew limit and
+no driver over its capacitance limit at any corner. Routing and LVS found
+6 shorts between split nets of make eco and held wires, and the clocks
+check found 14 register clock pins over the 150 ps slew limit at the
+typical corner. make eco now routes the held wires over new cells again
+(run eco_12, which had not finished its repair when this was written), and
+the clock slew is open (run record R12, section 7).
+
+| Item | Limit | eco_12c | Release 1.0 (eco_9) |
+|------|-------|--------|---------------------|
+| Slew and capacitance, sign-off electrical | Liberty and SDC limits | none at any corner | 35 pins slow, 11 typical, 3 fast; 4 drivers slow, 1 typical |
+| Routing shorts, sign-off routing and LVS | none | 6 shorts, each between a split net and a held net | none |
+| Clock slew at the typical corner, sign-off clocks | 150 ps | 446 ps, 14 pins over | 96 ps |
+| Setup and hold slack, both modes, three corners | at least 0 | +0.255 ns, +0.119 ns | +0.110 ns, +0.030 ns |
+| Static IR drop | at most 3% | 0.040% (VGND 0.72 mV) | 0.040% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| DRC | clean | not reported, the run was stopped | pass |
+| core_clk insertion delay and skew, slow (clock report) | 3.5 ns, 0.6 ns | not measured on eco_12c; 3.976 ns and 0.612 ns on route_12's global routes | 4.949 ns, 1.139 ns |
+
+How it was built: route_12 is one `make signoff` in a fresh clone of
+commit 4b0545f at twelve threads, from 13:24 to 15:20 UTC on 2026-12-26
+(synthesis to GDS in 6,795 s, against 12,090 s for the same RTL on
+release 1.0's floorplan). It was stopped when make eco began, and make eco
+ran again on the same database after each of four later commits, which
+change only make eco and the clock report; eco_12c is the run of commit
+958cacc. The views, their read-back (which passed) and `signoff run
+--record` followed one by one, as make signoff runs them. Run record R12
+gives every run with its cause and fix.
+
+What changed since release 1.0 (run records R11 and R12):
 
 - The unit regions are sized for 48% of their units' cell area
-  (specification, section 8.2). The estimator and regenerator stood at 57%,
-  and the crowded met1 and met2 of the global routes lay almost all in their
-  region.
+  (specification, section 8.2). Detailed routing took 2,371 s instead of
+  7,238 s and global routing ended with no overflow.
 - The window's and the ungated branch's clock sinks are split into groups
   with a tree each, each column of macros has its own read clock driver,
-  the hub's branch drivers stand beside the hub, and a clock driver whose
-  input already ramps slowly is no longer copied (specification, section
-  7.4). At the tree step on placement parasitics, on the same placement
-  (trial cts_11k), the block's latest pin came from route_8's 4.47 ns to
-  3.92 ns and its skew from 0.60 ns to 0.47 ns, with 46 balancing cells
-  instead of 2,016 and every clock pin under 0.61 ns.
-- Specification section 7.2 derives the clock budget per region from the
-  stage delays and from the growth between the tree step and extraction
-  measured on route_8. The estimator and regenerator and control regions sit
-  behind a branch of 1,100 to 1,250 um and have room for one tree level
-  where two are built, so the insertion limit stays open.
-- make eco routes only the nets that it changed, with every other wire held,
-  in up to three passes and a last measuring session, and frees the held
-  nets that violations name when the route cannot finish without them (run
-  record R11, section 7). On route_11, a repeat of route_8, each round met
-  new conflicts in the crowded u_regen/u_product_i (125, 30, 24 and 41
-  violations), and after its fourth and last round make eco stopped with
-  FLW-0995 and wrote no database, so the stage has no sign-off figures yet.
-- make ci runs its three parts side by side. Its dry run in a fresh clone
-  with an empty HOME passed every part in 31 minutes beside a 12-thread
-  route and tree-step trials (run record R11, section 8); its time on an
-  idle machine was not measured.
-- The shift mode of the new trees was not timed: at the tree step the
-  apb_clk tree sees scan_clk 0.36 ns after the core_clk tree, which the
-  hold at scan_in and the APB inputs may not tolerate (run record R11).
+  and the hub's branch drivers stand beside the hub (specification, section
+  7.4). The tree step reads 3.920 ns of insertion and 0.474 ns of skew
+  where release 1.0's flow read 4.469 and 0.596 ns.
+- make eco routes only the nets that it changed and holds every other
+  wire. A driver is upsized only into the free sites beside it, so that no
+  existing cell moves far, and a net still over the limit is split. Held
+  nets near a remaining violation, and held nets whose wires run over a new
+  or changed cell, are routed again with the changed nets; antenna diodes
+  are placed between routing rounds; output ports count in the slew search.
+  On route_12 it took the slow corner from 187 pins over slew and one driver
+  over capacitance to none at any corner, in three passes.
+- The clock report lists each region's clock wire length by layer. The
+  global router's clock layer range is a soft limit: it lowers a clock net
+  to met1 or met2 where met3 and met4 are full (run record R12, section 2).
 
 ## Status
 
@@ -121,15 +142,13 @@ these items are open or limited:
 - The detailed route of route_8 and route_9 needed three antenna rounds
   (150, 17 and 1 nets, 430 diodes) after the antenna repair at global
   routing, and make eco on it two more (41 and 7 diodes).
-- make eco as release 1.0 ran it (run record R09) took the sign-off's slew
-  misses from 373 to 35 pins at the slow corner, but its detailed route
-  rerouted nets that it was not asked to touch, with long detours in the
-  congested u_regen region, and those brought new slew and capacitance
-  misses. The stage now holds every wire but those of the nets it changed
-  by re-encoding them as FIXED, as it held the trunk's before; the router's
-  area patches are read from the DEF, and the copies are checked against
-  the DEF. Its DRT-1231 retry fired on route_6's and route_7's input, and
-  has not fired since.
+- make eco as release 1.0 ran it (run record R09) rerouted nets that it
+  was not asked to touch, with long detours in the congested u_regen
+  region. It now holds every other wire as FIXED. The router's own check
+  does not see a new wire laid on a held one (eco_12c: 6 shorts found by
+  the sign-off's LVS, run record R12, section 5), so the held nets over
+  new or changed cells are routed again; the sign-off's routing and LVS
+  checks are what show such shorts.
 - Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
   control), both equivalent in the whole design. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
@@ -168,10 +187,12 @@ these items are open or limited:
   checks followed by `signoff run --early` on the placed database and the
   floorplan and scan check, the three side by side; the flow past placement
   and the full sign-off run outside it.
-- The global router puts parts of some clock level nets on met1 and met2
-  although the clock layer range is met3 to met4 (run record R11, section 5);
-  the cause is open, and the clock report does not yet list wire length by
-  layer.
+- The global router treats the clock layer range (met3 to met4) as a soft
+  limit: where no layer of the range has room, it lowers a clock net to
+  met1 or met2, and it assigns the long nets of the trunk and the sink
+  groups last. On cts_11k's global routes 89% of the level nets' met1 and
+  met2 extent was pin stacks and 2.9 mm long runs on 15 nets (run record
+  R12, section 2). No command of the flow's hooks makes the range hard.
 
 ## Targets and results
 
