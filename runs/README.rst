@@ -78,7 +78,7 @@ eco_12u    route_11 (working flow)       room check for upsizing   ECO route    
 eco_12a    route_12 (b987000 flow)       the two changes above     ECO route         -         -          -         -         0    stopped (FLW-0995), 104 nets
 eco_12b    route_12 (135300e flow)       diodes between rounds     ECO, 2 passes     -         -          -         -         0    2 port slew pins, stopped
 eco_12c    route_12 (958cacc flow)       output ports in the search sign-off         +0.25 ns  0          +0.12 ns  0         6    shorts under split buffers
-eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route         -         -          -         -         -    antenna rounds, not finished
+eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route         -         -          -         -         12   stopped (FLW-0995)
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -145,5 +145,6 @@ runs eco_12a to eco_12 of make eco on route_12, the sign-off of eco_12c
 (its DRC column counts its shorts, and its DRC check was not reached) and
 its clock slew at the typical corner. clock_report_route12_cts.md and
 clock_report_route12_grt.md are route_12's clock reports at the tree step
-and on a global route of the report's own session, with the clock wire
-length by layer. layout_eco12c.png shows eco_12c.
+and on a global route of the report's own session, and
+clock_report_eco12c.md is eco_12c's, with OpenRCX parasitics; each lists
+the clock wire length by layer. layout_eco12c.png shows eco_12c.

@@ -253,8 +253,35 @@ mutants      passed: 29 of 30 and 19 of 20 in control
 ===========  =========================================================================
 
 The shift-mode hold that run record R11 feared is met: +0.119 ns at the
-fast corner and +0.381 ns at the slow. The clock report and the project's
-other checks were not run on eco_12c.
+fast corner and +0.381 ns at the slow. The project's other checks were not
+run on eco_12c, apart from the clock report below.
+
+The clock report on eco_12c's final database, with OpenRCX parasitics
+(clock_report_eco12c.md), gives the first extracted figures of the new
+flow. The table below sets them beside the tree step's and the global
+route's estimates on route_12 (slow corner, func mode, latest pin and skew
+in ns):
+
+=========================  ==============  ==============  ==============
+Region                     Tree step       Global route    Extracted
+=========================  ==============  ==============  ==============
+correlator                 3.920 / 0.250   3.836 / 0.248   4.007 / 0.243
+window                     3.737 / 0.291   3.719 / 0.355   3.961 / 0.561
+estimator and regenerator  3.739 / 0.145   3.632 / 0.127   3.817 / 0.140
+control                    3.806 / 0.171   3.744 / 0.143   3.804 / 0.194
+ungated core_clk           3.837 / 0.228   3.976 / 0.453   3.875 / 0.304
+apb_clk tree               2.726 / 0.187   2.737 / 0.377   2.828 / 0.493
+=========================  ==============  ==============  ==============
+
+The block reads 4.007 ns of insertion and 0.607 ns of skew, against
+eco_9's 4.949 and 1.139 ns and the limits of 3.5 and 0.6 ns. The global
+route's estimate lay 0.06 to 0.24 ns under extraction for the latest pins
+of the gated regions, and 0.10 ns over it for the ungated tree. The growth
+from the tree step to extraction was 0.0 to 0.22 ns, less than the 0.1 to
+0.48 ns measured on route_8 that specification section 7.2 allows for. The window's skew grew
+most, from 0.291 to 0.561 ns. The level nets carry 2 to 13% of their routed
+length on met1 and met2 (pin stacks included), against 22 to 28% on
+route_11.
 
 7 Clock slew at the typical corner
 ==================================
@@ -291,12 +318,19 @@ buffers clock pins at the typical corner's limit.
 eco_12, make eco of commit 3a9e35d on route_12, freed 318 held nets over
 49 new or changed cells and then met a new limit: each routing round
 routes every free net afresh, so the antenna check named other nets in
-every round (diodes in rounds 2 to 4: 12, 5 and 7). It was still in its
-first pass when this record was written, and it has no sign-off. Keeping
-each round's routes and routing only the nets that the antenna check
-names is the next change to try.
+every round. Rounds 1 to 5 routed clean and left 6, 2, 2, 1 and 2 nets over
+the antenna rule (12, 5, 7, 2 and 4 diodes placed), and round 6, the last,
+left 12 routing violations:
 
-Not done: the clock report and the project's other checks on a database
-of the new flow after extraction (so the comparison of the global-route
-estimate with extraction by region is still open), the typical-corner
-clock slew repair of section 7, release 1.1 and its views.
+::
+
+   [INFO FLW-0927] 12 violations name 3 held nets; 338 more held nets lie within 28.0 um of 12 markers
+   [ERROR FLW-0995] ECO route round 6 failed (exit 3), see 6_0_eco_route_1_6.log
+
+So eco_12 wrote no database and has no sign-off. Keeping each round's
+routes and routing only the nets that the antenna check names is the next
+change to try.
+
+Not done: the project's scan flush, reset X-check and utilization checks on
+a database of the new flow, the typical-corner clock slew repair of
+section 7, release 1.1 and its views.

@@ -74,15 +74,18 @@ figures that chip integration needs, from eco_9.
 eco_12c is the first build of the whole level on the flow that followed
 release 1.0. It is **not a release and not signed off**. `signoff run
 --record` on it was stopped before its DRC check reported, after 29 checks
-had: 24 passed, the frozen check had nothing to judge, and four failed.
+had reported: 24 passed, the frozen check had nothing to judge, and four failed.
 Electrical failed only because nothing fails under its pending row any
 more, which the sign-off asks to remove: no pin is over its slew limit and
 no driver over its capacitance limit at any corner. Routing and LVS found
 6 shorts between split nets of make eco and held wires, and the clocks
 check found 14 register clock pins over the 150 ps slew limit at the
-typical corner. make eco now routes the held wires over new cells again
-(run eco_12, which had not finished its repair when this was written), and
-the clock slew is open (run record R12, section 7).
+typical corner. make eco now routes the held wires over new cells again,
+but its run (eco_12) stopped after its last routing round with 12
+violations (FLW-0995), since every round routes the free nets afresh and
+the antenna check named new nets in each. The clock slew at the typical
+corner is open (run record R12, section 7), and the project's clock report
+on eco_12c misses the insertion delay (4.007 ns) and, by 7 ps, the skew.
 
 | Item | Limit | eco_12c | Release 1.0 (eco_9) |
 |------|-------|--------|---------------------|
@@ -93,7 +96,7 @@ the clock slew is open (run record R12, section 7).
 | Static IR drop | at most 3% | 0.040% (VGND 0.72 mV) | 0.040% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | DRC | clean | not reported, the run was stopped | pass |
-| core_clk insertion delay and skew, slow (clock report) | 3.5 ns, 0.6 ns | not measured on eco_12c; 3.976 ns and 0.612 ns on route_12's global routes | 4.949 ns, 1.139 ns |
+| core_clk insertion delay and skew, slow (clock report) | 3.5 ns, 0.6 ns | 4.007 ns and 0.607 ns (runs/clock_report_eco12c.md) | 4.949 ns, 1.139 ns |
 
 How it was built: route_12 is one `make signoff` in a fresh clone of
 commit 4b0545f at twelve threads, from 13:24 to 15:20 UTC on 2026-12-26
@@ -122,7 +125,9 @@ What changed since release 1.0 (run records R11 and R12):
   or changed cell, are routed again with the changed nets; antenna diodes
   are placed between routing rounds; output ports count in the slew search.
   On route_12 it took the slow corner from 187 pins over slew and one driver
-  over capacitance to none at any corner, in three passes.
+  over capacitance to none at any corner, in three passes (eco_12c, before
+  the held wires over new cells were routed again; with that change, eco_12
+  did not finish its routing rounds).
 - The clock report lists each region's clock wire length by layer. The
   global router's clock layer range is a soft limit: it lowers a clock net
   to met1 or met2 where met3 and met4 are full (run record R12, section 2).
