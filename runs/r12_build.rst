@@ -334,3 +334,7 @@ change to try.
 Not done: the project's scan flush, reset X-check and utilization checks on
 a database of the new flow, the typical-corner clock slew repair of
 section 7, release 1.1 and its views.
+
+A dry run of the continuous integration (.ci/run in a fresh clone of
+commit 7467fb1, with an empty HOME and no other load on the machine)
+passed every part in 1,342 s, over the aim of 20 minutes.

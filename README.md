@@ -191,7 +191,8 @@ these items are open or limited:
   lock,design,bench,coverage`, the mutant draw, and placement with its own
   checks followed by `signoff run --early` on the placed database and the
   floorplan and scan check, the three side by side; the flow past placement
-  and the full sign-off run outside it.
+  and the full sign-off run outside it. A dry run on an idle machine took
+  1,342 s, over the aim of 20 minutes (run record R12).
 - The global router treats the clock layer range (met3 to met4) as a soft
   limit: where no layer of the range has room, it lowers a clock net to
   met1 or met2, and it assigns the long nets of the trunk and the sink
