@@ -9,6 +9,8 @@
 # do-6_report and do-gds build 6_final.odb and the GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::flow_dir [file dirname [info script]]
+source [file join $::flow_dir eco_nets.tcl]
 
 set ::eco_dir   $::env(RESULTS_DIR)
 set base_dir    [file join [file dirname $::env(RESULTS_DIR)] base]
@@ -57,6 +59,18 @@ proc eco_extract {database} {
     foreach corner [dict keys $::rules_of] {
         read_spef -corner $corner $::eco_dir/eco_$corner.spef
     }
+}
+
+proc eco_session {script log} {
+    if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                    [file join $::flow_dir $script] > $log 2>@1} message options]} {
+        set status [dict get $options -errorcode]
+        if {[lindex $status 0] ne "CHILDSTATUS"} {
+            utl::error FLW 994 "$script did not run: $message"
+        }
+        return [lindex $status 2]
+    }
+    return 0
 }
 
 # Connectivity of every signal and clock net, to find what the repairs
@@ -216,8 +230,154 @@ utl::info FLW 984 "[llength $held] synchronizer nets, [llength $trunk_nets] trun
 
 # The layer capacities of the flow's global route; the database keeps the
 # floorplan's 0.2 on every layer
-source [file join [file dirname [info script]] global_route_setup.tcl]
+source [file join $::flow_dir global_route_setup.tcl]
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock leaves over the typical slew target
+# ----------------------------------------------------------------------------
+
+# The sign-off holds register clock pins to 150 ps at the typical corner.
+# On eco_12c 14 pins lay over it: u_apb/reg_wdata[16], 486 um from the
+# driver of its three-flop leaf (446 ps), and the eleven capture flops of
+# bank 3, spread over 530 um behind a driver whose own input ramped 238 ps
+# (166 ps). A net with a pin over the target gets a copy of its driver, fed
+# from the same parent net, for the loads on its far side, split where the
+# larger of the two spans is smallest. Where the driver's own input ramps
+# over 200 ps, the parent net is split the same way. The next pass measures
+# again.
+set ::env(ECO_CLOCK_SLEW) 0.135
+set ::env(ECO_CLOCK_PINS) $::eco_dir/6_0_eco_clock_pins_$pass.txt
+set ::env(ECO_INPUT) $input
+set ::env(ECO_SPEF) $::eco_dir/eco_typical.spef
+set code [eco_session eco_clock_check.tcl $::env(LOG_DIR)/6_0_eco_clock_check_$pass.log]
+if {$code != 0} {
+    utl::error FLW 925 "The clock slew check failed (exit $code), see 6_0_eco_clock_check_$pass.log"
+}
+set channel [open $::env(ECO_CLOCK_PINS)]
+set clock_ramps [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+        utl::error FLW 924 "Unparsed line in 6_0_eco_clock_pins_$pass.txt: $line"
+    }
+    dict set clock_ramps [lindex $line 0] [lindex $line 3]
+}
+close $channel
+
+proc split_clock_net {net} {
+    upvar #0 block block
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+        utl::warn FLW 919 "Clock net [$net getName] has no driving cell and is not split"
+        return ""
+    }
+    set driver [$output getInst]
+    set inputs {}
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend inputs $pin
+        }
+    }
+    set parent [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    if {$parent eq "NULL" || [$driver isDoNotTouch] || [$net getName] in $::trunk_names || [$parent getName] in $::trunk_names} {
+        utl::warn FLW 919 "Clock net [$net getName] ([[$driver getMaster] getName]) is not split"
+        return ""
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        set box [$inst getBBox]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] < 2} {
+        utl::warn FLW 919 "Clock net [$net getName] has [llength $loads] load and is not split"
+        return ""
+    }
+    set spans {}
+    foreach axis {1 2} {
+        set values [lmap load $loads {lindex $load $axis}]
+        lappend spans [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    }
+    set axis [expr {[lindex $spans 0] >= [lindex $spans 1] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set count [llength $loads]
+    set best ""
+    for {set k 1} {$k < $count} {incr k} {
+        set low [expr {[lindex $loads [expr {$k - 1}] $axis] - [lindex $loads 0 $axis]}]
+        set high [expr {[lindex $loads end $axis] - [lindex $loads $k $axis]}]
+        if {$best eq "" || max($low, $high) < [lindex $best 1]} {
+            set best [list $k [expr {max($low, $high)}]]
+        }
+    }
+    set groups [list [lrange $loads 0 [expr {[lindex $best 0] - 1}]] [lrange $loads [lindex $best 0] end]]
+    lassign [$driver getLocation] driver_x driver_y
+    set far ""
+    set far_distance -1
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far_distance} {
+            set far [list $group $x $y]
+            set far_distance $distance
+        }
+    }
+    lassign $far group x y
+
+    set number 1
+    while {[$block findInst eco_clock_copy_$number] ne "NULL" || [$block findNet eco_clock_net_$number] ne "NULL"} {
+        incr number
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_copy_$number]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block eco_clock_net_$number]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $parent
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach load $group {
+        set pin [lindex $load 0]
+        $pin disconnect
+        $pin connect $copy_net
+    }
+    utl::info FLW 914 [format "Clock net %s: %d of %d loads moved to %s at (%.1f, %.1f) um, fed from %s" \
+        [$net getName] [llength $group] $count [$copy getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$parent getName]]
+    return $parent
+}
+
+set clock_splits 0
+set split_parents {}
+dict for {name ramp} $clock_ramps {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 913 "The clock check names $name, which the database does not hold"
+    }
+    set parent [split_clock_net $net]
+    if {$parent eq ""} {
+        continue
+    }
+    incr clock_splits
+    if {$ramp > 0.2 && $parent ni $split_parents} {
+        lappend split_parents $parent
+    }
+}
+foreach parent $split_parents {
+    if {[split_clock_net $parent] ne ""} {
+        incr clock_splits
+    }
+}
+utl::info FLW 912 "[dict size $clock_ramps] clock nets with a register pin over $::env(ECO_CLOCK_SLEW) ns at the typical corner, $clock_splits nets split"
+eco_step "clock leaf split"
 
 # The sign-off holds every pin to the SDC's 1.0 ns slew on the extracted
 # wires. On route_8, 373 slow-corner pins lay over it on 23 nets, most of
@@ -566,95 +726,6 @@ foreach name $::trunk_names {
     dict unset changed_nets $name
 }
 
-proc destroy_wires {nets} {
-    set count 0
-    foreach net $nets {
-        if {[$net getName] in $::trunk_names} {
-            utl::error FLW 993 "The trunk net [$net getName] would lose its wires"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-# Held wires over a new or changed cell. On route_12 (eco_12) split buffers
-# were placed under a clock leaf's met1 wire, the router reached their pins
-# through that wire, and its own check did not report the shorts, which the
-# sign-off's LVS found (6 shorts). The nets with a li1, met1 or met2 wire
-# over such a cell are routed again with it.
-proc wire_segments {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set segments {}
-    set last {}
-    set layer ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
-            set last {}
-            if {$op == $odb::dbWireDecoder_PATH} {
-                set layer [[$decoder getLayer] getName]
-            }
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-            set layer [[$decoder getLayer] getName]
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-            if {$last eq ""} {
-                set last $point
-            }
-            lassign $last x1 y1
-            lassign $point x2 y2
-            lappend segments [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
-            set last $point
-        }
-    }
-    return $segments
-}
-
-proc nets_over {insts exclude} {
-    upvar #0 block block
-    set margin [ord::microns_to_dbu 0.5]
-    set boxes {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-    set found {}
-    if {[llength $boxes] == 0} {
-        return $found
-    }
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $exclude [$net getName]]} {
-            continue
-        }
-        set hit 0
-        foreach segment [wire_segments $wire] {
-            lassign $segment layer x1 y1 x2 y2
-            if {$layer ni {li1 met1 met2}} {
-                continue
-            }
-            foreach box $boxes {
-                lassign $box bx1 by1 bx2 by2
-                if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
-                    set hit 1
-                    break
-                }
-            }
-            if {$hit} {
-                break
-            }
-        }
-        if {$hit} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-
 set placed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -669,11 +740,7 @@ foreach net [nets_over $placed_cells $changed_nets] {
         continue
     }
     dict set changed_nets [$net getName] $net
-    set pin [lindex [$net getITerms] 0]
-    if {$pin ne ""} {
-        $pin disconnect
-        $pin connect $net
-    }
+    mark_for_route [list $net]
     incr covering
 }
 utl::info FLW 917 "$covering held nets with wires over [llength $placed_cells] new or changed cells routed again"
@@ -725,48 +792,58 @@ eco_step "incremental global route"
 # Detailed routing
 # ============================================================================
 
-# The nets that the router may route; eco_route.tcl holds every other wire
-set ::free_nets [dict keys $changed_nets]
-proc write_free {} {
-    set channel [open $::env(ECO_FREE) w]
-    puts $channel [join [lsort -unique $::free_nets] \n]
-    close $channel
-}
-
-set ::env(ECO_INPUT)  $::eco_dir/6_0_eco_unrouted.odb
-set ::env(ECO_OUTPUT) $::eco_dir/6_1_fill.odb
-set ::env(ECO_PINS)   $::eco_dir/6_0_eco_pins.txt
-set ::env(ECO_FREE)   $::eco_dir/6_0_eco_free.txt
-set ::env(ECO_NETS)   $::eco_dir/6_0_eco_nets.txt
+# Every round routes in a session of its own (eco_route.tcl), which holds
+# every wire but those of the nets in ECO_FREE. A round that ends with
+# violations or antenna nets writes its routed database, and the next round
+# starts from it in eco_edit.tcl, which frees only the nets that the round
+# named (and those near them) or places diodes on them. On route_12 (eco_12)
+# every round routed all of the stage's nets afresh from the unrouted
+# database, so the antenna check named other nets each time (6, 2, 2, 1 and
+# 2 in five rounds) and the sixth ended with 12 violations.
+# DRT-1231 (a pin without access point) writes nothing: the next round
+# starts again from the same database with the pin's neighbourhood freed.
+set ::env(ECO_FREE)     $::eco_dir/6_0_eco_free.txt
+set ::env(ECO_OUTPUT)   $::eco_dir/6_1_fill.odb
+set ::env(ECO_ROUTED)   $::eco_dir/6_0_eco_routed.odb
+set ::env(ECO_PINS)     $::eco_dir/6_0_eco_pins.txt
+set ::env(ECO_NETS)     $::eco_dir/6_0_eco_nets.txt
 set ::env(ECO_ANTENNAS) $::eco_dir/6_0_eco_antennas.txt
-set reach [ord::microns_to_dbu 6.0]
+set ::env(ECO_ACCESS)   $::eco_dir/6_0_eco_access.txt
+file delete -force $::env(ECO_ACCESS)
 # Held nets within this many um of a violation marker are freed in the next
 # round, times the round's number (eco_route.tcl)
 if {![info exists ::env(ECO_REACH)]} {
     set ::env(ECO_REACH) 4.0
 }
 
-# Every round routes in a session of its own (eco_route.tcl). DRT-1231 names
-# a pin that the router cannot reach inside its guide: the wires of its net
-# and of the signal nets of every cell within 6 um are destroyed here, the
-# net is routed globally again, and the next round starts from that
-# database. A database with a pin still unreached is never written.
-set rounds 6
+set channel [open $::env(ECO_FREE) w]
+puts $channel [join [lsort -unique [dict keys $changed_nets]] \n]
+close $channel
+set input $::eco_dir/6_0_eco_unrouted.odb
+write_db $input
+
+set rounds 8
+set edit ""
 for {set round 0} {$round <= $rounds} {incr round} {
-    write_free
     set ::env(ECO_ROUND) $round
-    write_db $::env(ECO_INPUT)
-    file delete -force $::env(ECO_PINS) $::env(ECO_NETS) $::env(ECO_ANTENNAS) $::env(ECO_OUTPUT)
-    set code 0
-    if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-                    [file join [file dirname [info script]] eco_route.tcl] \
-                    > $::env(LOG_DIR)/6_0_eco_route_${::eco_pass}_$round.log 2>@1} message options]} {
-        set status [dict get $options -errorcode]
-        if {[lindex $status 0] ne "CHILDSTATUS"} {
-            utl::error FLW 994 "ECO route round $round did not run: $message"
+    if {$edit ne ""} {
+        set ::env(ECO_INPUT)  $input
+        set ::env(ECO_EDIT)   $edit
+        set ::env(ECO_PREPARED) $::eco_dir/6_0_eco_prepared_$round.odb
+        set code [eco_session eco_edit.tcl $::env(LOG_DIR)/6_0_eco_edit_${::eco_pass}_$round.log]
+        if {$code != 0} {
+            utl::error FLW 902 "ECO edit before round $round failed (exit $code), see 6_0_eco_edit_${::eco_pass}_$round.log"
         }
-        set code [lindex $status 2]
+        if {[string match "*6_0_eco_routed_*" $input] || [string match "*6_0_eco_prepared_*" $input]} {
+            file delete $input
+        }
+        set input $::env(ECO_PREPARED)
+        eco_step "edit, round $round"
     }
+
+    set ::env(ECO_INPUT) $input
+    file delete -force $::env(ECO_PINS) $::env(ECO_NETS) $::env(ECO_ANTENNAS) $::env(ECO_OUTPUT) $::env(ECO_ROUTED)
+    set code [eco_session eco_route.tcl $::env(LOG_DIR)/6_0_eco_route_${::eco_pass}_$round.log]
     eco_step "detailed route, round $round"
     if {$code == 0} {
         break
@@ -774,170 +851,26 @@ for {set round 0} {$round <= $rounds} {incr round} {
     if {$code ni {2 3 4} || $round == $rounds} {
         utl::error FLW 995 "ECO route round $round failed (exit $code), see 6_0_eco_route_${::eco_pass}_$round.log"
     }
-
-    # A diode beside each pin that the antenna check lists, legalized with
-    # every other cell locked, and the nets routed again
-    if {$code == 4} {
-        set channel [open $::env(ECO_ANTENNAS)]
-        set lines [split [string trim [read $channel]] \n]
+    if {$code == 2} {
+        set channel [open $::env(ECO_PINS)]
+        set pins [string trim [read $channel]]
         close $channel
-        set last 0
-        foreach inst [$block getInsts] {
-            if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-                set last [expr {max($last, $number)}]
-            }
-        }
-        set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-        set nets [dict create]
-        set diodes {}
-        foreach line $lines {
-            lassign $line name path
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            set inst_name [string range $path 0 [expr {[string last / $path] - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$net eq "NULL" || $inst eq "NULL" || $name in $::trunk_names} {
-                utl::error FLW 909 "The antenna check names $name at $path, which cannot be repaired here"
-            }
-            set diode [odb::dbInst_create $block $diode_master ANTENNA_[incr last]]
-            $diode setLocation {*}[$inst getLocation]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm DIODE] connect $net
-            lappend diodes $diode
-            dict set nets [$net getName] $net
-        }
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        global_route -start_incremental
-        set exclude [dict create]
-        foreach name $::free_nets {
-            dict set exclude $name 1
-        }
-        foreach net [nets_over $diodes $exclude] {
-            if {[$net getName] ni $::trunk_names} {
-                dict set nets [$net getName] $net
-                set pin [lindex [$net getITerms] 0]
-                if {$pin ne ""} {
-                    $pin disconnect
-                    $pin connect $net
-                }
-            }
-        }
-        set held_nets {}
-        dict for {name net} $nets {
-            if {$name ni $::free_nets} {
-                lappend held_nets $net
-            }
-        }
-        destroy_wires $held_nets
-        lappend ::free_nets {*}[dict keys $nets]
-        utl::info FLW 915 "Antenna round [expr {$round + 1}]: [llength $diodes] diodes, [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
-        foreach diode $diodes {
-            set pin [$diode findITerm DIODE]
-            set net [$pin getNet]
-            $pin disconnect
-            $pin connect $net
-        }
-        global_route -end_incremental -allow_congestion
-        continue
-    }
-
-    # Held nets that violations named, and those near the violations, are
-    # freed and routed again
-    if {$code == 3} {
-        set channel [open $::env(ECO_NETS)]
-        set lines [split [string trim [read $channel]] \n]
+        set channel [open $::env(ECO_ACCESS) a]
+        puts $channel $pins
         close $channel
-        set nets {}
-        set names {}
-        set named {}
-        foreach line $lines {
-            if {![regexp {^(named|near) (\S+)$} $line -> kind name]} {
-                utl::error FLW 903 "Unreadable line in 6_0_eco_nets.txt: $line"
-            }
-            set net [$block findNet $name]
-            if {$net eq "NULL" || $name in $::trunk_names} {
-                utl::error FLW 998 "The violations name $name, which cannot be freed"
-            }
-            lappend nets $net
-            lappend names $name
-            if {$kind eq "named"} {
-                lappend named $name
-            }
-        }
-        set count [destroy_wires $nets]
-        lappend ::free_nets {*}$names
-        utl::info FLW 999 "Violation round [expr {$round + 1}]: wires of $count held nets destroyed, [llength $named] named by violations ([join $named {, }]) and [expr {[llength $names] - [llength $named]}] near them"
-        global_route -start_incremental
-        foreach net $nets {
-            foreach pin [$net getITerms] {
-                $pin disconnect
-                $pin connect $net
-            }
-        }
-        global_route -end_incremental -allow_congestion
-        continue
     }
-
-    set channel [open $::env(ECO_PINS)]
-    set pins [split [string trim [read $channel]] \n]
-    close $channel
-    set nets [dict create]
-    set pin_terms {}
-    foreach path $pins {
-        set inst_name [string range $path 0 [expr {[string last / $path] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 996 "DRT-1231 names $path, which the database does not hold"
-        }
-        set pin [$inst findITerm [string range $path [expr {[string last / $path] + 1}] end]]
-        lappend pin_terms $pin
-        dict set nets [[$pin getNet] getName] [$pin getNet]
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            set near [$other getBBox]
-            if {[$near xMax] + $reach < [$box xMin] || [$near xMin] - $reach > [$box xMax] ||
-                [$near yMax] + $reach < [$box yMin] || [$near yMin] - $reach > [$box yMax]} {
-                continue
-            }
-            foreach other_pin [$other getITerms] {
-                set net [$other_pin getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $::trunk_names} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
+    switch $code {
+        2 { set edit [list access $::env(ECO_PINS)] }
+        3 { set edit [list violations $::env(ECO_NETS)] }
+        4 { set edit [list antennas $::env(ECO_ANTENNAS)] }
     }
-    set count [destroy_wires [dict values $nets]]
-    lappend ::free_nets {*}[dict keys $nets]
-    utl::info FLW 997 "Access round [expr {$round + 1}]: wires of $count nets destroyed around [join $pins {, }]"
-
-    # Disconnecting and connecting again marks the net for the incremental
-    # global route
-    global_route -start_incremental
-    foreach pin $pin_terms {
-        set net [$pin getNet]
-        $pin disconnect
-        $pin connect $net
+    # Routed rounds hand on a database in which every net is routed
+    if {$code != 2} {
+        set input $::eco_dir/6_0_eco_routed_$round.odb
+        file rename -force $::env(ECO_ROUTED) $input
+        set channel [open $::env(ECO_FREE) w]
+        close $channel
     }
-    global_route -end_incremental -allow_congestion
 }
 
 # ============================================================================

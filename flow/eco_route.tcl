@@ -212,15 +212,15 @@ if {$failed} {
 # ============================================================================
 
 # The router cannot move a held wire, so a violation between a routed net
-# and a held one can stay to the last iteration. The held nets that the
-# violation markers name go back to eco.tcl, which frees them for the next
-# round. Freeing only those did not converge on route_11 (125, 30, 24 and
-# 41 violations in four rounds, all in one 25 um patch of
-# u_regen/u_product_i, each round naming other nets of the same patch), so
-# every held net with a wire within ECO_REACH um of a marker is freed too,
-# the reach growing with the round: the router then has the patch's nets to
-# move, as in a full route. Nets under a non-default rule (the trunk) and
-# nets marked do-not-touch stay held.
+# and a held one can stay to the last iteration. Every net that a marker
+# names goes back to eco.tcl, held or routed in this round, and the next
+# round routes it again from this round's database. Freeing only those did
+# not converge on route_11 (125, 30, 24 and 41 violations in four rounds,
+# all in one 25 um patch of u_regen/u_product_i, each round naming other
+# nets of the same patch), so every net with a wire within ECO_REACH um of
+# a marker is freed too, the reach growing with the round: the router then
+# has the patch's nets to move, as in a full route. Nets under a
+# non-default rule (the trunk) stay held.
 
 # Wire segments and vias of a net, as boxes in database units
 proc wire_boxes {wire} {
@@ -262,8 +262,11 @@ if {[drt::detailed_route_num_drvs] > 0} {
     set blocking {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         foreach key [list $name [string map {\\ {}} $name]] {
-            if {[dict exists $held_wires $key]} {
-                lappend blocking $key
+            set net [$block findNet $key]
+            if {$net ne "NULL"} {
+                if {[$net getNonDefaultRule] eq "NULL"} {
+                    lappend blocking [$net getName]
+                }
                 break
             }
         }
@@ -286,12 +289,9 @@ if {[drt::detailed_route_num_drvs] > 0} {
                       [expr {max([lindex $all 2], [lindex $box 2])}] [expr {max([lindex $all 3], [lindex $box 3])}]]
     }
     set near {}
-    dict for {name signature} $held_wires {
-        if {$name in $blocking} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {[$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]} {
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {$name in $blocking || [$net getWire] eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
             continue
         }
         set found 0
@@ -322,7 +322,8 @@ if {[drt::detailed_route_num_drvs] > 0} {
             puts $channel "near $name"
         }
         close $channel
-        utl::info FLW 927 "[drt::detailed_route_num_drvs] violations name [llength $blocking] held nets; [llength $near] more held nets lie within [ord::dbu_to_microns $reach] um of [llength $markers] markers"
+        utl::info FLW 927 "[drt::detailed_route_num_drvs] violations name [llength $blocking] nets; [llength $near] more nets lie within [ord::dbu_to_microns $reach] um of [llength $markers] markers"
+        write_db $::env(ECO_ROUTED)
         exit 3
     }
 }
@@ -379,6 +380,7 @@ if {$antenna_nets > 0} {
     set channel [open $::env(ECO_ANTENNAS) w]
     puts $channel [join [lsort -unique $pins] \n]
     close $channel
+    write_db $::env(ECO_ROUTED)
     exit 4
 }
 
