@@ -234,6 +234,52 @@ source [file join $::flow_dir global_route_setup.tcl]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# core_clk skew
+# ----------------------------------------------------------------------------
+
+# The project's clock report holds the core_clk skew to 0.6 ns at the slow
+# corner, over every flop and SRAM clock pin. On the first pass of this
+# stage on route_12 the split below took load off the read column of
+# banks 3 and 7, and their SRAM read clocks (clk1) came to 3.374 ns
+# against a latest pin of 4.008 ns (0.634 ns). A smaller driver made them
+# no later (clkbuf_2 3.360 ns, its parent's load falling with it), so sinks
+# more than 0.56 ns before the latest get a buffer of their own, which adds
+# about 0.2 ns (clkbuf_4 on bank 3's clk1: 3.582 ns). Nets of the trunk
+# are left alone.
+set skew_target 0.56
+set sinks {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend sinks [list $pin $arrival]
+    }
+}
+if {[llength $sinks] == 0} {
+    utl::error FLW 815 "No core_clk register clock pin has an arrival"
+}
+set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+set early [dict create]
+foreach sink $sinks {
+    lassign $sink pin arrival
+    if {$arrival < $latest - $skew_target} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set delayed 0
+dict for {name pins} $early {
+    if {$name in $::trunk_names} {
+        utl::warn FLW 814 "Early core_clk sinks on the trunk net $name are left alone"
+        continue
+    }
+    set cell [expr {[llength $pins] <= 4 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8"}]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name eco_skew -net_name eco_skew_net]
+    utl::info FLW 813 [format "%d core_clk sinks of %s, earliest %.3f ns against the latest %.3f ns, behind %s" \
+        [llength $pins] $name [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $latest [get_full_name $buffer]]
+    incr delayed
+}
+utl::info FLW 812 [format "core_clk latest sink %.3f ns; %d nets with sinks more than %.2f ns before it given a buffer" $latest $delayed $skew_target]
+
+# ----------------------------------------------------------------------------
 # Clock leaves over the typical slew target
 # ----------------------------------------------------------------------------
 
@@ -252,7 +298,7 @@ set ::env(ECO_INPUT) $input
 set ::env(ECO_SPEF) $::eco_dir/eco_typical.spef
 set code [eco_session eco_clock_check.tcl $::env(LOG_DIR)/6_0_eco_clock_check_$pass.log]
 if {$code != 0} {
-    utl::error FLW 925 "The clock slew check failed (exit $code), see 6_0_eco_clock_check_$pass.log"
+    utl::error FLW 811 "The clock slew check failed (exit $code), see 6_0_eco_clock_check_$pass.log"
 }
 set channel [open $::env(ECO_CLOCK_PINS)]
 set clock_ramps [dict create]
@@ -261,7 +307,7 @@ foreach line [split [string trim [read $channel]] \n] {
         continue
     }
     if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
-        utl::error FLW 924 "Unparsed line in 6_0_eco_clock_pins_$pass.txt: $line"
+        utl::error FLW 810 "Unparsed line in 6_0_eco_clock_pins_$pass.txt: $line"
     }
     dict set clock_ramps [lindex $line 0] [lindex $line 3]
 }
@@ -271,7 +317,7 @@ proc split_clock_net {net} {
     upvar #0 block block
     set output [$net getFirstOutput]
     if {$output eq "NULL"} {
-        utl::warn FLW 919 "Clock net [$net getName] has no driving cell and is not split"
+        utl::warn FLW 809 "Clock net [$net getName] has no driving cell and is not split"
         return ""
     }
     set driver [$output getInst]
@@ -283,7 +329,7 @@ proc split_clock_net {net} {
     }
     set parent [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
     if {$parent eq "NULL" || [$driver isDoNotTouch] || [$net getName] in $::trunk_names || [$parent getName] in $::trunk_names} {
-        utl::warn FLW 919 "Clock net [$net getName] ([[$driver getMaster] getName]) is not split"
+        utl::warn FLW 809 "Clock net [$net getName] ([[$driver getMaster] getName]) is not split"
         return ""
     }
     set loads {}
@@ -300,7 +346,7 @@ proc split_clock_net {net} {
         lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {[llength $loads] < 2} {
-        utl::warn FLW 919 "Clock net [$net getName] has [llength $loads] load and is not split"
+        utl::warn FLW 809 "Clock net [$net getName] has [llength $loads] load and is not split"
         return ""
     }
     set spans {}
@@ -350,7 +396,7 @@ proc split_clock_net {net} {
         $pin disconnect
         $pin connect $copy_net
     }
-    utl::info FLW 914 [format "Clock net %s: %d of %d loads moved to %s at (%.1f, %.1f) um, fed from %s" \
+    utl::info FLW 808 [format "Clock net %s: %d of %d loads moved to %s at (%.1f, %.1f) um, fed from %s" \
         [$net getName] [llength $group] $count [$copy getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$parent getName]]
     return $parent
 }
@@ -360,7 +406,7 @@ set split_parents {}
 dict for {name ramp} $clock_ramps {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 913 "The clock check names $name, which the database does not hold"
+        utl::error FLW 807 "The clock check names $name, which the database does not hold"
     }
     set parent [split_clock_net $net]
     if {$parent eq ""} {
@@ -376,7 +422,7 @@ foreach parent $split_parents {
         incr clock_splits
     }
 }
-utl::info FLW 912 "[dict size $clock_ramps] clock nets with a register pin over $::env(ECO_CLOCK_SLEW) ns at the typical corner, $clock_splits nets split"
+utl::info FLW 806 "[dict size $clock_ramps] clock nets with a register pin over $::env(ECO_CLOCK_SLEW) ns at the typical corner, $clock_splits nets split"
 eco_step "clock leaf split"
 
 # The sign-off holds every pin to the SDC's 1.0 ns slew on the extracted
@@ -832,7 +878,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
         set ::env(ECO_PREPARED) $::eco_dir/6_0_eco_prepared_$round.odb
         set code [eco_session eco_edit.tcl $::env(LOG_DIR)/6_0_eco_edit_${::eco_pass}_$round.log]
         if {$code != 0} {
-            utl::error FLW 902 "ECO edit before round $round failed (exit $code), see 6_0_eco_edit_${::eco_pass}_$round.log"
+            utl::error FLW 805 "ECO edit before round $round failed (exit $code), see 6_0_eco_edit_${::eco_pass}_$round.log"
         }
         if {[string match "*6_0_eco_routed_*" $input] || [string match "*6_0_eco_prepared_*" $input]} {
             file delete $input

@@ -26,7 +26,7 @@ foreach pin [all_registers -clock_pins] {
     }
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
-        utl::error FLW 929 "No slew for [get_full_name $pin]: '$slew'"
+        utl::error FLW 818 "No slew for [get_full_name $pin]: '$slew'"
     }
     incr count
     set worst [expr {max($worst, $slew)}]
@@ -45,10 +45,10 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 if {$count == 0} {
-    utl::error FLW 928 "No register clock pin found"
+    utl::error FLW 817 "No register clock pin found"
 }
 set channel [open $::env(ECO_CLOCK_PINS) w]
 puts -nonewline $channel [join $lines \n]
 close $channel
-utl::info FLW 926 [format "Typical corner: %d of %d register clock pins over %.3f ns, worst %.3f ns" \
+utl::info FLW 816 [format "Typical corner: %d of %d register clock pins over %.3f ns, worst %.3f ns" \
     [llength $lines] $count $target $worst]

@@ -25,7 +25,7 @@ set channel [open $file]
 set lines [split [string trim [read $channel]] \n]
 close $channel
 if {[llength $lines] == 0} {
-    utl::error FLW 901 "$file lists nothing to edit"
+    utl::error FLW 801 "$file lists nothing to edit"
 }
 
 source [file join $flow_dir global_route_setup.tcl]
@@ -124,7 +124,7 @@ switch $kind {
     }
 
     default {
-        utl::error FLW 900 "Unknown ECO edit $kind"
+        utl::error FLW 800 "Unknown ECO edit $kind"
     }
 }
 
@@ -171,7 +171,7 @@ foreach path $access_lines {
         }
     }
 }
-utl::info FLW 911 "Neighbours of [llength $pin_terms] pins named by DRT-1231 in this pass freed"
+utl::info FLW 803 "Neighbours of [llength $pin_terms] pins named by DRT-1231 in this pass freed"
 
 set count [destroy_wires [dict values $nets]]
 dict for {name net} $nets {
@@ -186,7 +186,7 @@ foreach pin $pin_terms {
     $pin connect $net
 }
 global_route -end_incremental -allow_congestion
-utl::info FLW 910 "Wires of $count nets destroyed"
+utl::info FLW 802 "Wires of $count nets destroyed"
 
 # ============================================================================
 # Result
@@ -196,5 +196,5 @@ set free [lsort -unique [concat $free [dict keys $nets]]]
 set channel [open $::env(ECO_FREE) w]
 puts $channel [join $free \n]
 close $channel
-utl::info FLW 918 "[llength $free] nets free to route in round $round"
+utl::info FLW 804 "[llength $free] nets free to route in round $round"
 write_db $::env(ECO_PREPARED)
