@@ -18,14 +18,13 @@ sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The
 outline is a 3,185.72 x 2,130.72 um rectangle. Signals use met1 to met4
 inside the block, and met5 carries only its supply grid.
 
-Every figure in this document comes from the final database of run eco_9,
-the release 1.0 build, and its hand-off views. eco_9 is one make signoff
-from a clean clone: the flow through the finish stage, then make eco, the
-repair on the final database. It repeats run eco_8 (route_8 followed by
-make eco), and its LEF, Liberty files and pin table are byte for byte
-those of eco_8. The block is not signed off on that run. Its misses are
-listed in the README, and they are carried by every view described here.
-The tables are the parts to refresh when a later run replaces eco_9.
+Every figure in this document comes from the final database of run eco_14,
+the release 1.1 build, and its hand-off views. eco_14 is the flow through
+the finish stage (route_12), then make eco, the repair on the final
+database. The block is not signed off on that run, because its core_clk
+insertion delay is over the specification's limit (section 2.2). The
+README lists that miss, and every view described here carries it. The
+tables are the parts to refresh when a later run replaces eco_14.
 
 ==============================================
 2 Clocks
@@ -65,16 +64,16 @@ The insertion delay below is the earliest and latest arrival of the rising
 clock edge at the block's clock sinks, counted from the clock port with an
 ideal edge. It is the pair of clock tree path arcs (min_clock_tree_path,
 max_clock_tree_path) in each Liberty model, without the 5% OCV derate of the
-block's constraints (run eco_9).
+block's constraints (run eco_14).
 
 =========  =================  =================  =================
 Clock      slow               typ                fast
 =========  =================  =================  =================
-core_clk   3.563 to 4.650 ns  1.954 to 2.569 ns  1.286 to 1.672 ns
-apb_clk    1.669 to 2.433 ns  0.924 to 1.361 ns  0.618 to 0.900 ns
+core_clk   3.231 to 3.752 ns  1.743 to 2.069 ns  1.146 to 1.351 ns
+apb_clk    2.122 to 2.402 ns  1.179 to 1.346 ns  0.781 to 0.890 ns
 =========  =================  =================  =================
 
-With the derate the latest core_clk pin is at 4.95 ns at the slow corner,
+With the derate the latest core_clk pin is at 4.01 ns at the slow corner,
 against the specification's 3.5 ns. The four copies of the block carry the
 same tree, so the chip can balance them to one figure, but not to the 3.5 ns
 that was planned. The shift mode has no model, and its insertion delay is
@@ -107,19 +106,19 @@ port register whose clock arrival lies nearest the mean. Each number is the
 budget plus the clock arrival at that register for an input delay, and the
 budget less that arrival for an output delay, taking the late arrival for the
 maximum and the early arrival for the minimum. The arrivals of run
-eco_9 are listed below, with the OCV derate.
+eco_14 are listed below, with the OCV derate.
 
 =========  =====  ==================  ==================  ==================
 Clock      Mode   slow, early / late  typ, early / late   fast, early / late
 =========  =====  ==================  ==================  ==================
-core_clk   func   3.6853 / 4.0747 ns  2.0230 / 2.2364 ns  1.3276 / 1.4675 ns
-apb_clk    func   2.1405 / 2.3683 ns  1.1791 / 1.3041 ns  0.7790 / 0.8611 ns
-scan_clk   shift  5.4158 / 5.9873 ns  2.9797 / 3.2938 ns  1.9447 / 2.1495 ns
+core_clk   func   3.4527 / 3.8176 ns  1.8953 / 2.0954 ns  1.2393 / 1.3698 ns
+apb_clk    func   2.2289 / 2.4660 ns  1.2412 / 1.3727 ns  0.8178 / 0.9040 ns
+scan_clk   shift  5.2299 / 5.7818 ns  2.8880 / 3.1924 ns  1.8765 / 2.0740 ns
 =========  =====  ==================  ==================  ==================
 
-For example, smp_data at the slow corner reads an input delay of 8.8747 ns
-(-max) and 3.6853 ns (-min), and res_data an output delay of 0.7253 ns (-max)
-and -3.6853 ns (-min). The numbers move with every new layout, because they
+For example, smp_data at the slow corner reads an input delay of 8.6176 ns
+(-max) and 3.4527 ns (-min), and res_data an output delay of 0.9824 ns (-max)
+and -3.4527 ns (-min). The numbers move with every new layout, because they
 follow the block's own tree.
 
 The constraints keep three exceptions, each with a reason in the block's
@@ -136,7 +135,7 @@ south and north edges and on met3 on the west edge. Pins within a group are
 10.12 um apart on the south and north edges and 20.40 um apart on the west
 edge. The east edge has no pins. The groups are listed below in order from
 the west, or from the south on the west edge, with the centre coordinates of
-their first and last pins from the die's lower left corner (run eco_9).
+their first and last pins from the die's lower left corner (run eco_14).
 
 =====  ============================  =====  =====  ===========  ======================
 Edge   Group                         Pins   Layer  Order        Position
@@ -192,7 +191,7 @@ The block holds eight scan chains, stitched by location, which the macros do
 not join. Chain k runs from scan_in[k] to scan_out[k]. The chip shifts them
 at 25 MHz on scan_clk with scan_mode and scan_en at 1. In func mode scan_out
 carries the last flop of each chain and has no defined value. The chains of
-run eco_9 are listed below.
+run eco_14 are listed below.
 
 =======  ==========  =========================
 Chains   Clock tree  Length
@@ -212,9 +211,9 @@ the block's own IR analysis. The SRAM macros take their supplies (vccd1 and
 vssd1) from the block's grid.
 
 The analysis took 4 mW for each macro (32 mW in all) and the logic's power
-from the activity of the workload run, 143.9 mW in all at the typical corner.
+from the activity of the workload run, 140.0 mW in all at the typical corner.
 The static IR drop inside the block was 0.040% on VGND and 0.027% on VPWR on
-run eco_9. The chip's drop up to the block's feed points adds to these
+run eco_14. The chip's drop up to the block's feed points adds to these
 figures, and the two together must stay within the specification's 3%.
 
 ==============================================
@@ -269,10 +268,10 @@ one table against load, used for both the late and the early arrival.
 
 make handoff-readback reads every view back in a fresh session. It runs all
 three corners and fails on any disagreement. Its checks are listed below with
-the result of run eco_9.
+the result of run eco_14.
 
 =============================================================  =========================================================  =======================================
-Check                                                          Tolerance                                                  eco_9
+Check                                                          Tolerance                                                  eco_14
 =============================================================  =========================================================  =======================================
 stand-alone SDC: no sourced file, reference pin or variable    none                                                       pass, six files
 port slacks with the stand-alone SDC against the project SDC   1 ps at every port, both modes, three corners              pass, largest difference 0.1 ps
@@ -280,34 +279,34 @@ LEF with the kit's technology and cell LEF                     loads, pins equal
 LEF pins on their edge, supplies on met5, obstructions         met1 to met4 obstructed, nothing on met5                   pass
 Liberty with the kit's Liberty in a one-instance netlist       loads, instance bound to the model                         pass
 setup and hold at nine named inputs against flat timing        1% or 5 ps, whichever is larger                            pass, within 0.1 ps at every corner
-clock-to-output at seven named outputs against flat timing     1% or 5 ps, whichever is larger                            pass, within 0.2 ps at every corner
+clock-to-output at seven named outputs against flat timing     1% or 5 ps, whichever is larger                            pass, within 0.1 ps at every corner
 =============================================================  =========================================================  =======================================
 
 Flat timing here is the final database with the corner's SPEF and the
 written SDC of the func mode, without derate or uncertainty, with the clock
 ports ideal and the named ports at zero delay and no external load, as the
 models were written. The model figures come from the same constraints on a
-netlist of one bolan_rrx instance. The read-back of run eco_9 is listed
+netlist of one bolan_rrx instance. The read-back of run eco_14 is listed
 below at the slow corner.
 
 ================  ===============  ===========  ===========  ========
 Port              Arc              Liberty      flat         diff
 ================  ===============  ===========  ===========  ========
-smp_data[0]       setup            -1.2398 ns   -1.2398 ns    0.0 ps
-smp_data[0]       hold              1.5830 ns    1.5829 ns    0.1 ps
-rpt_ready         setup             0.3784 ns    0.3784 ns    0.0 ps
-apb_pwdata[31]    hold             -0.3291 ns   -0.3291 ns    0.0 ps
-smp_ready         clock to output   5.6918 ns    5.6918 ns    0.0 ps
-res_data[31]      clock to output   6.5506 ns    6.5508 ns   -0.2 ps
-rpt_data[63]      clock to output   6.8404 ns    6.8405 ns   -0.1 ps
-apb_prdata[0]     clock to output   3.6338 ns    3.6338 ns    0.0 ps
+smp_data[0]       setup            -1.6372 ns   -1.6371 ns   -0.1 ps
+smp_data[0]       hold              1.8222 ns    1.8222 ns    0.0 ps
+rpt_ready         setup             0.2460 ns    0.2460 ns    0.0 ps
+apb_pwdata[31]    hold              0.1106 ns    0.1106 ns    0.0 ps
+smp_ready         clock to output   6.1292 ns    6.1291 ns    0.1 ps
+res_data[31]      clock to output   5.6684 ns    5.6684 ns    0.0 ps
+rpt_data[63]      clock to output   6.0215 ns    6.0215 ns    0.0 ps
+apb_prdata[0]     clock to output   5.2591 ns    5.2591 ns    0.0 ps
 ================  ===============  ===========  ===========  ========
 
 The models are written with no external load on the outputs. Written with
 the constraints' 20 fF in place, the clock-to-output arcs would read later
 than flat timing, because the arcs would already hold the 20 fF and the
 chip's load would come on top of it. That load case was not measured on
-eco_9.
+eco_14.
 
 The following were not checked on the hand-off. The GDS was copied from the
 flow and was not read back, and the block's DRC and LVS come from the
@@ -336,5 +335,5 @@ make checks              the per-region clock report and the project's other che
 make signoff             the block from a clean checkout, views, read-back and sign-off
 =======================  ===================================================================
 
-make handoff-views took ten minutes on the final database of run eco_9,
-and make handoff-readback about six.
+make handoff-views took eleven minutes on the final database of run
+eco_14, and make handoff-readback about nine, beside other runs.

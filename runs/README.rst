@@ -79,6 +79,8 @@ eco_12a    route_12 (b987000 flow)       the two changes above     ECO route    
 eco_12b    route_12 (135300e flow)       diodes between rounds     ECO, 2 passes     -         -          -         -         0    2 port slew pins, stopped
 eco_12c    route_12 (958cacc flow)       output ports in the search sign-off         +0.25 ns  0          +0.12 ns  0         6    shorts under split buffers
 eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route         -         -          -         -         12   stopped (FLW-0995)
+eco_13     route_12 (9a863ec flow)       rounds keep their wires   sign-off --only   +0.25 ns  0          +0.12 ns  -         0    skew 0.634 ns, pass 1
+eco_14     route_12 (8867f94 flow)       buffer for early sinks    sign-off          +0.25 ns  0          +0.12 ns  0         0    1,031,031 um2, 50.6%
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -148,3 +150,11 @@ clock_report_route12_grt.md are route_12's clock reports at the tree step
 and on a global route of the report's own session, and
 clock_report_eco12c.md is eco_12c's, with OpenRCX parasitics; each lists
 the clock wire length by layer. layout_eco12c.png shows eco_12c.
+r13_release.rst covers make eco with routing rounds that keep their wires
+(eco_13, whose sign-off ran with --only on antenna, electrical, slack,
+routing, clocks and LVS), the clock leaf split for the typical corner's
+clock slew and the buffer for early core_clk sinks, and eco_14, the
+release 1.1 build: its sign-off with --record (signoff.csv) and with
+--release (signoff_eco14.txt), the views and their read-back, the own
+checks and the clock report (clock_report_eco14.md). layout_eco14.png
+shows eco_14.

@@ -10,7 +10,68 @@ hardened level in sky130 (sky130_fd_sc_hd and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) at an 82.5 MHz core clock, built
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout, run eco_12c: control purple, correlator red, estimator blue, regenerator green, window orange, macros grey](runs/layout_eco12c.png)
+![routed layout, run eco_14: control purple, correlator red, estimator blue, regenerator green, window orange, macros grey](runs/layout_eco14.png)
+
+## Release 1.1
+
+Release 1.1 (commit a4b4760, build eco_14) is **not signed off**, because
+the project's clock report misses the core_clk insertion delay at the slow
+corner: the latest clock pin is 4.006 ns from the port against 3.5 ns. The
+sign-off itself passes. `signoff run --record` on eco_14 ended SIGNOFF
+PASS, with 30 checks passed and frozen, levels, faults and record having
+nothing to judge (the record was written), and `signoff run --release` on
+the same build ended SIGNOFF PASS with 31 checks passed. Every other own
+check passes, the read-back of the views and the clock report's other
+figures among them. The core_clk skew is 0.546 ns against 0.6 ns, the
+first build to meet it.
+
+| Item | Limit | Release 1.1 (eco_14) | Release 1.0 (eco_9) |
+|------|-------|----------------------|---------------------|
+| Sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, with --record and with --release | SIGNOFF FAIL (electrical) |
+| Slew and capacitance, sign-off electrical | Liberty and SDC limits | none over at any corner | 35 pins slow, 11 typical, 3 fast; 4 drivers slow, 1 typical |
+| Clock slew at the typical corner, sign-off clocks | 150 ps | 129 ps | 96 ps |
+| Setup and hold slack | at least 0 | +0.255 ns, +0.118 ns | +0.110 ns, +0.030 ns |
+| DRC, LVS, routing, antenna | clean | pass | pass |
+| core_clk insertion delay, slow (clock report) | 3.5 ns | 4.006 ns (open) | 4.949 ns |
+| core_clk skew, slow (clock report) | 0.6 ns | 0.546 ns | 1.139 ns |
+
+How it was built: route_12 is one `make signoff` in a fresh clone of
+commit 4b0545f at twelve threads, from 13:24 to 15:20 UTC on 2026-12-26,
+synthesis to GDS in 6,795 s. The flow up to the finish stage has not
+changed since, so its base database is the one that a clean build of the
+release commit gives. In the same clone, brought to commit 8867f94, `make
+eco` ran in 2,506 s on 2026-12-26 (eco_14), then `make handoff-views` and
+`make handoff-readback`, which passed. The views were committed (commit
+a4b4760), and `signoff run --record`, `signoff run --release` and `make
+checks` followed on the same build. rel_11, one `make signoff` in a fresh
+clone of commit 8867f94 started on the same day, built a final base
+database byte for byte equal to route_12's. Run record R13 gives each step
+with its figures; runs/signoff.csv holds the record and
+runs/signoff_eco14.txt the release run.
+
+What changed since release 1.0 (run records R11 to R13):
+
+- The unit regions are sized for 48% of their units' cell area
+  (specification, section 8.2). Detailed routing took 2,371 s instead of
+  7,238 s, and global routing ended with no overflow.
+- The window's and the ungated branch's clock sinks are split into groups
+  with a tree each, each column of macros has its own read clock driver,
+  and the hub's branch drivers stand beside the hub (specification, section
+  7.4). The tree step reads 3.920 ns of insertion and 0.474 ns of skew
+  where release 1.0's flow read 4.469 and 0.596 ns.
+- make eco routes only the nets that it changes and holds every other
+  wire. A driver is upsized only into the free sites beside it, and a net
+  still over the limit is split. Each routing round keeps the wires of the
+  round before and frees only the nets that its violations or antenna
+  check named, with those near them, so rounds converge (five rounds on
+  eco_14). Output ports count in the slew search, and held nets whose wires
+  run over a new or changed cell are routed again.
+- make eco measures register clock pins at the typical corner and splits a
+  clock leaf with a pin over 135 ps, and gives core_clk sinks more than
+  0.56 ns before the latest a buffer of their own (run record R13).
+- The clock report lists each region's clock wire length by layer. The
+  global router's clock layer range is a soft limit: it lowers a clock net
+  to met1 or met2 where met3 and met4 are full (run record R12, section 2).
 
 ## Release 1.0
 
@@ -69,91 +130,29 @@ modes, the LEF with the kit's LEF, and 75 comparisons of the Liberty
 models with flat timing within 0.2 ps. doc/integration.rst gives the
 figures that chip integration needs, from eco_9.
 
-## Build eco_12c (after release 1.0)
-
-eco_12c is the first build of the whole level on the flow that followed
-release 1.0. It is **not a release and not signed off**. `signoff run
---record` on it was stopped before its DRC check reported, after 29 checks
-had reported: 24 passed, the frozen check had nothing to judge, and four failed.
-Electrical failed only because nothing fails under its pending row any
-more, which the sign-off asks to remove: no pin is over its slew limit and
-no driver over its capacitance limit at any corner. Routing and LVS found
-6 shorts between split nets of make eco and held wires, and the clocks
-check found 14 register clock pins over the 150 ps slew limit at the
-typical corner. make eco now routes the held wires over new cells again,
-but its run (eco_12) stopped after its last routing round with 12
-violations (FLW-0995), since every round routes the free nets afresh and
-the antenna check named new nets in each. The clock slew at the typical
-corner is open (run record R12, section 7), and the project's clock report
-on eco_12c misses the insertion delay (4.007 ns) and, by 7 ps, the skew.
-
-| Item | Limit | eco_12c | Release 1.0 (eco_9) |
-|------|-------|--------|---------------------|
-| Slew and capacitance, sign-off electrical | Liberty and SDC limits | none at any corner | 35 pins slow, 11 typical, 3 fast; 4 drivers slow, 1 typical |
-| Routing shorts, sign-off routing and LVS | none | 6 shorts, each between a split net and a held net | none |
-| Clock slew at the typical corner, sign-off clocks | 150 ps | 446 ps, 14 pins over | 96 ps |
-| Setup and hold slack, both modes, three corners | at least 0 | +0.255 ns, +0.119 ns | +0.110 ns, +0.030 ns |
-| Static IR drop | at most 3% | 0.040% (VGND 0.72 mV) | 0.040% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| DRC | clean | not reported, the run was stopped | pass |
-| core_clk insertion delay and skew, slow (clock report) | 3.5 ns, 0.6 ns | 4.007 ns and 0.607 ns (runs/clock_report_eco12c.md) | 4.949 ns, 1.139 ns |
-
-How it was built: route_12 is one `make signoff` in a fresh clone of
-commit 4b0545f at twelve threads, from 13:24 to 15:20 UTC on 2026-12-26
-(synthesis to GDS in 6,795 s, against 12,090 s for the same RTL on
-release 1.0's floorplan). It was stopped when make eco began, and make eco
-ran again on the same database after each of four later commits, which
-change only make eco and the clock report; eco_12c is the run of commit
-958cacc. The views, their read-back (which passed) and `signoff run
---record` followed one by one, as make signoff runs them. Run record R12
-gives every run with its cause and fix.
-
-What changed since release 1.0 (run records R11 and R12):
-
-- The unit regions are sized for 48% of their units' cell area
-  (specification, section 8.2). Detailed routing took 2,371 s instead of
-  7,238 s and global routing ended with no overflow.
-- The window's and the ungated branch's clock sinks are split into groups
-  with a tree each, each column of macros has its own read clock driver,
-  and the hub's branch drivers stand beside the hub (specification, section
-  7.4). The tree step reads 3.920 ns of insertion and 0.474 ns of skew
-  where release 1.0's flow read 4.469 and 0.596 ns.
-- make eco routes only the nets that it changed and holds every other
-  wire. A driver is upsized only into the free sites beside it, so that no
-  existing cell moves far, and a net still over the limit is split. Held
-  nets near a remaining violation, and held nets whose wires run over a new
-  or changed cell, are routed again with the changed nets; antenna diodes
-  are placed between routing rounds; output ports count in the slew search.
-  On route_12 it took the slow corner from 187 pins over slew and one driver
-  over capacitance to none at any corner, in three passes (eco_12c, before
-  the held wires over new cells were routed again; with that change, eco_12
-  did not finish its routing rounds).
-- The clock report lists each region's clock wire length by layer. The
-  global router's clock layer range is a soft limit: it lowers a clock net
-  to met1 or met2 where met3 and met4 are full (run record R12, section 2).
-
 ## Status
 
 The RTL is frozen at commit 6463df4 (specification, section 1.3) and the die
 outline at 3,185.72 x 2,130.72 um (6,787,877 um2). Besides the misses above,
 these items are open or limited:
 
-- Placed cells: 79,827 without taps, fill and antenna diodes on route_7
-  (94,572 with the diodes on eco_9) against about
-  38,000 in the specification. About 270 cells a lane, and about 50,000 in
+- Placed cells: 91,542 with antenna diodes and without taps and fill on
+  eco_14 (94,572 on eco_9) against about 38,000 in the requirements and
+  38,900 planned at L = 64 in the specification (section 2). About 270 cells a lane, and about 50,000 in
   the shared logic against 17,100 planned (specification, section 2). LANES
   stays at 64, the smallest value at which four rounds end at least 2,000
   cycles before the overwrite deadline (run record R02).
-- The detailed route of route_8 and route_9 needed three antenna rounds
-  (150, 17 and 1 nets, 430 diodes) after the antenna repair at global
-  routing, and make eco on it two more (41 and 7 diodes).
-- make eco as release 1.0 ran it (run record R09) rerouted nets that it
-  was not asked to touch, with long detours in the congested u_regen
-  region. It now holds every other wire as FIXED. The router's own check
-  does not see a new wire laid on a held one (eco_12c: 6 shorts found by
-  the sign-off's LVS, run record R12, section 5), so the held nets over
-  new or changed cells are routed again; the sign-off's routing and LVS
-  checks are what show such shorts.
+- make eco holds every wire that it does not route as FIXED. The router's
+  own check does not see a new wire laid on a held one (eco_12c: 6 shorts
+  found by the sign-off's LVS, run record R12, section 5), so the held
+  nets over new or changed cells are routed again, and the sign-off's
+  routing and LVS checks are what show such shorts. Three RESET_B pins of
+  the control and regenerator registers had no access point in its routing
+  rounds (DRT-1231) while the wires beside them were held, so their
+  neighbours stay free for the rest of the pass (run record R13).
+- The clock split of make eco adds copies of clock drivers after the tree
+  step, so the sink groups that the tree builder balanced are no longer
+  exactly its own. Its clock report is the project's measure of the result.
 - Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
   control), both equivalent in the whole design. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
@@ -202,46 +201,45 @@ these items are open or limited:
 
 ## Targets and results
 
-The figures below come from the release build, run eco_9 (commit b2aa032:
-RTL of commit 6463df4, flow through make eco), unless the row names
-another run. Sign-off figures are those of `signoff run
-signoff/bolan_rrx.toml --release` on eco_9 (runs/signoff_eco9.txt), which
-equal those of its run with --record (runs/signoff.csv); clock report
-figures are those of scripts/clock_report.sh on its final database with
-OpenRCX parasitics (runs/clock_report_eco9.md).
+The figures below come from the release 1.1 build, eco_14 (commit 8867f94's
+flow on route_12, RTL of commit 6463df4), unless the row names another
+run. Sign-off figures are those of `signoff run signoff/bolan_rrx.toml
+--record` on eco_14 (runs/signoff.csv); clock report figures are those of
+scripts/clock_report.sh on its final database with OpenRCX parasitics
+(runs/clock_report_eco14.md).
 
 | Target | Specification | Measured | Run |
 |--------|---------------|----------|-----|
 | Detect pass, cycles | at most 10,500 | 10,463 | testbench run workload (`FIGURE pass_cycles`) |
 | Epoch with four rounds and its residual, cycles | at most 56,320 | 48,523 | testbench run workload (`FIGURE epoch_cycles`) |
 | LANES | 56 to 96, four rounds 2,000 cycles before the deadline | 64 | run record R02 |
-| Placed standard cells | about 38,000 (requirement), 38,900 planned at L = 64 (specification, section 2) | 94,572 cells, 1,045,753 um2, with antenna diodes and without taps and fill (open) | eco_9, scripts/utilization.tcl |
+| Placed standard cells | about 38,000 (requirement), 38,900 planned at L = 64 (specification, section 2) | 91,542 cells, 1,031,031 um2, with antenna diodes and without taps and fill (open) | sign-off placement |
 | Cells at synthesis, buffers and ties aside | at most 114,000 | 64,690 | sign-off size |
-| Die | at most 6,788,000 um2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | eco_9 |
-| Utilization | 45% at freeze | 45.0% synthesized, 50.87% routed | check_floorplan; scripts/utilization.tcl |
+| Die | at most 6,788,000 um2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | sign-off goals |
+| Utilization | 45% at freeze | 45.0% synthesized, 50.65% routed | check_floorplan; sign-off placement |
 | Testbench runs | all pass | 12 of 12; gate-level on both netlists | sign-off bench, gatesim |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | 90% | 98.1% of lines, 97.9% of branches | sign-off coverage |
+| Line and branch coverage | 90% | 98.3% of lines, 98.1% of branches | sign-off coverage |
 | Proof against the RTL | every register paired | pass, 16 of 41,281 points by simulation | sign-off rtl |
-| Global route overflow | 0 | 0 | route_9 |
-| Detailed route violations, antennas | 0 | 0, 0 | eco_9; sign-off routing, antenna |
+| Global route overflow | 0 | 0 | route_12 |
+| Detailed route violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
 | DRC, LVS | clean | pass, pass | sign-off drc, lvs |
 | Static IR drop | at most 3% | 0.040% (0.72 mV) | sign-off ir |
-| Power on the workload, typical corner | - | 143.9 mW | sign-off power |
-| Setup and hold slack, both modes, all corners | at least 0 | +0.110 ns, +0.030 ns | sign-off slack |
-| Slew and capacitance | Liberty and SDC limits | 35 pins over slew at the slow corner, 11 at the typical, 3 at the fast; 4 drivers over capacitance at the slow corner, 1 at the typical (open) | sign-off electrical |
-| Clock slew at the typical corner, port skew | 150 ps, 0.5 ns (core_clk) and 0.75 ns (apb_clk) | 96 ps; 0.243 ns and 0.434 ns | sign-off clocks |
+| Power on the workload, typical corner | - | 140.0 mW | sign-off power |
+| Setup and hold slack, both modes, all corners | at least 0 | +0.255 ns, +0.118 ns | sign-off slack |
+| Slew and capacitance | Liberty and SDC limits | none over at any corner | sign-off electrical |
+| Clock slew at the typical corner, port skew | 150 ps, 0.5 ns (core_clk) and 0.75 ns (apb_clk) | 129 ps; 0.273 ns and 0.179 ns | sign-off clocks |
 | Release views equal to the build | equal | 5 of 5 | sign-off rebuilt |
-| Hand-off views read back | within 1% or 5 ps | pass at three corners, within 0.2 ps | make handoff-readback |
+| Hand-off views read back | within 1% or 5 ps | pass at three corners | make handoff-readback |
 | Scan flush, eight chains | pass | pass: seven chains of 1,891 to 1,892 flops and one of 87 | scripts/scan_flush.py on the final database |
 | No unknown control output after reset | pass | pass | scripts/reset_xcheck.py on the final database |
-| Gate arrival, slow | at most 1.5 ns | 0.539 to 1.276 ns | clock report |
-| Insertion delay, slow | at most 3.5 ns | 4.949 ns (open) | clock report |
-| Skew, core_clk and apb_clk, slow | 0.6 and 0.8 ns | 1.139 ns (open) and 0.799 ns | clock report |
-| Clock slew, every clock input pin | at most 1.0 ns | 0.980 ns at the slow corner | clock report |
+| Gate arrival, slow | at most 1.5 ns | 0.550 to 1.235 ns | clock report |
+| Insertion delay, slow | at most 3.5 ns | 4.006 ns (open) | clock report |
+| Skew, core_clk and apb_clk, slow | 0.6 and 0.8 ns | 0.546 ns and 0.292 ns | clock report |
+| Clock slew, every clock input pin | at most 1.0 ns | 0.844 ns at the slow corner | clock report |
 | core_clk flops behind a regional gate | at least 85% | 96.1% | clock report |
-| Enable slack and depth | positive, at most 3 gates | 6.993 ns, 0 gates | clock report |
-| Sign-off in both modes at all corners | SIGNOFF PASS | SIGNOFF FAIL with --release, 29 passed, electrical failed (its open items); SIGNOFF OPEN: 28 checks passed, and electrical open on its pending row with --record | eco_9 |
+| Enable slack and depth | positive, at most 3 gates | 7.415 ns, 0 gates | clock report |
+| Sign-off in both modes at all corners | SIGNOFF PASS | SIGNOFF PASS with --record (30 passed) and with --release (31 passed) | eco_14 |
 
 ## Layout of the repository
 
