@@ -81,6 +81,7 @@ eco_12c    route_12 (958cacc flow)       output ports in the search sign-off    
 eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route         -         -          -         -         12   stopped (FLW-0995)
 eco_13     route_12 (9a863ec flow)       rounds keep their wires   sign-off --only   +0.25 ns  0          +0.12 ns  -         0    skew 0.634 ns, pass 1
 eco_14     route_12 (8867f94 flow)       buffer for early sinks    sign-off          +0.25 ns  0          +0.12 ns  0         0    1,031,031 um2, 50.6%
+rel_11     6463df4 (8867f94 flow)        release by make signoff   sign-off          +0.25 ns  0          +0.12 ns  0         0    equal to eco_14
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -156,5 +157,6 @@ routing, clocks and LVS), the clock leaf split for the typical corner's
 clock slew and the buffer for early core_clk sinks, and eco_14, the
 release 1.1 build: its sign-off with --record (signoff.csv) and with
 --release (signoff_eco14.txt), the views and their read-back, the own
-checks and the clock report (clock_report_eco14.md). layout_eco14.png
+checks and the clock report (clock_report_eco14.md), and rel_11, one make
+signoff in a fresh clone whose final database is eco_14's. layout_eco14.png
 shows eco_14.

@@ -205,12 +205,11 @@ alone, so make checks exits with an error.
 
 - Release 1.1 is not signed off: the core_clk insertion delay misses its
   limit by 0.5 ns, so not every own check passes.
-- eco_14 is not one `make signoff` from a clean clone. The flow up to the
-  finish stage is route_12's (a clean clone of 4b0545f, whose flow up to
-  that stage equals the release commit's); make eco and the steps after
-  it ran in the same clone at later commits, as listed in section 5.
-  rel_11, one make signoff in a fresh clone of 8867f94, was started for
-  this purpose (section 7).
+- eco_14 itself is not one `make signoff` from a clean clone: the flow up
+  to the finish stage is route_12's, and make eco and the steps after it
+  ran in the same clone at later commits, as listed in section 5. rel_11
+  (section 7) is one make signoff of the release's flow in a fresh clone,
+  with the same final database.
 - The message FLW-0813 of make eco prints a buffered group's earliest
   arrival after its new buffer, not before it.
 - The clock split of make eco adds clock drivers after the tree step, so
@@ -226,5 +225,24 @@ empty build folder and an empty HOME, at twelve threads, started at 20:33
 UTC on 2026-12-26 beside the runs above. It ran synthesis to the finish
 stage by 22:52, and its base variant's 6_final.odb, 5_route.odb and
 3_place.odb are byte for byte those of route_12; its synthesized netlist
-differs from route_12's only in the source paths of its attributes. The
-rest of its make signoff had not ended when this record was written.
+differs from route_12's only in the source paths of its attributes. Its
+make eco settled after two passes as eco_14 did, and its final database
+(eco/6_final.odb) is byte for byte eco_14's. Its GDS equals eco_14's
+record for record, apart from the dates of the library and of its 441
+structures (compared with a script outside the project that hashes every
+GDS record but those dates). During its make eco the clone was brought
+to commit 26b900c, which adds the release views, the renewed
+record and the pending rows that the sign-off reads, and changes no file
+of the flow.
+Its make signoff ended after 14,308 s (at 00:32 UTC on 2026-12-27) with
+an error from make checks alone:
+
+- make handoff-readback passed at the three corners, and the views that it
+  wrote equal the committed release views byte for byte.
+- `signoff run --record`: SIGNOFF PASS, 30 checks passed, and frozen,
+  levels, faults and record had nothing to judge. The record it wrote
+  equals runs/signoff.csv of eco_14.
+- make checks: scan flush, reset X-check and utilization (50.65%) passed;
+  the clock report gave the same figures as eco_14's and missed the
+  insertion delay (4.006 ns) alone.
+`signoff run --release` on rel_11 had not ended when this record was written.

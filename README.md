@@ -43,11 +43,15 @@ release commit gives. In the same clone, brought to commit 8867f94, `make
 eco` ran in 2,506 s on 2026-12-26 (eco_14), then `make handoff-views` and
 `make handoff-readback`, which passed. The views were committed (commit
 a4b4760), and `signoff run --record`, `signoff run --release` and `make
-checks` followed on the same build. rel_11, one `make signoff` in a fresh
-clone of commit 8867f94 started on the same day, built a final base
-database byte for byte equal to route_12's. Run record R13 gives each step
-with its figures; runs/signoff.csv holds the record and
-runs/signoff_eco14.txt the release run.
+checks` followed on the same build. rel_11 is one `make signoff` in a
+fresh clone of commit 8867f94 with an empty build folder, at twelve
+threads, from 20:33 UTC on 2026-12-26 to 00:32 on 2026-12-27 (14,308 s).
+Its final database is byte for byte eco_14's, its views equal the
+committed ones, its `signoff run --record` ended SIGNOFF PASS with the same
+record, and its make signoff ended with an error from make checks alone,
+on the clock report's insertion delay. Run record R13 gives each step with
+its figures; runs/signoff.csv holds the record and runs/signoff_eco14.txt
+the release run on eco_14.
 
 What changed since release 1.0 (run records R11 to R13):
 
