@@ -245,4 +245,5 @@ an error from make checks alone:
 - make checks: scan flush, reset X-check and utilization (50.65%) passed;
   the clock report gave the same figures as eco_14's and missed the
   insertion delay (4.006 ns) alone.
-`signoff run --release` on rel_11 had not ended when this record was written.
+- `signoff run --release` on rel_11, afterwards in an output folder of its
+  own: SIGNOFF PASS, 31 checks passed, the record among them.

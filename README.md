@@ -49,7 +49,8 @@ threads, from 20:33 UTC on 2026-12-26 to 00:32 on 2026-12-27 (14,308 s).
 Its final database is byte for byte eco_14's, its views equal the
 committed ones, its `signoff run --record` ended SIGNOFF PASS with the same
 record, and its make signoff ended with an error from make checks alone,
-on the clock report's insertion delay. Run record R13 gives each step with
+on the clock report's insertion delay. `signoff run --release` on rel_11
+then ended SIGNOFF PASS with 31 checks passed. Run record R13 gives each step with
 its figures; runs/signoff.csv holds the record and runs/signoff_eco14.txt
 the release run on eco_14.
 
