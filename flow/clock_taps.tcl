@@ -14,38 +14,20 @@ source [file join [file dirname [info script]] clock_place.tcl]
 # Taps
 # ============================================================================
 
-# The correlator's gate sits at the hub above the clock pin, about 125 um
-# east of its region's middle (regions.tcl), and the estimator and control
-# gates in the middle of their own regions, so that each gate drives its
-# tree's root over a short wire. The window gate stands in the south row's
-# central gap, halfway up the macros, where the window registers' tree has
-# its root; the SRAM subtree runs from there to the read channel.
-set south_bottom [ord::microns_to_dbu 1e6]
-set south_top    0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
-        set box [$inst getBBox]
-        set south_bottom [expr {min($south_bottom, [$box yMin])}]
-        set south_top    [expr {max($south_top, [$box yMax])}]
-    }
-}
-set south_middle [ord::dbu_to_microns [expr {($south_bottom + $south_top) / 2}]]
+# Every regional gate sits at the hub above the clock pin, about 125 um
+# east of the correlator region's middle (regions.tcl), so that the root
+# multiplexer drives the four gates and the ungated branch over one short
+# trunk. Behind a branch buffer of 550 to 1,250 um, the window, estimator
+# and control gates saw the clock 0.5 to 0.7 ns after the correlator's
+# (clock report of eco_14); from the hub the roots of their trees drive the
+# long wires instead (specification, section 7.1).
 set hub_y [expr {$bottom + 320.0}]
-
-# Middle of a unit region of regions.tcl, um
-proc region_middle {name} {
-    set region [[ord::get_db_block] findRegion $name]
-    if {$region eq "NULL"} {
-        utl::error FLW 929 "No region $name"
-    }
-    set box [lindex [$region getBoundaries] 0]
-    return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
+set next_row [expr {$hub_y + 2 * 2.72}]
 set taps [dict create \
-    u_gate_corr [list $middle                    $hub_y] \
-    u_gate_est  [list [region_middle estimation] $hub_y] \
-    u_gate_ctl  [list [region_middle control]    $hub_y] \
-    u_gate_win  [list $middle                    $south_middle]]
+    u_gate_corr [list $middle                  $hub_y] \
+    u_gate_est  [list [expr {$middle + 30.0}]  $next_row] \
+    u_gate_ctl  [list [expr {$middle - 45.0}]  $next_row] \
+    u_gate_win  [list [expr {$middle + 60.0}]  $next_row]]
 
 # ============================================================================
 # Regional gates and their enable flops

@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
 # clock_trunk.tcl
-# core_clk trunk and branches from the entry to the gates, apb_clk entry
+# core_clk trunk, SRAM subtree and trees, apb_clk entry
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] cell_padding.tcl]
 source [file join [file dirname [info script]] clock_place.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
@@ -30,10 +31,6 @@ proc move_load {pin net} {
     $pin connect $net
 }
 
-proc gate_clock_pin {name} {
-    return [[[ord::get_db_block] findInst "$name/u_cell"] findITerm CLK]
-}
-
 # ============================================================================
 # Root mux at the entry
 # ============================================================================
@@ -56,7 +53,7 @@ set root_net [[$root_mux findITerm X] getNet]
 # ============================================================================
 
 # The root mux (upsized at the floorplan) drives the trunk north to the
-# hub, where the correlator's gate and the branch drivers sit
+# hub, where the four gates sit
 set corr_box [[$block findInst u_gate_corr/u_cell] getBBox]
 set hub_x [ord::dbu_to_microns [$corr_box xMin]]
 set hub_y [ord::dbu_to_microns [$corr_box yMin]]
@@ -64,30 +61,18 @@ set hub_y [ord::dbu_to_microns [$corr_box yMin]]
 set hub_net $root_net
 
 # ============================================================================
-# Branches
-# ============================================================================
-
-# One driver at the hub for each far gate; the window branch runs north
-# through the central gap of the south macro row
-foreach name {u_gate_est u_gate_ctl u_gate_win} {
-    set branch [string map {u_gate_ clock_branch_} $name]
-    set drive_net [trunk_buffer ${branch}_drive [expr {$hub_x + 12.0}] $hub_y $hub_net]
-    move_load [gate_clock_pin $name] $drive_net
-}
-
-# ============================================================================
 # Ungated branch
 # ============================================================================
 
-# Everything on the hub net but the correlator's gate and the branch
-# drivers moves to the ungated branch, whose tree the clock tree step builds
+# Everything on the hub net but the four gates and the branch's own
+# driver moves to the ungated branch
 set free_net [trunk_buffer clock_branch_free_drive [expr {$hub_x + 24.0}] $hub_y $hub_net]
 foreach pin [$hub_net getITerms] {
     set inst_name [[$pin getInst] getName]
     if {![$pin isInputSignal]} {
         continue
     }
-    if {$inst_name eq "u_gate_corr/u_cell" || [string match "clock_branch_*" $inst_name]} {
+    if {[string match "u_gate_*/u_cell" $inst_name] || $inst_name eq "clock_branch_free_drive"} {
         continue
     }
     move_load $pin $free_net
@@ -175,9 +160,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Middle of the south macro row
+set row_low 1e6
+set row_high 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+        set box [$inst getBBox]
+        set row_low [expr {min($row_low, [ord::dbu_to_microns [$box yMin]])}]
+        set row_high [expr {max($row_high, [ord::dbu_to_microns [$box yMax]])}]
+    }
+}
+set row_middle [expr {($row_low + $row_high) / 2.0}]
+
 # Drivers at the macros
-set read_columns [dict create]
-set write_columns [dict create]
+set columns [dict create]
+set writes [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![regexp {gen_bank\\\[(\d)\\\]} [$inst getName] -> bank]} {
         continue
@@ -208,44 +205,41 @@ foreach inst [$block getInsts] {
         lappend reads [$driver findITerm A]
         incr index
     }
-    dict lappend read_columns [format %.0f [ord::dbu_to_microns [[$inst getBBox] xMin]]] {*}$reads
 
     set pin [$inst findITerm clk0]
     lassign [pin_center $pin] x y
     set driver [sram_buffer clock_sram${bank}_write sky130_fd_sc_hd__clkbuf_8 [expr {$x - 8.0}] $y]
     drive $driver [list $pin]
-    dict lappend write_columns [format %.0f $x] [$driver findITerm A]
+    set column [format %.0f [ord::dbu_to_microns [[$inst getBBox] xMin]]]
+    dict lappend writes $column [$driver findITerm A]
+    dict lappend columns $column {*}$reads
 }
 
-# Middle level: one driver for each column of macros' read drivers, and one
-# in the channel for each column of clk0 pins. A driver for each half of the
-# read drivers took 0.81 ns at the slow corner on 16 loads over 1,300 um
-# (trial of the tree step on route_8's placement, run record R11).
+# Roots beside the gate: one for the read and capture drivers of each
+# column of macros, whose read ports face each other across the channel,
+# and one for the write drivers on each side. The write ports lie at the
+# far edges of the macros, up to 2,900 um of wire from the hub, so each
+# column's two write drivers hang on a driver beside the column at the
+# height of the south row's middle. The former drivers for each column of
+# read drivers put a stage of 0.73 ns more on the read paths, and a capture
+# register of bank 3 was the block's latest pin (3.68 ns at the tree step
+# of route_12's flow). Roots that drove the write drivers directly passed
+# on a slew of 1.24 ns, and a read root for each side of the gate 1.02 ns
+# (trials on route_12's placement, run record R14).
+set roots {}
 set write_west {}
 set write_east {}
-dict for {column pins} $write_columns {
-    set driver [sram_buffer clock_sram_column$column sky130_fd_sc_hd__clkbuf_16 [expr {$column - 8.0}] $gate_y]
-    drive $driver $pins
+dict for {column pins} $columns {
+    lappend roots [list clock_sram_root_read$column $pins]
+    set driver [sram_buffer clock_sram_write_column$column sky130_fd_sc_hd__clkbuf_16 [expr {$column - 8.0}] $row_middle]
+    drive $driver [dict get $writes $column]
     if {$column < $gate_x} {
         lappend write_west [$driver findITerm A]
     } else {
         lappend write_east [$driver findITerm A]
     }
 }
-set read_west {}
-set read_east {}
-dict for {column pins} $read_columns {
-    lassign [centroid $pins] x y
-    set driver [sram_buffer clock_sram_read_column$column sky130_fd_sc_hd__clkbuf_16 $x $y]
-    drive $driver $pins
-    if {$x < $gate_x} {
-        lappend read_west [$driver findITerm A]
-    } else {
-        lappend read_east [$driver findITerm A]
-    }
-}
-set roots [list [list clock_sram_root_read_west $read_west] [list clock_sram_root_read_east $read_east] \
-    [list clock_sram_root_write_west $write_west] [list clock_sram_root_write_east $write_east]]
+lappend roots [list clock_sram_root_write_west $write_west] [list clock_sram_root_write_east $write_east]
 
 # Roots beside the gate, joined to it after the tree step
 set offset 8.0
@@ -260,18 +254,17 @@ foreach root $roots {
 # Sink groups
 # ============================================================================
 
-# The tree builder lays one H-tree over the bounding box of a net's sinks.
 # The window registers stand along the read channel and in the strip and
 # gaps under the south macros, over most of the core's width, and a few
-# beside the ports in the band, so on route_8 a level buffer of the window
-# tree stood in the band at y = 239 um and drove 1,270 um of wire up to a
-# repeater in the channel, which fed the latest pin of the block (run
-# record R08). The ungated branch has only 514 sinks, but its enable flops
-# stand at the four gates, and its third-level nets reached 1,040 to
-# 1,220 um. The sinks of both are therefore split into groups, and the tree
-# step builds one tree for each group. A sink's row is the band, the
-# strip up to the top of the south macros or the read channel above it, and
-# its column is the nearest gap of the south macro row.
+# beside the ports in the band, so on route_8 a level buffer of one window
+# tree over all of them stood in the band at y = 239 um and drove 1,270 um
+# of wire up to a repeater in the channel, which fed the latest pin of the
+# block (run record R08). A tree of clock_tree.tcl over them put up to
+# 770 um between a leaf's sinks. The sinks of the window and of the
+# ungated branch are therefore split into groups, and each group gets a
+# tree of its own. A sink's row is the band, the strip up to the top of the
+# south macros or the read channel above it, and its column is the nearest
+# gap of the south macro row.
 set ::band_top 1e6
 set ::channel_bottom 1e6
 set south_macros {}
@@ -344,9 +337,8 @@ proc split_sinks {net prefix} {
         }
     }
 
-    # The group drivers stand fixed beside the net's driver, since the
-    # regional gate drives no long wire and the tree step moves a free
-    # driver of a net that it builds to the net's centre
+    # The group drivers stand fixed beside the net's driver, so that the
+    # regional gate drives no long wire
     lassign [pin_center [$net getFirstOutput]] source_x source_y
     set offset 8.0
     set nets {}
@@ -408,18 +400,9 @@ utl::info FLW 939 "$scan_buffers buffers on the scan_clk wires made clock buffer
 # Wires and protection
 # ============================================================================
 
-# The trunk and branch nets route at double width and spacing
+# The trunk nets route at double width and spacing
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-set trunk_nets {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[string match "clock_trunk_*_net" $name] || [string match "clock_branch_*_net" $name]} {
-        if {$name ne "clock_branch_free_drive_net"} {
-            lappend trunk_nets $net
-        }
-    }
-}
-lappend trunk_nets $root_net $apb_net
+set trunk_nets [list $root_net $apb_net]
 foreach net $trunk_nets {
     $net setSigType CLOCK
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -435,14 +418,13 @@ utl::info FLW 937 [format "Ungated branch %d sinks" [expr {[llength [$free_net g
 # Trees below the gates
 # ============================================================================
 
-# The tree step builds trees only on the nets listed, so the trunk above
-# the gates stays as placed here
-set tree_nets [list [$apb_net getName]]
+# The core_clk trees are built here (clock_tree.tcl), and the tree step
+# builds only the apb_clk tree
 foreach net $group_nets {
-    lappend tree_nets [$net getName]
+    build_tree $net [string map {clock_ clock_tree_} [string range [$net getName] 0 end-4]]
 }
-foreach name {u_gate_corr u_gate_est u_gate_ctl} {
-    lappend tree_nets [[[[$block findInst "$name/u_cell"] findITerm GCLK] getNet] getName]
+foreach name {corr est ctl} {
+    build_tree [[[$block findInst "u_gate_$name/u_cell"] findITerm GCLK] getNet] clock_tree_$name
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -clk_nets $tree_nets]
-utl::info FLW 938 "Clock trees on $tree_nets"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -clk_nets [list [$apb_net getName]]]
+utl::info FLW 938 "Clock tree step on [$apb_net getName]"

@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] clock_split.tcl]
 source [file join [file dirname [info script]] clock_repeat.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_scan.tcl]
 
 # The port delays count from the mean clock arrival, which exists only once
 # the tree is built, so the SDC is read again before any repair
