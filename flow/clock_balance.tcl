@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_balance.tcl
-# Pads core_clk branches, subtrees and leaves to one target
+# Pads early core_clk branches, subtrees and leaves
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -137,22 +137,20 @@ proc pad_load {net pin master} {
     return [$inst findITerm A]
 }
 
-proc mean_arrival {pins} {
+# Each subtree of a branch root whose earliest pin lies more than the window
+# ahead of the latest pin of the whole tree gets clock buffers at its top,
+# as long as its own latest pin stays at or below that latest pin. Padding
+# the subtrees' mean insertion to the latest subtree's mean, as before, put
+# the late pins of a wide subtree past the latest pin (run record R14).
+proc sink_range {sinks} {
     sta::redirect_string_begin
     report_wns
     sta::redirect_string_end
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [pin_arrival $pin]}]
-    }
-    return [expr {$total / [llength $pins]}]
+    set values [lsort -real [lmap pin $sinks {pin_arrival $pin}]]
+    return [list [lindex $values 0] [lindex $values end]]
 }
 
-# The tree step builds separate trees for the macros and the registers of
-# one net, and does not balance them against each other. Each subtree of a
-# branch root that is early against the latest gets clock buffers at its top.
-proc balance_subtrees {net} {
-    set subtrees {}
+proc balance_subtrees {net latest window} {
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} {
             continue
@@ -163,39 +161,30 @@ proc balance_subtrees {net} {
         } else {
             set sinks [list $pin]
         }
-        if {[llength $sinks] > 0} {
-            lappend subtrees [list $pin $sinks]
+        if {[llength $sinks] == 0} {
+            continue
         }
-    }
-    if {[llength $subtrees] < 2} {
-        return
-    }
-    set latest 0.0
-    foreach subtree $subtrees {
-        set latest [expr {max($latest, [mean_arrival [lindex $subtree 1]])}]
-    }
-    foreach subtree $subtrees {
-        lassign $subtree top sinks
+        set top $pin
         set added 0
         for {set step 0} {$step < 12} {incr step} {
-            set before [mean_arrival $sinks]
-            if {$before >= $latest - 0.05} {
+            lassign [sink_range $sinks] earliest last
+            if {$earliest >= $latest - $window} {
                 break
             }
             set previous $top
             set top [pad_load $net $top sky130_fd_sc_hd__clkbuf_2]
             incr added
             estimate_parasitics -placement
-            set after [mean_arrival $sinks]
-            if {$after > $latest + 0.5 * ($after - $before)} {
+            if {[lindex [sink_range $sinks] 1] > $latest} {
                 unpad_branch $net
                 set top $previous
                 incr added -1
                 break
             }
         }
-        utl::info FLW 954 [format "Subtree of %d sinks: %d buffers, mean insertion %.3f ns against %.3f ns" \
-            [llength $sinks] $added [mean_arrival $sinks] $latest]
+        lassign [sink_range $sinks] earliest last
+        utl::info FLW 954 [format "Subtree of %d sinks: %d buffers, insertion %.3f to %.3f ns against %.3f ns" \
+            [llength $sinks] $added $earliest $last $latest]
     }
 }
 
@@ -229,7 +218,7 @@ proc leaf_nets {net} {
 # Leaf nets whose latest clock pin is early against the latest pin of the
 # whole tree get clock buffers in front of their driver, so that the early
 # side of the spread comes up to the late side
-proc balance_leaves {roots window} {
+proc balance_leaves {roots window latest} {
     set leaves {}
     foreach net $roots {
         lappend leaves {*}[leaf_nets $net]
@@ -240,7 +229,6 @@ proc balance_leaves {roots window} {
     # once, so that no round raises the target of the next
     set step 0.25
     set margin 0.35
-    set latest ""
     for {set round 0} {$round < 3} {incr round} {
         sta::redirect_string_begin
         report_wns
@@ -256,9 +244,6 @@ proc balance_leaves {roots window} {
             set values [lsort -real $values]
             lappend figures [list $net [lindex $values 0] [lindex $values end]]
             set tree_latest [expr {max($tree_latest, [lindex $values end])}]
-        }
-        if {$latest eq ""} {
-            set latest $tree_latest
         }
         set padded 0
         foreach figure $figures {
@@ -305,47 +290,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_wns
 
+# The latest pin of the whole tree is the target, and no step may move it.
+# The skew limit is 0.6 ns, and the spread grew by up to 0.2 ns from the
+# tree step to extraction on route_8, so every pin is brought to within
+# 0.35 ns of it (specification, section 7.2).
+set window 0.35
+set figures [dict create]
+set latest 0.0
 dict for {name net} $roots {
-    balance_subtrees $net
+    dict set figures $name [branch_figures $net]
+    set latest [expr {max($latest, [lindex [dict get $figures $name] 3])}]
+    utl::info FLW 951 [format "Branch %-5s %5d sinks, insertion %.3f / %.3f / %.3f ns" $name {*}[dict get $figures $name]]
 }
+utl::info FLW 952 [format "Latest pin %.3f ns, window %.2f ns" $latest $window]
 
 # ============================================================================
 # Padding
 # ============================================================================
 
-# Each branch below the latest gets delay cells at its root until its mean
-# insertion is within half a cell's delay of the latest mean
-set figures [dict create]
+# Whole branches first, with small clock buffers of about 0.3 ns each at the
+# slow corner; the kit's delay cells took 0.9 to 1.5 ns, too coarse for the
+# skew limit
 dict for {name net} $roots {
-    dict set figures $name [branch_figures $net]
-    utl::info FLW 951 [format "Branch %-5s %5d sinks, insertion %.3f / %.3f / %.3f ns" $name {*}[dict get $figures $name]]
-}
-set target 0.0
-dict for {name figure} $figures {
-    set target [expr {max($target, [lindex $figure 2])}]
-}
-utl::info FLW 952 [format "Insertion target %.3f ns" $target]
-
-
-# Small clock buffers, about 0.3 ns each at the slow corner; the kit's
-# delay cells took 0.9 to 1.5 ns, too coarse for the skew limit
-dict for {name net} $roots {
-    foreach master {sky130_fd_sc_hd__clkbuf_2} {
-        for {set step 0} {$step < 12} {incr step} {
-            set before [lindex [branch_figures $net] 2]
-            if {$before >= $target - 0.05} {
-                break
-            }
-            pad_branch $net $master
-            estimate_parasitics -placement
-            set after [lindex [branch_figures $net] 2]
-            utl::info FLW 955 [format "Branch %-5s mean %.3f ns, %.3f ns with one more buffer" $name $before $after]
-            if {$after > $target + 0.5 * ($after - $before)} {
-                unpad_branch $net
-                break
-            }
+    for {set step 0} {$step < 12} {incr step} {
+        lassign [branch_figures $net] count earliest mean last
+        if {$earliest >= $latest - $window} {
+            break
+        }
+        pad_branch $net sky130_fd_sc_hd__clkbuf_2
+        estimate_parasitics -placement
+        set after [branch_figures $net]
+        utl::info FLW 955 [format "Branch %-5s %.3f to %.3f ns, %.3f to %.3f ns with one more buffer" $name $earliest $last [lindex $after 1] [lindex $after 3]]
+        if {[lindex $after 3] > $latest} {
+            unpad_branch $net
+            break
         }
     }
+}
+
+# Then the subtrees below each branch root
+dict for {name net} $roots {
+    balance_subtrees $net $latest $window
     dict set figures $name [branch_figures $net]
     utl::info FLW 953 [format "Branch %-5s %5d sinks, insertion %.3f / %.3f / %.3f ns after padding" $name {*}[dict get $figures $name]]
 }
@@ -354,8 +339,6 @@ dict for {name net} $roots {
 # Leaves
 # ============================================================================
 
-# The skew limit is 0.6 ns, and the spread grew by up to 0.2 ns from the
-# tree step to extraction on route_8, so the leaves aim at 0.35 ns below the
-# latest pin (specification, section 7.2)
-balance_leaves [dict values $roots] 0.35
+# Last the leaf nets, against the same latest pin
+balance_leaves [dict values $roots] $window $latest
 global_connect
