@@ -168,7 +168,7 @@ proc balance_subtrees {net latest window} {
         set added 0
         for {set step 0} {$step < 12} {incr step} {
             lassign [sink_range $sinks] earliest last
-            if {$earliest >= $latest - $window} {
+            if {$earliest >= $latest - $window - 0.05} {
                 break
             }
             set previous $top
@@ -293,7 +293,9 @@ report_wns
 # The latest pin of the whole tree is the target, and no step may move it.
 # The skew limit is 0.6 ns, and the spread grew by up to 0.2 ns from the
 # tree step to extraction on route_8, so every pin is brought to within
-# 0.35 ns of it (specification, section 7.2).
+# 0.35 ns of it (specification, section 7.2). A branch or subtree short of
+# that by less than 0.05 ns gets no cell of 0.17 ns or more, which on
+# rel_12 put the control branch's latest pin 0.17 ns higher for 0.015 ns.
 set window 0.35
 set figures [dict create]
 set latest 0.0
@@ -314,7 +316,7 @@ utl::info FLW 952 [format "Latest pin %.3f ns, window %.2f ns" $latest $window]
 dict for {name net} $roots {
     for {set step 0} {$step < 12} {incr step} {
         lassign [branch_figures $net] count earliest mean last
-        if {$earliest >= $latest - $window} {
+        if {$earliest >= $latest - $window - 0.05} {
             break
         }
         pad_branch $net sky130_fd_sc_hd__clkbuf_2
