@@ -16,7 +16,10 @@ Each row below is a case that failed when worked through the plan, with its
 severity, the fix now in the specification, and the testbench run or flow
 report that covers it. R1 to R14 come from the review of the plan before design
 work. R15 to R19 come from a second review of the plan, and their fixes are the
-decisions recorded in the specification. Section numbers refer to
+decisions recorded in the specification. R20 to R25 come from a review of
+the clock plan after release 1.1 (sections 7.1 to 7.4: gates at the hub,
+three-stage trees, balancing to the latest pin, the scan clock delay),
+against the tree-step trials of run record R14. Section numbers refer to
 the bolan_rrx specification, and run names to its section 11.1.
 
 .. list-table::
@@ -217,3 +220,61 @@ the bolan_rrx specification, and run names to its section 11.1.
        samples are accepted, epochs advance without rounds, and the residual
        stream continues without a gap (section 5.1).
      - +test=apb_errors, +test=reset_core
+   * - R20
+     - The latest pin after balancing in trial cts_14b is an SRAM write
+       clock at 3.338 ns, above the 3.3 ns gate for detailed routing. On
+       route_12 the window region's latest pin grew 0.224 ns from the tree
+       step to extraction, and 3.338 + 0.224 = 3.56 ns is over the 3.5 ns
+       limit.
+     - serious
+     - Not fixed in the flow of rel_12. The gate drives ten loads in
+       0.75 ns and the write path has four stages below it. A second
+       window gate on the same enable flop for the SRAM roots, or write
+       drivers nearer the hub, are the fixes left (signoff/pending).
+     - clock report of rel_12
+   * - R21
+     - The gate for detailed routing allowed a spread of 0.45 ns, and with
+       the 0.2 ns of growth that section 7.2 allows the skew would reach
+       0.65 ns against the limit of 0.6 ns. On route_12 the window's spread
+       grew 0.27 ns.
+     - moderate
+     - The gate is a spread of 0.40 ns (section 7.2). Balancing brings
+       every part to within 0.35 ns of the latest pin, or 0.40 ns where a
+       cell would overshoot.
+     - clock report of rel_12
+   * - R22
+     - The roots' slew is set by their wires and no rule holds it; the
+       worst read root of trial cts_14w2 reads 0.89 ns on placement
+       parasitics, and route_7 saw a clock net grow from 0.58 to 1.69 ns of
+       slew once routed.
+     - moderate
+     - Section 7.2 no longer claims a slew the roots are built to. The
+       clock report and the sign-off read the slew at every clock pin of
+       the routed database against 1.0 ns.
+     - clock report of rel_12
+   * - R23
+     - The requirement's trunk runs to four regions with a gate at each
+       region's tap; with the gates at the hub the trunk ends 320 um from
+       the pin.
+     - moderate
+     - Section 7.1 states the hub as the tap of all four regions: each
+       region's branch, its long wire included, leaves the trunk behind
+       its own gate and stops while the region idles.
+     - clock report (gated share)
+   * - R24
+     - With SCAN_EN_FREE the functional constraints still give scan_in[7]
+       and the APB inputs 0.4 ns more hold, for an apb_clk tree that took
+       scan_clk later than the mean. The scan clock delay now aligns the
+       two trees' means to within 0.1 ns, so the flow repairs about 80
+       inputs for up to 0.4 ns more than they need.
+     - minor
+     - Not changed in rel_12, since the excess costs only hold buffers. The
+       allowance is to be derived again from the fast corner's residual
+       offset.
+     - sign-off slack, shift mode
+   * - R25
+     - Section 7.1 put the root multiplexer's five loads within 60 um of
+       each other; the gates stand 100 um apart.
+     - minor
+     - Corrected to 110 um.
+     - floorplan script (FLW-0934)

@@ -883,22 +883,31 @@ lengths.
 
 core_clk enters at the middle of the south edge. Its root multiplexer
 u_core_mux, a mux2_8, sits at the pin and drives the trunk north to a hub
-inside the correlator itself. The trunk and the branch nets carry a
-non-default rule of double width and spacing on met3 and met4. The
-correlator's gate u_gate_corr sits at the hub, above the pin 320 um from
-the core edge and about 125 um east of the correlator region's middle,
-because the correlator holds two thirds of the flops. Three buffers at the
-hub each drive one branch: about 1,120 um east to u_gate_est in the middle
-of the estimator and regenerator region, about 1,250 um west to u_gate_ctl
-in the middle of the control region, and about 550 um north into the
-central gap of the south macro row to u_gate_win, halfway up the macros. A
-fourth buffer at the hub drives the ungated branch. Each gate thus stands
-where its tree's root lands, and drives a short wire. The window's and the
-ungated branch's sinks are split into groups with a tree each (section 7.4). The regional gates are sky130_fd_sc_hd__sdlclkp_4 cells behind
-the wrapper clock_gate. u_apb_mux sits at the apb_clk pin on the north edge,
-and a clkbuf_16 beside it drives the wire to the root of the apb_clk tree.
+above the pin, 320 um from the core edge and about 125 um east of the
+correlator region's middle. The trunk carries a non-default rule of double
+width and spacing on met3 and met4. All four regional gates stand at the
+hub, and so does a clkbuf_16 that drives the ungated branch, so the
+multiplexer's five loads lie within 110 um of each other and every gate
+sees the clock at about 0.57 ns at the slow corner. The hub is thus the tap
+of all four regions: the planned trunk runs from the pin to the hub, and
+each region's branch leaves the trunk behind its own gate, so the whole
+branch, its long wire included, stops while the region idles. The regions' trees start at
+their gates: root drivers beside each gate carry the clock to the
+estimator and regenerator region about 1,100 um east, to the control region
+about 1,250 um west, into the correlator region around the hub, and to the
+window registers and macros north of it (sections 7.3 and 7.4). The
+regional gates are sky130_fd_sc_hd__sdlclkp_4 cells behind the wrapper
+clock_gate. u_apb_mux sits at the apb_clk pin on the north edge, and a
+clkbuf_16 beside it drives the wire to the root of the apb_clk tree.
 scan_clk enters on the west edge and reaches both root multiplexers through
 clock buffers.
+
+Until release 1.1 the window, estimator and control gates stood in their
+regions behind a clkbuf_16 branch driver at the hub, 550 to 1,250 um of
+wire away, and saw the clock 0.46 to 0.69 ns after the correlator's gate
+(clock report of eco_14). That stage is gone: a root driver beside a gate
+drives the same wire, and the gate drives only the short net to its root
+drivers.
 
 Each gate closes while its unit idles between passes. The sequencer, the
 interface registers, the report queue pointers, the slot counter, the
@@ -906,7 +915,7 @@ synchronizers and the enable flops stay on the ungated branch, about 4% of the
 core_clk flops.
 
 Every enable is registered a cycle ahead. The request computed from ungated
-state in cycle k is loaded into the flop en_q, placed 15 um from its gate,
+state in cycle k is loaded into the flop en_q, placed 15 um west of its gate,
 which opens the gate for the edge at the end of cycle k+1. The enable flop
 drives the gate's latch directly, with no gate in between, against the limit
 of three. Each enable covers all the work of its unit.
@@ -926,73 +935,70 @@ The write strobe of an APB request comes a cycle after the control gate opens.
 ------------------
 
 The floorplan script places the root multiplexers, the gates and their enable
-flops. Before clock tree synthesis the trunk script adds the branch buffers
-and the window's SRAM subtree (section 7.3), and clock tree synthesis then
-builds trees only below the gates, on the ungated branch and on the apb_clk
-root. The budget below is set in the clock report's terms: late arrival at
-the slow corner (ss, 1.60 V, 100 C) with the constraints' 5% late derate, on
-extracted wires, against the limits of 3.5 ns insertion and 0.6 ns skew.
+flops. Before clock tree synthesis the trunk script adds the ungated branch's
+driver and the window's SRAM subtree (section 7.3), and builds every core_clk
+tree below a gate or a sink group itself (section 7.4). The tree step then
+builds only the apb_clk tree. The budget below is set in the clock report's
+terms: late arrival at the slow corner (ss, 1.60 V, 100 C) with the
+constraints' 5% late derate, on extracted wires, against the limits of
+3.5 ns insertion and 0.6 ns skew.
 
-The stage delays below were measured on the tree of route_8, rebuilt on its
-own placement by the tree step of the same flow (trial cts_11a, placement
-parasitics, derated), along the path to the latest pin of each region
-after balancing, without the balancing cells; the latest pin
-before balancing can lie on another path of the region. A clkbuf_16 takes
-0.42 to 0.59 ns there for the 0.1 to 0.3 pF that a level drives, and 0.29
-ns as a leaf, so every stage of a region's path costs close to half a
-nanosecond.
+A clkbuf_16 stage at the slow corner costs about 0.30 ns, 1.1 ns for every
+picofarad it drives and 0.27 ns for every nanosecond of input slew, so a
+path is mostly the count of its stages. Route_12's trees had six or seven
+stages from the port: the multiplexer, a branch driver for three of the
+four gates, the gate, and four or five buffers of the tree builder's
+H-tree, two of them at a fanout of 2 to 4. Release 1.1 (eco_14) read
+4.006 ns at the latest pin, with every region's earliest pin at 3.46 ns or
+later. The trees are therefore built with three stages below each gate:
+root drivers beside the gate, level drivers at the centres of groups of
+leaves, and leaf drivers at the centres of clusters of sinks.
 
-=====================================  ==============  ======================  ==============================
-Stage                                  correlator      estimator, regenerator  window (registers)
-=====================================  ==============  ======================  ==============================
-root multiplexer, port to output       0.51 ns         0.51 ns                 0.51 ns
-branch buffer and wire to the gate     0.01 ns         0.64 ns (1,180 um)      0.49 ns (600 um)
-gate                                   0.42 ns         0.49 ns                 0.46 ns
-root of the tree below the gate        0.42 ns         0.49 ns                 0.38 ns
-levels                                 three, 1.53 ns  two, 1.05 ns            three with a repeater, 1.78 ns
-leaf                                   0.29 ns         0.29 ns                 0.47 ns
-sum of the stages                      3.18 ns         3.47 ns                 4.09 ns
-latest pin, tree step, before padding  3.54 ns         3.71 ns                 4.46 ns
-latest pin, extracted (eco_9)          4.20 ns         4.46 ns                 4.95 ns
-=====================================  ==============  ======================  ==============================
+The stage delays below were measured on route_12's placement with the trunk
+script and the trees alone (trial w2, placement parasitics, derated), along
+the path to the latest pin of each region before balancing. The window's
+latest pin is an SRAM write clock pin.
 
-The growth from the tree step to the extracted database is measured on
-route_8 (tree step of cts_11a against the clock report of its final
-database eco_9): the regions' latest pins grew by 0.10 ns in the correlator,
-0.39 ns in the estimator and regenerator, 0.48 ns in the window, 0.31 ns on
-the ungated branch and -0.01 ns in control, and their means by -0.05 to
-+0.23 ns. Growth of up to 0.4 ns therefore has to be left below the
-limit, so the tree step must bring every region's latest pin to 3.1 ns
-and its spread to 0.4 ns before detailed routing starts. These are the
-gates for detailed routing; the clock report on the tree step's database
-or on a global route of its own (GLOBAL_ROUTE=1) measures them.
+=====================  ===================  ======================  ===================  ======================
+Stage                  correlator           estimator, regenerator  control              window, write clock
+=====================  ===================  ======================  ===================  ======================
+root multiplexer       0.57 ns              0.57 ns                 0.57 ns              0.57 ns
+gate                   0.71 ns, 8 loads     0.62 ns, 4 loads        0.48 ns, 2 loads     0.75 ns, 10 loads
+root                   0.76 ns, 1,136 um    0.84 ns, 1,696 um       0.66 ns, 1,368 um    0.99 ns, 2,204 um
+level                  0.65 ns, 12 leaves   0.71 ns, 11 leaves      0.63 ns, 11 leaves   0.73 ns, 2 drivers
+leaf                   0.40 ns, 14 sinks    0.40 ns, 14 sinks       0.39 ns, 14 sinks    0.33 ns, 1 macro pin
+latest pin             3.09 ns              3.15 ns                 2.73 ns              3.38 ns
+=====================  ===================  ======================  ===================  ======================
 
-Counting back from 3.1 ns gives each region the levels it may have. The
-correlator's gate sees the clock at 0.54 ns and its own stage costs 0.42 ns,
-which leaves 2.14 ns for a root, its levels and a leaf: three levels at 0.48
-ns each fit. The estimator and regenerator and control gates sit behind a
-branch of 1,100 to 1,250 um and see the clock at 1.2 to 1.3 ns, so after the
-gate 1.3 to 1.4 ns remain, which is a root, one level and a leaf. Their trees
-of 3,000 and 1,200 flops are built with two levels, and for two levels the
-gate would have to see the clock by 0.8 ns. The window's registers have the
-same room as the estimator. Neither the tree step's settings nor the placement
-of the gates brings these regions within the budget: with the stock buffer
-choice every level is a clkbuf_16 already, and the tree builder's
-characterization slew does not change the levels it builds (section 7.4).
-The insertion limit is therefore missed by the regions behind a branch,
-and it stays open in the sign-off's pending list with this derivation.
+The growth from the tree step to the extracted database was 0.09 ns at
+the latest pin on route_12 (3.920 ns at its tree step, 4.007 ns on eco_12c
+and 4.006 ns on eco_14), where short leaves had replaced route_8's
+repeaters, whose far loads had grown by up to 0.48 ns. The gate for
+detailed routing leaves 0.2 ns of growth: the latest pin at 3.3 ns and the
+spread at 0.40 ns on the tree step's database after balancing, measured by
+the clock report on that database or on a global route of its own
+(GLOBAL_ROUTE=1).
 
-A stage's delay at the slow corner rises by about 0.27 ns for every
-nanosecond of input slew, and by about 1.1 ns for every picofarad that a
-clkbuf_16 drives. A level of 0.48 ns is a clkbuf_16 driving at most 0.15 pF
-from an input slew of 0.3 ns, which it passes on at about 0.25 ns; that is
-the slew the levels are built to, well inside the limit of 1.0 ns.
+Counted back from 3.3 ns, a gate that sees the clock at 0.57 ns has
+2.7 ns for its own stage and three more. A level of 0.65 ns is a clkbuf_16
+that drives about 0.2 pF from an input slew of 0.5 ns, which it passes on
+at about 0.33 ns. The levels are therefore built to 0.35 ns of slew. The
+roots' slew is set by their wires, which the floorplan fixes, and reached
+0.89 ns on trial w2, inside the limit of 1.0 ns; the clock report reads it
+at every clock pin of the routed database. The write clocks of the
+window's far macros come closest to the insertion limit, since their ports
+lie at the far edges of the macros up to 2,900 um of wire from the hub
+(section 7.3).
 
-After the trees are built a balancing script brings every early subtree below
-a branch root, then the root of every branch, to within half a buffer of the
-latest branch's mean with clkbuf_2 cells, and last pads every leaf net whose
-earliest pin is more than 0.35 ns ahead of the tree's latest pin. The clock
-report lists the cells it adds by region.
+After the trees are built a balancing script takes the latest pin of the
+whole core_clk tree as its target and never moves it. It pads each branch,
+then each subtree below a branch root, then each leaf net with clkbuf_2
+cells while the part's earliest pin lies more than 0.35 ns ahead of the
+target, and takes a cell back where the part's own latest pin would pass
+the target. Padding each part's mean to the latest part's mean, as before,
+put the late pins of the wide register subtrees past the window's SRAM
+write pins (run record R14). The clock report lists the cells it adds by
+region.
 
 The enable flops are on the ungated branch, about 2.5 ns later than their
 gates see the clock. That difference comes off every enable path and leaves
@@ -1007,72 +1013,82 @@ where a figure misses its limit, and is part of the hand-off.
 ---------------------------------
 
 The 16 SRAM clock pins have a subtree of their own below u_gate_win, built
-by the trunk script and joined to the gate once the tree step has run. Each
-macro has a clkbuf_8 beside clk1 and a clkbuf_8 just west of clk0. The
-registers that capture port 1 read data stand in the read channel, up to
-1,000 um from their macro's clk1, so each bank's capture registers have a
-clkbuf_16 of their own, two where they spread over more than 400 um. The
-read data leave the macro after the falling edge and only half a period
+by the trunk script and joined to the gate after the tree step. Each macro
+has a clkbuf_8 beside clk1 and a clkbuf_8 just west of clk0. The registers
+that capture port 1 read data stand in the read channel, up to 1,000 um
+from their macro's clk1, so each bank's capture registers have clkbuf_16
+drivers of their own, one for each run of at most 12 along the channel.
+The read data leave the macro after the falling edge and only half a period
 (6.06 ns) is left to the capture edge, so a bank's capture drivers and its
-clk1 driver hang on the same driver above them. Above the macro drivers, one
-clkbuf_16 for each column of macros' read drivers and one in the channel for
-each column of clk0 drivers are fed by four roots beside the gate, so every
-SRAM clock pin is three buffers below the gate. One driver for each half of
-the read drivers took 0.81 ns on 16 loads over 1,300 um, and one for each
-column 0.74 ns (trials cts_11g and cts_11h). The read path figures rest on the
+clk1 driver hang on the same root. One root beside the gate drives the read
+and capture drivers of each column of macros, whose read ports face each
+other across the channel, so every read clock pin and capture register is
+two buffers below the gate. The write ports lie at the far west edges of
+the macros, so each column's two write drivers hang on a clkbuf_16 beside
+the column at the height of the south row's middle, and one root on each
+side of the gate drives those. A read root for each side of the gate
+passed on a slew of 1.02 ns, and roots that drove the write drivers
+directly 1.24 ns (run record R14). The read path figures rest on the
 typical-only macro model and are estimates. To cover that, the constraints
 derate the macro's cell delays by 10% early and late, twice the derate of the
 standard cells.
 
-7.4 Sink groups and tree settings
----------------------------------
+7.4 Trees and sink groups
+-------------------------
 
-The tree builder lays one H-tree over the bounding box of the sinks of each
-net that it is given, with its buffers at the branch points. The window's
-registers stand in the strip under the south macros, in its gaps and in the
-read channel, across most of the core's width, and a few in the band. On
-route_8 a level buffer of the window tree therefore stood in the band at
-y = 239 um, 860 um south of the sinks it served, and the latest pin of the
-block lay behind it. The ungated branch has only 514 sinks, but its enable
-flops stand at the four gates, so its third-level nets spanned 1,040 to
-1,220 um. The trunk script splits the sinks of both nets into groups by row
+The trunk script builds each core_clk tree below a gate with three stages
+(flow/clock_tree.tcl). The sinks are split into clusters of at most 14 by
+halving their set along the longer side of its bounding box, and each
+cluster gets a clkbuf_16 leaf driver at its centre. The leaves are split
+the same way into groups of at most 12 with a level driver at each group's
+centre, and the level drivers into parts of at most six, each with a root
+driver fixed beside the gate. The gate thus drives only the short net to its
+root drivers, and every root drives one part of its region. The correlator
+has 544 leaves, 46 level drivers and 8 roots, the estimator and regenerator
+217, 19 and 4, and control 85, 8 and 2.
+
+The window's registers stand in the strip under the south macros, in its
+gaps and in the read channel, across most of the core's width, and a few in
+the band. One tree over all of them put up to 770 um between a leaf's sinks
+and 1,910 um under a level driver (trial h3). The ungated branch's enable
+flops stand at the hub, and its other sinks in the band and in the strip.
+The trunk script therefore splits the sinks of both nets into groups by row
 (band, strip, read channel) and by the nearest gap of the south macro row,
 and a group of fewer than eight sinks joins the nearest larger group. Each
-group has a clkbuf_16 fixed beside the gate or branch driver, and the tree
-step builds one tree for each group from there. The drivers are fixed
-because the tree step moves a free driver of a net that it builds to the
-centre of the net's sinks, which on the first trial left the window gate
-driving 1,600 um of wire at 2.3 ns.
+group has a clkbuf_16 fixed beside the gate or the branch driver, which
+drives the group's level or leaf drivers.
 
-The trials of the tree step below ran on route_8's placement; the figures
-are each tree's latest pin before balancing, derated, at the slow corner on
-placement parasitics.
+The tree builder of the flow (TritonCTS) builds only the apb_clk tree of 87
+sinks. On the core_clk trees it laid a binary H-tree over each net's sink
+clusters and buffered every second or third branching level. The trials
+below ran on route_12's placement with the trunk script and the trees alone;
+the figures are each region's latest pin before balancing, derated, at the
+slow corner on placement parasitics (run records R11 and R14).
 
-=================================================  ===========  =========  ==========  ========
-Trial                                              correlator   estimator  window      ungated
-=================================================  ===========  =========  ==========  ========
-cts_11a, route_8's settings                        3.54 ns      3.71 ns    4.46 ns     3.91 ns
-cts_11b, clkbuf_16 only, characterization 0.35 ns  3.54 ns      3.71 ns    4.46 ns     3.91 ns
-cts_11c, characterization slew 0.6 ns              3.54 ns      3.71 ns    4.46 ns     3.91 ns
-cts_11d, clusters of 30 sinks, 100 um              3.75 ns      3.74 ns    4.27 ns     4.10 ns
-cts_11g, window groups                             3.54 ns      3.71 ns    3.90 ns     3.61 ns
-cts_11h, ungated groups and read columns           3.54 ns      3.71 ns    3.73 ns     2.91 ns
-=================================================  ===========  =========  ==========  ========
+=====================================================  ===========  =========  ========  =======
+Trial                                                  correlator   estimator  control   window
+=====================================================  ===========  =========  ========  =======
+t0, route_12's tree step                               3.73 ns      3.74 ns    3.45 ns   3.74 ns
+t2, buffer distance 400 um, branch points 800 um       3.54 ns      3.65 ns    3.51 ns   3.74 ns
+t4, buffer distance 600 um, branch points 1,200 um     3.63 ns      4.38 ns    3.51 ns   3.74 ns
+t6, clusters of 30 sinks within 60 um, as t2           3.67 ns      3.77 ns    3.44 ns   3.68 ns
+n1, own trees, gates in their regions                  3.08 ns      3.38 ns    3.09 ns   3.68 ns
+h1, gates at the hub, a root for each macro            3.11 ns      3.13 ns    2.73 ns   3.39 ns
+w2, gates at the hub, section 7.3's macro roots        3.09 ns      3.15 ns    2.73 ns   3.38 ns
+=====================================================  ===========  =========  ========  =======
 
-The buffer list and the characterization slew change nothing, since the
-tree builder already uses clkbuf_16 for every level and takes its levels
-from the sink clustering, not from the slew. Larger clusters made the
-correlator 0.2 ns later and were left out. No non-default rule was tried on
-the level nets.
+The tree builder's buffer distances moved single regions by up to 0.2 ns
+either way and no setting improved all of them. Its buffer list and
+characterization slew changed nothing (run record R11). In h1 a macro's root
+drove 2,885 um of wire to its write driver and passed on 1.01 ns of slew.
+Replacing the clkbuf_16 levels with buf_16 cells on eco_14's tree made the
+correlator 0.08 ns later, since their larger input load slowed the stage
+above.
 
-After the tree step a script gives each leaf net whose register pins ramp
-over 0.15 ns parallel copies of its driver, each taking a run of the loads.
-A copy hangs on its driver's input net, so a driver whose input already
-ramps over 0.45 ns is not copied: on the sink groups, copies of copies had
-taken their parent nets to 1.3 to 1.6 ns. With that rule the whole tree
-step on the new regions (trial cts_11k) reads 3.92 ns of insertion and
-0.47 ns of skew on placement parasitics, 3.82 ns and 0.45 ns on global
-routes of its own, and 0.72 ns of clock slew at worst.
+After the trees are built a script gives each leaf net whose register pins
+ramp over 0.15 ns at the slow corner parallel copies of its driver, each
+taking a run of the loads. A copy hangs on its driver's input net, so a
+driver whose input already ramps over 0.45 ns is not copied.
 
 ==============================================
 8 Floorplan

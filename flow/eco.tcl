@@ -272,9 +272,10 @@ dict for {name pins} $early {
         continue
     }
     set cell [expr {[llength $pins] <= 4 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8"}]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
     set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name eco_skew -net_name eco_skew_net]
     utl::info FLW 813 [format "%d core_clk sinks of %s, earliest %.3f ns against the latest %.3f ns, behind %s" \
-        [llength $pins] $name [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $latest [get_full_name $buffer]]
+        [llength $pins] $name $earliest $latest [get_full_name $buffer]]
     incr delayed
 }
 utl::info FLW 812 [format "core_clk latest sink %.3f ns; %d nets with sinks more than %.2f ns before it given a buffer" $latest $delayed $skew_target]
