@@ -426,5 +426,20 @@ foreach net $group_nets {
 foreach name {corr est ctl} {
     build_tree [[[$block findInst "u_gate_$name/u_cell"] findITerm GCLK] getNet] clock_tree_$name
 }
+# The roots, the group drivers and the SRAM subtree's upper nets run up to
+# 2,400 um, through the central gap of the south macro row where they go
+# north. At the minimum width the global routes of rel_12's tree step took
+# the read root of the west macro column over 4,600 um of guides to 1.38 ns
+# of slew, and the window's latest pin to 3.86 ns; with the trunk's rule
+# 0.95 ns and 3.27 ns (run record R14).
+set long_nets 0
+foreach net [$block getNets] {
+    if {[regexp {^(clock_tree_.*_root_[0-9]+|clock_sram_root_.*|clock_sram_write_column[0-9]+|clock_win_[a-z]+_[0-9]+|clock_free_[a-z]+_[0-9]+)_net$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr long_nets
+    }
+}
+utl::info FLW 820 "Trunk rule on $long_nets root and group nets"
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -clk_nets [list [$apb_net getName]]]
 utl::info FLW 938 "Clock tree step on [$apb_net getName]"
