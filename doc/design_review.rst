@@ -227,11 +227,14 @@ the bolan_rrx specification, and run names to its section 11.1.
        step to extraction, and 3.338 + 0.224 = 3.56 ns is over the 3.5 ns
        limit.
      - serious
-     - Not fixed in the flow of rel_12. The gate drives ten loads in
-       0.75 ns and the write path has four stages below it. A second
-       window gate on the same enable flop for the SRAM roots, or write
-       drivers nearer the hub, are the fixes left (signoff/pending).
-     - clock report of rel_12
+     - The long root, group and SRAM root nets carry the trunk's rule of
+       double width and spacing, since on rel_12's global routes the
+       window's latest pin came from a detoured root net at minimum width
+       (3.86 ns) rather than from the write path (run record R14). A
+       second window gate on the same enable flop for the SRAM roots, or
+       write drivers nearer the hub, are the fixes left if the routed
+       database still misses.
+     - clock report of rel_13
    * - R21
      - The gate for detailed routing allowed a spread of 0.45 ns, and with
        the 0.2 ns of growth that section 7.2 allows the skew would reach

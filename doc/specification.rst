@@ -885,7 +885,9 @@ core_clk enters at the middle of the south edge. Its root multiplexer
 u_core_mux, a mux2_8, sits at the pin and drives the trunk north to a hub
 above the pin, 320 um from the core edge and about 125 um east of the
 correlator region's middle. The trunk carries a non-default rule of double
-width and spacing on met3 and met4. All four regional gates stand at the
+width and spacing on met3 and met4, and so do the trees' root nets, the
+sink groups' nets and the SRAM subtree's upper nets, which run up to
+2,400 um from the hub (run record R14, section 6). All four regional gates stand at the
 hub, and so does a clkbuf_16 that drives the ungated branch, so the
 multiplexer's five loads lie within 110 um of each other and every gate
 sees the clock at about 0.57 ns at the slow corner. The hub is thus the tap
@@ -1000,9 +1002,10 @@ put the late pins of the wide register subtrees past the window's SRAM
 write pins (run record R14). The clock report lists the cells it adds by
 region.
 
-The enable flops are on the ungated branch, about 2.5 ns later than their
-gates see the clock. That difference comes off every enable path and leaves
-7.4 to 8.1 ns of slack at the slow corner. The per-region clock report
+The enable flops are on the ungated branch, and see the clock about 2.7 ns
+after their gates do. That difference comes off every enable path and
+leaves 8.0 to 8.1 ns of slack at the slow corner (rel_13, global route of
+the clock report). The per-region clock report
 (scripts/clock_report.sh, run by make checks) gives gate arrival, insertion
 delay, skew, gated share, enable slack and enable depth for each region at
 both corners and in both modes, the largest slew at every input pin of both

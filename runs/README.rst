@@ -82,6 +82,14 @@ eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route    
 eco_13     route_12 (9a863ec flow)       rounds keep their wires   sign-off --only   +0.25 ns  0          +0.12 ns  -         0    skew 0.634 ns, pass 1
 eco_14     route_12 (8867f94 flow)       buffer for early sinks    sign-off          +0.25 ns  0          +0.12 ns  0         0    1,031,031 um2, 50.6%
 rel_11     6463df4 (8867f94 flow)        release by make signoff   sign-off          +0.25 ns  0          +0.12 ns  0         0    equal to eco_14
+cts_14t0   route_12's placement          route_12's tree step      clock tree        -         -          -         -         -    latest 3.74 ns unpadded
+cts_14t2   as cts_14t0                   buffer distance 400 um    clock tree        -         -          -         -         -    latest 3.74 ns unpadded
+cts_14n1   as cts_14t0                   own three-stage trees     clock tree        -         -          -         -         -    latest 3.68 ns unpadded
+cts_14h1   as cts_14t0                   gates at the hub          clock tree        -         -          -         -         -    3.39 ns, slew 1.01 ns
+cts_14w2   as cts_14t0                   SRAM column roots         clock tree        -         -          -         -         -    latest 3.38 ns unpadded
+cts_14b    as cts_14w2                   balancing to latest pin   clock tree        -         -          -         -         -    3.34 ns, skew 0.43 ns
+rel_12     6463df4 (719cace flow)        gates at hub, own trees   global route      -         -          -         -         -    stopped, latest 3.86 ns
+rel_13     6463df4 (24cd9f8 flow)        rule on root nets         global route      -         -          -         -         -    latest 3.45, skew 0.56
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -160,3 +168,12 @@ release 1.1 build: its sign-off with --record (signoff.csv) and with
 checks and the clock report (clock_report_eco14.md), and rel_11, one make
 signoff in a fresh clone whose final database is eco_14's. layout_eco14.png
 shows eco_14.
+r14_clock_trees.rst covers the clock rework after release 1.1: the stage
+delays of eco_14's latest path, the tree-step trials cts_14t0 to cts_14b on
+route_12's placement (tree builder settings, the flow's own three-stage
+trees, the gates at the hub, the SRAM subtree's roots and the balancing to
+the latest pin), the scan clock delay, rel_12's tree step and global routes
+with and without the trunk's rule on the long root nets, and rel_13.
+clock_report_rel13_cts.md and clock_report_rel13_grt.md are rel_13's clock
+reports at the tree step and on a global route of the report's own
+session.

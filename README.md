@@ -78,6 +78,43 @@ What changed since release 1.0 (run records R11 to R13):
   global router's clock layer range is a soft limit: it lowers a clock net
   to met1 or met2 where met3 and met4 are full (run record R12, section 2).
 
+## Clock rework after release 1.1
+
+Release 1.1 missed the insertion limit because every core_clk path had six
+or seven stages of 0.4 to 0.6 ns at the slow corner: the root multiplexer,
+a branch driver for three of the four gates, the gate and four or five
+buffers of the tree builder's H-tree (run record R14, section 1). The flow
+after release 1.1 (commits a026abb to 24cd9f8) changes the clock plan
+(specification, sections 7.1 to 7.4):
+
+- All four regional gates stand at the hub above the clock pin and see the
+  clock at 0.57 ns. Root drivers beside each gate drive the long wires to
+  the regions, with the trunk's rule of double width and spacing.
+- flow/clock_tree.tcl builds each core_clk tree with three clkbuf_16
+  stages (roots, level drivers, leaf drivers for at most 14 sinks), and the
+  tree step builds only the apb_clk tree.
+- The SRAM subtree has one root for each column's read and capture drivers
+  and one for each side's write drivers, one stage less than before.
+- Balancing pads only parts whose earliest pin lies more than 0.35 ns
+  before the latest pin, and never moves that pin.
+- flow/clock_scan.tcl delays scan_clk to the core_clk root so that both
+  trees take it at the same mean time in the shift mode.
+
+rel_13 is one `make signoff` in a fresh clone of commit 24cd9f8, started
+at 04:52 UTC on 2026-12-27. Its clock report reads, at the slow corner:
+
+| Figure | Limit | Tree step | Global route of the report | Release 1.1 (eco_14, extracted) |
+|--------|-------|-----------|----------------------------|---------------------------------|
+| core_clk insertion delay | 3.5 ns | 3.370 ns | 3.454 ns | 4.006 ns |
+| core_clk skew | 0.6 ns | 0.381 ns | 0.560 ns | 0.546 ns |
+| Largest clock slew | 1.0 ns | 0.885 ns | 0.953 ns | 0.844 ns |
+| Gate arrival | 1.5 ns | 0.569 ns | 0.569 ns | 0.550 to 1.235 ns |
+
+The routed and extracted figures of rel_13 are not in this commit. A build
+of the new flow also fails the sign-off's rebuilt check until its own
+views replace release 1.1's in release/, so a release from it needs its
+views committed and one more `make signoff` in a fresh clone.
+
 ## Release 1.0
 
 Release 1.0 (commit b2aa032) is **not signed off**. Its layout is
@@ -196,7 +233,16 @@ these items are open or limited:
   checks followed by `signoff run --early` on the placed database and the
   floorplan and scan check, the three side by side; the flow past placement
   and the full sign-off run outside it. A dry run on an idle machine took
-  1,342 s, over the aim of 20 minutes (run record R12).
+  1,342 s, over the aim of 20 minutes (run record R12), and the last run of
+  the continuous integration before the clock rework 1,308 s. No dry run
+  followed the clock rework, which changes the floorplan's gate positions;
+  `signoff run --early` and the floorplan check passed on rel_12's
+  placement, made at twelve threads where the integration uses ten.
+- The clock rework's review (design review, R20 to R25) leaves two items
+  open: the window's write clock path has four stages below its gate and
+  sets the latest pin before balancing, and the functional constraints
+  still give scan_in[7] and the APB inputs 0.4 ns of hold allowance that
+  the scan clock delay has made unneeded.
 - The global router treats the clock layer range (met3 to met4) as a soft
   limit: where no layer of the range has room, it lowers a clock net to
   met1 or met2, and it assigns the long nets of the trunk and the sink
