@@ -18,6 +18,21 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 970 "Released [llength $released] dont_touch nets for antenna diodes: [join $released {, }]"
 
+# The clock tree's root, group and SRAM root nets have their wide routes
+# from the first global route, and lose the trunk's rule for the repairs'
+# incremental routes: on rel_13 the router stopped on one of them with
+# GRT-0183 (heap underflow) after the diodes. The rule comes back before
+# detailed routing. The trunk nets keep it, as they did on route_12.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getName] ni {core_root clock_apb_entry_net}} {
+        $net setNonDefaultRule NULL
+        lappend ruled_nets [list $net $rule]
+    }
+}
+utl::info FLW 824 "Trunk rule taken off [llength $ruled_nets] clock nets for the repairs"
+
 # Each repair round ends with an incremental global route. Should a few
 # gcells still overflow, that route goes on rather than stopping (GRT-0232),
 # with three rounds of rip-up, and the detailed router clears the rest.
@@ -118,5 +133,9 @@ foreach name $released {
 repair_antennas -iterations 3 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
+foreach item $ruled_nets {
+    lassign $item net rule
+    $net setNonDefaultRule $rule
+}
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -digits 3
