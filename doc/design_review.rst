@@ -234,7 +234,8 @@ the bolan_rrx specification, and run names to its section 11.1.
        second window gate on the same enable flop for the SRAM roots, or
        write drivers nearer the hub, are the fixes left if the routed
        database still misses.
-     - clock report of rel_13
+     - clock report of the next routed build (rel_13 stopped in global
+       routing, run record R14)
    * - R21
      - The gate for detailed routing allowed a spread of 0.45 ns, and with
        the 0.2 ns of growth that section 7.2 allows the skew would reach
@@ -244,7 +245,7 @@ the bolan_rrx specification, and run names to its section 11.1.
      - The gate is a spread of 0.40 ns (section 7.2). Balancing brings
        every part to within 0.35 ns of the latest pin, or 0.40 ns where a
        cell would overshoot.
-     - clock report of rel_12
+     - clock report of rel_13 at the tree step (0.381 ns)
    * - R22
      - The roots' slew is set by their wires and no rule holds it; the
        worst read root of trial cts_14w2 reads 0.89 ns on placement
@@ -254,7 +255,7 @@ the bolan_rrx specification, and run names to its section 11.1.
      - Section 7.2 no longer claims a slew the roots are built to. The
        clock report and the sign-off read the slew at every clock pin of
        the routed database against 1.0 ns.
-     - clock report of rel_12
+     - clock report of the next routed build
    * - R23
      - The requirement's trunk runs to four regions with a gate at each
        region's tap; with the gates at the hub the trunk ends 320 um from

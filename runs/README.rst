@@ -89,7 +89,7 @@ cts_14h1   as cts_14t0                   gates at the hub          clock tree   
 cts_14w2   as cts_14t0                   SRAM column roots         clock tree        -         -          -         -         -    latest 3.38 ns unpadded
 cts_14b    as cts_14w2                   balancing to latest pin   clock tree        -         -          -         -         -    3.34 ns, skew 0.43 ns
 rel_12     6463df4 (719cace flow)        gates at hub, own trees   global route      -         -          -         -         -    stopped, latest 3.86 ns
-rel_13     6463df4 (24cd9f8 flow)        rule on root nets         global route      -         -          -         -         -    latest 3.45, skew 0.56
+rel_13     6463df4 (24cd9f8 flow)        rule on root nets         global route      -         -          -         12        -    stopped (GRT-0183)
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed

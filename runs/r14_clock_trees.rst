@@ -201,3 +201,22 @@ gate arrival, all four gates           0.569 ns     0.569 ns
 Both reports pass. On the global route the latest pin is
 u_apb/u_req_sync/q on the ungated branch (3.454 ns), whose channel group
 of 13 sinks hangs on a driver at the hub; the window reads 3.273 ns.
+
+rel_13 then stopped in the flow's global routing stage after 93 minutes,
+in the incremental route that follows the antenna diodes:
+
+::
+
+   [INFO GRT-0015] Inserted 8191 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_sram_root_read810_net
+   [ERROR GRT-0183] Net clock_free_channel_0_net: heap underflow during 3D maze routing.
+   make signoff exit 2 after 7819 s
+
+Its first global route had ended with an overflow of 12 (2 on met1, 7 on
+met3, 3 on met4), where route_12's had none, and its repair after the
+route had run as on route_12. clock_free_channel_0_net is one of the 35
+nets that carry the trunk's rule since commit 24cd9f8. Commit 03f0733
+takes the rule off those nets for the repairs' incremental routes and puts
+it back before detailed routing; the trunk nets keep it, as on route_12.
+That change has not run through a global routing stage, and no routed or
+extracted figure of the new clock plan exists yet.

@@ -101,7 +101,8 @@ after release 1.1 (commits a026abb to 24cd9f8) changes the clock plan
   trees take it at the same mean time in the shift mode.
 
 rel_13 is one `make signoff` in a fresh clone of commit 24cd9f8, started
-at 04:52 UTC on 2026-12-27. Its clock report reads, at the slow corner:
+at 04:52 UTC on 2026-12-27. Its clock report on its tree step's database
+reads, at the slow corner:
 
 | Figure | Limit | Tree step | Global route of the report | Release 1.1 (eco_14, extracted) |
 |--------|-------|-----------|----------------------------|---------------------------------|
@@ -110,10 +111,15 @@ at 04:52 UTC on 2026-12-27. Its clock report reads, at the slow corner:
 | Largest clock slew | 1.0 ns | 0.885 ns | 0.953 ns | 0.844 ns |
 | Gate arrival | 1.5 ns | 0.569 ns | 0.569 ns | 0.550 to 1.235 ns |
 
-The routed and extracted figures of rel_13 are not in this commit. A build
-of the new flow also fails the sign-off's rebuilt check until its own
-views replace release 1.1's in release/, so a release from it needs its
-views committed and one more `make signoff` in a fresh clone.
+rel_13 stopped in its global routing stage: the incremental route after
+the antenna diodes ended with GRT-0183 on one of the clock nets with the
+trunk's rule (run record R14, section 7). Commit 03f0733 takes that rule
+off those nets for the repairs and has not yet run through global routing,
+so no routed or extracted figure of the new clock plan exists, and
+`make signoff` on main has not been seen to pass since release 1.1. A
+build of the new flow also fails the sign-off's rebuilt check until its
+own views replace release 1.1's in release/, so a release from it needs
+its views committed and one more `make signoff` in a fresh clone.
 
 ## Release 1.0
 
