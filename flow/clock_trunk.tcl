@@ -282,6 +282,19 @@ for {set index 1} {$index < [llength $south_macros]} {incr index} {
     lappend ::gap_middles [expr {([lindex $south_macros $index-1 1] + [lindex $south_macros $index 0]) / 2.0}]
 }
 
+# Index of the gap of the south macro row nearest to x
+proc gap_column {x} {
+    set column 0
+    set distance 1e9
+    for {set index 0} {$index < [llength $::gap_middles]} {incr index} {
+        if {abs($x - [lindex $::gap_middles $index]) < $distance} {
+            set column $index
+            set distance [expr {abs($x - [lindex $::gap_middles $index])}]
+        }
+    }
+    return $column
+}
+
 proc sink_group {pin} {
     lassign [pin_center $pin] x y
     if {$y > $::channel_bottom} {
@@ -291,15 +304,7 @@ proc sink_group {pin} {
     } else {
         set row band
     }
-    set column 0
-    set distance 1e9
-    for {set index 0} {$index < [llength $::gap_middles]} {incr index} {
-        if {abs($x - [lindex $::gap_middles $index]) < $distance} {
-            set column $index
-            set distance [expr {abs($x - [lindex $::gap_middles $index])}]
-        }
-    }
-    return ${row}_$column
+    return ${row}_[gap_column $x]
 }
 
 proc split_sinks {net prefix} {
@@ -338,8 +343,32 @@ proc split_sinks {net prefix} {
     }
 
     # The group drivers stand fixed beside the net's driver, so that the
-    # regional gate drives no long wire
+    # regional gate drives no long wire. Groups whose centre lies above the
+    # foot of the south macros, in the gap or the channel of another macro
+    # column than the hub's, are the exception. On rel_13 each of them hung
+    # on a driver at the hub over about 1,700 um of wire through the central
+    # gap and along the read channel, where the global route took
+    # clock_free_channel_0_net over 3,300 um of guides to 0.62 pF and
+    # 0.95 ns of slew, and its group's pin was the latest of the block
+    # (3.454 ns). With a driver for each such group at the foot of its gap,
+    # four group nets shared the west gap with the write clock of the macro
+    # column and the route took one of them round the core's west edge
+    # (trial col1, run record R14). The groups of such a column therefore
+    # join into one, whose driver stands at the foot of the column's gap,
+    # below the south macros, fed by a column driver beside the net's
+    # driver: the long wire runs through the band, and one net a branch
+    # goes up the gap.
     lassign [pin_center [$net getFirstOutput]] source_x source_y
+    set home [gap_column $source_x]
+    set far [dict create]
+    dict for {group pins} $groups {
+        lassign [split $group _] row column
+        lassign [centroid $pins] x y
+        if {$y > $::band_top + 100.0 && $column != $home} {
+            dict lappend far $column {*}$pins
+            dict unset groups $group
+        }
+    }
     set offset 8.0
     set nets {}
     dict for {group pins} $groups {
@@ -354,6 +383,28 @@ proc split_sinks {net prefix} {
         [$driver findITerm A] connect $net
         lappend nets [[$driver findITerm X] getNet]
         utl::info FLW 928 [format "%s: %d sinks at (%.0f, %.0f)" ${prefix}_$group [llength $pins] $x $y]
+    }
+    dict for {column pins} $far {
+        set column_driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_column_$column]
+        set column_net [odb::dbNet_create [ord::get_db_block] ${prefix}_column_${column}_net]
+        $column_net setSigType CLOCK
+        [$column_driver findITerm X] connect $column_net
+        [$column_driver findITerm A] connect $net
+        place_fixed $column_driver [expr {$source_x + $offset}] [expr {$source_y - 2 * $::row_height}]
+        set offset [expr {$offset + 8.0}]
+        set foot_x [expr {[lindex $::gap_middles $column] - 4.0}]
+        set foot_y [expr {$::band_top + 100.0 - 4 * $::row_height}]
+        set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${prefix}_gap_$column]
+        set output [odb::dbNet_create [ord::get_db_block] ${prefix}_gap_${column}_net]
+        $output setSigType CLOCK
+        [$driver findITerm X] connect $output
+        place_fixed $driver $foot_x $foot_y
+        drive $driver $pins
+        [$driver findITerm A] connect $column_net
+        lappend nets $output
+        lassign [centroid $pins] x y
+        utl::info FLW 825 [format "%s_gap_%d: %d sinks at (%.0f, %.0f), driven from the foot of the gap at (%.0f, %.0f) through %s_column_%d" \
+            $prefix $column [llength $pins] $x $y $foot_x $foot_y $prefix $column]
     }
     return $nets
 }
@@ -395,6 +446,83 @@ foreach mux {u_core_mux/u_cell u_apb_mux/u_cell} {
     }
 }
 utl::info FLW 939 "$scan_buffers buffers on the scan_clk wires made clock buffers"
+
+# Placement put the buffers of scan_clk's way north to the apb_clk mux on a
+# straight line at x = 1,185 um, across a south and a north macro. On
+# rel_13's global routes their nets went round the macros over 2,400 and
+# 1,650 um of guides (0.29 and 0.28 pF) for hops of 520 um, and the apb_clk
+# tree's flops took scan_clk 0.76 ns after the reference pin of the shift
+# constraints at the fast corner, where the tree step's estimate had the
+# two trees' means within 0.1 ns (run record R14). Those buffers, from the
+# mux back to the buffer where the way to the core_clk mux branches off,
+# now stand fixed at equal steps along a way through the gap of the macro
+# rows nearest to the mux.
+set apb_chain {}
+set pin [[$block findInst u_apb_mux/u_cell] findITerm A1]
+for {set step 0} {$step < 20} {incr step} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        break
+    }
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "" || $loads != 1 || ![regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
+        break
+    }
+    lappend apb_chain $driver
+    set pin [$driver findITerm A]
+}
+set branch_net [$pin getNet]
+set branch_driver [$branch_net getFirstOutput]
+if {[llength $apb_chain] == 0 || $branch_driver eq "NULL"} {
+    utl::error FLW 826 "No buffers on scan_clk's way to the apb_clk mux"
+}
+lassign [pin_center $branch_driver] from_x from_y
+lassign [pin_center [[$block findInst u_apb_mux/u_cell] findITerm A1]] to_x to_y
+set north_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set north_top [expr {max($north_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+    }
+}
+set way_x [lindex $::gap_middles [gap_column $to_x]]
+set way_y [expr {$north_top + 20.0}]
+set legs [list [list $from_x $from_y] [list $way_x $from_y] [list $way_x $way_y] [list $to_x $way_y] [list $to_x $to_y]]
+set length 0.0
+for {set index 1} {$index < [llength $legs]} {incr index} {
+    lassign [lindex $legs $index-1] x0 y0
+    lassign [lindex $legs $index] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+# The chain was collected from the mux back, so its last buffer is the
+# first along the way
+set count [llength $apb_chain]
+for {set index 0} {$index < $count} {incr index} {
+    set inst [lindex $apb_chain end-$index]
+    set along [expr {$length * ($index + 1) / ($count + 1)}]
+    for {set leg 1} {$leg < [llength $legs]} {incr leg} {
+        lassign [lindex $legs $leg-1] x0 y0
+        lassign [lindex $legs $leg] x1 y1
+        set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$along <= $span || $leg == [llength $legs] - 1} {
+            set fraction [expr {$span > 0 ? min(1.0, $along / $span) : 0.0}]
+            set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+            set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+            break
+        }
+        set along [expr {$along - $span}]
+    }
+    $inst setPlacementStatus PLACED
+    place_fixed $inst $x $y
+}
+utl::info FLW 827 [format "%d scan_clk buffers to the apb_clk mux along %.0f um through the gap at x = %.0f um" $count $length $way_x]
 
 # ============================================================================
 # Wires and protection
