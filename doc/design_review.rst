@@ -19,7 +19,9 @@ work. R15 to R19 come from a second review of the plan, and their fixes are the
 decisions recorded in the specification. R20 to R25 come from a review of
 the clock plan after release 1.1 (sections 7.1 to 7.4: gates at the hub,
 three-stage trees, balancing to the latest pin, the scan clock delay),
-against the tree-step trials of run record R14. Section numbers refer to
+against the tree-step trials of run record R14. R26 and R27 come from
+reading rel_13's clock report on its global route and its shift-mode hold
+paths on that route. Section numbers refer to
 the bolan_rrx specification, and run names to its section 11.1.
 
 .. list-table::
@@ -272,9 +274,11 @@ the bolan_rrx specification, and run names to its section 11.1.
        two trees' means to within 0.1 ns, so the flow repairs about 80
        inputs for up to 0.4 ns more than they need.
      - minor
-     - Not changed in rel_12, since the excess costs only hold buffers. The
-       allowance is to be derived again from the fast corner's residual
-       offset.
+     - Derived again on the global route of trial col1: the apb_clk
+       tree's flops take scan_clk up to 0.36 ns after the shift
+       constraints' reference pin at the fast corner (0.76 ns on rel_13,
+       finding R27), and apb_paddr[11] keeps 0.294 ns of hold slack with
+       the allowance of 0.4 ns. The allowance stays at 0.4 ns.
      - sign-off slack, shift mode
    * - R25
      - Section 7.1 put the root multiplexer's five loads within 60 um of
@@ -282,3 +286,29 @@ the bolan_rrx specification, and run names to its section 11.1.
      - minor
      - Corrected to 110 um.
      - floorplan script (FLW-0934)
+   * - R26
+     - Run record R14 called both of rel_13's clock reports passing, but
+       the report on the global route missed in the shift mode at the slow
+       corner: 1.141 ns of slew at the window's channel leaf of the west
+       column and 0.817 ns of skew. Each session of the report routes
+       globally on its own, and the far window and ungated groups, hung on
+       drivers at the hub over 1,700 um of wire through the central gap and
+       the read channel, were detoured in three of the four sessions.
+     - serious
+     - The groups of a far column join into one group a branch, driven
+       from the foot of the column's gap by a column driver at the hub
+       (section 7.4). R14 is corrected.
+     - clock report on the global route of trial col2 and of rel_15
+   * - R27
+     - Placement put scan_clk's buffers to the apb_clk multiplexer on a
+       straight line across a south and a north macro. On rel_13's global
+       route their nets were routed over 2,400 and 1,650 um for hops of
+       520 um, the apb_clk tree took scan_clk 0.76 ns after the shift
+       constraints' reference pin at the fast corner, and apb_paddr[11]
+       had -0.097 ns of hold slack in the shift mode. The flow times only
+       the functional constraints, so it would not have repaired that.
+     - serious
+     - The buffers stand at equal steps along a way through the gap nearest
+       the multiplexer (section 7.1); on trial col1 the offset is 0.36 ns
+       and the slack +0.294 ns.
+     - sign-off, shift mode, fast corner

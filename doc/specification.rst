@@ -902,7 +902,12 @@ regional gates are sky130_fd_sc_hd__sdlclkp_4 cells behind the wrapper
 clock_gate. u_apb_mux sits at the apb_clk pin on the north edge, and a
 clkbuf_16 beside it drives the wire to the root of the apb_clk tree.
 scan_clk enters on the west edge and reaches both root multiplexers through
-clock buffers.
+clock buffers. The buffers on its way north to the apb_clk multiplexer stand
+at equal steps along a way through the gap of the macro rows nearest to that
+multiplexer and along the top of the north macros. Placed on a straight
+line, they crossed two macros, their nets were routed round them, and the
+apb_clk tree took scan_clk 0.76 ns after the shift constraints' reference
+pin at the fast corner (run record R14, section 8).
 
 Until release 1.1 the window, estimator and control gates stood in their
 regions behind a clkbuf_16 branch driver at the hub, 550 to 1,250 um of
@@ -1059,7 +1064,14 @@ The trunk script therefore splits the sinks of both nets into groups by row
 (band, strip, read channel) and by the nearest gap of the south macro row,
 and a group of fewer than eight sinks joins the nearest larger group. Each
 group has a clkbuf_16 fixed beside the gate or the branch driver, which
-drives the group's level or leaf drivers.
+drives the group's level or leaf drivers. The groups whose centre lies
+above the foot of the south macros in another column than the hub's, that
+is in the west gap and the read channel above it, join into one group for
+each branch. Its driver stands at the foot of the gap below the south
+macros, and a column driver beside the gate or the branch driver feeds it
+through the band, so that one net a branch goes up the gap. With the group
+drivers at the hub, a group of the read channel 1,700 um away held the
+latest pin of rel_13's global route (run record R14, section 8).
 
 The tree builder of the flow (TritonCTS) builds only the apb_clk tree of 87
 sinks. On the core_clk trees it laid a binary H-tree over each net's sink

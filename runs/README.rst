@@ -90,6 +90,11 @@ cts_14w2   as cts_14t0                   SRAM column roots         clock tree   
 cts_14b    as cts_14w2                   balancing to latest pin   clock tree        -         -          -         -         -    3.34 ns, skew 0.43 ns
 rel_12     6463df4 (719cace flow)        gates at hub, own trees   global route      -         -          -         -         -    stopped, latest 3.86 ns
 rel_13     6463df4 (24cd9f8 flow)        rule on root nets         global route      -         -          -         12        -    stopped (GRT-0183)
+rel_14     6463df4 (2b9d1ac flow)        rule off for antenna      global route      -         -          -         -         -    stopped for rel_15
+rel_13r    rel_13's tree step (03f0733)  rule off for antenna      route             -         -          -         -         -    see run record R14
+cts_14c1   rel_13's placement            far groups, scan way      clock tree        -         -          -         -         -    3.385 ns, shift miss
+cts_14c2   as cts_14c1 (beff5c2 flow)    far groups joined         clock tree        -         -          -         -         -    3.362 ns, shift 0.610
+rel_15     6463df4 (beff5c2 flow)        far groups, scan way      sign-off          -         -          -         -         -    see run record R14
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -173,7 +178,10 @@ delays of eco_14's latest path, the tree-step trials cts_14t0 to cts_14b on
 route_12's placement (tree builder settings, the flow's own three-stage
 trees, the gates at the hub, the SRAM subtree's roots and the balancing to
 the latest pin), the scan clock delay, rel_12's tree step and global routes
-with and without the trunk's rule on the long root nets, and rel_13.
+with and without the trunk's rule on the long root nets, rel_13, and
+(section 8) the far sink groups and scan_clk's way to the apb_clk
+multiplexer with the trials cts_14c1 and cts_14c2 on rel_13's placement.
 clock_report_rel13_cts.md and clock_report_rel13_grt.md are rel_13's clock
 reports at the tree step and on a global route of the report's own
-session.
+session, and clock_report_cts14c2_cts.md and clock_report_cts14c2_grt.md
+cts_14c2's.

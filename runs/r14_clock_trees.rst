@@ -198,9 +198,23 @@ largest clock slew                     0.885 ns     0.953 ns
 gate arrival, all four gates           0.569 ns     0.569 ns
 =====================================  ===========  ============
 
-Both reports pass. On the global route the latest pin is
-u_apb/u_req_sync/q on the ungated branch (3.454 ns), whose channel group
-of 13 sinks hangs on a driver at the hub; the window reads 3.273 ns.
+The tree step's report passes. The report on the global route passes in
+the func mode at both corners and in the shift mode at the fast corner,
+and misses in the shift mode at the slow corner: 1.141 ns of slew at
+clock_tree_win_channel_0_leaf_0/A (2 pins over the limit of 1.0 ns) and
+0.817 ns of skew (verdict MISS, runs/clock_report_rel13_grt.md, section
+6). An earlier version of this record called both reports passing; that
+was wrong (design review, finding R26). On the global route of the func
+mode the latest pin is u_apb/u_req_sync/q on the ungated branch
+(3.454 ns), whose channel group of 13 sinks hangs on a driver at the hub;
+the window reads 3.273 ns. Each mode and corner of the report routes
+globally in a session of its own, and the routes differ: in the func
+mode at the slow corner the router dropped the rule of
+clock_win_channel_1_net (GRT-0273) and the largest clock slew was
+0.953 ns, at the ungated channel group's pad (clock_balance_46/A), while
+in the func mode at the fast corner and the shift mode at the slow
+corner the largest was at the input of the window's channel leaf driver
+of the west column, 0.590 ns and 1.141 ns.
 
 rel_13 then stopped in the flow's global routing stage after 93 minutes,
 in the incremental route that follows the antenna diodes:
@@ -220,3 +234,103 @@ takes the rule off those nets for the repairs' incremental routes and puts
 it back before detailed routing; the trunk nets keep it, as on route_12.
 That change has not run through a global routing stage, and no routed or
 extracted figure of the new clock plan exists yet.
+
+8 Far sink groups and scan_clk's way north
+==========================================
+
+rel_13's tree step (its 4_cts.odb) was read again on global routes of
+single sessions at the slow corner in the func mode (estimate_parasitics
+on the session's own route), with the clock paths to the latest pins:
+
+::
+
+   clock_free_channel_0/X   (clkbuf_16)   1 load   0.624 pF   slew 0.940   delay 1.076
+   clock_balance_46/X       (clkbuf_2)                                     delay 0.540
+   clock_tree_free_channel_0_leaf_0/X                                      3.454 ns at u_apb/u_req_sync/q
+
+The ungated branch's channel group of the west column (13 sinks at
+x = 700 um in the read channel) and the window's (9 sinks at x = 809 um)
+each hung on a driver at the hub, 1,700 um away. clock_free_channel_0_net
+took guides of 2,387 um on met3 and 935 um on met4. At the tree step
+balancing had padded the window's group by 0.67 ns (three clkbuf_2) and
+the ungated group by 0.97 ns (two), on the placement estimate of those
+wires. Their route varied between sessions,
+which is why the report on the global route missed in the shift mode at
+the slow corner (section 7; design review, finding R26).
+
+The same route gave the shift-mode hold paths at the fast corner:
+
+::
+
+   u_apb_mux/place23651/X   (clkbuf_8)   0.291 pF   delay 0.261
+   u_apb_mux/place23650/X   (clkbuf_8)   0.275 pF   delay 0.547
+   apb_paddr[11] -> u_apb/reg_addr[11]   hold slack -0.097 ns
+   scan_in[7] -> u_apb/reg_wdata[26]     hold slack -0.025 ns
+
+Placement had put the buffers of scan_clk's way north to the apb_clk
+multiplexer on a straight line at x = 1,185 um, across bank 1 and bank 5.
+Their nets took guides of 2,426 um (539 of them on met1 and 986 on met2)
+and 1,656 um for hops of 520 um, and the apb_clk flops took scan_clk
+0.76 ns after the shift constraints' reference pin, where the tree step's
+estimate had the two trees' means within 0.1 ns (section 5). The flow
+times only the functional constraints, whose allowance for these inputs is
+0.4 ns (design review, finding R27).
+
+Two trials on rel_13's placement (the 3_place.odb of its fresh clone), the
+whole tree step at four threads and the clock report on the tree step and
+on global routes of its own sessions; in the run table they are cts_14c1
+and cts_14c2, and col2's reports are runs/clock_report_cts14c2_cts.md and
+runs/clock_report_cts14c2_grt.md:
+
+- col1: the scan_clk buffers to the apb_clk multiplexer stand fixed at
+  equal steps along a way through the gap nearest the multiplexer (the
+  west gap at x = 769 um) and along the top of the north macros, 2,834 um
+  (FLW-0827). Each far group (centre above the foot of the south macros,
+  in another column than the hub's) has its driver at the foot of its
+  gap, fed by a column driver at the hub.
+- col2: as col1, with the far groups of a column joined into one group a
+  branch (clock_win_gap_0, 18 sinks; clock_free_gap_0, 106 sinks), since
+  in col1 four group nets shared the west gap with the write clock of
+  bank 1 and bank 5, and the route took clock_free_channel_0_net round the
+  core's west edge (2,214 um of guides for 450 um).
+
+Figures at the slow corner, from the clock report (tree step on placement
+parasitics, the others on the report's own global routes); the shift hold
+slack is the worst from the APB inputs and scan_in[7] at the fast corner
+on a global route of a single session:
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 rel_13       col1         col2         limit
+=====================================  ===========  ===========  ===========  ===========
+tree step, insertion                   3.370 ns     3.340 ns     3.275 ns     3.3 (gate)
+tree step, skew                        0.381 ns     -            0.333 ns     0.40 (gate)
+global route, func, insertion          3.454 ns     3.385 ns     3.362 ns     3.5 ns
+global route, func, skew               0.560 ns     0.540 ns     0.515 ns     0.6 ns
+global route, func, largest slew       0.953 ns     0.854 ns     0.826 ns     1.0 ns
+global route, shift, largest slew      1.141 ns     1.228 ns     0.868 ns     1.0 ns
+global route, shift, skew              0.817 ns     0.774 ns     0.610 ns     0.6 ns
+apb_clk flops after the reference      0.76 ns      0.36 ns      0.24 ns      -
+shift hold, APB inputs, fast corner    -0.097 ns    +0.294 ns    +0.399 ns    0
+=====================================  ===========  ===========  ===========  ===========
+
+The tree-step figure of col1 is its balancing log's latest pin
+(FLW-0956); its tree-step report was not run. col1's slew of 1.228 ns in
+the shift mode was at the write clock driver of bank 1 and bank 5 in the
+west gap (clock_sram_write_column810/A). col2 is the first tree step of
+the clock plan within the gate for detailed routing of the specification,
+section 7.2 (3.3 ns and 0.40 ns). Its report on the global route still
+misses the skew in the shift mode at the slow corner by 0.010 ns, at an
+ungated flop of the joined west group (u_win/u_residual/base_q[11],
+7.121 ns from the scan_clk port) whose leaf driver's input ramped
+0.868 ns in that session; in the func mode at the same corner the
+window's spread is 0.515 ns. These sessions route the same database
+differently, so a single global route is one sample, and the routed
+database decides.
+
+Commit beff5c2 is col2's flow. rel_15 is `make signoff` in a fresh clone of
+it at twelve threads, started at 08:42 UTC; rel_14, a fresh clone of
+2b9d1ac started at 07:40, was stopped in its global routing stage for it.
+rel_13's own build was resumed at its global routing stage with commit
+03f0733's antenna script at four threads (rel_13r): the incremental
+route after 8,191 diodes that had stopped rel_13 with GRT-0183 ran through
+(FLW-0824: the rule taken off 35 nets for the repairs).
