@@ -95,6 +95,7 @@ rel_13r    rel_13's tree step (03f0733)  rule off for antenna      route        
 cts_14c1   rel_13's placement            far groups, scan way      clock tree        -         -          -         -         -    3.385 ns, shift miss
 cts_14c2   as cts_14c1 (beff5c2 flow)    far groups joined         clock tree        -         -          -         -         -    3.362 ns, shift 0.610
 rel_15     6463df4 (beff5c2 flow)        far groups, scan way      sign-off          -         -          -         -         -    see run record R14
+cts_14c3   as cts_14c1 (working flow)    SRAM root repeaters       clock tree        -         -          -         -         -    latest 3.54 ns, not adopted
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed

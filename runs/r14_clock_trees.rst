@@ -334,3 +334,73 @@ rel_13's own build was resumed at its global routing stage with commit
 03f0733's antenna script at four threads (rel_13r): the incremental
 route after 8,191 diodes that had stopped rel_13 with GRT-0183 ran through
 (FLW-0824: the rule taken off 35 nets for the repairs).
+
+9 rel_15
+========
+
+rel_15 is `make signoff` in a fresh clone of commit beff5c2 at twelve
+threads, started at 08:42 UTC on 2026-12-27. Its tree step equals
+cts_14c2's (FLW-0956: latest pin 3.266 ns). Its first global route ended
+with no overflow (rel_13: 12), the global routing stage took 2,868 s
+(rel_13 stopped after 5,582 s in it), and the incremental routes after the
+antenna diodes ran through with the rule taken off 35 nets (FLW-0824).
+Detailed routing took 3,265 s and ended with no violation and a clean
+antenna check.
+
+The clock report on its detailed route before make eco (base/5_route.odb,
+extracted by the report's sessions with OpenRCX) reads:
+
+=====================================  ===========  ===========  ===========
+Figure, slow corner                    global       extracted    limit
+                                       route        (rel_15)
+                                       (cts_14c2)
+=====================================  ===========  ===========  ===========
+insertion delay, func                  3.362 ns     3.549 ns     3.5 ns
+skew, func                             0.515 ns     0.672 ns     0.6 ns
+largest clock slew                     0.826 ns     1.253 ns     1.0 ns
+clock pins over 1.0 ns of slew         0            35           0
+gate arrival, all four gates           0.536 ns     0.550 ns     1.5 ns
+=====================================  ===========  ===========  ===========
+
+At the fast corner the report passes in both modes (insertion 1.259 ns,
+skew 0.233 ns, slew 0.598 ns). In the shift mode the apb_clk tree's mean
+arrival from the scan_clk port is 2.312 ns at the fast corner against 2.318
+to 2.366 ns for the core_clk regions, so scan_clk's new way keeps the two
+trees together once extracted.
+
+All 35 clock pins over the slew limit are loads of the SRAM roots: 11 each
+of the read roots of the west, second and east macro columns (up to
+1.219, 1.108 and 1.253 ns) and the write driver of bank 1 and bank 5 on
+the west write root (1.046 ns). The latest pin's path:
+
+::
+
+   u_core_mux/u_cell/X            mux2_8       0.111 pF   0.502   0.541
+   u_gate_win/u_cell/GCLK         sdlclkp_4    0.067 pF   0.636   1.176
+   clock_balance_38/X             clkbuf_2     0.010 pF   0.343   1.520
+   clock_sram_root_read2456/X     clkbuf_16    0.604 pF   0.635   2.155   slew 0.860
+   clock_sram3_capture0/X         clkbuf_16    0.216 pF   1.349   3.504
+   u_win/gen_bank[3].capture_q[5]/CLK                             3.549
+
+The read root of the east column drives its eleven loads from the hub
+over about 2,400 um, and the capture driver of bank 3 takes 1.35 ns with
+the 1.25 ns ramp at its input. The global route of cts_14c2 had put
+0.826 ns of slew on the same pin: the estimate on global routes is short
+by about half on these nets. make eco repairs slew on signal nets only, so
+it leaves these 35 pins (FLW-0987: 35 slew violations after its upsizing
+on the first pass).
+
+A trial on rel_13's placement, cts_14c3, gave each read root a clkbuf_16
+repeater in the read channel at the top of the gap on the hub's side of
+its column, and the west write root one at the foot of the west gap
+(FLW-0828, five repeaters). On placement parasitics the repeater's stage
+made the window's latest pin 3.636 ns before balancing, against 3.400 ns
+on cts_14c2, and balancing brought every branch up to it: the tree step's
+latest pin read 3.537 ns after balancing (cts_14c2: 3.266 ns). The
+placement estimate, like the global route's, does not see the slew that
+the routed read roots carry, so it charges the repeater's stage and none
+of the ramp it removes; the trial was not adopted, and its routed effect
+is not known. The read roots' routed wires on rel_15 explain part of the
+gap between estimate and extraction: clock_sram_root_read2456_net has
+1,604 um on met3, 811 on met4, 453 on met2 and 71 on met1, where the
+estimate takes every clock wire at met3's resistance.

@@ -99,10 +99,16 @@ after release 1.1 (commits a026abb to 24cd9f8) changes the clock plan
   before the latest pin, and never moves that pin.
 - flow/clock_scan.tcl delays scan_clk to the core_clk root so that both
   trees take it at the same mean time in the shift mode.
+- The window's and the ungated branch's sink groups in the west gap and the
+  read channel above it join into one group a branch, driven from the foot
+  of the gap by a column driver at the hub, and the buffers of scan_clk's
+  way to the apb_clk multiplexer stand along a way through the west gap
+  instead of across two macros (commit beff5c2; design review, findings
+  R26 and R27).
 
 rel_13 is one `make signoff` in a fresh clone of commit 24cd9f8, started
 at 04:52 UTC on 2026-12-27. Its clock report on its tree step's database
-reads, at the slow corner:
+reads, at the slow corner in the func mode:
 
 | Figure | Limit | Tree step | Global route of the report | Release 1.1 (eco_14, extracted) |
 |--------|-------|-----------|----------------------------|---------------------------------|
@@ -111,11 +117,45 @@ reads, at the slow corner:
 | Largest clock slew | 1.0 ns | 0.885 ns | 0.953 ns | 0.844 ns |
 | Gate arrival | 1.5 ns | 0.569 ns | 0.569 ns | 0.550 to 1.235 ns |
 
-rel_13 stopped in its global routing stage: the incremental route after
-the antenna diodes ended with GRT-0183 on one of the clock nets with the
-trunk's rule (run record R14, section 7). Commit 03f0733 takes that rule
-off those nets for the repairs and has not yet run through global routing,
-so no routed or extracted figure of the new clock plan exists, and
+The report on the global route missed in the shift mode at the slow
+corner (1.141 ns of slew, 0.817 ns of skew), where the far groups' long
+nets were detoured (design review, finding R26). rel_13 stopped in its
+global routing stage: the incremental route after the antenna diodes
+ended with GRT-0183 on one of the clock nets with the trunk's rule (run
+record R14, section 7). Commit 03f0733 takes that rule off those nets for
+the repairs; rel_13's build resumed at that stage with it ran through
+(rel_13r). The trial cts_14c2 of commit beff5c2's flow on rel_13's
+placement reads 3.275 ns and 0.333 ns at the tree step, and 3.362 ns,
+0.515 ns and 0.826 ns of slew on a global route in the func mode; its
+report on the global route misses the shift mode's skew at the slow corner
+by 0.010 ns (runs/clock_report_cts14c2_grt.md, run record R14, section 8).
+
+rel_15 is one `make signoff` in a fresh clone of commit beff5c2 at twelve
+threads, started at 08:42 UTC on 2026-12-27. Its global routing ended with
+no overflow and its detailed routing with no violation and a clean antenna
+check. The clock report on its detailed route before make eco, extracted,
+reads at the slow corner:
+
+| Figure | Limit | rel_15, extracted (base route) | cts_14c2, global route |
+|--------|-------|--------------------------------|------------------------|
+| core_clk insertion delay | 3.5 ns | 3.549 ns (miss) | 3.362 ns |
+| core_clk skew | 0.6 ns | 0.672 ns (miss) | 0.515 ns |
+| Largest clock slew | 1.0 ns | 1.253 ns, 35 pins over (miss) | 0.826 ns |
+| Gate arrival | 1.5 ns | 0.550 ns | 0.536 ns |
+
+At the fast corner it passes in both modes, and in the shift mode the
+apb_clk tree now takes scan_clk with the core_clk trees (means of 2.312 ns
+against 2.318 to 2.366 ns at the fast corner). All 35 slow clock pins are
+loads of the SRAM read roots of three macro columns and of the west write
+root, which drive their loads from the hub over up to 2,900 um of routed
+wire; the capture driver of bank 3, at 1.35 ns behind a 1.25 ns ramp, holds
+the latest pin. make eco repairs slew on signal nets only, so these pins
+stay, and rel_15 will not pass the sign-off's electrical check at the slow
+corner. A repeater on each read root (trial cts_14c3) made the tree step
+later on placement parasitics, which do not see that ramp, and was not
+adopted (run record R14, section 9). rel_15 was still in make eco when
+these records were written; its sign-off and own checks were not read.
+
 `make signoff` on main has not been seen to pass since release 1.1. A
 build of the new flow also fails the sign-off's rebuilt check until its
 own views replace release 1.1's in release/, so a release from it needs
@@ -239,16 +279,22 @@ these items are open or limited:
   checks followed by `signoff run --early` on the placed database and the
   floorplan and scan check, the three side by side; the flow past placement
   and the full sign-off run outside it. A dry run on an idle machine took
-  1,342 s, over the aim of 20 minutes (run record R12), and the last run of
-  the continuous integration before the clock rework 1,308 s. No dry run
-  followed the clock rework, which changes the floorplan's gate positions;
-  `signoff run --early` and the floorplan check passed on rel_12's
-  placement, made at twelve threads where the integration uses ten.
-- The clock rework's review (design review, R20 to R25) leaves two items
-  open: the window's write clock path has four stages below its gate and
-  sets the latest pin before balancing, and the functional constraints
-  still give scan_in[7] and the APB inputs 0.4 ns of hold allowance that
-  the scan clock delay has made unneeded.
+  1,342 s, over the aim of 20 minutes (run record R12), the last run of
+  the continuous integration before the clock rework 1,308 s, and the run
+  of the continuous integration after the clock rework (commit 2b9d1ac)
+  1,102 s.
+- The clock rework's review (design review, R20 to R27) leaves the SRAM
+  roots open: on rel_15's extracted routes the read roots of three macro
+  columns and the west write root ramp 1.05 to 1.25 ns at 35 clock pins and
+  set the latest pin (R20, R22). make eco repairs slew on signal nets only.
+  The estimates on placement and on global routes put 0.83 to 0.89 ns on the
+  same pins, so the tree step and the global-route report do not show this
+  miss. The hold allowance of 0.4 ns for scan_in[7] and the APB inputs was
+  derived again on the new scan_clk way (R24) and kept.
+- Each session of the clock report with GLOBAL_ROUTE=1 routes globally on
+  its own, and the sessions of one database differ (cts_14c2: 0.515 ns of
+  skew in the func mode, 0.610 ns in the shift mode at the slow corner), so
+  that report is one sample of the router's result.
 - The global router treats the clock layer range (met3 to met4) as a soft
   limit: where no layer of the range has room, it lowers a clock net to
   met1 or met2, and it assigns the long nets of the trunk and the sink
