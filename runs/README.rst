@@ -185,4 +185,8 @@ multiplexer with the trials cts_14c1 and cts_14c2 on rel_13's placement.
 clock_report_rel13_cts.md and clock_report_rel13_grt.md are rel_13's clock
 reports at the tree step and on a global route of the report's own
 session, and clock_report_cts14c2_cts.md and clock_report_cts14c2_grt.md
-cts_14c2's.
+cts_14c2's. clock_report_rel15_route.md is the clock report on rel_15's
+detailed route before make eco (extracted), and layout_rel15_route.png
+shows that database (its finish stage's 6_final.odb, drawn by
+scripts/layout_dump.tcl and scripts/layout_picture.py; colours as in
+layout_eco14.png).
