@@ -403,4 +403,11 @@ of the ramp it removes; the trial was not adopted, and its routed effect
 is not known. The read roots' routed wires on rel_15 explain part of the
 gap between estimate and extraction: clock_sram_root_read2456_net has
 1,604 um on met3, 811 on met4, 453 on met2 and 71 on met1, where the
-estimate takes every clock wire at met3's resistance.
+estimate takes every clock wire at met3's resistance. In the slow
+corner's SPEF of the clock report (OpenRCX, max RC) that net carries
+0.546 pF and 1,808 ohm of wire, 0.62 ohm for each um routed against the
+platform's 0.157 ohm/um for clock wires on met3; the west column's read
+root 0.372 pF and 2,366 ohm, the west write root 0.597 pF and 989 ohm.
+Calibrating the clock wires' estimate on such extracted nets, so that
+balancing and a repeater's trial see the routed ramp, is the next step
+this record leaves open.
