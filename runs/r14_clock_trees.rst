@@ -408,6 +408,14 @@ corner's SPEF of the clock report (OpenRCX, max RC) that net carries
 0.546 pF and 1,808 ohm of wire, 0.62 ohm for each um routed against the
 platform's 0.157 ohm/um for clock wires on met3; the west column's read
 root 0.372 pF and 2,366 ohm, the west write root 0.597 pF and 989 ohm.
-Calibrating the clock wires' estimate on such extracted nets, so that
-balancing and a repeater's trial see the routed ramp, is the next step
-this record leaves open.
+On rel_15's tree step (its 4_cts.odb) the placement estimate gives
+clock_sram_root_read2456_net 0.514 pF of wire against 0.546 pF extracted,
+and the driver's output ramps 0.859 ns against 0.860 ns; the ramp at the
+far loads is 0.885 ns estimated and 1.253 ns extracted (west column: 0.724
+against 1.219 ns). The capacitance is estimated well, and the resistance
+along the wire is not. A first try with the clock wires estimated at
+0.5 ohm/um and 0.2 fF/um left the capture registers' latest pin at
+3.177 ns on that database (platform's values: 3.174 ns; extracted:
+3.549 ns), so a plain per-um figure does not reproduce the ramp either.
+Making balancing and a repeater's trial see the routed ramp is the next
+step this record leaves open.
