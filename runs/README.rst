@@ -91,10 +91,10 @@ cts_14b    as cts_14w2                   balancing to latest pin   clock tree   
 rel_12     6463df4 (719cace flow)        gates at hub, own trees   global route      -         -          -         -         -    stopped, latest 3.86 ns
 rel_13     6463df4 (24cd9f8 flow)        rule on root nets         global route      -         -          -         12        -    stopped (GRT-0183)
 rel_14     6463df4 (2b9d1ac flow)        rule off for antenna      global route      -         -          -         -         -    stopped for rel_15
-rel_13r    rel_13's tree step (03f0733)  rule off for antenna      route             -         -          -         -         -    see run record R14
+rel_13r    rel_13's tree step (03f0733)  rule off for antenna      detailed route    -         -          -         -         -    stopped by hand
 cts_14c1   rel_13's placement            far groups, scan way      clock tree        -         -          -         -         -    3.385 ns, shift miss
 cts_14c2   as cts_14c1 (beff5c2 flow)    far groups joined         clock tree        -         -          -         -         -    3.362 ns, shift 0.610
-rel_15     6463df4 (beff5c2 flow)        far groups, scan way      sign-off          -         -          -         -         -    see run record R14
+rel_15     6463df4 (beff5c2 flow)        far groups, scan way      route, extracted  -         -          -         0         0    3.549 ns, stopped in eco
 cts_14c3   as cts_14c1 (working flow)    SRAM root repeaters       clock tree        -         -          -         -         -    latest 3.54 ns, not adopted
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 

@@ -333,7 +333,12 @@ it at twelve threads, started at 08:42 UTC; rel_14, a fresh clone of
 rel_13's own build was resumed at its global routing stage with commit
 03f0733's antenna script at four threads (rel_13r): the incremental
 route after 8,191 diodes that had stopped rel_13 with GRT-0183 ran through
-(FLW-0824: the rule taken off 35 nets for the repairs).
+(FLW-0824: the rule taken off 35 nets for the repairs). After its antenna
+rounds clock_free_channel_0_net, 1,700 um long into a clkbuf_2 pad,
+carried 62 diodes and 1.611 ns of slew at that pad, and the window's
+channel leaf driver of the west column 1.208 ns. On rel_15, whose far
+groups hang on gap drivers, no clock net carried more than 6 diodes but
+scan_clk's last net into the apb_clk multiplexer (22).
 
 9 rel_15
 ========
@@ -388,7 +393,11 @@ the 1.25 ns ramp at its input. The global route of cts_14c2 had put
 0.826 ns of slew on the same pin: the estimate on global routes is short
 by about half on these nets. make eco repairs slew on signal nets only, so
 it leaves these 35 pins (FLW-0987: 35 slew violations after its upsizing
-on the first pass).
+on the first pass). rel_15 was stopped by hand at 11:58 UTC in that first
+pass of make eco (its ninth routing round), since it could not end before
+these records landed; it has no sign-off run, views or own checks. rel_13r
+was stopped by hand at 10:59 UTC in its detailed routing stage, after the
+global routing stage had ended, to give rel_15 the processors.
 
 A trial on rel_13's placement, cts_14c3, gave each read root a clkbuf_16
 repeater in the read channel at the top of the gap on the hub's side of

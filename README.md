@@ -153,8 +153,9 @@ the latest pin. make eco repairs slew on signal nets only, so these pins
 stay, and rel_15 will not pass the sign-off's electrical check at the slow
 corner. A repeater on each read root (trial cts_14c3) made the tree step
 later on placement parasitics, which do not see that ramp, and was not
-adopted (run record R14, section 9). rel_15 was still in make eco when
-these records were written; its sign-off and own checks were not read.
+adopted (run record R14, section 9). rel_15 was stopped by hand in the
+first pass of make eco at 11:58 UTC, since it could not end before these
+records landed, so it has no sign-off run, views or own checks.
 
 `make signoff` on main has not been seen to pass since release 1.1. A
 build of the new flow also fails the sign-off's rebuilt check until its
