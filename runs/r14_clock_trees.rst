@@ -336,9 +336,10 @@ route after 8,191 diodes that had stopped rel_13 with GRT-0183 ran through
 (FLW-0824: the rule taken off 35 nets for the repairs). After its antenna
 rounds clock_free_channel_0_net, 1,700 um long into a clkbuf_2 pad,
 carried 62 diodes and 1.611 ns of slew at that pad, and the window's
-channel leaf driver of the west column 1.208 ns. On rel_15, whose far
-groups hang on gap drivers, no clock net carried more than 6 diodes but
-scan_clk's last net into the apb_clk multiplexer (22).
+channel leaf driver of the west column 1.208 ns. After rel_15's global
+routing stage, where the far groups hang on gap drivers, no clock net
+carried more than 6 diodes but scan_clk's last net into the apb_clk
+multiplexer (22).
 
 9 rel_15
 ========
