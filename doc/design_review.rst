@@ -291,9 +291,11 @@ the bolan_rrx specification, and run names to its section 11.1.
        the report on the global route missed in the shift mode at the slow
        corner: 1.141 ns of slew at the window's channel leaf of the west
        column and 0.817 ns of skew. Each session of the report routes
-       globally on its own, and the far window and ungated groups, hung on
+       globally on its own. The far window and ungated groups hung on
        drivers at the hub over 1,700 um of wire through the central gap and
-       the read channel, were detoured in three of the four sessions.
+       the read channel; in the report's sessions the inputs below those
+       nets ramped 0.59 to 1.14 ns, and a separate global route of the same
+       database took clock_free_channel_0_net over 3,322 um of guides.
      - serious
      - The groups of a far column join into one group a branch, driven
        from the foot of the column's gap by a column driver at the hub
