@@ -49,9 +49,16 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has only a typical view, so it carries twice the derate
+# The SRAM has only a typical view, so its delay arcs carry twice the derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# Its setup and hold checks are typical values too. The kit's dfxtp_1 needs
+# 2.4 to 2.5 times its typical setup at ss 100C 1.60 V, and its negative
+# typical hold reaches zero or above at ff -40C 1.95 V, so the macro's setup
+# is taken at 2.5 times the typical (0.258 ns) and its hold at zero.
+set_timing_derate -late  2.50 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.00 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # ============================================================================
 # Scan clock interfaces

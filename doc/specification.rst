@@ -1038,8 +1038,12 @@ side of the gate drives those. A read root for each side of the gate
 passed on a slew of 1.02 ns, and roots that drove the write drivers
 directly 1.24 ns (run record R14). The read path figures rest on the
 typical-only macro model and are estimates. To cover that, the constraints
-derate the macro's cell delays by 10% early and late, twice the derate of the
-standard cells.
+derate the macro's delay arcs by 10% early and late, twice the derate of the
+standard cells, and take its setup check at 2.5 times the typical value
+(0.258 ns) and its hold check at zero at every corner. The setup factor is
+the spread of the kit's dfxtp_1 setup from the typical corner to ss 100C
+1.60 V (2.4 to 2.5), and that cell's negative typical hold reaches zero or
+above at ff -40C 1.95 V.
 
 7.4 Trees and sink groups
 -------------------------

@@ -30,7 +30,7 @@ first build to meet it.
 | Sign-off, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, with --record and with --release | SIGNOFF FAIL (electrical) |
 | Slew and capacitance, sign-off electrical | Liberty and SDC limits | none over at any corner | 35 pins slow, 11 typical, 3 fast; 4 drivers slow, 1 typical |
 | Clock slew at the typical corner, sign-off clocks | 150 ps | 129 ps | 96 ps |
-| Setup and hold slack | at least 0 | +0.255 ns, +0.118 ns | +0.110 ns, +0.030 ns |
+| Setup and hold slack | at least 0 | +0.255 ns, +0.118 ns (estimates: the macro's setup and hold checks at their typical values) | +0.110 ns, +0.030 ns (estimates, likewise) |
 | DRC, LVS, routing, antenna | clean | pass | pass |
 | core_clk insertion delay, slow (clock report) | 3.5 ns | 4.006 ns (open) | 4.949 ns |
 | core_clk skew, slow (clock report) | 0.6 ns | 0.546 ns | 1.139 ns |
@@ -331,7 +331,7 @@ scripts/clock_report.sh on its final database with OpenRCX parasitics
 | DRC, LVS | clean | pass, pass | sign-off drc, lvs |
 | Static IR drop | at most 3% | 0.040% (0.72 mV) | sign-off ir |
 | Power on the workload, typical corner | - | 140.0 mW | sign-off power |
-| Setup and hold slack, both modes, all corners | at least 0 | +0.255 ns, +0.118 ns | sign-off slack |
+| Setup and hold slack, both modes, all corners | at least 0 | +0.255 ns, +0.118 ns, estimates, since the macro's setup and hold checks were their typical values at every corner (the constraints now margin them, specification, section 7.3) | sign-off slack |
 | Slew and capacitance | Liberty and SDC limits | none over at any corner | sign-off electrical |
 | Clock slew at the typical corner, port skew | 150 ps, 0.5 ns (core_clk) and 0.75 ns (apb_clk) | 129 ps; 0.273 ns and 0.179 ns | sign-off clocks |
 | Release views equal to the build | equal | 5 of 5 | sign-off rebuilt |
