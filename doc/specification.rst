@@ -144,7 +144,11 @@ Port 0 (read-write) of each macro is used only for writes, and port 1
 (read-only) only for reads. A slot counter on the ungated branch counts core_clk
 cycles modulo 8 from reset. The writer owns port 0 of bank b in every cycle
 whose slot equals b. An accepted sample waits in the one-entry input register
-for its bank's slot, at most seven cycles, so at 3 Msps the input never stalls.
+for its bank's slot, at most eight cycles, so at 3 Msps the input never stalls.
+It waits eight cycles, a whole turn, when it enters an empty register while the
+window runs no stream, write-back or residual read and its slot is the next
+cycle, because the writer's own request opens the window gate only for the
+edge after next (section 7.1).
 Because consecutive samples fall in consecutive banks, a burst of input can
 pass at one sample per cycle once it is in step with the slots.
 
@@ -672,9 +676,10 @@ Round r of an epoch, counted from 0, starts only if r x B <= 49,152 - B, that
 is, only if it would end by cycle 49,152 after every earlier round had taken
 its whole budget. This rule depends on L alone, so the reference model makes
 the same decision without counting cycles. The sequencer also counts the
-cycles since the epoch start and refuses a round after cycle 49,152 - B, which
-can only happen when a round overruns its budget. A round refused by either
-rule sets FLAGS bit 2.
+cycles since the epoch tick and refuses a round after cycle 49,152 - B, which
+happens when a round overruns its budget or when the epoch's tick was held
+behind the rounds of the previous epoch. A round refused by either rule sets
+FLAGS bit 2.
 
 5.4 Margin over L
 -----------------
@@ -741,7 +746,7 @@ of the workload run at L = 64 are given below.
 ===============  ======  ========  ==============
 Figure            Limit  Measured  Run
 ===============  ======  ========  ==============
-pass_cycles      11,700    10,463  +test=workload
+pass_cycles      10,500    10,463  +test=workload
 epoch_cycles     56,320    48,523  +test=workload
 ===============  ======  ========  ==============
 

@@ -114,9 +114,10 @@ the epoch start.
 A round may start only if it would end by cycle 49,152 after every earlier
 round of the epoch had taken its whole budget. Round r (from 0) therefore
 starts only if r x B <= 49,152 - B, which allows four rounds at L = 64. The
-sequencer also counts the cycles since the epoch start and refuses a round
-that would start after cycle 49,152 - B, which can only happen if a round
-overruns its budget. A round refused by either rule sets FLAGS bit 2.
+sequencer also counts the cycles since the epoch tick and refuses a round
+that would start after cycle 49,152 - B, which happens if a round overruns
+its budget or if the epoch's tick was held behind the rounds of the previous
+epoch. A round refused by either rule sets FLAGS bit 2.
 Because the first rule depends on L alone, the reference model makes the
 same decision without a cycle count.
 
