@@ -205,8 +205,8 @@ The residual reader is given a range by the sequencer and reads it in index
 order through port 1. It makes its first read three cycles after the range is
 given, and the first word can leave seven cycles after it. Words pass through a
 buffer of four and the residual output register, and the reader runs at most
-four words ahead of the output. With res_ready high it sends one word per
-cycle, apart from port conflicts.
+four words beyond the one in the residual output register. With res_ready
+high it sends one word per cycle, apart from port conflicts.
 
 In each cycle the reader may use any bank that the active stream does not use.
 On a conflict it waits one cycle, and from then on the two sequences fall in
@@ -417,7 +417,8 @@ deferred   R above H-256                                               no report
                                                                        next epoch
 accepted   R below H-2303 and a deferred entry within one chip of R    handled with its own estimate, skip entry
                                                                        at R, the deferred entry is used up
-skipped    any other R below the range                                 no report, skip entry at p
+skipped    any other R below the range, or in the first epoch a        no report, skip entry at p
+           t_floor below 0
 =========  ==========================================================  ========================================
 
 A skip entry keeps the correlator off every offset within one chip of it for
@@ -609,6 +610,11 @@ samples divided by the energy of the noise-free burst less the regenerated
 one, for every burst that the case handles. The lowest figures belong to
 bursts at half a chip (16.6 and 16.7 dB) and to the burst at 10 kHz that
 shares its epoch with a second burst 0.6 chip away (15.7 dB).
+
+No figure of this section bounds a single burst handled alone. The estimate
+errors, with and without noise, are statistics of the trials of each row, and
+each depth is that of one burst of a case in one draw of its noise. The model
+gives no depth without noise.
 
 ==============================================
 5 Schedule and throughput

@@ -170,7 +170,8 @@ deferred   R > H-256                                  skip entry at the peak off
                                                       the next epoch, no report
 accepted   R < H-2303 and a deferred entry of the     as owned, and the deferred entry is used up
            previous epoch lies within one chip of R
-skipped    any other R below the range                skip entry at the peak offset, no report
+skipped    any other R below the range, or in the         skip entry at the peak offset, no report
+           first epoch a t_floor below 0
 =========  =========================================  ============================================
 
 Owned and accepted bursts are called handled. A skip entry makes the
