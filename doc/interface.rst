@@ -16,7 +16,9 @@ bolan_rrx has three stream interfaces on core_clk, an APB3 slave on apb_clk and
 the scan ports. Every port name starts with its interface prefix. The ports are
 listed below. The reset value is the value while the reset of the port's own
 domain is asserted. Data outputs have no defined value while their valid or
-ready qualifier is low.
+ready qualifier is low. apb_prdata is the exception. It is 0 in every cycle
+other than the last cycle of a read without error, idle cycles included, and
+in an APB reset from the first apb_clk edge.
 
 ===========  ===  =====  ========  ===========  ==============================================
 Name         Dir  Width  Clock     Reset value  Description
@@ -39,7 +41,7 @@ apb_penable  in       1  apb_clk                APB enable, access phase
 apb_pwrite   in       1  apb_clk                APB direction, 1 for a write
 apb_paddr    in      12  apb_clk                APB byte address
 apb_pwdata   in      32  apb_clk                APB write data
-apb_prdata   out     32  apb_clk   not defined  APB read data
+apb_prdata   out     32  apb_clk   0            APB read data
 apb_pready   out      1  apb_clk   0            APB access ends
 apb_pslverr  out      1  apb_clk   0            APB access ends with an error
 scan_clk     in       1                         scan clock, 25 MHz, shift mode only
@@ -90,9 +92,13 @@ core reset. Consecutive samples go to consecutive banks, so a burst of samples
 can pass at one per cycle once it is in step with the slots.
 
 The first sample accepted after a core reset is sample 0, and each accept takes
-the next index. The channelizer may offer samples at any rate that smp_ready
-allows. The schedule assumes an average of 3 Msps, one sample per 27.5 core_clk
-cycles, and at that rate smp_ready is always high when the next sample comes.
+the next index. While no round runs, the channelizer may offer samples at any
+rate that smp_ready allows. With rounds on, every round must end before any
+sample that it reads is overwritten. Input at 3 Msps (one sample per 27.5
+core_clk cycles) or slower on average from each epoch tick meets this through
+the deadline of the bolan_rrx specification (section 5.3), and faster input
+that breaks it is outside this specification. At 3 Msps smp_ready is always
+high when the next sample comes.
 
 ==============================================
 4 Residual output
@@ -136,7 +142,8 @@ residual port. Reports leave in the order in which they are made. The queue
 holds eight reports, seven in its storage and one in the output register, which
 takes the oldest stored report whenever it is empty or its report is accepted.
 A report that finds eight reports held is dropped, DROP_COUNT is incremented
-and FLAGS bit 0 is set. The block never waits for rpt_ready.
+and FLAGS bit 0 is set. The block never waits for rpt_ready. A report made in
+cycle c is offered on rpt_valid from cycle c+2 when the queue is empty.
 
 5.2 Format
 ----------
@@ -269,7 +276,7 @@ stops rounds after the round in progress, and STATUS bit 0 falls once that
 round has drained.
 
 STATUS bit 0 is high from the cycle after each epoch tick until the rounds of
-the epoch end. Even with CTRL.enable at 0 it is high for a few cycles at each
+the epoch end. Even with CTRL.enable at 0 it is high for two cycles at each
 epoch start, and a signature write that meets them is refused. Bit 1 is high
 while a residual range is waiting or being sent. Bits 7:4 hold the number of
 reports held, 0 to 8, with the output register, and bit 2 is high when that
@@ -288,7 +295,8 @@ data are ignored.
 DROP_COUNT and SKIP_COUNT count up to 0xFFFF and stay there. PASS_CYCLES holds
 d - s for the last detect pass, with its start pulse in cycle s and its done
 pulse in cycle d. EPOCH_CYCLES holds e - s for the last timed epoch, with the
-epoch start in cycle s and the end of its residual read in cycle e. An epoch is
+epoch start in cycle s and the end of its residual read in cycle e, the cycle
+after the last word of its range is taken at the residual port. An epoch is
 timed when no earlier epoch is being timed at its start, so with the
 demodulator always ready every epoch is timed. Both saturate at 0x3FFFF.
 EPOCH_COUNT counts epoch starts since reset, with or without rounds, and wraps.
@@ -317,9 +325,9 @@ subtract write-back and overwrite of one sample              The write-back is d
 stream read and a write-back still in flight                 Cannot happen, because the next phase starts after the last write-back.
 THR_SCALE, THR_FLOOR or ROUND_LIMIT written during an epoch  Takes effect at the next epoch start. A write that lands in the first cycle of an epoch is not seen by that epoch.
 CTRL.enable written from 1 to 0 during an epoch              The round in progress finishes with its report and subtraction, and no further round starts.
-CTRL.enable written from 0 to 1                              Rounds start at the next epoch start.
+CTRL.enable written from 0 to 1                              Rounds start at the next epoch start, or at the next round of an epoch that started with CTRL.enable at 1.
 SIG0 to SIG7 written while STATUS bit 0 is set               Refused with PSLVERR, and nothing changes.
-SIG0 to SIG7 written in the cycle before an epoch starts     Written, and seen by the epoch's first pass.
+SIG0 to SIG7 written while STATUS bit 0 is low               Written, and seen by the next pass, also in an epoch's tick cycle.
 event and a write of 1 to its FLAGS bit, same cycle          The event wins and the bit stays set.
 event and a write to its count, same cycle                   The count reads 1 afterwards.
 report and a full queue                                      The report is dropped and counted, FLAGS bit 0 is set, and the sequencer does not wait.
@@ -340,7 +348,9 @@ effects are in the bolan_rrx specification, section 6.3. The ports behave as bel
 =======================  =========================  ===================  ==========================================================================
 Port                     During a core reset        During an APB reset  After release
 =======================  =========================  ===================  ==========================================================================
-smp_ready                0                          unchanged            high three core_clk cycles after core_rst_n rises
+smp_ready                0                          unchanged            low at the first three rising edges of core_clk after core_rst_n rises
+                                                                         and high from the fourth, or from the fifth where the release falls close
+                                                                         to an edge
 res_valid                0                          unchanged            the stream starts again at the new sample 0 after the first epoch's rounds
 rpt_valid                0                          unchanged            no report is held
 apb_pready, apb_pslverr  accesses end with PSLVERR  0                    see the text
