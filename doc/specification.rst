@@ -144,7 +144,11 @@ Port 0 (read-write) of each macro is used only for writes, and port 1
 (read-only) only for reads. A slot counter on the ungated branch counts core_clk
 cycles modulo 8 from reset. The writer owns port 0 of bank b in every cycle
 whose slot equals b. An accepted sample waits in the one-entry input register
-for its bank's slot, at most seven cycles, so at 3 Msps the input never stalls.
+for its bank's slot, at most eight cycles, so at 3 Msps the input never stalls.
+It waits eight cycles, a whole turn, when it enters an empty register while the
+window runs no stream, write-back or residual read and its slot is the next
+cycle, because the writer's own request opens the window gate only for the
+edge after next (section 7.1).
 Because consecutive samples fall in consecutive banks, a burst of input can
 pass at one sample per cycle once it is in step with the slots.
 
@@ -201,8 +205,8 @@ The residual reader is given a range by the sequencer and reads it in index
 order through port 1. It makes its first read three cycles after the range is
 given, and the first word can leave seven cycles after it. Words pass through a
 buffer of four and the residual output register, and the reader runs at most
-four words ahead of the output. With res_ready high it sends one word per
-cycle, apart from port conflicts.
+four words beyond the one in the residual output register. With res_ready
+high it sends one word per cycle, apart from port conflicts.
 
 In each cycle the reader may use any bank that the active stream does not use.
 On a conflict it waits one cycle, and from then on the two sequences fall in
@@ -413,7 +417,8 @@ deferred   R above H-256                                               no report
                                                                        next epoch
 accepted   R below H-2303 and a deferred entry within one chip of R    handled with its own estimate, skip entry
                                                                        at R, the deferred entry is used up
-skipped    any other R below the range                                 no report, skip entry at p
+skipped    any other R below the range, or in the first epoch a        no report, skip entry at p
+           t_floor below 0
 =========  ==========================================================  ========================================
 
 A skip entry keeps the correlator off every offset within one chip of it for
@@ -606,6 +611,11 @@ one, for every burst that the case handles. The lowest figures belong to
 bursts at half a chip (16.6 and 16.7 dB) and to the burst at 10 kHz that
 shares its epoch with a second burst 0.6 chip away (15.7 dB).
 
+No figure of this section bounds a single burst handled alone. The estimate
+errors, with and without noise, are statistics of the trials of each row, and
+each depth is that of one burst of a case in one draw of its noise. The model
+gives no depth without noise.
+
 ==============================================
 5 Schedule and throughput
 ==============================================
@@ -672,9 +682,10 @@ Round r of an epoch, counted from 0, starts only if r x B <= 49,152 - B, that
 is, only if it would end by cycle 49,152 after every earlier round had taken
 its whole budget. This rule depends on L alone, so the reference model makes
 the same decision without counting cycles. The sequencer also counts the
-cycles since the epoch start and refuses a round after cycle 49,152 - B, which
-can only happen when a round overruns its budget. A round refused by either
-rule sets FLAGS bit 2.
+cycles since the epoch tick and refuses a round after cycle 49,152 - B, which
+happens when a round overruns its budget or when the epoch's tick was held
+behind the rounds of the previous epoch. A round refused by either rule sets
+FLAGS bit 2.
 
 5.4 Margin over L
 -----------------
@@ -741,7 +752,7 @@ of the workload run at L = 64 are given below.
 ===============  ======  ========  ==============
 Figure            Limit  Measured  Run
 ===============  ======  ========  ==============
-pass_cycles      11,700    10,463  +test=workload
+pass_cycles      10,500    10,463  +test=workload
 epoch_cycles     56,320    48,523  +test=workload
 ===============  ======  ========  ==============
 
