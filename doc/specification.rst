@@ -187,12 +187,15 @@ A write-back is dropped, which leaves the word unchanged, in three cases:
 
 1. The sample was not valid when it was read (section 3.5).
 2. The sample became overwritten between its read and its write-back.
-3. The sample lies below H-2307, where H is the head at the last epoch tick.
+3. The sample lies below H-2307, where H is the head of the running epoch.
 
 The third case keeps every sample of the previous epoch's residual final once
-it can be read (section 5.5). It can only affect the first one or two words of
-a burst whose refined time lies just below the epoch's first offset, and those
-words carry the precursor tail of the first chip, below 2.5% of its peak.
+it can be read (section 5.5). The window loads this floor when the sequencer
+starts the epoch, from the head that fixes the epoch's offsets, so a tick held
+behind the previous epoch's rounds (section 4.1) does not move it. The floor
+can only affect the first one or two words of a burst whose refined time lies
+just below the epoch's first offset, and those words carry the precursor tail
+of the first chip, below 2.5% of its peak.
 
 3.4 Residual reader
 -------------------

@@ -153,6 +153,7 @@ module bolan_rrx #(
   // Window status and residual control
   logic [23:0]       head;
   logic              epoch_tick;
+  logic              epoch_start;
   logic              res_start;
   logic [23:0]       res_base;
   logic [11:0]       res_len;
@@ -228,6 +229,7 @@ module bolan_rrx #(
     .sub_done    (sub_done),
     .head        (head),
     .epoch_tick  (epoch_tick),
+    .epoch_start (epoch_start),
     .res_start   (res_start),
     .res_base    (res_base),
     .res_len     (res_len),
@@ -345,6 +347,7 @@ module bolan_rrx #(
     .reg_err         (reg_err),
     .head            (head),
     .epoch_tick      (epoch_tick),
+    .epoch_start     (epoch_start),
     .res_start       (res_start),
     .res_base        (res_base),
     .res_len         (res_len),

@@ -22,6 +22,7 @@ module control #(
   // Window
   input  logic [23:0]      head,
   input  logic             epoch_tick,
+  output logic             epoch_start,
   output logic             res_start,
   output logic [23:0]      res_base,
   output logic [11:0]      res_len,
@@ -112,7 +113,8 @@ module control #(
   logic [17:0] epoch_cycles;
   logic [15:0] epoch_count;
 
-  assign est_peak = peak_t;
+  assign est_peak    = peak_t;
+  assign epoch_start = step_setup;
   assign ctl_clk_req = seq_clk_req | reg_clk_req | count_clk_req;
 
   // ==========================================================================

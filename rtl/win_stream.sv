@@ -20,7 +20,7 @@ module win_stream (
   input  logic             acc,
   input  logic             acc_q,
   input  logic [2:0]       slot,
-  input  logic             epoch_tick,
+  input  logic             epoch_start,
 
   // Subtract data
   input  logic             regen_valid,
@@ -85,9 +85,12 @@ module win_stream (
   // Write-back floor
   // ==========================================================================
 
-  // A subtract never changes a sample below H-2307 (H the head at the last
-  // epoch tick), so the previous epoch's residual is final once it is read.
-  // The number of leading samples to drop is set up while the request waits.
+  // A subtract never changes a sample below H-2307, H the head of the running
+  // epoch, so the previous epoch's residual is final once it is read. The
+  // floor is loaded when the sequencer starts the epoch, not at its tick,
+  // because a tick held behind the previous epoch's rounds would move the
+  // floor under them. The number of leading samples to drop is set up while
+  // the request waits.
   logic [23:0] floor_q;
   logic [23:0] below_q;
   logic [9:0]  drop_start;
@@ -95,8 +98,8 @@ module win_stream (
   always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n)
       floor_q <= 24'hfff6fd;
-    else if (epoch_tick)
-      floor_q <= head - 24'd2307;
+    else if (epoch_start)
+      floor_q <= {head[23:11] - 13'd2, 11'd1789};
   end
 
   always_ff @(posedge clk_root) begin

@@ -34,6 +34,7 @@ module window (
   // Sequencer
   output logic [23:0] head,
   output logic        epoch_tick,
+  input  logic        epoch_start,
   input  logic        res_start,
   input  logic [23:0] res_base,
   input  logic [11:0] res_len,
@@ -114,7 +115,7 @@ module window (
     .acc         (acc),
     .acc_q       (acc_q),
     .slot        (slot),
-    .epoch_tick  (epoch_tick),
+    .epoch_start (epoch_start),
     .regen_valid (regen_valid),
     .regen_ready (regen_ready),
     .sub_open    (sub_open),

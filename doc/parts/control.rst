@@ -318,6 +318,7 @@ reg_rdata         out  32      read data, 0 for a write or an error
 reg_err           out  1       access refused
 head              in   24      window head, bits 23:11 used
 epoch_tick        in   1       epoch start
+epoch_start       out  1       setup cycle of an epoch, loads the window's write-back floor
 res_start         out  1       residual read start, one cycle
 res_base          out  24      first sample of the read
 res_len           out  12      samples in the read

@@ -111,10 +111,13 @@ A write-back is dropped in three cases:
 
 * the sample was not valid when it was read (below position zero),
 * the sample became overwritten between its read and its write-back,
-* the sample lies below H-2307, where H is the head at the last epoch tick.
+* the sample lies below H-2307, where H is the head of the running epoch.
 
-The third case keeps the previous epoch's residual final once it is read. A
-dropped write-back leaves the word unchanged.
+The third case keeps the previous epoch's residual final once it is read. The
+floor is loaded on the root clock in the cycle of epoch_start, the sequencer's
+setup cycle, from head bits 23:11, so a tick that the sequencer holds behind
+the previous epoch's rounds does not move it. A dropped write-back leaves the
+word unchanged.
 
 4.3 Write-back latency
 ----------------------

@@ -94,6 +94,7 @@ module tb_control;
     .reg_err         (reg_err),
     .head            (head),
     .epoch_tick      (epoch_tick),
+    .epoch_start     (),
     .res_start       (res_start),
     .res_base        (res_base),
     .res_len         (res_len),

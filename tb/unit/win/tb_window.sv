@@ -40,6 +40,7 @@ module tb_window;
   logic        sub_done;
   logic [23:0] head;
   logic        epoch_tick;
+  logic        epoch_start = 1'b0;
   logic        res_start = 1'b0;
   logic [23:0] res_base = '0;
   logic [11:0] res_len = '0;
@@ -80,6 +81,7 @@ module tb_window;
     .sub_done    (sub_done),
     .head        (head),
     .epoch_tick  (epoch_tick),
+    .epoch_start (epoch_start),
     .res_start   (res_start),
     .res_base    (res_base),
     .res_len     (res_len),
@@ -102,6 +104,8 @@ module tb_window;
   longint      accept_cycle [DEPTH];
   int          accepted = 0;
   int          ticks = 0;
+  int          starts = 0;
+  int          epoch_floor = -2307;
 
   task automatic fail(input string what);
     errors++;
@@ -189,6 +193,25 @@ module tb_window;
     end else begin
       smp_valid = 1'b0;
       feed_gap  = feed_gap - 1;
+    end
+  end
+
+  // ==========================================================================
+  // Epoch starts
+  // ==========================================================================
+
+  // As the sequencer does, an epoch starts the cycle after its tick, or once
+  // the bench stops holding it as if the previous epoch's rounds still ran.
+  bit          start_hold = 1'b0;
+  bit          start_owed = 1'b0;
+
+  always @(posedge clk_root) begin
+    epoch_start <= (epoch_tick || start_owed) && !start_hold;
+    if (epoch_tick || start_owed)
+      start_owed <= start_hold;
+    if (epoch_start) begin
+      starts      <= starts + 1;
+      epoch_floor <= int'(head / 2048) * 2048 - 2307;
     end
   end
 
@@ -288,11 +311,11 @@ module tb_window;
       sub_done_cycle = cycle;
   end
 
-  // Samples below H-2307 of the last epoch tick keep their value
+  // Samples below H-2307 of the running epoch keep their value
   task automatic subtract_stream(input int base, input int len, input int delay);
     logic [31:0] words [$];
     int          dropped;
-    dropped = ticks * 2048 - 2307 - base;
+    dropped = epoch_floor - base;
     if (dropped < 0)
       dropped = 0;
     for (int i = 0; i < len; i++)
@@ -488,9 +511,22 @@ module tb_window;
     $display("hold-off sent %0d zero words", res_zero);
 
     // Subtract across the floor of the last epoch
-    check(ticks == 3, "three epoch ticks before the floor test");
+    check(ticks == 3 && starts == 3, "three epoch starts before the floor test");
     subtract_stream(3830, 40, 3);
     read_stream(3800, 100);
+
+    // A held start keeps the floor of the running epoch, 3837, after the tick
+    // of head 8192 has come
+    start_hold = 1'b1;
+    feed(1, 8192 + 20 - accepted);
+    check(ticks == 4 && starts == 3, "tick of head 8192 held");
+    subtract_stream(5000, 264, 3);
+    read_stream(4990, 290);
+    start_hold = 1'b0;
+    repeat (2) @(negedge clk_root);
+    check(starts == 4 && epoch_floor == 5885, $sformatf("floor %0d after the held start", epoch_floor));
+    subtract_stream(5850, 100, 2);
+    read_stream(5840, 120);
 
     // Stream over the oldest stored samples
     read_stream(accepted - 4096, 1000);
