@@ -24,7 +24,6 @@ module win_age (
   logic        lag_le;
   logic        lag_lt;
   logic        lag_zero;
-  logic        lag_ones;
   logic        beyond_4096;
   logic        beyond_4095;
 
@@ -43,14 +42,14 @@ module win_age (
   assign lag_le    = lag_small && (lag_q[12:0] <= stored);
   assign lag_lt    = lag_small && (lag_q[12:0] < stored);
   assign lag_zero  = (lag_q == '0);
-  assign lag_ones  = (lag_q == '1);
 
   // Valid when 1 <= age <= stored
   assign valid = acc_q ? lag_lt : (lag_le && !lag_zero);
 
-  // Overwritten when age > 4096
-  assign beyond_4095 = (lag_q[23:12] != '0) && !lag_ones;
-  assign beyond_4096 = !lag_small || (lag_q[12] && (lag_q[11:0] != '0));
+  // Overwritten when 4096 < age < 2^23. A sample at or above the head is not
+  // yet taken, and its age is zero or at least 2^23.
+  assign beyond_4095 = !lag_q[23] && (lag_q[22:12] != '0) && (lag_q[22:0] != '1);
+  assign beyond_4096 = !lag_q[23] && ((lag_q[22:13] != '0) || (lag_q[12] && (lag_q[11:0] != '0)));
   assign overwritten = acc_q ? beyond_4095 : beyond_4096;
 
 endmodule

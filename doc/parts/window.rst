@@ -49,8 +49,10 @@ not tick.
 
 A read of sample n in cycle t uses the head H(t) and the stored count S(t) of
 that cycle. With age = (H(t) - n) mod 2^24, the sample is valid if
-1 <= age <= S(t). A sample is overwritten if age > 4,096, that is from the
-cycle after the accept of sample n+4096. A valid sample is read from the macro.
+1 <= age <= S(t). A sample is overwritten if 4,096 < age < 2^23, that is from
+the cycle after the accept of sample n+4096. A sample at or above the head has
+not been taken, its age is zero or at least 2^23, and it is neither valid nor
+overwritten. A valid sample is read from the macro.
 An invalid sample is never read, and its word is zero. Each reader keeps the
 age of its next sample in a register, so the check needs no subtraction in
 the read cycle.
@@ -59,7 +61,9 @@ The residual reader also registers both decisions one cycle ahead, once for
 an accept in the current cycle and once for none, because the stored count
 and the head move with that accept. The accept is known at the read cycle
 from its own register, which selects the decision, so the rule above holds
-exactly in every cycle and the reader keeps its timing.
+exactly in every cycle and the reader keeps its timing. It tests the overwrite
+as age > 4,096 alone, which is the same rule for its ranges, because they lie
+at least 260 samples below the head.
 
 4 Streams
 =========

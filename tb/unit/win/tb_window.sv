@@ -311,16 +311,21 @@ module tb_window;
       sub_done_cycle = cycle;
   end
 
-  // Samples below H-2307 of the running epoch keep their value
+  // Samples below H-2307 of the running epoch, and samples not yet taken,
+  // keep their value
   task automatic subtract_stream(input int base, input int len, input int delay);
     logic [31:0] words [$];
     int          dropped;
+    int          taken;
     dropped = epoch_floor - base;
     if (dropped < 0)
       dropped = 0;
+    taken = accepted - base;
+    if (taken > len)
+      taken = len;
     for (int i = 0; i < len; i++)
       words.push_back({16'($urandom_range(0, 65535)), 16'($urandom_range(0, 65535))});
-    for (int i = dropped; i < len; i++) begin
+    for (int i = dropped; i < taken; i++) begin
       before_sub[base + i] = shadow[base + i];
       in_sub[base + i]     = 1'b1;
       shadow[base + i]     = subtract(shadow[base + i], words[i]);
@@ -349,7 +354,7 @@ module tb_window;
     regen_data  = '0;
     wait (!strm_busy);
     @(negedge clk_root);
-    check(writebacks == len - dropped, $sformatf("%0d write-backs for %0d samples", writebacks, len - dropped));
+    check(writebacks == taken - dropped, $sformatf("%0d write-backs for %0d samples", writebacks, taken - dropped));
   endtask
 
   // ==========================================================================
@@ -527,6 +532,14 @@ module tb_window;
     check(starts == 4 && epoch_floor == 5885, $sformatf("floor %0d after the held start", epoch_floor));
     subtract_stream(5850, 100, 2);
     read_stream(5840, 120);
+
+    // With the input stopped, a stream and a subtract reach past the head.
+    // Samples not yet taken read as zero, their write-backs are dropped, and
+    // they do not count as overwritten.
+    read_stream(accepted - 30, 100);
+    subtract_stream(accepted - 20, 40, 2);
+    feed(1, 60);
+    read_stream(accepted - 100, 100);
 
     // Stream over the oldest stored samples
     read_stream(accepted - 4096, 1000);
