@@ -118,9 +118,9 @@ by the residual hold-off limit of the bolan_rrx specification (section 5.5), at 
 the residual reader reaches it is sent as the zero word 0x0000_0000, counted in
 SKIP_COUNT and flagged in FLAGS bit 1, so later words keep their position in
 the stream. The zero words of one hold-off form one contiguous run, which ends
-once the demodulator takes words faster than the input. Up to seven epoch
+once the demodulator takes words faster than the input. Up to eight epoch
 ranges can wait behind the one being sent. A demodulator that falls behind by
-more than that, about seven epochs or 4.8 ms, loses the alignment of the stream
+more than that, about eight epochs or 5.5 ms, loses the alignment of the stream
 until a core reset.
 
 ==============================================

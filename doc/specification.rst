@@ -205,7 +205,9 @@ order through port 1. It makes its first read three cycles after the range is
 given, and the first word can leave seven cycles after it. Words pass through a
 buffer of four and the residual output register, and the reader runs at most
 four words ahead of the output. With res_ready high it sends one word per
-cycle, apart from port conflicts.
+cycle, apart from port conflicts. A range given while the reader is still
+reading the one before it continues that read, so its first word follows the
+last word of that range without a gap.
 
 In each cycle the reader may use any bank that the active stream does not use.
 On a conflict it waits one cycle, and from then on the two sequences fall in
@@ -713,11 +715,15 @@ cycles after the epoch start, 2,775 cycles before the deadline.
 The residual range of an epoch is H-2307 to H-260, 2,048 samples. H-2307 is the
 lowest sample that the epoch may change. H-260 is the last sample below
 H-259 = (H+2048) - 2307, the lowest sample that the next epoch may change. When
-the rounds of an epoch end, the residual reader is given that range, and it
-sends it alongside the next epoch's rounds, after any earlier range still being
-sent. After a core reset the stream starts at sample 0, so the first range is
-samples 0 to 1,788. The ranges of successive epochs join without a gap, and the
-stream carries each input sample once, in order.
+the rounds of an epoch end, its range waits for the residual reader, which
+sends the ranges in order alongside the next epoch's rounds. The sequencer
+gives the reader a waiting range while the range before it is still being
+sent, and holds the rest until that range has been sent, so the reader has at
+most two ranges at a time and a waiting range follows without idle cycles.
+A range is sent once the port has taken its last word. After a core reset the
+stream starts at sample 0, so the first range is samples 0 to 1,788. The
+ranges of successive epochs join without a gap, and the stream carries each
+input sample once, in order.
 
 Sample H-2307+i is overwritten about 27.5(1790+i) cycles after the epoch
 starts. A demodulator that takes one word per input sample from the end of the
@@ -730,9 +736,9 @@ longer limit. Each sample that is overwritten before it is read is sent as a
 zero word, counted and flagged (section 3.4), so a short stall damages only the
 samples that it loses.
 
-Up to seven ranges can wait behind the one being sent. A demodulator that falls
-behind by more than that, about seven epochs or 4.8 ms, loses the alignment of
-its stream until a core reset.
+Up to eight ranges can wait behind the one being sent, one of them already
+given to the reader. A demodulator that falls behind by more than that, about
+eight epochs or 5.5 ms, loses the alignment of its stream until a core reset.
 
 5.6 Measured throughput
 -----------------------

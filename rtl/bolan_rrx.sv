@@ -157,7 +157,7 @@ module bolan_rrx #(
   logic              res_start;
   logic [23:0]       res_base;
   logic [11:0]       res_len;
-  logic              res_busy;
+  logic              res_sent;
   logic              res_skip;
 
   // Correlator pass
@@ -233,7 +233,7 @@ module bolan_rrx #(
     .res_start   (res_start),
     .res_base    (res_base),
     .res_len     (res_len),
-    .res_busy    (res_busy),
+    .res_sent    (res_sent),
     .res_skip    (res_skip),
     .clk_req     (win_own_clk_req)
   );
@@ -351,7 +351,7 @@ module bolan_rrx #(
     .res_start       (res_start),
     .res_base        (res_base),
     .res_len         (res_len),
-    .res_busy        (res_busy),
+    .res_sent        (res_sent),
     .res_skip        (res_skip),
     .sig             (sig),
     .thr_scale       (thr_scale),

@@ -26,7 +26,7 @@ module control #(
   output logic             res_start,
   output logic [23:0]      res_base,
   output logic [11:0]      res_len,
-  input  logic             res_busy,
+  input  logic             res_sent,
   input  logic             res_skip,
 
   // Settings shared by the units
@@ -130,7 +130,7 @@ module control #(
     .res_start        (res_start),
     .res_base         (res_base),
     .res_len          (res_len),
-    .res_busy         (res_busy),
+    .res_sent         (res_sent),
     .res_end          (res_end),
     .reader_busy      (reader_busy),
     .pass_start       (pass_start),

@@ -14,7 +14,7 @@ module sequencer #(
   output logic        res_start,
   output logic [23:0] res_base,
   output logic [11:0] res_len,
-  input  logic        res_busy,
+  input  logic        res_sent,
   output logic        res_end,
   output logic        reader_busy,
 
@@ -196,15 +196,25 @@ module sequencer #(
 
   // Reads are counted modulo 8: authorized when an epoch's rounds end,
   // started, and done. Range j covers samples j*2048-259 to j*2048+1788.
+  // The next range is given while the one before it is still being sent,
+  // which makes the reader continue its run without the request latency.
+  // At most two ranges are in the reader, and each ends when the port has
+  // taken its last word.
   logic [2:0]  reads_started;
+  logic [2:0]  reads_open;
   logic        res_pending;
-  logic        res_active;
-  logic        res_seen_busy;
+  logic        res_room;
   logic        res_first;
+  logic        sent_first;
+  logic [10:0] sent_count;
+  logic        sent_last;
   logic [12:0] res_block;
 
   assign res_pending = reads_authorized != reads_started;
-  assign res_end = res_active & res_seen_busy & ~res_busy;
+  assign reads_open  = reads_started - reads_done;
+  assign res_room    = (reads_open[2:1] == 2'b00);
+  assign sent_last   = (sent_count == (sent_first ? 11'd1788 : 11'd2047));
+  assign res_end     = res_sent & sent_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,15 +222,15 @@ module sequencer #(
       reads_started    <= '0;
       reads_done       <= '0;
       res_start        <= 1'b0;
-      res_active       <= 1'b0;
-      res_seen_busy    <= 1'b0;
       res_first        <= 1'b1;
+      sent_first       <= 1'b1;
+      sent_count       <= '0;
       res_block        <= '0;
     end else begin
       if (rounds_end) begin
         reads_authorized <= reads_authorized + 3'd1;
       end
-      res_start <= res_pending & ~res_active & ~res_start;
+      res_start <= res_pending & res_room & ~res_start;
       if (res_start) begin
         reads_started <= reads_started + 3'd1;
         res_first     <= 1'b0;
@@ -228,18 +238,12 @@ module sequencer #(
           res_block <= res_block + 13'd1;
         end
       end
-      if (res_start) begin
-        res_active <= 1'b1;
-      end else if (res_end) begin
-        res_active <= 1'b0;
-      end
-      if (res_end) begin
-        res_seen_busy <= 1'b0;
-      end else if (res_active & res_busy) begin
-        res_seen_busy <= 1'b1;
+      if (res_sent) begin
+        sent_count <= sent_last ? '0 : sent_count + 11'd1;
       end
       if (res_end) begin
         reads_done <= reads_done + 3'd1;
+        sent_first <= 1'b0;
       end
     end
   end
@@ -259,7 +263,7 @@ module sequencer #(
   assign step_commit   = st_commit;
   assign deadline_miss = st_check & may_run & ~in_time;
   assign rounds_busy   = ~st_idle;
-  assign reader_busy   = res_pending | res_start | res_active;
+  assign reader_busy   = res_pending | res_start | (reads_open != 3'd0);
 
   // ==========================================================================
   // Clock requests

@@ -31,7 +31,7 @@ module win_residual (
   output logic             res_valid,
   input  logic             res_ready,
   output logic [31:0]      res_data,
-  output logic             res_busy,
+  output logic             res_sent,
   output logic             res_skip,
   output logic             busy
 );
@@ -366,11 +366,21 @@ module win_residual (
       out_data_q <= fifo_word;
   end
 
+  // Words taken at the port, registered for the sequencer's range count
+  logic sent_q;
+
+  always_ff @(posedge clk_root or negedge rst_n) begin
+    if (!rst_n)
+      sent_q <= 1'b0;
+    else
+      sent_q <= out_valid_q && res_ready;
+  end
+
   assign res_valid = out_valid_q;
   assign res_data  = out_data_q;
+  assign res_sent  = sent_q;
   assign res_skip  = skip_q;
   assign busy      = pend1_q || pend2_q || active_q || (reserved_q != 3'd0);
-  assign res_busy  = busy || out_valid_q;
 
   // ==========================================================================
   // Checks

@@ -38,7 +38,7 @@ module window (
   input  logic        res_start,
   input  logic [23:0] res_base,
   input  logic [11:0] res_len,
-  output logic        res_busy,
+  output logic        res_sent,
   output logic        res_skip,
   output logic        clk_req
 );
@@ -197,7 +197,7 @@ module window (
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
-    .res_busy      (res_busy),
+    .res_sent      (res_sent),
     .res_skip      (res_skip),
     .busy          (residual_busy)
   );

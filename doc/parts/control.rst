@@ -140,14 +140,16 @@ by cycle 35,100 and the rounds end by cycle 46,800 at the full budget.
 ------------------
 
 When the rounds of an epoch end, the sequencer authorizes the residual read of
-that epoch, samples H-2307 to H-260. It issues res_start when no read is
-active. The first read after reset starts at sample 0 and has 1,789 samples,
-and every later read has 2,048 samples and starts where the previous one
-ended, so read j covers samples j x 2048 - 259 to j x 2048 + 1788. A read
-counts as done in the first cycle in which res_busy is low after it was seen
-high. Up to seven authorized reads may wait behind an active one. A
-demodulator that falls behind by more than that loses the alignment of its
-stream until a core reset.
+that epoch, samples H-2307 to H-260. It issues res_start while at most one
+earlier read is unfinished, so a waiting read continues the reader's run
+without the request latency. The first read after reset starts at sample 0
+and has 1,789 samples, and every later read has 2,048 samples and starts where
+the previous one ended, so read j covers samples j x 2048 - 259 to
+j x 2048 + 1788. The sequencer counts the res_sent pulses of the oldest
+unfinished read, and the read counts as done in the cycle of its last one.
+Up to eight authorized reads may wait behind the one being sent, one of them
+already issued. A demodulator that falls behind by more than that loses the
+alignment of its stream until a core reset.
 
 3. Ownership and carry
 ======================
@@ -322,7 +324,7 @@ epoch_start       out  1       setup cycle of an epoch, loads the window's write
 res_start         out  1       residual read start, one cycle
 res_base          out  24      first sample of the read
 res_len           out  12      samples in the read
-res_busy          in   1       residual reader busy
+res_sent          in   1       a residual word taken at the port, one cycle later
 res_skip          in   1       one overwritten sample sent as zero
 sig               out  256     signature, chip c in bit c
 thr_scale         out  16      THR_SCALE of the epoch

@@ -162,8 +162,8 @@ was read before its sample became overwritten keeps its data. The zero words of
 one hold-off are therefore one contiguous run, and the stream carries one word
 per sample.
 
-res_busy is high from the cycle after res_start until the last word has been
-taken at the residual port.
+res_sent is high for one cycle after each word taken at the residual port, so
+the sequencer can count the words of each range.
 
 6 Requests that meet
 ====================

@@ -49,7 +49,7 @@ module tb_control;
   logic              res_start;
   logic [23:0]       res_base;
   logic [11:0]       res_len;
-  logic              res_busy;
+  logic              res_sent;
   logic              res_skip = 1'b0;
   logic [255:0]      sig;
   logic [15:0]       thr_scale;
@@ -98,7 +98,7 @@ module tb_control;
     .res_start       (res_start),
     .res_base        (res_base),
     .res_len         (res_len),
-    .res_busy        (res_busy),
+    .res_sent        (res_sent),
     .res_skip        (res_skip),
     .sig             (sig),
     .thr_scale       (thr_scale),
@@ -247,30 +247,52 @@ module tb_control;
     end
   end
 
-  // Residual reader: busy for res_hold cycles after each start
-  int          res_hold = 100;
-  int          res_count;
+  // Residual reader: the words of a range leave one per cycle, the first
+  // RES_DELAY cycles after it reaches an idle reader. A range given while
+  // words are left continues the run.
+  localparam int RES_DELAY = 7;
+
+  int          words_left = 0;
+  int          res_delay = 0;
   int          reads = 0;
+  int          dry_waits = 0;
+  int          continued = 0;
   logic [23:0] read_base [16];
   logic [11:0] read_len  [16];
 
-  assign win_own_req = res_busy;
+  assign win_own_req = (words_left != 0);
 
-  always_ff @(posedge win_clk or negedge rst_n) begin
+  always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n) begin
-      res_busy  <= 1'b0;
-      res_count <= 0;
-    end else if (res_start) begin
-      res_busy  <= 1'b1;
-      res_count <= 0;
-      read_base[reads] <= res_base;
-      read_len[reads] <= res_len;
-      reads <= reads + 1;
-    end else if (res_busy) begin
-      res_count <= res_count + 1;
-      if (res_count == res_hold) begin
-        res_busy <= 1'b0;
+      res_sent   <= 1'b0;
+      words_left <= 0;
+      res_delay  <= 0;
+    end else begin
+      int left;
+      left = words_left;
+      res_sent <= 1'b0;
+      if (res_delay > 0) begin
+        res_delay <= res_delay - 1;
+      end else if (left != 0) begin
+        res_sent <= 1'b1;
+        left = left - 1;
+        if (left == 0 && dut.u_seq.res_pending) begin
+          dry_waits <= dry_waits + 1;
+        end
       end
+      if (res_start) begin
+        if (left != 0) begin
+          continued <= continued + 1;
+        end
+        read_base[reads] <= res_base;
+        read_len[reads] <= res_len;
+        reads <= reads + 1;
+        if (left == 0) begin
+          res_delay <= RES_DELAY - 1;
+        end
+        left = left + int'(res_len);
+      end
+      words_left <= left;
     end
   end
 
@@ -526,7 +548,18 @@ module tb_control;
     check("epoch 3 skip list", 64'(skip_seen_valid[8]), 64'h7);
 
     // ------------------------------------------------------------------------
-    // Disabled epoch: no rounds, residual still read
+    // The ranges of epochs 2 and 3 came while the reader was busy and
+    // continued its run, and no range waited while it ran dry
+    // ------------------------------------------------------------------------
+    wait (reads == 3 && words_left == 0);
+    repeat (20) @(posedge clk_root);
+    check("ranges waiting when the reader ran dry", 64'(dry_waits), 64'd0);
+    check("ranges that continued a run", 64'(continued), 64'd2);
+    read_reg(STATUS, 32'h0, 1'b0);
+
+    // ------------------------------------------------------------------------
+    // Disabled epoch: no rounds, residual still read, and timed from its
+    // start to its last word, which is 2,048 words and the reader's delay
     // ------------------------------------------------------------------------
     write_reg(CTRL, 32'h0, 1'b0);
     repeat (200) @(posedge clk_root);
@@ -535,8 +568,12 @@ module tb_control;
     check("disabled epoch passes", 64'(passes), 64'd9);
     check("disabled epoch residual reads", 64'(reads), 64'd4);
     check("disabled epoch residual base", 64'(read_base[3]), 64'd8192 - 2307);
+    read_reg(STATUS, 32'h2, 1'b0);
+    wait (words_left == 0);
+    repeat (20) @(posedge clk_root);
+    read_reg(STATUS, 32'h0, 1'b0);
     read_reg(EPOCH_COUNT, 32'h4, 1'b0);
-    read_reg(EPOCH_CYCLES, 32'd106, 1'b0);
+    read_reg(EPOCH_CYCLES, 32'd2059, 1'b0);
 
     // ------------------------------------------------------------------------
     // Report queue full: eight wait, counting the output register, and the
@@ -555,7 +592,8 @@ module tb_control;
     for (int k = 0; k < 8; k++) begin
       want_reports[expected++] = report_word(9 + k, k % 4);
     end
-    repeat (200) @(posedge clk_root);
+    wait (reads == 7 && words_left == 0);
+    repeat (20) @(posedge clk_root);
     read_reg(STATUS, 32'h84, 1'b0);
     read_reg(DROP_COUNT, 32'h4, 1'b0);
     read_reg(FLAGS, 32'h1, 1'b0);

@@ -44,6 +44,7 @@ module tb_window;
   logic        res_start = 1'b0;
   logic [23:0] res_base = '0;
   logic [11:0] res_len = '0;
+  logic        res_sent;
   logic        res_busy;
   logic        res_skip;
 
@@ -85,7 +86,7 @@ module tb_window;
     .res_start   (res_start),
     .res_base    (res_base),
     .res_len     (res_len),
-    .res_busy    (res_busy),
+    .res_sent    (res_sent),
     .res_skip    (res_skip),
     .clk_req     (clk_req)
   );
@@ -368,7 +369,13 @@ module tb_window;
   int          res_zero = 0;
   int          res_skips = 0;
   int          res_runs = 0;
+  int          res_sents = 0;
+  longint      res_last_cycle = 0;
+  int          res_mark = -1;
+  longint      res_mark_cycle = 0;
   bit          res_in_run = 1'b0;
+
+  assign res_busy = dut.u_residual.busy || res_valid;
 
   always @(negedge clk_root) begin
     case (res_mode)
@@ -381,6 +388,8 @@ module tb_window;
   always @(posedge clk_root) begin
     if (res_skip)
       res_skips++;
+    if (res_sent)
+      res_sents++;
     if (res_valid && res_ready) begin
       if (res_data == 32'h0 && shadow[res_index] != 32'h0) begin
         res_zero++;
@@ -394,8 +403,11 @@ module tb_window;
         check(res_data == shadow[res_index] || (in_sub[res_index] && res_data == before_sub[res_index]),
               $sformatf("residual sample %0d is %h, expected %h", res_index, res_data, shadow[res_index]));
       end
+      if (res_index == res_mark)
+        res_mark_cycle = cycle;
       res_index++;
       res_words++;
+      res_last_cycle = cycle;
     end
   end
 
@@ -515,6 +527,18 @@ module tb_window;
     check(res_runs == 1, $sformatf("zero words in %0d runs", res_runs));
     $display("hold-off sent %0d zero words", res_zero);
 
+    // A range given while the one before it is still being sent continues
+    // the run, so with res_ready high its first word follows at once
+    res_mark = 4300;
+    residual(4300, 300);
+    repeat (150) @(negedge clk_root);
+    residual(4600, 200);
+    wait (!res_busy);
+    @(negedge clk_root);
+    check(res_words == 4800, $sformatf("%0d residual words of 4800", res_words));
+    check(res_last_cycle - res_mark_cycle == 499,
+          $sformatf("500 words of two ranges took %0d cycles", res_last_cycle - res_mark_cycle + 1));
+
     // Subtract across the floor of the last epoch
     check(ticks == 3 && starts == 3, "three epoch starts before the floor test");
     subtract_stream(3830, 40, 3);
@@ -546,6 +570,7 @@ module tb_window;
     check(ticks == accepted / 2048, $sformatf("%0d epoch ticks for %0d samples", ticks, accepted));
 
     repeat (20) @(negedge clk_root);
+    check(res_sents == res_words, $sformatf("%0d res_sent pulses for %0d words", res_sents, res_words));
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0)
       $display("BENCH PASS");
