@@ -854,7 +854,12 @@ minimum length, 16 core_clk periods                                             
 
 Everything else in the core domain clears asynchronously and needs no clock
 edge. The valid bits of every pipeline and the enable flops of the regional
-gates are reset directly, and each gate closes within half a cycle. The
+gates are reset directly, and each gate closes within half a cycle, so the
+regional clocks and the macro clock pins stop for the rest of the reset.
+Because no clock edge reaches the gated registers during a reset, a
+simulation must give them a falling edge of the synchronized reset. It holds
+core_rst_n high for at least two core_clk cycles before it first asserts it,
+rather than starting with the reset already asserted at time zero. The
 reset must also last one apb_clk period to be seen by the bridge at all. The
 minimum of 16 core_clk periods leaves a margin of 118 ns, more than four
 apb_clk periods.

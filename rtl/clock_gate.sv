@@ -13,13 +13,10 @@ module clock_gate (
 
   logic en_q;
 
-  // Enable one cycle ahead
-  // The gate is held open during reset, so every flop behind it sees clock
-  // edges while its reset is asserted and no register relies on the reset
-  // edge alone.
+  // Enable one cycle ahead, closed in reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      en_q <= 1'b1;
+      en_q <= 1'b0;
     else
       en_q <= en_next;
   end

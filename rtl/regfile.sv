@@ -185,9 +185,8 @@ module regfile #(
   // ==========================================================================
 
   // Fields with a nonzero reset value are held XOR that value, so every flop
-  // here resets to zero. A two-state simulation that starts with the reset
-  // already low then still begins in the reset state, although no reset edge
-  // reaches flops behind the closed gate.
+  // here resets to zero. The control gate is closed during a core reset, and
+  // these flops take their reset values from the asynchronous reset alone.
   localparam logic [2:0]  LIMIT_RESET = 3'd4;
   localparam logic [15:0] SCALE_RESET = 16'h0040;
 

@@ -11,12 +11,14 @@ module tb_control;
   // Clocks and gates
   // ==========================================================================
 
-  // The reset is low from the start, so no reset edge reaches the flops
-  // behind the closed gates and they begin at the simulator's zero.
+  // The gates are closed in reset, so the flops behind them reset only on
+  // the falling edge of rst_n, which therefore comes after time zero.
   logic clk_root = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #6.06 clk_root = ~clk_root;
+
+  initial #1 rst_n = 1'b0;
 
   logic corr_clk_req;
   logic win_clk_req;

@@ -16,7 +16,7 @@ module tb_window;
   // ==========================================================================
 
   logic        clk_root = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        win_clk;
   logic        clk_req;
   logic        other_req = 1'b0;
@@ -386,9 +386,9 @@ module tb_window;
   end
 
   always @(posedge clk_root) begin
-    if (res_skip)
+    if (res_skip && rst_n)
       res_skips++;
-    if (res_sent)
+    if (res_sent && rst_n)
       res_sents++;
     if (res_valid && res_ready) begin
       if (res_data == 32'h0 && shadow[res_index] != 32'h0) begin
@@ -451,7 +451,8 @@ module tb_window;
     longint edges_before;
     longint cycles_before;
 
-    // Reset
+    // Reset, with a falling edge for the flops behind the closed gate
+    #1 rst_n = 1'b0;
     repeat (16) @(negedge clk_root);
     check(!smp_ready && !res_valid && !strm_valid, "ports quiet in reset");
     rst_n = 1'b1;
