@@ -191,12 +191,15 @@ A write-back is dropped, which leaves the word unchanged, in three cases:
 
 1. The sample was not valid when it was read (section 3.5).
 2. The sample became overwritten between its read and its write-back.
-3. The sample lies below H-2307, where H is the head at the last epoch tick.
+3. The sample lies below H-2307, where H is the head of the running epoch.
 
 The third case keeps every sample of the previous epoch's residual final once
-it can be read (section 5.5). It can only affect the first one or two words of
-a burst whose refined time lies just below the epoch's first offset, and those
-words carry the precursor tail of the first chip, below 2.5% of its peak.
+it can be read (section 5.5). The window loads this floor when the sequencer
+starts the epoch, from the head that fixes the epoch's offsets, so a tick held
+behind the previous epoch's rounds (section 4.1) does not move it. The floor
+can only affect the first one or two words of a burst whose refined time lies
+just below the epoch's first offset, and those words carry the precursor tail
+of the first chip, below 2.5% of its peak.
 
 3.4 Residual reader
 -------------------
@@ -206,7 +209,9 @@ order through port 1. It makes its first read three cycles after the range is
 given, and the first word can leave seven cycles after it. Words pass through a
 buffer of four and the residual output register, and the reader runs at most
 four words beyond the one in the residual output register. With res_ready
-high it sends one word per cycle, apart from port conflicts.
+high it sends one word per cycle, apart from port conflicts. A range given
+while the reader is still reading the one before it continues that read, so
+its first word follows the last word of that range without a gap.
 
 In each cycle the reader may use any bank that the active stream does not use.
 On a conflict it waits one cycle, and from then on the two sequences fall in
@@ -235,8 +240,10 @@ and no write-back lands there.
 
 Sample n counts as overwritten from the cycle after the accept of sample
 n+4096, when that sample enters the input register, which is when
-(H - n) mod 2^24 exceeds 4,096. This is up to seven cycles before the writer
-actually replaces the word. The design excludes the four hazards below, and the
+(H - n) mod 2^24 exceeds 4,096 and is below 2^23. This is up to seven cycles
+before the writer actually replaces the word. A sample at or above the head
+has not been taken yet and does not count as overwritten. It is not valid
+(section 3.5), so a stream delivers it as zero and drops its write-back. The design excludes the four hazards below, and the
 testbench has an assertion for each of them (section 11.2).
 
 1. A read and a write never meet on one address of one bank in the same cycle.
@@ -719,11 +726,15 @@ cycles after the epoch start, 2,775 cycles before the deadline.
 The residual range of an epoch is H-2307 to H-260, 2,048 samples. H-2307 is the
 lowest sample that the epoch may change. H-260 is the last sample below
 H-259 = (H+2048) - 2307, the lowest sample that the next epoch may change. When
-the rounds of an epoch end, the residual reader is given that range, and it
-sends it alongside the next epoch's rounds, after any earlier range still being
-sent. After a core reset the stream starts at sample 0, so the first range is
-samples 0 to 1,788. The ranges of successive epochs join without a gap, and the
-stream carries each input sample once, in order.
+the rounds of an epoch end, its range waits for the residual reader, which
+sends the ranges in order alongside the next epoch's rounds. The sequencer
+gives the reader a waiting range while the range before it is still being
+sent, and holds the rest until that range has been sent, so the reader has at
+most two ranges at a time and a waiting range follows without idle cycles.
+A range is sent once the port has taken its last word. After a core reset the
+stream starts at sample 0, so the first range is samples 0 to 1,788. The
+ranges of successive epochs join without a gap, and the stream carries each
+input sample once, in order.
 
 Sample H-2307+i is overwritten about 27.5(1790+i) cycles after the epoch
 starts. A demodulator that takes one word per input sample from the end of the
@@ -736,9 +747,9 @@ longer limit. Each sample that is overwritten before it is read is sent as a
 zero word, counted and flagged (section 3.4), so a short stall damages only the
 samples that it loses.
 
-Up to seven ranges can wait behind the one being sent. A demodulator that falls
-behind by more than that, about seven epochs or 4.8 ms, loses the alignment of
-its stream until a core reset.
+Up to eight ranges can wait behind the one being sent, one of them already
+given to the reader. A demodulator that falls behind by more than that, about
+eight epochs or 5.5 ms, loses the alignment of its stream until a core reset.
 
 5.6 Measured throughput
 -----------------------
@@ -854,7 +865,12 @@ minimum length, 16 core_clk periods                                             
 
 Everything else in the core domain clears asynchronously and needs no clock
 edge. The valid bits of every pipeline and the enable flops of the regional
-gates are reset directly, and each gate closes within half a cycle. The
+gates are reset directly, and each gate closes within half a cycle, so the
+regional clocks and the macro clock pins stop for the rest of the reset.
+Because no clock edge reaches the gated registers during a reset, a
+simulation must give them a falling edge of the synchronized reset. It holds
+core_rst_n high for at least two core_clk cycles before it first asserts it,
+rather than starting with the reset already asserted at time zero. The
 reset must also last one apb_clk period to be seen by the bridge at all. The
 minimum of 16 core_clk periods leaves a margin of 118 ns, more than four
 apb_clk periods.

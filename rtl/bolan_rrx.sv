@@ -153,10 +153,11 @@ module bolan_rrx #(
   // Window status and residual control
   logic [23:0]       head;
   logic              epoch_tick;
+  logic              epoch_start;
   logic              res_start;
   logic [23:0]       res_base;
   logic [11:0]       res_len;
-  logic              res_busy;
+  logic              res_sent;
   logic              res_skip;
 
   // Correlator pass
@@ -228,10 +229,11 @@ module bolan_rrx #(
     .sub_done    (sub_done),
     .head        (head),
     .epoch_tick  (epoch_tick),
+    .epoch_start (epoch_start),
     .res_start   (res_start),
     .res_base    (res_base),
     .res_len     (res_len),
-    .res_busy    (res_busy),
+    .res_sent    (res_sent),
     .res_skip    (res_skip),
     .clk_req     (win_own_clk_req)
   );
@@ -345,10 +347,11 @@ module bolan_rrx #(
     .reg_err         (reg_err),
     .head            (head),
     .epoch_tick      (epoch_tick),
+    .epoch_start     (epoch_start),
     .res_start       (res_start),
     .res_base        (res_base),
     .res_len         (res_len),
-    .res_busy        (res_busy),
+    .res_sent        (res_sent),
     .res_skip        (res_skip),
     .sig             (sig),
     .thr_scale       (thr_scale),

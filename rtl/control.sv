@@ -22,10 +22,11 @@ module control #(
   // Window
   input  logic [23:0]      head,
   input  logic             epoch_tick,
+  output logic             epoch_start,
   output logic             res_start,
   output logic [23:0]      res_base,
   output logic [11:0]      res_len,
-  input  logic             res_busy,
+  input  logic             res_sent,
   input  logic             res_skip,
 
   // Settings shared by the units
@@ -112,7 +113,8 @@ module control #(
   logic [17:0] epoch_cycles;
   logic [15:0] epoch_count;
 
-  assign est_peak = peak_t;
+  assign est_peak    = peak_t;
+  assign epoch_start = step_setup;
   assign ctl_clk_req = seq_clk_req | reg_clk_req | count_clk_req;
 
   // ==========================================================================
@@ -128,7 +130,7 @@ module control #(
     .res_start        (res_start),
     .res_base         (res_base),
     .res_len          (res_len),
-    .res_busy         (res_busy),
+    .res_sent         (res_sent),
     .res_end          (res_end),
     .reader_busy      (reader_busy),
     .pass_start       (pass_start),

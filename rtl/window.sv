@@ -34,10 +34,11 @@ module window (
   // Sequencer
   output logic [23:0] head,
   output logic        epoch_tick,
+  input  logic        epoch_start,
   input  logic        res_start,
   input  logic [23:0] res_base,
   input  logic [11:0] res_len,
-  output logic        res_busy,
+  output logic        res_sent,
   output logic        res_skip,
   output logic        clk_req
 );
@@ -114,7 +115,7 @@ module window (
     .acc         (acc),
     .acc_q       (acc_q),
     .slot        (slot),
-    .epoch_tick  (epoch_tick),
+    .epoch_start (epoch_start),
     .regen_valid (regen_valid),
     .regen_ready (regen_ready),
     .sub_open    (sub_open),
@@ -196,7 +197,7 @@ module window (
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
-    .res_busy      (res_busy),
+    .res_sent      (res_sent),
     .res_skip      (res_skip),
     .busy          (residual_busy)
   );

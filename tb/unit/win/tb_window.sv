@@ -16,7 +16,7 @@ module tb_window;
   // ==========================================================================
 
   logic        clk_root = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        win_clk;
   logic        clk_req;
   logic        other_req = 1'b0;
@@ -40,9 +40,11 @@ module tb_window;
   logic        sub_done;
   logic [23:0] head;
   logic        epoch_tick;
+  logic        epoch_start = 1'b0;
   logic        res_start = 1'b0;
   logic [23:0] res_base = '0;
   logic [11:0] res_len = '0;
+  logic        res_sent;
   logic        res_busy;
   logic        res_skip;
 
@@ -80,10 +82,11 @@ module tb_window;
     .sub_done    (sub_done),
     .head        (head),
     .epoch_tick  (epoch_tick),
+    .epoch_start (epoch_start),
     .res_start   (res_start),
     .res_base    (res_base),
     .res_len     (res_len),
-    .res_busy    (res_busy),
+    .res_sent    (res_sent),
     .res_skip    (res_skip),
     .clk_req     (clk_req)
   );
@@ -102,6 +105,8 @@ module tb_window;
   longint      accept_cycle [DEPTH];
   int          accepted = 0;
   int          ticks = 0;
+  int          starts = 0;
+  int          epoch_floor = -2307;
 
   task automatic fail(input string what);
     errors++;
@@ -189,6 +194,25 @@ module tb_window;
     end else begin
       smp_valid = 1'b0;
       feed_gap  = feed_gap - 1;
+    end
+  end
+
+  // ==========================================================================
+  // Epoch starts
+  // ==========================================================================
+
+  // As the sequencer does, an epoch starts the cycle after its tick, or once
+  // the bench stops holding it as if the previous epoch's rounds still ran.
+  bit          start_hold = 1'b0;
+  bit          start_owed = 1'b0;
+
+  always @(posedge clk_root) begin
+    epoch_start <= (epoch_tick || start_owed) && !start_hold;
+    if (epoch_tick || start_owed)
+      start_owed <= start_hold;
+    if (epoch_start) begin
+      starts      <= starts + 1;
+      epoch_floor <= int'(head / 2048) * 2048 - 2307;
     end
   end
 
@@ -288,16 +312,21 @@ module tb_window;
       sub_done_cycle = cycle;
   end
 
-  // Samples below H-2307 of the last epoch tick keep their value
+  // Samples below H-2307 of the running epoch, and samples not yet taken,
+  // keep their value
   task automatic subtract_stream(input int base, input int len, input int delay);
     logic [31:0] words [$];
     int          dropped;
-    dropped = ticks * 2048 - 2307 - base;
+    int          taken;
+    dropped = epoch_floor - base;
     if (dropped < 0)
       dropped = 0;
+    taken = accepted - base;
+    if (taken > len)
+      taken = len;
     for (int i = 0; i < len; i++)
       words.push_back({16'($urandom_range(0, 65535)), 16'($urandom_range(0, 65535))});
-    for (int i = dropped; i < len; i++) begin
+    for (int i = dropped; i < taken; i++) begin
       before_sub[base + i] = shadow[base + i];
       in_sub[base + i]     = 1'b1;
       shadow[base + i]     = subtract(shadow[base + i], words[i]);
@@ -326,7 +355,7 @@ module tb_window;
     regen_data  = '0;
     wait (!strm_busy);
     @(negedge clk_root);
-    check(writebacks == len - dropped, $sformatf("%0d write-backs for %0d samples", writebacks, len - dropped));
+    check(writebacks == taken - dropped, $sformatf("%0d write-backs for %0d samples", writebacks, taken - dropped));
   endtask
 
   // ==========================================================================
@@ -340,7 +369,13 @@ module tb_window;
   int          res_zero = 0;
   int          res_skips = 0;
   int          res_runs = 0;
+  int          res_sents = 0;
+  longint      res_last_cycle = 0;
+  int          res_mark = -1;
+  longint      res_mark_cycle = 0;
   bit          res_in_run = 1'b0;
+
+  assign res_busy = dut.u_residual.busy || res_valid;
 
   always @(negedge clk_root) begin
     case (res_mode)
@@ -351,8 +386,10 @@ module tb_window;
   end
 
   always @(posedge clk_root) begin
-    if (res_skip)
+    if (res_skip && rst_n)
       res_skips++;
+    if (res_sent && rst_n)
+      res_sents++;
     if (res_valid && res_ready) begin
       if (res_data == 32'h0 && shadow[res_index] != 32'h0) begin
         res_zero++;
@@ -366,8 +403,11 @@ module tb_window;
         check(res_data == shadow[res_index] || (in_sub[res_index] && res_data == before_sub[res_index]),
               $sformatf("residual sample %0d is %h, expected %h", res_index, res_data, shadow[res_index]));
       end
+      if (res_index == res_mark)
+        res_mark_cycle = cycle;
       res_index++;
       res_words++;
+      res_last_cycle = cycle;
     end
   end
 
@@ -411,7 +451,8 @@ module tb_window;
     longint edges_before;
     longint cycles_before;
 
-    // Reset
+    // Reset, with a falling edge for the flops behind the closed gate
+    #1 rst_n = 1'b0;
     repeat (16) @(negedge clk_root);
     check(!smp_ready && !res_valid && !strm_valid, "ports quiet in reset");
     rst_n = 1'b1;
@@ -487,16 +528,50 @@ module tb_window;
     check(res_runs == 1, $sformatf("zero words in %0d runs", res_runs));
     $display("hold-off sent %0d zero words", res_zero);
 
+    // A range given while the one before it is still being sent continues
+    // the run, so with res_ready high its first word follows at once
+    res_mark = 4300;
+    residual(4300, 300);
+    repeat (150) @(negedge clk_root);
+    residual(4600, 200);
+    wait (!res_busy);
+    @(negedge clk_root);
+    check(res_words == 4800, $sformatf("%0d residual words of 4800", res_words));
+    check(res_last_cycle - res_mark_cycle == 499,
+          $sformatf("500 words of two ranges took %0d cycles", res_last_cycle - res_mark_cycle + 1));
+
     // Subtract across the floor of the last epoch
-    check(ticks == 3, "three epoch ticks before the floor test");
+    check(ticks == 3 && starts == 3, "three epoch starts before the floor test");
     subtract_stream(3830, 40, 3);
     read_stream(3800, 100);
+
+    // A held start keeps the floor of the running epoch, 3837, after the tick
+    // of head 8192 has come
+    start_hold = 1'b1;
+    feed(1, 8192 + 20 - accepted);
+    check(ticks == 4 && starts == 3, "tick of head 8192 held");
+    subtract_stream(5000, 264, 3);
+    read_stream(4990, 290);
+    start_hold = 1'b0;
+    repeat (2) @(negedge clk_root);
+    check(starts == 4 && epoch_floor == 5885, $sformatf("floor %0d after the held start", epoch_floor));
+    subtract_stream(5850, 100, 2);
+    read_stream(5840, 120);
+
+    // With the input stopped, a stream and a subtract reach past the head.
+    // Samples not yet taken read as zero, their write-backs are dropped, and
+    // they do not count as overwritten.
+    read_stream(accepted - 30, 100);
+    subtract_stream(accepted - 20, 40, 2);
+    feed(1, 60);
+    read_stream(accepted - 100, 100);
 
     // Stream over the oldest stored samples
     read_stream(accepted - 4096, 1000);
     check(ticks == accepted / 2048, $sformatf("%0d epoch ticks for %0d samples", ticks, accepted));
 
     repeat (20) @(negedge clk_root);
+    check(res_sents == res_words, $sformatf("%0d res_sent pulses for %0d words", res_sents, res_words));
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0)
       $display("BENCH PASS");
