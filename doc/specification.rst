@@ -240,11 +240,12 @@ and no write-back lands there.
 
 Sample n counts as overwritten from the cycle after the accept of sample
 n+4096, when that sample enters the input register, which is when
-(H - n) mod 2^24 exceeds 4,096 and is below 2^23. This is up to seven cycles
-before the writer actually replaces the word. A sample at or above the head
-has not been taken yet and does not count as overwritten. It is not valid
-(section 3.5), so a stream delivers it as zero and drops its write-back. The design excludes the four hazards below, and the
-testbench has an assertion for each of them (section 11.2).
+(H - n) mod 2^24 exceeds 4,096 and is below 2^23. This is up to eight cycles
+before the writer actually replaces the word (section 3.2). A sample at or
+above the head has not been taken yet and does not count as overwritten. It
+is not valid (section 3.5), so a stream delivers it as zero and drops its
+write-back. The design excludes the four hazards below, and the testbench has
+an assertion for each of them (section 11.2).
 
 1. A read and a write never meet on one address of one bank in the same cycle.
    The word that the writer replaces holds a sample that already counts as
