@@ -57,12 +57,16 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# Its setup and hold checks are typical values too. The kit's dfxtp_1 needs
-# 2.4 to 2.5 times its typical setup at ss 100C 1.60 V, and its negative
-# typical hold reaches zero or above at ff -40C 1.95 V, so the macro's setup
-# is taken at 2.5 times the typical (0.258 ns) and its hold at zero.
-set_timing_derate -late  2.50 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early 0.00 -cell_check [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# Its setup (0.103 ns) and hold (-0.056 ns) checks are typical values too.
+# The kit's dfxtp_1 needs 2.4 to 2.5 times its typical setup at ss 100C
+# 1.60 V, and its negative typical hold reaches zero or above at ff -40C
+# 1.95 V. The macro's clock pins therefore carry 0.155 ns more setup
+# uncertainty (its setup taken at 2.5 times the typical) and 0.056 ns more
+# hold uncertainty (its hold taken at zero) than the clocks.
+set sram_cells [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
+set sram_clock_pins [get_pins -of_objects $sram_cells -filter "direction == input && name =~ clk*"]
+set_clock_uncertainty -setup 0.505 $sram_clock_pins
+set_clock_uncertainty -hold  0.106 $sram_clock_pins
 
 # ============================================================================
 # Core clock interfaces

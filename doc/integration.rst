@@ -223,9 +223,10 @@ figures, and the two together must stay within the specification's 3%.
 The SRAM macro has a timing model at the typical corner only (tt, 1.8 V,
 25 C). The slow and fast Liberty models of the block, and the slow and fast
 figures of this document, use that typical view for the macros. The block's
-constraints derate the macro's delay arcs by 10% and take its setup check at
-2.5 times the typical value and its hold check at zero (specification,
-section 7.3), but the models carry neither. Release 1.1 was timed with the
+constraints derate the macro's delay arcs by 10% and add setup and hold
+uncertainty at its clock pins, so that its setup check is taken at 2.5 times
+the typical value and its hold check at zero (specification, section 7.3).
+The models carry neither. Release 1.1 was timed with the
 10% delay derate alone, so its setup and hold checks at the macro pins used
 the typical values (0.103 ns and -0.056 ns) at every corner. Every arc whose path passes a macro, the insertion delay at the macro
 clock pins and the block's internal read paths are therefore estimates at the

@@ -1067,11 +1067,13 @@ passed on a slew of 1.02 ns, and roots that drove the write drivers
 directly 1.24 ns (run record R14). The read path figures rest on the
 typical-only macro model and are estimates. To cover that, the constraints
 derate the macro's delay arcs by 10% early and late, twice the derate of the
-standard cells, and take its setup check at 2.5 times the typical value
-(0.258 ns) and its hold check at zero at every corner. The setup factor is
-the spread of the kit's dfxtp_1 setup from the typical corner to ss 100C
-1.60 V (2.4 to 2.5), and that cell's negative typical hold reaches zero or
-above at ff -40C 1.95 V.
+standard cells. The macro's setup (0.103 ns) and hold (-0.056 ns) checks are
+typical values too, so its 16 clock pins carry 0.155 ns more setup
+uncertainty and 0.056 ns more hold uncertainty than the clocks, at every
+corner. Its setup is thus taken at 2.5 times the typical value and its hold
+at zero. The factor is the spread of the kit's dfxtp_1 setup from the
+typical corner to ss 100C 1.60 V (2.4 to 2.5), and that cell's negative
+typical hold reaches zero or above at ff -40C 1.95 V.
 
 7.4 Trees and sink groups
 -------------------------
