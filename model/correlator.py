@@ -11,12 +11,24 @@ OFFSETS = 2048
 CHIPS = 256
 SEGMENT = 32
 MASK24 = (1 << 24) - 1
+SKIP_REACH = 3               # offsets either side of a skip center
+SHADOW_REACH = 263           # offsets either side of an entry whose metric floor applies
+SHIFT_HANDLED = 8            # metric floor of a subtracted burst, 2^-8 of its peak
+SHIFT_KEPT = 2               # and of a burst left in the window, 2^-2
+NEIGHBOURS = None            # groups either side in the group test, None for the geometry's
 
 PassResult = namedtuple("PassResult", "det peak_t peak_metric metric_sum")
 
 
 def groups(lanes):
     return (OFFSETS + lanes - 1) // lanes
+
+
+def neighbours(lanes):
+    """Groups either side whose energy can hold a burst that overlaps a group's offsets."""
+    if NEIGHBOURS is not None:
+        return NEIGHBOURS
+    return (CHIPS - 1 + lanes - 1) // lanes
 
 
 def norm_constant(lanes):
@@ -50,18 +62,33 @@ def offset_metrics(xi, xq, signs, count):
     return metric
 
 
-def near_center(offset, centers):
-    for center in centers:
-        if ((offset - center) & MASK24) in (0, 1, MASK24):
+def entry_floor(metric, handled):
+    """Metric that a candidate near a skip entry must exceed."""
+    return metric >> (SHIFT_HANDLED if handled else SHIFT_KEPT)
+
+
+def blocked(offset, value, entries):
+    """True where a skip entry keeps an offset from being a candidate.
+
+    entries holds (center, floor) pairs of the valid entries only.
+    """
+    for center, floor in entries:
+        distance = (offset - center) & MASK24
+        if distance > MASK24 // 2:
+            distance = MASK24 + 1 - distance
+        if distance <= SKIP_REACH:
+            return True
+        if distance <= SHADOW_REACH and value <= floor:
             return True
     return False
 
 
-def correlate_pass(x, t0, sig_bits, scale, floor, skip_centers, skip_below, lanes):
+def correlate_pass(x, t0, sig_bits, scale, floor, skip_entries, skip_below, lanes):
     """One detect pass over offsets t0 .. t0+2047.
 
     x(n) returns the sample (i, q) at index n, zero below position 0.
-    skip_centers lists the valid centers only. Returns PassResult.
+    skip_entries lists (center, floor) of the valid entries only. Returns
+    PassResult.
     """
     group_count = groups(lanes)
     stream = lanes + 255
@@ -75,8 +102,8 @@ def correlate_pass(x, t0, sig_bits, scale, floor, skip_centers, skip_below, lane
     norm = norm_constant(lanes)
 
     metric_sum = 0
-    peak = 0
-    peak_t = t0 & MASK24
+    bests = []
+    energies = []
     for group in range(group_count):
         best = 0
         best_t = 0
@@ -87,15 +114,22 @@ def correlate_pass(x, t0, sig_bits, scale, floor, skip_centers, skip_below, lane
             value = int(metric[index])
             metric_sum += value
             offset = (t0 + index) & MASK24
-            if index < skip_below or near_center(offset, skip_centers):
+            if index < skip_below or blocked(offset, value, skip_entries):
                 continue
             if value > best:
                 best = value
                 best_t = offset
-
-        # group energy test, in metric units with 17 fractional bits
+        bests.append((best, best_t))
         energy = int(power[group * lanes:group * lanes + stream].sum())
-        energy_256 = (energy * norm) >> 16
+        energies.append((energy * norm) >> 16)
+
+    # Each group best is tested against the largest normalized energy of the
+    # groups within reach, in metric units with 17 fractional bits
+    reach = neighbours(lanes)
+    peak = 0
+    peak_t = t0 & MASK24
+    for group, (best, best_t) in enumerate(bests):
+        energy_256 = max(energies[max(0, group - reach):group + reach + 1])
         if (best << 17) > scale * energy_256 and best > peak:
             peak = best
             peak_t = best_t

@@ -30,6 +30,7 @@ GAIN_SHIFT   = 16
 AMP_SHIFT    = tables.PULSE_BITS
 ROTATE_SHIFT = 15
 NORM_BITS    = 17               # lag 0 correlation is cut to this magnitude for the ratio
+ENERGY_SHIFT = 3                # block sums of up to 17 samples are cut to 17 magnitude bits
 
 
 def saturate(value, bits):
@@ -141,24 +142,45 @@ def second_read(x, peak, chips, dop):
 
     c0 = [0, 0]
     diff = [0, 0]
+    energy = [0, 0, 0]
     for block in range(BLOCKS):
         first = 0 if block == 0 else BLOCK * block + 1
         last = 257 if block == BLOCKS - 1 else BLOCK * block + BLOCK
-        d0_i = d0_q = e_i = e_q = 0
+        d0_i = d0_q = up_i = up_q = down_i = down_q = 0
         for i in range(first, last + 1):
             sample_i, sample_q = x(peak - 1 + i)
-            lag0 = chip(i - 1)
-            lag_diff = chip(i - 2) - chip(i)
-            d0_i += lag0 * sample_i
-            d0_q += lag0 * sample_q
-            e_i += lag_diff * sample_i
-            e_q += lag_diff * sample_q
+            d0_i += chip(i - 1) * sample_i
+            d0_q += chip(i - 1) * sample_q
+            up_i += chip(i - 2) * sample_i
+            up_q += chip(i - 2) * sample_q
+            down_i += chip(i) * sample_i
+            down_q += chip(i) * sample_q
+        e_i = up_i - down_i
+        e_q = up_q - down_q
         cos_q, sin_q = sincos((phase0 + block * increment) & PHASE_MASK)
         c0[0] += round_shift(d0_i * cos_q, C0_SHIFT) + round_shift(d0_q * sin_q, C0_SHIFT)
         c0[1] += round_shift(d0_q * cos_q, C0_SHIFT) - round_shift(d0_i * sin_q, C0_SHIFT)
         diff[0] += round_shift(e_i * cos_q, DIFF_SHIFT) + round_shift(e_q * sin_q, DIFF_SHIFT)
         diff[1] += round_shift(e_q * cos_q, DIFF_SHIFT) - round_shift(e_i * sin_q, DIFF_SHIFT)
-    return c0, diff
+
+        # block energies of lags 0, +1 and -1, without derotation
+        for lag, (real, imag) in enumerate(((d0_i, d0_q), (up_i, up_q), (down_i, down_q))):
+            energy[lag] += (real >> ENERGY_SHIFT) ** 2 + (imag >> ENERGY_SHIFT) ** 2
+    return c0, diff, energy
+
+
+def neighbour_side(energy):
+    """Side of the lag with more block energy than lag 0, and whether it has twice as much.
+
+    Returns (side, far): side is +1 for lag +1, -1 for lag -1 and 0 when lag 0
+    holds the most.
+    """
+    centre, above, below = energy
+    if above > centre and above >= below:
+        return 1, above > 2 * centre
+    if below > centre:
+        return -1, below > 2 * centre
+    return 0, False
 
 
 def estimate(x, peak, sig_bits, trace=None):
@@ -178,7 +200,7 @@ def estimate(x, peak, sig_bits, trace=None):
     doppler_gain = tables.evaluate(tables.FUNC_GAIN, gain_argument)
 
     # Timing
-    c0, diff = second_read(x, peak, chips, dop)
+    c0, diff, energy = second_read(x, peak, chips, dop)
     shift = normalize_shift(c0[0], c0[1])
     norm_re = c0[0] >> shift
     norm_im = c0[1] >> shift
@@ -186,8 +208,21 @@ def estimate(x, peak, sig_bits, trace=None):
     denominator = c0[0] * norm_re + c0[1] * norm_im
     fraction = timing(numerator, denominator)
 
+    # A side lag with more energy than lag 0 puts the burst over half a chip
+    # away, and beyond about one chip the ratio changes sign. The timing is
+    # clamped to that side when the fraction has the other sign or the side
+    # lag has twice the energy of lag 0, below p one step past half a chip so
+    # that R = p-1. Two bursts under one peak can give a side lag slightly
+    # more energy without either burst lying beyond half a chip.
+    clamp, far = neighbour_side(energy)
+    if clamp > 0 and (far or fraction < 0):
+        fraction = tables.FRACTION_MAX
+    elif clamp < 0 and (far or fraction > 0):
+        fraction = -tables.FRACTION_MAX - 1
+
     # Amplitude
-    gain = round_shift(tables.PULSE_GAIN[abs(fraction)] * doppler_gain, GAIN_SHIFT)
+    magnitude = min(abs(fraction), tables.FRACTION_MAX)
+    gain = round_shift(tables.PULSE_GAIN[magnitude] * doppler_gain, GAIN_SHIFT)
     amp_i = saturate(round_shift(c0[0] * gain, AMP_SHIFT), 16)
     amp_q = saturate(round_shift(c0[1] * gain, AMP_SHIFT), 16)
 
@@ -207,7 +242,8 @@ def estimate(x, peak, sig_bits, trace=None):
 
     if trace is not None:
         trace.update(p16=(p16_re, p16_im), p32=(p32_re, p32_im), angle16=angle16,
-                     angle32=angle32, c0=tuple(c0), diff=tuple(diff), shift=shift,
+                     angle32=angle32, c0=tuple(c0), diff=tuple(diff), energy=tuple(energy), clamp=clamp, far=far,
+                     shift=shift,
                      numerator=numerator, denominator=denominator, fraction=fraction,
                      doppler_gain=doppler_gain, gain=gain)
     return {"t_floor": t_floor, "frac": frac, "dop": dop, "amp_i": amp_i, "amp_q": amp_q}

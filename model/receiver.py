@@ -11,6 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import params as p  # noqa: E402
+import correlator  # noqa: E402
 from correlator import correlate_pass  # noqa: E402
 from estimator import estimate  # noqa: E402
 from regenerator import regenerate  # noqa: E402
@@ -173,11 +174,12 @@ class Receiver:
                     if low_change <= index < window.size:
                         window.subtract(index, ri, rq)
                 centre = t0 + relative
-                skip.append(centre)
-                if abs(centre - (last + 1)) <= 1:
-                    carry_next.append(centre)
+                entry = (centre, correlator.entry_floor(found.peak_metric, True))
+                skip.append(entry)
+                if centre + correlator.SKIP_REACH > last:
+                    carry_next.append(entry)
             else:
-                skip.append(peak)
+                skip.append((peak, correlator.entry_floor(found.peak_metric, False)))
 
         return carry_next, deferred_next
 

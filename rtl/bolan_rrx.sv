@@ -164,10 +164,12 @@ module bolan_rrx #(
   logic [23:0]       pass_t0;
   logic [8:0]        pass_skip_below;
   logic [7:0]        skip_valid;
-  logic [7:0][23:0]  skip_center;
+  logic [7:0][11:0]  skip_index;
+  logic [7:0][29:0]  skip_floor;
   logic              pass_done;
   logic              det;
   logic [23:0]       peak_t;
+  logic [31:0]       peak_metric;
   logic              corr_busy;
 
   // Estimate
@@ -248,7 +250,8 @@ module bolan_rrx #(
     .thr_scale       (thr_scale),
     .thr_floor       (thr_floor),
     .skip_valid      (skip_valid),
-    .skip_center     (skip_center),
+    .skip_index      (skip_index),
+    .skip_floor      (skip_floor),
     .strm_start      (corr_strm_start),
     .strm_base       (corr_strm_base),
     .strm_len        (corr_strm_len),
@@ -259,7 +262,7 @@ module bolan_rrx #(
     .pass_done       (pass_done),
     .det             (det),
     .peak_t          (peak_t),
-    .peak_metric     (),
+    .peak_metric     (peak_metric),
     .busy            (corr_busy)
   );
 
@@ -357,10 +360,12 @@ module bolan_rrx #(
     .pass_t0         (pass_t0),
     .pass_skip_below (pass_skip_below),
     .skip_valid      (skip_valid),
-    .skip_center     (skip_center),
+    .skip_index      (skip_index),
+    .skip_floor      (skip_floor),
     .pass_done       (pass_done),
     .det             (det),
     .peak_t          (peak_t),
+    .peak_metric     (peak_metric),
     .corr_busy       (corr_busy),
     .est_start       (est_start),
     .est_peak        (est_peak),

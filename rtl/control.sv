@@ -38,10 +38,12 @@ module control #(
   output logic [23:0]      pass_t0,
   output logic [8:0]       pass_skip_below,
   output logic [7:0]       skip_valid,
-  output logic [7:0][23:0] skip_center,
+  output logic [7:0][11:0] skip_index,
+  output logic [7:0][29:0] skip_floor,
   input  logic             pass_done,
   input  logic             det,
   input  logic [23:0]      peak_t,
+  input  logic [31:0]      peak_metric,
   input  logic             corr_busy,
 
   // Estimator
@@ -178,6 +180,7 @@ module control #(
     .reg_thr_scale   (reg_thr_scale),
     .reg_thr_floor   (reg_thr_floor),
     .peak_t          (peak_t),
+    .peak_metric     (peak_metric),
     .est_t_floor     (est_t_floor),
     .est_frac        (est_frac),
     .est_dop         (est_dop),
@@ -190,7 +193,8 @@ module control #(
     .pass_t0         (pass_t0),
     .pass_skip_below (pass_skip_below),
     .skip_valid      (skip_valid),
-    .skip_center     (skip_center),
+    .skip_index      (skip_index),
+    .skip_floor      (skip_floor),
     .handled         (handled),
     .report          (report)
   );

@@ -12,7 +12,8 @@ module corr_track #(
   input  logic [23:0]      first_offset,
   input  logic [8:0]       skip_below,
   input  logic [7:0]       skip_valid,
-  input  logic [7:0][23:0] skip_center,
+  input  logic [7:0][11:0] skip_index,
+  input  logic [7:0][29:0] skip_floor,
   input  logic [15:0]      thr_scale,
   input  logic [31:0]      thr_floor,
   input  logic             energy_ready,
@@ -27,6 +28,11 @@ module corr_track #(
 
   localparam int GROUPS = (2048 + LANES - 1) / LANES;
   localparam int STREAM = LANES + 255;
+  localparam int REACH  = (255 + LANES - 1) / LANES;
+
+  // Skip window and metric floor of an entry, in offsets either side
+  localparam int SKIP_REACH   = 3;
+  localparam int SHADOW_REACH = 263;
 
   // Energy of one group scaled to 256 samples, 16 fractional bits
   localparam logic [15:0] NORM = 16'(((1 << 24) + STREAM / 2) / STREAM);
@@ -67,9 +73,6 @@ module corr_track #(
   logic [31:0] in_metric;
   logic [11:0] index;
   logic [6:0]  lane;
-  logic [23:0] offset_before;
-  logic [23:0] offset;
-  logic [23:0] offset_after;
   logic        group_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,61 +102,42 @@ module corr_track #(
     end
   end
 
-  // The neighbours of the current offset are kept in registers, so the skip
-  // test is three equality compares per center instead of a 24-bit subtract.
-  // After a clear they are formed from first_offset in two 12-bit halves over
-  // two cycles, long before the first metric arrives.
-  logic [1:0] prime;
-  logic       prime_borrow;
-  logic       prime_carry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prime <= '0;
-    end else begin
-      prime <= {prime[0], clear};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      offset_before <= first_offset;
-      offset <= first_offset;
-      offset_after <= first_offset;
-    end else if (prime[0]) begin
-      {prime_borrow, offset_before[11:0]} <= {1'b0, offset_before[11:0]} - 13'd1;
-      {prime_carry, offset_after[11:0]} <= {1'b0, offset_after[11:0]} + 13'd1;
-    end else if (prime[1]) begin
-      offset_before[23:12] <= offset_before[23:12] - 12'(prime_borrow);
-      offset_after[23:12] <= offset_after[23:12] + 12'(prime_carry);
-    end else if (in_valid) begin
-      offset_before <= offset;
-      offset <= offset_after;
-      offset_after <= offset_after + 24'd1;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Candidate test
   // --------------------------------------------------------------------------
 
-  logic [7:0] near;
-  logic       counted;
-  logic       reached;
-  logic       reached_now;
-  logic       candidate;
+  // Each entry is held as the index where its metric floor begins, so the
+  // tests per offset are one 14-bit subtract and two range checks.
+  logic [7:0][13:0] shadow_start;
+  logic [7:0]       near;
+  logic [7:0]       shadowed;
+  order_t [7:0]     entry_order;
+  logic             counted;
+  logic             reached;
+  logic             reached_now;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        shadow_start[entry] <= {{2{skip_index[entry][11]}}, skip_index[entry]} - 14'(SHADOW_REACH);
+      end
+    end
+  end
 
   for (genvar entry = 0; entry < 8; entry++) begin : gen_skip
+    logic [13:0] distance;
+
+    assign distance = {3'b000, index[10:0]} - shadow_start[entry];
     assign near[entry] = skip_valid[entry]
-                       & (skip_center[entry] == offset_before
-                        | skip_center[entry] == offset
-                        | skip_center[entry] == offset_after);
+                       & (distance >= 14'(SHADOW_REACH - SKIP_REACH))
+                       & (distance <= 14'(SHADOW_REACH + SKIP_REACH));
+    assign shadowed[entry] = skip_valid[entry] & (distance <= 14'(2 * SHADOW_REACH));
+    assign entry_order[entry] = field_order(in_metric, {2'b00, skip_floor[entry]});
   end
 
   // skip_below is held for the pass, so the index passes it exactly once
   assign reached_now = reached | (index == 12'(skip_below));
   assign counted = ~index[11];
-  assign candidate = counted & reached_now & ~|near;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -163,14 +147,18 @@ module corr_track #(
     end
   end
 
-  logic        cand_valid;
-  logic        cand_counted;
-  logic        cand_ok;
-  logic        cand_odd;
-  logic        cand_group_end;
-  logic [31:0] cand_metric;
-  logic [23:0] cand_offset;
-  logic [31:0] cand_value;
+  logic         cand_valid;
+  logic         cand_counted;
+  logic         cand_open;
+  logic [7:0]   cand_shadowed;
+  order_t [7:0] cand_floor_order;
+  logic [7:0]   cand_low;
+  logic         cand_ok;
+  logic         cand_odd;
+  logic         cand_group_end;
+  logic [31:0]  cand_metric;
+  logic [10:0]  cand_offset;
+  logic [31:0]  cand_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,12 +170,21 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     cand_counted <= counted;
-    cand_ok <= candidate;
+    cand_open <= counted & reached_now & ~|near;
+    cand_shadowed <= shadowed;
+    cand_floor_order <= entry_order;
     cand_odd <= lane[0];
     cand_group_end <= group_end;
     cand_metric <= in_metric;
-    cand_offset <= offset;
+    cand_offset <= index[10:0];
   end
+
+  // A metric at or below the floor of an entry within reach is no candidate
+  for (genvar entry = 0; entry < 8; entry++) begin : gen_floor
+    assign cand_low[entry] = cand_shadowed[entry] & ~above(cand_floor_order[entry]);
+  end
+
+  assign cand_ok = cand_open & ~|cand_low;
 
   // A skipped offset enters the search as 0, which never beats a best
   assign cand_value = cand_metric & {32{cand_ok}};
@@ -248,7 +245,7 @@ module corr_track #(
   logic        flush;
   logic        pair_go;
   logic [31:0] held_value;
-  logic [23:0] held_offset;
+  logic [10:0] held_offset;
 
   assign pair_go = (cand_valid & cand_odd) | flush;
 
@@ -273,7 +270,7 @@ module corr_track #(
   logic        pair_group_end;
   order_t      pair_order;
   logic [31:0] pair_value;
-  logic [23:0] pair_offset;
+  logic [10:0] pair_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,7 +294,7 @@ module corr_track #(
   logic        win_valid;
   logic        win_group_end;
   logic [31:0] win_value;
-  logic [23:0] win_offset;
+  logic [10:0] win_offset;
   logic        second_wins;
 
   assign second_wins = ~pair_single & above(pair_order);
@@ -324,9 +321,7 @@ module corr_track #(
   order_t      step_order;
   logic        better;
   logic [31:0] best;
-  logic [23:0] best_offset;
-  logic [31:0] pending;
-  logic [23:0] pending_offset;
+  logic [10:0] best_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,10 +346,6 @@ module corr_track #(
     end else if (step_valid & better) begin
       best <= win_value;
       best_offset <= win_offset;
-    end
-    if (step_valid & step_group_end) begin
-      pending <= better ? win_value : best;
-      pending_offset <= better ? win_offset : best_offset;
     end
   end
 
@@ -536,14 +527,76 @@ module corr_track #(
   // Group test and pass peak
   // --------------------------------------------------------------------------
 
-  // B * 2^17 > T is B > T[58:17], and B has only 32 bits
-  logic        judge_update;
-  logic        energy_clear;
-  order_t      energy_order;
-  order_t      peak_order;
-  logic        group_wins;
-  logic [31:0] peak;
-  logic [23:0] peak_offset;
+  // A group best is tested against the thresholds of every group within
+  // REACH either side. The thresholds of the last REACH groups stay in a
+  // ring, and the bests wait in a queue until the threshold of the group
+  // REACH later is known, or the pass ends. Slot q of the queue holds the
+  // best of the group q groups before the latest threshold, and ring entry
+  // r the threshold r groups before the group being inserted.
+
+  // B * 2^17 > T is B > T[58:17], and B has only 32 bits, so a threshold is
+  // kept as T[48:17] and a flag for a nonzero T[58:49].
+  typedef struct packed {
+    logic        over;
+    logic [31:0] value;
+  } threshold_t;
+
+  typedef struct packed {
+    logic        pass;
+    logic [31:0] value;
+    logic [10:0] offset;
+  } queued_t;
+
+  threshold_t [REACH:1] ring;
+  logic       [REACH:1] ring_valid;
+  queued_t    [REACH:0] queue;
+  logic       [REACH:0] queue_valid;
+  threshold_t           latest;
+
+  assign latest = '{over: |acc[58:49], value: acc[48:17]};
+
+  // insertion, then the test against the ring two cycles later
+  logic               insert;
+  logic               insert_test;
+  order_t [REACH:1]   ring_order;
+  logic   [REACH:1]   ring_fail;
+
+  assign insert = step_valid & step_group_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_test <= 1'b0;
+    end else begin
+      insert_test <= insert & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_test) begin
+      for (int r = 1; r <= REACH; r++) begin
+        ring_order[r] <= field_order(queue[0].value, ring[r].value);
+      end
+    end
+  end
+
+  for (genvar r = 1; r <= REACH; r++) begin : gen_ring_test
+    assign ring_fail[r] = ring_valid[r] & (ring[r].over | ~above(ring_order[r]));
+  end
+
+  logic ring_judge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_judge <= 1'b0;
+    end else begin
+      ring_judge <= insert_test & ~clear;
+    end
+  end
+
+  // test of every queued best against the latest threshold
+  logic             judge_update;
+  logic             latest_over;
+  order_t [REACH:0] latest_order;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -555,27 +608,105 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     if (state == JUDGE) begin
-      energy_clear <= ~|acc[58:49];
-      energy_order <= field_order(pending, acc[48:17]);
-      peak_order <= field_order(pending, peak);
+      latest_over <= latest.over;
+      for (int q = 0; q <= REACH; q++) begin
+        latest_order[q] <= field_order(queue[q].value, latest.value);
+      end
     end
   end
 
-  assign group_wins = energy_clear & above(energy_order) & above(peak_order);
+  // retirement of the oldest slot, two cycles per slot, oldest group first
+  logic [2:0]  retire_left;
+  logic        retire_compare;
+  logic        retire_update;
+  logic        retire_ok;
+  order_t      peak_order;
+  logic [31:0] peak;
+  logic [10:0] peak_offset;
 
-  logic wins;
+  assign retire_compare = (retire_left != '0) & ~retire_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_left <= '0;
+      retire_update <= 1'b0;
+    end else if (clear) begin
+      retire_left <= '0;
+      retire_update <= 1'b0;
+    end else begin
+      if (judge_update) begin
+        retire_left <= final_due ? 3'(REACH + 1) : 3'd1;
+      end else if (retire_update) begin
+        retire_left <= retire_left - 3'd1;
+      end
+      retire_update <= retire_compare & ~judge_update;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    wins <= judge_update & group_wins;
+    if (retire_compare) begin
+      retire_ok <= queue_valid[REACH] & queue[REACH].pass;
+      peak_order <= field_order(queue[REACH].value, peak);
+    end
+  end
+
+  // queue and ring updates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_valid <= '0;
+      queue_valid <= '0;
+    end else if (clear) begin
+      ring_valid <= '0;
+      queue_valid <= '0;
+    end else begin
+      if (insert) begin
+        queue_valid[0] <= 1'b1;
+      end
+      if (state == JUDGE) begin
+        ring_valid <= {ring_valid[REACH-1:1], 1'b1};
+      end
+      if (retire_update) begin
+        for (int q = REACH; q > 0; q--) begin
+          queue_valid[q] <= queue_valid[q-1];
+        end
+        queue_valid[0] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      queue[0].pass <= 1'b1;
+      queue[0].value <= better ? win_value : best;
+      queue[0].offset <= better ? win_offset : best_offset;
+    end
+    if (ring_judge) begin
+      queue[0].pass <= queue[0].pass & ~|ring_fail;
+    end
+    if (state == JUDGE) begin
+      ring <= {ring[REACH-1:1], latest};
+    end
+    if (judge_update) begin
+      for (int q = 0; q <= REACH; q++) begin
+        queue[q].pass <= queue[q].pass & ~latest_over & above(latest_order[q]);
+      end
+    end
+    if (retire_update) begin
+      for (int q = REACH; q > 0; q--) begin
+        queue[q].pass <= queue[q-1].pass;
+        queue[q].value <= queue[q-1].value;
+        queue[q].offset <= queue[q-1].offset;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       peak <= '0;
-      peak_offset <= first_offset;
-    end else if (wins) begin
-      peak <= pending;
-      peak_offset <= pending_offset;
+      peak_offset <= '0;
+    end else if (retire_update & retire_ok & above(peak_order)) begin
+      peak <= queue[REACH].value;
+      peak_offset <= queue[REACH].offset;
     end
   end
 
@@ -613,9 +744,16 @@ module corr_track #(
     end
   end
 
+  // peak offset from its index, in two 12-bit halves
+  logic        peak_carry;
+  logic [11:0] peak_low;
+
   always_ff @(posedge clk) begin
+    if (state == DECIDE_COMPARE) begin
+      {peak_carry, peak_low} <= {1'b0, first_offset[11:0]} + 13'(peak_offset);
+    end
     if (state == DECIDE) begin
-      peak_t <= peak_offset;
+      peak_t <= {first_offset[23:12] + 12'(peak_carry), peak_low};
       peak_metric <= peak;
     end
   end

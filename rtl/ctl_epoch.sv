@@ -24,6 +24,7 @@ module ctl_epoch (
 
   // Pass and estimate
   input  logic [23:0]     peak_t,
+  input  logic [31:0]     peak_metric,
   input  logic [23:0]     est_t_floor,
   input  logic [4:0]      est_frac,
   input  logic [15:0]     est_dop,
@@ -38,7 +39,8 @@ module ctl_epoch (
   output logic [23:0]     pass_t0,
   output logic [8:0]      pass_skip_below,
   output logic [7:0]      skip_valid,
-  output logic [7:0][23:0] skip_center,
+  output logic [7:0][11:0] skip_index,
+  output logic [7:0][29:0] skip_floor,
 
   // Decision and report
   output logic            handled,
@@ -90,7 +92,8 @@ module ctl_epoch (
   logic [10:0] amp_q;
   logic        owned;
   logic        accepted;
-  logic        at_last;
+  logic [11:0] peak_index;
+  logic        at_reach;
   logic        at_next;
   logic [2:0]  deferred_now;
   logic [2:0]  deferred_next;
@@ -104,10 +107,11 @@ module ctl_epoch (
     return biased[15:5];
   endfunction
 
-  // Rounded time and report amplitude
+  // Rounded time, peak index and report amplitude
   always_ff @(posedge clk) begin
     if (step_decide1) begin
       rounded <= est_t_floor + 24'(est_frac[4]);
+      peak_index <= peak_t[11:0] - pass_t0[11:0];
       amp_i   <= amplitude(est_amp_i);
       amp_q   <= amplitude(est_amp_q);
     end
@@ -135,7 +139,7 @@ module ctl_epoch (
     if (step_decide3) begin
       owned    <= in_range & ~below_zero;
       accepted <= (relative == 24'hFFFFFF) & (deferred_now != '0);
-      at_last  <= relative == 24'd2047;
+      at_reach <= (relative[23:11] == '0) & (relative[10:0] >= 11'd2045);
       at_next  <= relative == 24'd2048;
     end
   end
@@ -168,15 +172,25 @@ module ctl_epoch (
   // ==========================================================================
 
   // Slot 0 holds the entry carried from the previous epoch and slot r+1 the
-  // entry of round r. A handled burst is entered at its rounded time, any
-  // other at its peak offset.
+  // entry of round r. Entries are kept as indices from the epoch's first
+  // offset. A handled burst is entered at its rounded time with a floor of
+  // 2^-8 of its metric, any other at its peak with a floor of 2^-2.
+  //
+  // A handled entry within three offsets of the last one also covers the
+  // first offsets of the next epoch, so it is carried there, 2,048 lower.
+  // The skip window of one such entry keeps the peak of any later round more
+  // than one offset from it, so at most one entry per epoch is carried.
   logic [4:0]       slot_valid;
-  logic [4:0][23:0] slot_center;
+  logic [4:0][11:0] slot_index;
+  logic [4:0][29:0] slot_floor;
   logic [2:0]       slot;
   logic             carry_valid;
-  logic [23:0]      carry_center;
+  logic [11:0]      carry_index;
+  logic [29:0]      carry_floor;
+  logic [29:0]      entry_floor;
 
   assign slot = {1'b0, round} + 3'd1;
+  assign entry_floor = handled ? 30'(peak_metric[31:8]) : peak_metric[31:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,7 +201,7 @@ module ctl_epoch (
       carry_valid <= 1'b0;
     end else if (step_commit) begin
       slot_valid[slot] <= 1'b1;
-      if (handled & at_last) begin
+      if (handled & at_reach) begin
         carry_valid <= 1'b1;
       end
     end
@@ -195,22 +209,27 @@ module ctl_epoch (
 
   always_ff @(posedge clk) begin
     if (step_setup) begin
-      slot_center[0] <= carry_center;
+      slot_index[0] <= carry_index;
+      slot_floor[0] <= carry_floor;
     end
     if (step_commit) begin
-      slot_center[slot] <= handled ? rounded : peak_t;
+      slot_index[slot] <= handled ? relative[11:0] : peak_index;
+      slot_floor[slot] <= entry_floor;
     end
-    if (step_commit & handled & at_last) begin
-      carry_center <= rounded;
+    if (step_commit & handled & at_reach) begin
+      carry_index <= {1'b1, relative[10:0]};
+      carry_floor <= entry_floor;
     end
   end
 
   assign skip_valid = {3'b000, slot_valid};
 
   always_comb begin
-    skip_center = '0;
+    skip_index = '0;
+    skip_floor = '0;
     for (int index = 0; index < 5; index++) begin
-      skip_center[index] = slot_center[index];
+      skip_index[index] = slot_index[index];
+      skip_floor[index] = slot_floor[index];
     end
   end
 

@@ -13,7 +13,7 @@ package est_pkg;
   localparam logic [2:0] SHIFT_22 = 3'd4;
 
   // Result tag, {destination, mode, register}
-  localparam logic [1:0] DEST_NONE   = 2'd0;
+  localparam logic [1:0] DEST_ENERGY = 2'd0;
   localparam logic [1:0] DEST_FILE   = 2'd1;
   localparam logic [1:0] DEST_GAIN   = 2'd2;
   localparam logic [1:0] DEST_HORNER = 2'd3;

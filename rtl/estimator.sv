@@ -36,8 +36,12 @@ module estimator
 );
 
   localparam int SUM_WIDTH  = 20;
+  localparam int SIDE_WIDTH = 21;
   localparam int DIFF_WIDTH = 22;
   localparam int PREV_WIDTH = 18;
+
+  // 32 squares of 17-bit magnitudes
+  localparam int ENERGY_WIDTH = 40;
 
   typedef enum logic [4:0] {
     IDLE,
@@ -250,15 +254,16 @@ module estimator
   // --------------------------------------------------------------------------
 
   // First read: sample k (from t) with chip k. Second read: sample i (from
-  // t - 1) adds chip i-1 to the lag 0 sum, and chip i-2 minus chip i to the
-  // lag difference sum.
+  // t - 1) adds chip i-1 to the lag 0 sum, chip i-2 to the lag +1 sum and
+  // chip i to the lag -1 sum.
   logic                         lag0_ok;
   logic                         lag0_chip;
   logic signed [16:0]           lag0_term_i;
   logic signed [16:0]           lag0_term_q;
-  logic signed [2:0]            diff_weight;
-  logic signed [DIFF_WIDTH-1:0] diff_term_i;
-  logic signed [DIFF_WIDTH-1:0] diff_term_q;
+  logic signed [16:0]           up_term_i;
+  logic signed [16:0]           up_term_q;
+  logic signed [16:0]           down_term_i;
+  logic signed [16:0]           down_term_q;
   logic                         block_first;
   logic                         block_last;
 
@@ -267,34 +272,10 @@ module estimator
 
   assign lag0_term_i = !lag0_ok ? 17'sd0 : (lag0_chip ? -17'(sample_i) : 17'(sample_i));
   assign lag0_term_q = !lag0_ok ? 17'sd0 : (lag0_chip ? -17'(sample_q) : 17'(sample_q));
-
-  // weight = s(i-2) - s(i), each chip +1 for bit 0 and -1 for bit 1
-  always_comb begin
-    diff_weight = 3'sd0;
-    if (chip_prev2_ok) begin
-      diff_weight = chip_prev2 ? -3'sd1 : 3'sd1;
-    end
-    if (chip_now_ok) begin
-      diff_weight = chip_now ? diff_weight + 3'sd1 : diff_weight - 3'sd1;
-    end
-  end
-
-  always_comb begin
-    case (diff_weight)
-      3'sd2:   diff_term_i = DIFF_WIDTH'(sample_i) <<< 1;
-      3'sd1:   diff_term_i = DIFF_WIDTH'(sample_i);
-      -3'sd1:  diff_term_i = -DIFF_WIDTH'(sample_i);
-      -3'sd2:  diff_term_i = -(DIFF_WIDTH'(sample_i) <<< 1);
-      default: diff_term_i = '0;
-    endcase
-    case (diff_weight)
-      3'sd2:   diff_term_q = DIFF_WIDTH'(sample_q) <<< 1;
-      3'sd1:   diff_term_q = DIFF_WIDTH'(sample_q);
-      -3'sd1:  diff_term_q = -DIFF_WIDTH'(sample_q);
-      -3'sd2:  diff_term_q = -(DIFF_WIDTH'(sample_q) <<< 1);
-      default: diff_term_q = '0;
-    endcase
-  end
+  assign up_term_i   = !chip_prev2_ok ? 17'sd0 : (chip_prev2 ? -17'(sample_i) : 17'(sample_i));
+  assign up_term_q   = !chip_prev2_ok ? 17'sd0 : (chip_prev2 ? -17'(sample_q) : 17'(sample_q));
+  assign down_term_i = !chip_now_ok ? 17'sd0 : (chip_now ? -17'(sample_i) : 17'(sample_i));
+  assign down_term_q = !chip_now_ok ? 17'sd0 : (chip_now ? -17'(sample_q) : 17'(sample_q));
 
   // Second-read blocks are i = 0..16, 17..32, ..., 241..257.
   always_comb begin
@@ -315,30 +296,38 @@ module estimator
   logic                         term_last;
   logic signed [16:0]           lag0_term_i_q;
   logic signed [16:0]           lag0_term_q_q;
-  logic signed [DIFF_WIDTH-1:0] diff_term_i_q;
-  logic signed [DIFF_WIDTH-1:0] diff_term_q_q;
+  logic signed [16:0]           up_term_i_q;
+  logic signed [16:0]           up_term_q_q;
+  logic signed [16:0]           down_term_i_q;
+  logic signed [16:0]           down_term_q_q;
 
   always_ff @(posedge clk) begin
     lag0_term_i_q <= lag0_term_i;
     lag0_term_q_q <= lag0_term_q;
-    diff_term_i_q <= diff_term_i;
-    diff_term_q_q <= diff_term_q;
+    up_term_i_q   <= up_term_i;
+    up_term_q_q   <= up_term_q;
+    down_term_i_q <= down_term_i;
+    down_term_q_q <= down_term_q;
     term_first    <= block_first;
     term_last     <= block_last;
   end
 
   logic signed [SUM_WIDTH-1:0]  lag0_sum_i;
   logic signed [SUM_WIDTH-1:0]  lag0_sum_q;
-  logic signed [DIFF_WIDTH-1:0] diff_sum_i;
-  logic signed [DIFF_WIDTH-1:0] diff_sum_q;
+  logic signed [SIDE_WIDTH-1:0] up_sum_i;
+  logic signed [SIDE_WIDTH-1:0] up_sum_q;
+  logic signed [SIDE_WIDTH-1:0] down_sum_i;
+  logic signed [SIDE_WIDTH-1:0] down_sum_q;
   logic                         block_ready;
 
   always_ff @(posedge clk) begin
     if (term_valid) begin
       lag0_sum_i <= (term_first ? '0 : lag0_sum_i) + SUM_WIDTH'(lag0_term_i_q);
       lag0_sum_q <= (term_first ? '0 : lag0_sum_q) + SUM_WIDTH'(lag0_term_q_q);
-      diff_sum_i <= (term_first ? '0 : diff_sum_i) + diff_term_i_q;
-      diff_sum_q <= (term_first ? '0 : diff_sum_q) + diff_term_q_q;
+      up_sum_i   <= (term_first ? '0 : up_sum_i) + SIDE_WIDTH'(up_term_i_q);
+      up_sum_q   <= (term_first ? '0 : up_sum_q) + SIDE_WIDTH'(up_term_q_q);
+      down_sum_i <= (term_first ? '0 : down_sum_i) + SIDE_WIDTH'(down_term_i_q);
+      down_sum_q <= (term_first ? '0 : down_sum_q) + SIDE_WIDTH'(down_term_q_q);
     end
   end
 
@@ -360,13 +349,17 @@ module estimator
   logic signed [SUM_WIDTH-1:0]  hold_q;
   logic signed [DIFF_WIDTH-1:0] hold_diff_i;
   logic signed [DIFF_WIDTH-1:0] hold_diff_q;
+  logic signed [SIDE_WIDTH-1:0] hold_up_i;
+  logic signed [SIDE_WIDTH-1:0] hold_up_q;
+  logic signed [SIDE_WIDTH-1:0] hold_down_i;
+  logic signed [SIDE_WIDTH-1:0] hold_down_q;
   logic signed [PREV_WIDTH-1:0] prev1_i;
   logic signed [PREV_WIDTH-1:0] prev1_q;
   logic signed [PREV_WIDTH-1:0] prev2_i;
   logic signed [PREV_WIDTH-1:0] prev2_q;
   logic [4:0]                   blocks;
   logic                         ops_active;
-  logic [2:0]                   op_index;
+  logic [3:0]                   op_index;
   logic                         last_op;
 
   function automatic logic signed [PREV_WIDTH-1:0] quarter(input logic signed [SUM_WIDTH-1:0] sum);
@@ -379,8 +372,12 @@ module estimator
     if (block_ready) begin
       hold_i      <= lag0_sum_i;
       hold_q      <= lag0_sum_q;
-      hold_diff_i <= diff_sum_i;
-      hold_diff_q <= diff_sum_q;
+      hold_diff_i <= DIFF_WIDTH'(up_sum_i) - DIFF_WIDTH'(down_sum_i);
+      hold_diff_q <= DIFF_WIDTH'(up_sum_q) - DIFF_WIDTH'(down_sum_q);
+      hold_up_i   <= up_sum_i;
+      hold_up_q   <= up_sum_q;
+      hold_down_i <= down_sum_i;
+      hold_down_q <= down_sum_q;
     end
     if (last_op) begin
       prev1_i <= quarter(hold_i);
@@ -391,7 +388,8 @@ module estimator
   end
 
   // last_op marks the eighth block operation, decoded a cycle early because
-  // it enables the 72 older-sum registers.
+  // it enables the 72 older-sum registers. The second read adds six block
+  // energy operations after the eight derotations.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks     <= '0;
@@ -409,9 +407,9 @@ module estimator
         ops_active <= 1'b1;
         op_index   <= '0;
       end else if (ops_active) begin
-        op_index <= op_index + 3'd1;
-        last_op  <= (op_index == 3'd6);
-        if (op_index == 3'd7) begin
+        op_index <= op_index + 4'd1;
+        last_op  <= (op_index == 4'd6);
+        if (op_index == (second_read ? 4'd13 : 4'd7)) begin
           ops_active <= 1'b0;
         end
       end
@@ -459,6 +457,43 @@ module estimator
       end
     end else if (file_write) begin
       file[res_tag[1:0]] <= file_new;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block energies of the second read
+  // --------------------------------------------------------------------------
+
+  // Lag 0, +1 and -1 without derotation. A side lag with more energy than
+  // lag 0 puts the burst over half a chip away on that side, where the ratio
+  // of the timing map no longer follows the timing.
+  logic [ENERGY_WIDTH-1:0] energy [3];
+  logic                    side_high;
+  logic                    side_low;
+  logic                    far_high;
+  logic                    far_low;
+  logic                    clamp_high;
+  logic                    clamp_low;
+
+  always_ff @(posedge clk) begin
+    if (file_clear) begin
+      for (int r = 0; r < 3; r++) begin
+        energy[r] <= '0;
+      end
+    end else if (res_valid && res_tag[5:4] == DEST_ENERGY) begin
+      energy[res_tag[1:0]] <= energy[res_tag[1:0]] + ENERGY_WIDTH'(res_product);
+    end
+  end
+
+  assign side_high = (energy[1] > energy[0]) && (energy[1] >= energy[2]);
+  assign side_low  = (energy[2] > energy[0]) && !side_high;
+
+  always_ff @(posedge clk) begin
+    if (state == NORMALIZE) begin
+      far_high <= side_high && ({1'b0, energy[1]} > {energy[0], 1'b0});
+      far_low  <= side_low && ({1'b0, energy[2]} > {energy[0], 1'b0});
+      clamp_high <= side_high;
+      clamp_low  <= side_low;
     end
   end
 
@@ -562,12 +597,19 @@ module estimator
   logic signed [15:0] cos_hold;
   logic signed [15:0] sin_hold;
 
-  assign fraction_magnitude = fraction[5] ? 5'(-fraction) : 5'(fraction);
+  // The low clamp sits one step beyond half a chip and takes the gain of half a chip
+  assign fraction_magnitude = fraction[5] ? ((fraction == -6'sd17) ? 5'd16 : 5'(-fraction)) : 5'(fraction);
   assign pulse              = pulse_gain(fraction_magnitude);
 
   always_ff @(posedge clk) begin
     if (state == TIMING && timing_done) begin
-      fraction <= timing_fraction;
+      if (clamp_high && (far_high || timing_fraction < 0)) begin
+        fraction <= 6'sd16;
+      end else if (clamp_low && (far_low || timing_fraction > 0)) begin
+        fraction <= -6'sd17;
+      end else begin
+        fraction <= timing_fraction;
+      end
     end
     if (nco_valid && second_read) begin
       cos_hold <= nco_cos;
@@ -825,12 +867,15 @@ module estimator
   // {im*re, -re*im} to the imaginary part, first for the lag-16 (or lag 0)
   // register pair, then for the lag-32 (or lag difference) pair.
   logic                      block_op_enable;
+  logic                      energy_op;
+  logic signed [B_WIDTH-1:0] energy_operand;
   logic                      op_group;
   logic                      op_a_imag;
   logic                      op_b_imag;
   logic signed [A_WIDTH-1:0] block_a;
   logic signed [B_WIDTH-1:0] block_b;
 
+  assign energy_op = op_index[3];
   assign op_group  = op_index[2];
   assign op_a_imag = (op_index[1:0] == 2'd1) || (op_index[1:0] == 2'd2);
   assign op_b_imag = op_index[0];
@@ -842,6 +887,18 @@ module estimator
     end else if (state == READ2 && ops_active) begin
       block_op_enable = 1'b1;
     end
+  end
+
+  // Energy operations 8 to 13 square lag 0, +1 and -1, real then imaginary
+  always_comb begin
+    case (op_index)
+      4'd8:    energy_operand = B_WIDTH'(hold_i >>> 3);
+      4'd9:    energy_operand = B_WIDTH'(hold_q >>> 3);
+      4'd10:   energy_operand = B_WIDTH'(hold_up_i >>> 3);
+      4'd11:   energy_operand = B_WIDTH'(hold_up_q >>> 3);
+      4'd12:   energy_operand = B_WIDTH'(hold_down_i >>> 3);
+      default: energy_operand = B_WIDTH'(hold_down_q >>> 3);
+    endcase
   end
 
   always_comb begin
@@ -865,7 +922,13 @@ module estimator
     seq_mul_b     = '0;
     seq_mul_shift = '0;
     seq_mul_tag   = '0;
-    if (block_op_enable) begin
+    if (block_op_enable && energy_op) begin
+      seq_mul_valid = 1'b1;
+      seq_mul_shift = SHIFT_0;
+      seq_mul_a     = A_WIDTH'(energy_operand);
+      seq_mul_b     = energy_operand;
+      seq_mul_tag   = {DEST_ENERGY, MODE_ADD, op_index[2], op_index[1] & ~op_index[2]};
+    end else if (block_op_enable) begin
       seq_mul_valid = 1'b1;
       seq_mul_a     = block_a;
       seq_mul_b     = block_b;

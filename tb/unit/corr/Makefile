@@ -6,7 +6,7 @@
 LANES   ?= 64
 BUILD   ?= ../../../build/unit/corr
 RTL     := $(addprefix ../../../rtl/,correlator.sv corr_lane.sv corr_lane_sum.sv corr_energy.sv corr_power.sv corr_track.sv)
-CASES   := burst noise skip reset sidelobe fullscale
+CASES   := burst noise skip floor reset sidelobe fullscale
 VECTORS := $(BUILD)/cases$(LANES)
 SIM     := $(BUILD)/obj$(LANES)/Vtb_correlator
 
@@ -29,7 +29,7 @@ run: $(SIM) $(VECTORS)/burst.cfg.hex
 	  done; \
 	done
 	@! grep -q -E "^(FAIL|ERROR)" $(BUILD)/results$(LANES).log
-	@test $$(grep -c "^PASS" $(BUILD)/results$(LANES).log) -eq 12
+	@test $$(grep -c "^PASS" $(BUILD)/results$(LANES).log) -eq 14
 
 clean:
 	rm -rf $(BUILD)/obj$(LANES) $(VECTORS) $(BUILD)/results$(LANES).log

@@ -66,10 +66,11 @@ def make_case(name, rng, lanes, t0, noise, bursts, scale, floor, centers, skip_b
     result = correlator.correlate_pass(sample, t0, sig, scale, floor, centers, skip_below, lanes)
 
     sig_word = sum(b << c for c, b in enumerate(sig))
-    center_words = list(centers) + [0] * (8 - len(centers))
+    entries = list(centers) + [(t0, 0)] * (8 - len(centers))
     skip_valid = (1 << len(centers)) - 1
     words = [t0 & MASK24, skip_below, scale, floor, skip_valid]
-    words += [c & MASK24 for c in center_words]
+    words += [(center - t0) & 0xFFF for center, _ in entries]
+    words += [entry_floor for _, entry_floor in entries]
     words += [(sig_word >> (32 * w)) & 0xFFFFFFFF for w in range(8)]
     words += [int(result.det), result.peak_t, result.peak_metric, span]
     return words, [((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF) for i, q in zip(xi, xq)], result
@@ -106,7 +107,12 @@ def main():
         "noise": dict(t0=t0, noise=300, bursts=[], scale=0x40, floor=1000, centers=[], skip_below=0),
         # the strongest burst is skipped, the weaker one remains
         "skip": dict(t0=t0, noise=300, bursts=[(t0 + 1500, 800, 0.0), (t0 + 300, 500, -doppler)],
-                     scale=0x40, floor=0, centers=[t0 + 1501, t0 + 90, (t0 - 5) & MASK24], skip_below=0),
+                     scale=0x40, floor=0, centers=[(t0 + 1503, 0), (t0 + 90, 0), (t0 - 3, 0)], skip_below=0),
+        # the burst near the first entry is below that entry's floor, the one
+        # near the second above it, and the third lies beyond both
+        "floor": dict(t0=t0, noise=300, bursts=[(t0 + 1400, 700, 0.0), (t0 + 600, 450, doppler),
+                                                (t0 + 1900, 400, 0.0)],
+                      scale=0x40, floor=0, centers=[(t0 + 1137, 600000), (t0 + 340, 150000)], skip_below=0),
         # first epoch after reset, leading offsets below position 0
         "reset": dict(t0=2048 - 2303, noise=300, bursts=[(100, 600, 0.0)], scale=0x40,
                       floor=1000, centers=[], skip_below=255),

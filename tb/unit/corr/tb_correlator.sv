@@ -9,7 +9,7 @@ module tb_correlator;
 
   parameter int LANES = 64;
 
-  localparam int CONFIG_WORDS = 25;
+  localparam int CONFIG_WORDS = 33;
   localparam int SPAN_LIMIT   = 4096;
 
   // --------------------------------------------------------------------------
@@ -33,7 +33,8 @@ module tb_correlator;
   logic [15:0]      thr_scale;
   logic [31:0]      thr_floor;
   logic [7:0]       skip_valid;
-  logic [7:0][23:0] skip_center;
+  logic [7:0][11:0] skip_index;
+  logic [7:0][29:0] skip_floor;
   logic             strm_start;
   logic [23:0]      strm_base;
   logic [9:0]       strm_len;
@@ -59,7 +60,8 @@ module tb_correlator;
     .thr_scale       (thr_scale),
     .thr_floor       (thr_floor),
     .skip_valid      (skip_valid),
-    .skip_center     (skip_center),
+    .skip_index      (skip_index),
+    .skip_floor      (skip_floor),
     .strm_start      (strm_start),
     .strm_base       (strm_base),
     .strm_len        (strm_len),
@@ -152,10 +154,11 @@ module tb_correlator;
     thr_floor = config_words[3];
     skip_valid = config_words[4][7:0];
     for (int entry = 0; entry < 8; entry++) begin
-      skip_center[entry] = config_words[5+entry][23:0];
+      skip_index[entry] = config_words[5+entry][11:0];
+      skip_floor[entry] = config_words[13+entry][29:0];
     end
     for (int word = 0; word < 8; word++) begin
-      sig[32*word +: 32] = config_words[13+word];
+      sig[32*word +: 32] = config_words[21+word];
     end
 
     repeat (5) @(posedge clk);
@@ -179,9 +182,9 @@ module tb_correlator;
       $display("ERROR %0d streams requested", streams);
       errors++;
     end
-    if (det !== config_words[21][0] || peak_t !== config_words[22][23:0] || peak_metric !== config_words[23]) begin
+    if (det !== config_words[29][0] || peak_t !== config_words[30][23:0] || peak_metric !== config_words[31]) begin
       $display("ERROR result det=%0d peak_t=%06h peak_metric=%0d, expected det=%0d peak_t=%06h peak_metric=%0d",
-               det, peak_t, peak_metric, config_words[21][0], config_words[22][23:0], config_words[23]);
+               det, peak_t, peak_metric, config_words[29][0], config_words[30][23:0], config_words[31]);
       errors++;
     end
     @(posedge clk);

@@ -58,10 +58,12 @@ module tb_control;
   logic [23:0]       pass_t0;
   logic [8:0]        pass_skip_below;
   logic [7:0]        skip_valid;
-  logic [7:0][23:0]  skip_center;
+  logic [7:0][11:0]  skip_index;
+  logic [7:0][29:0]  skip_floor;
   logic              pass_done;
   logic              det;
   logic [23:0]       peak_t;
+  logic [31:0]       peak_metric;
   logic              corr_busy;
   logic              est_start;
   logic [23:0]       est_peak;
@@ -106,10 +108,12 @@ module tb_control;
     .pass_t0         (pass_t0),
     .pass_skip_below (pass_skip_below),
     .skip_valid      (skip_valid),
-    .skip_center     (skip_center),
+    .skip_index      (skip_index),
+    .skip_floor      (skip_floor),
     .pass_done       (pass_done),
     .det             (det),
     .peak_t          (peak_t),
+    .peak_metric     (peak_metric),
     .corr_busy       (corr_busy),
     .est_start       (est_start),
     .est_peak        (est_peak),
@@ -148,7 +152,8 @@ module tb_control;
   int          estimates = 0;
   int          regens = 0;
   int          skip_seen_valid [64];
-  logic [23:0] skip_seen_center [64][8];
+  logic [11:0] skip_seen_index [64][8];
+  logic [29:0] skip_seen_floor [64][8];
   logic [23:0] t0_seen [64];
   logic [8:0]  below_seen [64];
 
@@ -168,7 +173,8 @@ module tb_control;
         below_seen[passes] <= pass_skip_below;
         skip_seen_valid[passes] <= int'(skip_valid);
         for (int slot = 0; slot < 8; slot++) begin
-          skip_seen_center[passes][slot] <= skip_center[slot];
+          skip_seen_index[passes][slot] <= skip_index[slot];
+          skip_seen_floor[passes][slot] <= skip_floor[slot];
         end
       end else if (corr_busy) begin
         corr_count <= corr_count + 1;
@@ -176,6 +182,7 @@ module tb_control;
           pass_done <= 1'b1;
           det       <= script_det[passes];
           peak_t    <= script_peak[passes];
+          peak_metric <= 32'(passes + 1) << 20;
         end
         if (pass_done) begin
           corr_busy <= 1'b0;
@@ -476,9 +483,12 @@ module tb_control;
     check("epoch 1 skip below", 64'(below_seen[0]), 64'd255);
     check("epoch 1 round 0 skip list", 64'(skip_seen_valid[0]), 64'h0);
     check("epoch 1 round 1 skip list", 64'(skip_seen_valid[1]), 64'h2);
-    check("epoch 1 round 1 handled entry", 64'(skip_seen_center[1][1]), 64'd1000);
-    check("epoch 1 round 2 deferred entry", 64'(skip_seen_center[2][2]), 64'd1792);
-    check("epoch 1 round 3 skipped entry", 64'(skip_seen_center[3][3]), 64'd0);
+    check("epoch 1 round 1 handled entry", 64'(skip_seen_index[1][1]), 64'd1255);
+    check("epoch 1 round 1 handled floor", 64'(skip_seen_floor[1][1]), 64'd4096);
+    check("epoch 1 round 2 deferred entry", 64'(skip_seen_index[2][2]), 64'd2047);
+    check("epoch 1 round 2 deferred floor", 64'(skip_seen_floor[2][2]), 64'd524288);
+    check("epoch 1 round 3 skipped entry", 64'(skip_seen_index[3][3]), 64'd255);
+    check("epoch 1 round 3 skipped floor", 64'(skip_seen_floor[3][3]), 64'd786432);
     check("epoch 1 round 3 skip list", 64'(skip_seen_valid[3]), 64'hE);
     read_reg(PASS_CYCLES, 32'(pass_length), 1'b0);
     repeat (200) @(posedge clk_root);
@@ -489,11 +499,11 @@ module tb_control;
 
     // ------------------------------------------------------------------------
     // Epoch 2 (head 4096): the deferred burst is accepted one chip below the
-    // first offset, and a burst at the last offset is carried on
+    // first offset, and a burst two offsets below the last is carried on
     // ------------------------------------------------------------------------
     write_reg(ROUND_LIMIT, 32'h2, 1'b0);
     script(4, 1'b1, 1793, 1792, 4, -17, 16);
-    script(5, 1'b1, 3840, 3840, 3, 32767, -32768);
+    script(5, 1'b1, 3840, 3838, 3, 32767, -32768);
     tick(2);
     wait_idle();
     want_reports[expected++] = report_word(4, 0);
@@ -519,7 +529,8 @@ module tb_control;
     wait_idle();
     want_reports[expected++] = report_word(6, 0);
     check("epoch 3 carried entry", 64'(skip_seen_valid[6]), 64'h1);
-    check("epoch 3 carried centre", 64'(skip_seen_center[6][0]), 64'd3840);
+    check("epoch 3 carried index", 64'(skip_seen_index[6][0]), 64'hFFD);
+    check("epoch 3 carried floor", 64'(skip_seen_floor[6][0]), 64'd24576);
     check("epoch 3 passes", 64'(passes), 64'd9);
     check("epoch 3 regenerations", 64'(regens), 64'd4);
     check("epoch 3 skip list", 64'(skip_seen_valid[8]), 64'h7);
