@@ -52,7 +52,7 @@ the bolan_rrx specification, and run names to its section 11.1.
      - serious
      - A coarse Doppler from 16-chip sums, unambiguous to 93.75 kHz, unwraps
        the fine one. The report field is in 2^-20 cycles per sample, and
-       offsets within one chip of a handled burst are skipped (sections 4.1
+       offsets within three of a handled burst are skipped (sections 4.1
        and 4.2).
      - +test=doppler, model case doppler
    * - R3

@@ -157,8 +157,8 @@ Bits   Field        Coding
 The refined first-chip time is bits 18:0 plus bits 23:19 divided by 32, in
 samples counted from core reset. Should a fraction round up to a whole chip,
 it is sent as 0 with the carry added to the index. The estimator clamps its
-timing to half a chip either side of its peak, so this does not arise in
-practice. A time of 999.75 is sent as index 999 and fraction 24.
+timing to half a chip above its peak and 17/32 chip below it, so this does
+not arise in practice. A time of 999.75 is sent as index 999 and fraction 24.
 
 The Doppler field is the phase increment that regenerates the burst, so a
 positive value means a positive frequency offset, and the full range is plus or

@@ -297,27 +297,37 @@ Doppler of 40 kHz to 2.8 dB. A burst at 50 kHz loses 4.5 dB and can still be
 detected.
 
 Lanes complete one per cycle in increasing offset order, so a single tracker
-sees every metric of the pass in order. An offset is not a candidate when its
-index in the pass is below the number of skipped leading offsets, when it lies
-within one chip of a valid skip entry c ((t - c) mod 2^24 is 2^24-1, 0 or 1),
-or when its index is 2,048 or more. Every offset with an index below 2,048
-counts in the metric sum M_sum (43 bits), skipped or not.
+sees every metric of the pass in order. Each skip entry of the epoch (section
+4.2) holds an offset c and a metric floor F. An offset t is not a candidate
+when any of the following holds:
+
+- its index in the pass is below the number of skipped leading offsets,
+- it lies within three offsets of a valid entry (abs(t - c) <= 3),
+- it lies within 263 offsets of a valid entry (abs(t - c) <= 263) and its
+  metric is F or less,
+- its index is 2,048 or more.
+
+Every offset with an index below 2,048 counts in the metric sum M_sum (43
+bits), skipped or not.
 
 Within each group the tracker keeps the largest candidate metric B, and a tie
-keeps the lower offset. At the end of the group B is tested against the group
-energy P, the sum of I^2 + Q^2 over the L+255 samples streamed for the group,
-normalized to 256 samples with K = round(2^24/(L+255)), which is 52,593 at
-L = 64. The test and the pass decision are given below.
+keeps the lower offset. The group energy P is the sum of I^2 + Q^2 over the
+L+255 samples streamed for the group, normalized to 256 samples with
+K = round(2^24/(L+255)), which is 52,593 at L = 64. The best B(g) of group g
+is tested against the largest normalized energy of the groups g-k to g+k of
+the pass, with k = ceil(255/L). The test and the pass decision are given
+below.
 
 .. code-block:: text
 
-   P256  = floor(P * K / 2^16)
-   group = B * 2^17 > THR_SCALE * P256
-   det   = (M_peak >= THR_FLOOR) and (M_peak * 2^15 > THR_SCALE * M_sum)
+   P256(g) = floor(P(g) * K / 2^16)
+   group   = B(g) * 2^17 > THR_SCALE * max(P256(g-k), ..., P256(g+k))
+   det     = (M_peak >= THR_FLOOR) and (M_peak * 2^15 > THR_SCALE * M_sum)
 
-A group whose best fails the test offers no peak. A group whose best passes
-replaces the pass peak M_peak only with a strictly larger metric. When no group
-passes, M_peak is 0 and nothing is detected. THR_SCALE is unsigned with four
+A group whose best fails the test offers no peak. The groups are taken in
+increasing order, and a group whose best passes replaces the pass peak M_peak
+only with a strictly larger metric. When no group passes, M_peak is 0 and
+nothing is detected. THR_SCALE is unsigned with four
 fractional bits, so the group test reads B > (THR_SCALE/16) P256/2^13 and the
 pass test M_peak > (THR_SCALE/16) times the mean metric of the 2,048 offsets.
 In noise alone P256/2^13 and the mean metric both have the expected value
@@ -325,46 +335,57 @@ N/32, so one scale serves both rules. The reset value of THR_FLOOR, 0x1000, is
 the metric of a noiseless burst with a chip amplitude of 64 LSB, and it keeps
 an empty window after reset from giving a detection.
 
-The group test rejects the code sidelobes of a strong burst that starts just
-beyond the search range. Such a burst raises the metric of the last offsets of
-the pass to several times the mean of the pass, but not above the energy that
-it brings into its own group.
+A strong burst gives code sidelobes over every offset whose correlation
+window overlaps its chips, that is up to 255 offsets either side of it. For
+random signatures the largest sidelobe of the segment metric within that span
+is about 0.10 of the burst's own metric (median over 300 signatures), 0.20 at
+the 99th percentile and 0.29 at most. A burst at offset b lies wholly in the
+stream of the group that holds offset b, and that group is at most
+ceil(255/L) groups from any offset within 255 of b (4 at L = 64, 3 at L = 96,
+5 at L = 56). The group test therefore sets the sidelobes against the energy
+of the whole burst even where they fall in a group that holds only a few of
+its chips, in particular beyond the last offset, where the last group holds
+all the chips that the pass can see. With THR_SCALE at 4.0 the test passes a
+sidelobe only above about 0.1 of the metric that the burst would have if
+aligned.
 
-The rule does not cover sidelobes further from such a burst. When a burst
-whose first chip lies just above the last offset is found there and deferred,
-a later round of the same epoch can find the code sidelobe that its first
-chips give about 193 offsets earlier. Only those chips fall in the samples
-that the sidelobe's group streams, so the group energy stays low against the
-sidelobe's metric. Without noise, a burst of chip amplitude 900 LSB at 1,792.8
-in the first epoch gives a metric of 22,021 at offset 1,600 against a group
-threshold of 17,157 from its own energy. The noise of the model's cases,
-200 LSB per component (N = 80,000 LSB^2, a chip SNR of 10.05 dB for this
-burst), raises that threshold by about 10,000 and moves the metric, so whether
-the sidelobe is reported depends on the noise.
+The floors of the skip entries cover what the group test lets through near a
+burst that the epoch has already found. A handled burst has been subtracted,
+and what remains is its residue: a pulse error of 15 to 32 dB within about
+2.5 chips of its time, the pulse tails beyond the four chips that the
+regenerator rebuilds (about 40 dB down, peaking 4 to 6 offsets away) and the
+code sidelobes of both. Its entry keeps the offsets within three of it, and
+its floor of 2^-8 of its metric (24 dB) keeps the rest within 263 offsets, the
+offsets whose windows overlap the 264 regenerated samples. A burst that is not
+subtracted, because it is deferred or skipped, keeps its full sidelobes, and
+its floor is 2^-2 of its peak metric, above the largest sidelobe found.
 
-The model case boundary_sidelobe is the boundary case with that burst in place
-of the one at 1,792.6, and it gives a false report. In round 2 the first epoch
-peaks at 1,792, estimates 1,792.5 and defers the burst, which the second
-epoch handles at 1,792.8125. In round 3 the first epoch reports a burst that
-does not exist, with the figures given below.
+The rules limit what can be found near another burst, and they leave some
+false reports. The figures below come from the reference model, with noise of
+30 LSB per component and bursts of chip amplitude 3,000 to 9,000 at random
+Doppler, phase and signature.
 
-================  ====================================================
-Figure            Value
-================  ====================================================
-peak offset       1,600, the last offset of group 28
-reported time     1,599.625 (t_floor 1,599, frac 20), round 3
-metric M_peak     30,464
-group threshold   28,611 (THR_SCALE P256 / 2^17, P256 = 58,594,704)
-pass threshold    15,134 (THR_SCALE M_sum / 2^15, M_sum = 7,748,641)
-THR_FLOOR         4,096
-================  ====================================================
+=====================================================  ===========================================
+Condition                                              Result
+=====================================================  ===========================================
+weaker burst 6 to 250 chips from a handled one,        found in 30 of 30 cases
+18 dB weaker
+the same, 24 dB weaker                                 found in 14 of 30
+the same, 28 dB weaker                                 found in 0 of 30
+burst within three offsets of any entry                not found in that epoch
+burst within 263 offsets of a burst left in the        found only above 2^-2 of that burst's
+window                                                 metric (6 dB)
+strong burst 0.5 to 3 chips beyond the last offset     false report in 1 of 60 cases
+strong burst 3 to 230 chips beyond the last offset     false report in 9 of 60 cases
+=====================================================  ===========================================
 
-The RTL gives the same reports as the model, so the testbench passes the case
-in its +test=sidelobe run. The case generator checks every handled burst
-against the injected bursts and counts a refined time more than half a chip
-from all of them as a false report. It prints this one and ends with exit
-status 1 once every case file is written, and it will do so until the
-detection rejects such a sidelobe.
+A burst beyond the last offset leaves no entry in the epoch, because the pass
+cannot see its peak, so only the group test stands against its sidelobes.
+When the last group holds few of its chips, the sidelobes come from the last
+one or two segments alone and vary far more than those of a full overlap, and
+some exceed 0.1 of the burst's metric. Such a report is a burst that does not
+exist, and it is regenerated and subtracted. The burst itself is handled once,
+by the next epoch, in every case of the table.
 
 4.2 Estimation
 --------------
@@ -384,57 +405,85 @@ The second read takes the 258 samples from p-1 and forms the coherent
 correlation C0 at lag 0 and the difference of the correlations at lags +1 and
 -1, in blocks of about 16 samples that the NCO derotates at their centres. The
 fractional timing is the segmented timing map applied to the ratio
-Re((C(+1) - C(-1)) conj(C0)) / abs(C0)^2, which is monotonic in the timing. It is
-rounded to 1/32 chip and clamped to half a chip either side of p. The energy
-parabola is not used, because at one sample per chip the neighbouring lags fall
-near the zero crossings of the pulse (h(1) = -0.077). The complex amplitude A is
-C0 times a pulse-gain table entry indexed by the timing and a Doppler gain that
-removes the loss of the block derotation. When the floor of the time moves
-below p, A is turned back by one sample of Doppler, so that its phase origin is
-t_floor. An estimation took 779 cycles from its start to its done pulse in the
-workload run.
+Re((C(+1) - C(-1)) conj(C0)) / abs(C0)^2, which is monotonic in the timing up
+to about one chip from p. It is rounded to 1/32 chip and clamped to half a
+chip either side of p. The energy parabola is not used, because at one sample
+per chip the neighbouring lags fall near the zero crossings of the pulse
+(h(1) = -0.077).
+
+Beyond about one chip the ratio changes sign (with h(1.45) = -0.141,
+h(0.45) = 0.628 and h(2.45) = 0.032 it is about -4.3), so a peak at the last
+or first offset of a range, whose outer neighbour is not searched, could be
+clamped to the wrong side. The second read therefore also sums, for each of
+the lags 0, +1 and -1, the energies of its sixteen block sums, each sum cut by
+three bits before it is squared. The blocks are not derotated, because the
+Doppler estimate of a peak more than a chip from its burst is not reliable.
+When a side lag holds more energy than lag 0 (lag +1 where both do and lag +1
+holds at least as much as lag -1), the burst lies over half a chip from p on
+that side, and the timing is clamped there if the ratio gives a fraction of
+the other sign or the side lag holds more than twice the energy of lag 0. The
+clamp on the high side gives +16/32. The clamp on the low side gives
+t_floor = p-1 and frac = 15, one step beyond half a chip. Otherwise the ratio
+stands. Two bursts under one peak can give a side lag a little more energy
+than lag 0 without either of them lying beyond half a chip, which is why the
+ratio stands where it agrees in sign.
+
+The complex amplitude A is C0 times a pulse-gain table entry indexed by the
+timing (half a chip for the low clamp) and a Doppler gain that removes the
+loss of the block derotation. When the floor of the time moves below p, A is
+turned back by one sample of Doppler, so that its phase origin is t_floor. An
+estimation took 785 cycles from its start to its done pulse in the workload
+run.
 
 The refined first-chip time is T = t_floor + frac/32, with t_floor an integer
 sample index and frac an unsigned fraction from 0 to 31. A timing of q/32 chip
 from the peak gives t_floor = p and frac = q for q of 0 to 16, and
-t_floor = p-1 and frac = q+32 for q of -16 to -1. Because of the clamp the
-fraction cannot round up to a whole chip, and T lies within p-0.5 to p+0.5.
+t_floor = p-1 and frac = q+32 for q of -17 to -1, where -17 comes only from
+the low clamp. The fraction cannot round up to a whole chip, and T lies within
+p-17/32 to p+0.5.
 
 Ownership decides which epoch handles a burst. The rounded time R is t_floor
-when frac is below 16 and t_floor + 1 otherwise, so R is p or p+1. The outcomes
-of a detection are given below. Owned and accepted bursts are handled, which
-means that they are reported, regenerated and subtracted.
+when frac is below 16 and t_floor + 1 otherwise, so R is p-1 after the low
+clamp and p or p+1 otherwise. The outcomes of a detection are given below.
+Owned and accepted bursts are handled, which means that they are reported,
+regenerated and subtracted.
 
-=========  ==========================================================  ========================================
+=========  ==========================================================  ============================================
 Outcome    Condition                                                   Action
-=========  ==========================================================  ========================================
-owned      R in H-2303 to H-256, and in the first epoch t_floor >= 0   handled, skip entry at R
-deferred   R above H-256                                               no report, skip entry at p, kept for the
-                                                                       next epoch
-accepted   R below H-2303 and a deferred entry within one chip of R    handled with its own estimate, skip entry
-                                                                       at R, the deferred entry is used up
-skipped    any other R below the range                                 no report, skip entry at p
-=========  ==========================================================  ========================================
+=========  ==========================================================  ============================================
+owned      R in H-2303 to H-256, and in the first epoch t_floor >= 0   handled, skip entry at R, floor 2^-8 of M_peak
+deferred   R above H-256                                               no report, skip entry at p, floor 2^-2 of
+                                                                       M_peak, kept for the next epoch
+accepted   R below H-2303 and a deferred entry within one chip of R    handled with its own estimate, skip entry at
+                                                                       R, floor 2^-8 of M_peak, the deferred entry
+                                                                       is used up
+skipped    any other R below the range                                 no report, skip entry at p, floor 2^-2 of
+                                                                       M_peak
+=========  ==========================================================  ============================================
 
-A skip entry keeps the correlator off every offset within one chip of it for
-the rest of the epoch. Each round adds one entry, and one more entry can be
-carried in from the previous epoch, so five of the eight entries are used at
-most. In the first epoch after reset a burst with t_floor below zero is not
-owned, even where R = 0, so no report carries a time below sample 0.
+A skip entry keeps the correlator off every offset within three of it, and
+off every offset within 263 of it whose metric does not exceed its floor, for
+the rest of the epoch (section 4.1). Each round adds one entry, and one more
+entry can be carried in from the previous epoch, so five of the eight entries
+are used at most. In the first epoch after reset a burst with t_floor below
+zero is not owned, even where R = 0, so no report carries a time below
+sample 0.
 
 Two decisions carry into the next epoch, whose first offset is H-255:
 
-1. A burst handled at R = H-256, the only handled time within one chip of
-   H-255, has its skip entry carried into the next epoch, where it keeps the
-   residue at H-255 from being found again. It is carried once.
+1. A burst handled at R = H-258 to H-256, whose skip entry reaches H-255, has
+   its entry and floor carried into the next epoch, where they keep the residue
+   at the first offsets from being found again. It is carried once. At most
+   one handled R of an epoch lies in those three offsets, because the peak of
+   any later round lies at least four offsets from an entry, so one slot holds
+   the carried entry.
 2. A deferred burst is offered to the next epoch, which accepts a burst below
-   its range if a deferred entry lies within one chip of R. Because R is p or
-   p+1 and the next epoch's peaks lie in its own range, its R does not fall
-   below H-255, so this rule does not come into play with the present
-   estimator. The next epoch finds a deferred burst at its first offsets and
-   owns it in the ordinary way. The rule stays, so that an estimator with a
-   wider refinement keeps the boundary covered, and the hardware keeps
-   deferred entries as a count of bursts deferred to exactly H-255.
+   its range if a deferred entry lies within one chip of R. Only the low clamp
+   at the first offset gives such an R (H-256), so the rule comes into play
+   when the next epoch's estimate of a deferred burst falls more than half a
+   chip below its first offset. Otherwise the next epoch finds a deferred
+   burst at its first offsets and owns it in the ordinary way. The hardware
+   keeps deferred entries as a count of bursts deferred to exactly H-255.
 
 An accepted burst would keep its own estimate and not be clamped to the first
 offset. Clamping would move the regenerated pulse by up to a chip, leave most
@@ -443,13 +492,22 @@ of the burst in the residual and report a time one chip off.
 The example below follows a burst whose first chip is at H-255.5 in the epoch
 with head H. At half a chip the estimator's clamp biases the estimate toward
 its own peak by about 0.016 chip. The epoch peaks at its last offset H-256 and
-estimates about H-255.52. If that rounds to frac = 16, then R = H-255 and the
-burst is deferred without a report. The next epoch, whose first offset is
-H-255, peaks there, estimates about H-255.48, finds R = H-255 in its range and
-handles the burst. If the estimate rounds to frac = 15 instead, R = H-256 and
-the first epoch handles the burst itself. Its skip entry at H-256 is then
-carried into the next epoch and keeps the residue at H-255 from being found
-again. In either case the burst is handled once.
+estimates about H-255.52. If that rounds to frac = 16, or lag +1 holds more
+energy than lag 0, then R = H-255 and the burst is deferred without a report.
+The next epoch, whose first offset is H-255, peaks there, estimates about
+H-255.48, finds R = H-255 in its range and handles the burst. If the estimate
+rounds to frac = 15 instead, R = H-256 and the first epoch handles the burst
+itself. Its skip entry at H-256 is then carried into the next epoch and keeps
+the residue at H-255 from being found again. In either case the burst is
+handled once. In the model, with a burst of 3,000 LSB in noise of 30 LSB and
+20 signatures, the next epoch handled it 17 times and the first epoch 3
+times.
+
+A burst further beyond the last offset peaks there with its energy at lag +1.
+A burst of 3,115 LSB at H-254.477 in noise of 30 LSB, for example, gives that
+lag 3.6 times the energy of lag 0 at the peak H-256, and a ratio that would put
+it at H-255.56 and own it two chips early. The clamp gives R = H-255, so it is
+deferred and handled once, by the next epoch, at about H-254.47.
 
 4.3 Regeneration and subtraction
 --------------------------------
@@ -661,10 +719,10 @@ Item                                      Cycles
 ========================================  ======
 detect pass, 32 groups of L + 255 + 6     10,400
 correlator pipeline after the last group      63
-estimation                                   779
+estimation                                   785
 regeneration and subtraction                 362
 sequencer states and start pulses              8
-spare                                         88
+spare                                         82
 budget B                                  11,700
 ========================================  ======
 
@@ -688,19 +746,19 @@ cycle 49,225.
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
  L  Groups    Pass  Budget B  Rounds  End at full budget  Margin  Expected end  Margin
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
-56      37  11,792    13,029       3              39,087  10,138        38,823  10,402
-60      35  11,298    12,535       3              37,605  11,620        37,341  11,884
-61      34  11,011    12,248       4              48,992     233        48,640     585
-63      33  10,755    11,992       4              47,968   1,257        47,616   1,609
-64      32  10,463    11,700       4              46,800   2,425        46,448   2,777
-96      22   7,917     9,154       4              36,616  12,609        36,264  12,961
+56      37  11,792    13,029       3              39,087  10,138        38,841  10,384
+60      35  11,298    12,535       3              37,605  11,620        37,359  11,866
+61      34  11,011    12,248       4              48,992     233        48,664     561
+63      33  10,755    11,992       4              47,968   1,257        47,640   1,585
+64      32  10,463    11,700       4              46,800   2,425        46,472   2,753
+96      22   7,917     9,154       4              36,616  12,609        36,288  12,937
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
 
 Four rounds need L of 61 or more, and below that the sequencer starts only
 three rounds per epoch. Four rounds end at least 2,000 cycles before the
 deadline only from L = 64, which is therefore the floor for L. At L = 64 a
-round took 11,612 cycles in the workload run, and the four rounds ended 46,450
-cycles after the epoch start, 2,775 cycles before the deadline.
+round takes 11,618 cycles in the workload run, and the four rounds end about
+46,474 cycles after the epoch start, 2,751 cycles before the deadline.
 
 5.5 Residual stream and hold-off
 --------------------------------
@@ -742,7 +800,7 @@ of the workload run at L = 64 are given below.
 Figure            Limit  Measured  Run
 ===============  ======  ========  ==============
 pass_cycles      11,700    10,463  +test=workload
-epoch_cycles     56,320    48,523  +test=workload
+epoch_cycles     56,320    48,550  +test=workload
 ===============  ======  ========  ==============
 
 At L = 56 the pass would take 11,792 cycles and miss the pass_cycles limit.
@@ -1385,7 +1443,7 @@ boundary             8,192       5        5           7,933  near sample 0 and w
 quiet                6,144       0        0           5,885  noise only, the residual equals the input
 sidelobe             6,144       3        2           5,885  strong burst at H-128, a burst at -0.4 that is not owned
 strong               4,096       2        1           3,837  a burst of 12,025 just below the group test, one of 13,000 at 6 kHz reported
-boundary_sidelobe    8,192       5        6           7,933  the boundary case with a burst of 900 at 1,792.8, one false report (section 4.1)
+boundary_sidelobe    8,192       5        5           7,933  the boundary case with a burst of 900 at 1,792.8, whose sidelobe the group test rejects
 =================  =======  ======  =======  ==============  =========================================================================
 
 11.4 Layout checks

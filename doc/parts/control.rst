@@ -100,10 +100,10 @@ Item                                               Cycles  Source
 ============================================  ===========  ==========================
 detect pass, 32 groups of L + 255 + 6              10,400  correlator, window delay 6
 correlator pipeline after the last group               63  correlator
-estimation, est_start to est_done                     779  estimator
+estimation, est_start to est_done                     785  estimator
 regeneration, regen_start to regen_done               362  regenerator and window
 states CHECK to COMMIT and the start pulses             8  sequencer
-spare                                                 142
+spare                                                  82
 budget B                                           11,700  pass and an allowance of 1,300
 ============================================  ===========  ==========================
 
@@ -173,21 +173,26 @@ skipped    any other R below the range                skip entry at the peak off
 =========  =========================================  ============================================
 
 Owned and accepted bursts are called handled. A skip entry makes the
-correlator pass over every offset within one chip of it for the rest of the
-epoch. An epoch has at most ROUND_LIMIT entries of its own and one carried
-entry, in slots 1 to 4 and slot 0 of the skip list. Slots 5 to 7 stay
-invalid.
+correlator pass over every offset within three of it, and over every offset
+within 263 of it whose metric does not exceed its floor, for the rest of the
+epoch. The floor is 2^-8 of the pass peak metric for a handled burst and 2^-2
+for any other. Entries are kept as signed 12-bit indices from the epoch's
+first offset (R - pass_t0 for a handled burst, p - pass_t0 for any other). An
+epoch has at most ROUND_LIMIT entries of its own and one carried entry, in
+slots 1 to 4 and slot 0 of the skip list. Slots 5 to 7 stay invalid.
 
 3.2 Carry rules
 ---------------
 
 Two decisions carry into the next epoch, whose first offset is H-255.
 
-1. A handled burst whose skip entry lies within one chip of H-255 is entered
-   in slot 0 of the next epoch's skip list. Because R <= H-256 for a handled
-   burst, this is exactly a burst handled at R = H-256, and in the next
-   epoch it keeps the residue at H-255 from being found again. The entry is
-   not carried a second time.
+1. A handled burst whose skip entry reaches H-255, that is one handled at
+   R = H-258 to H-256, is entered in slot 0 of the next epoch's skip list
+   with its floor and its index less 2,048, and in the next epoch it keeps
+   the residue at the first offsets from being found again. The entry is not
+   carried a second time. Any later peak of the epoch lies at least four
+   offsets from the entry, so no second handled R falls in those three
+   offsets and one slot is enough.
 2. A deferred burst is offered to the next epoch. That epoch accepts a burst
    below its range if a deferred entry lies within one chip of R. A deferred
    entry has R >= H-255 and the accepted burst has R <= H-256, so only an
@@ -201,10 +206,10 @@ and H-255.5, where it is. Clamping would move the regenerated pulse by up to
 a chip, leave most of the burst in the residual and report a time one chip
 off.
 
-With the estimator's refinement of at most half a chip around the peak, R
-equals the peak offset p, or p + 1 when the fraction reaches 16/32. A burst is
-then deferred only from the last offset, accepted only when the next epoch
-peaks one offset below its range, and skipped below the range only in the
+The estimator gives R = p or p + 1 (when the fraction reaches 16/32), and
+R = p - 1 only when it clamps the timing low. A burst is then deferred only
+from the last offset, accepted only after a low clamp at the next epoch's
+first offset, and skipped below the range only after such a clamp or in the
 first epoch. The boundary case of the model exercises the first of these.
 
 4. Registers
@@ -272,7 +277,7 @@ EPOCH_COUNT   16     epoch starts since reset, with or without rounds, wrapping
 An epoch is timed when no earlier epoch is being timed at its start, so with
 the demodulator always ready every epoch is timed. The testbench's figures
 pass_cycles and epoch_cycles are these two counts. In the workload run they
-were 10,463 and 48,523 cycles.
+were 10,463 and 48,550 cycles.
 
 7. Clock requests
 =================
@@ -330,10 +335,12 @@ pass_start        out  1       pass start, one cycle
 pass_t0           out  24      first offset
 pass_skip_below   out  9       leading offsets skipped
 skip_valid        out  8       skip entries valid
-skip_center       out  8 x 24  skip entries, packed
+skip_index        out  8 x 12  skip entry indices from pass_t0, signed, packed
+skip_floor        out  8 x 30  skip entry metric floors, packed
 pass_done         in   1       pass done, one cycle
 det               in   1       detection
 peak_t            in   24      peak offset
+peak_metric       in   32      peak metric
 corr_busy         in   1       correlator busy
 est_start         out  1       estimation start, one cycle
 est_peak          out  24      peak offset for the estimator

@@ -87,8 +87,10 @@ is loaded, so the power of a sample is valid 3 cycles after its
 An offset is a candidate unless one of the following holds:
 
 - its index within the pass (t - pass_t0) is below ``pass_skip_below``,
-- it lies within one chip of a valid skip center c, that is (t - c) modulo
-  2^24 is 2^24 - 1, 0 or 1,
+- its index lies within three of the index e of a valid skip entry
+  (``skip_index``, signed), that is abs(t - pass_t0 - e) <= 3,
+- its index lies within 263 of e and its metric is not above the entry's
+  ``skip_floor``,
 - its index is 2,048 or more.
 
 Every offset with an index below 2,048 counts in the metric sum, skipped or
@@ -96,22 +98,25 @@ not. The sum has 43 bits and cannot overflow.
 
 Within each group the tracker keeps the largest candidate metric. A later
 offset replaces it only when its metric is strictly larger, so the lowest
-offset wins a tie. At the end of the group this best metric B is tested
-against the group sample energy P, which is the sum of I^2 + Q^2 over the
+offset wins a tie. The group sample energy P is the sum of I^2 + Q^2 over the
 L + 255 samples streamed for the group. P is normalized to 256 samples with
 the constant K = round(2^24 / (L + 255)), which is 52,593 at L = 64, 53,946
-at L = 56 and 47,798 at L = 96.
+at L = 56 and 47,798 at L = 96. The best metric B of group g is tested
+against the thresholds of the groups g - k to g + k of the pass, with
+k = ceil(255 / L) (5 at L = 56, 4 at L = 64, 3 at L = 96).
 
 .. code-block:: text
 
-   P256        = floor(P * K / 2^16)
-   group test  = B * 2^17 > THR_SCALE * P256
+   P256(h)     = floor(P(h) * K / 2^16)
+   T(h)        = THR_SCALE * P256(h)
+   group test  = B(g) * 2^17 > T(h) for every h from g - k to g + k
 
 P256 / 2^13 is in metric units, and THR_SCALE carries 4 fractional bits,
 so the test reads B > (THR_SCALE / 16) x P256 / 2^13. In noise alone both
 sides have the same mean. A group whose best fails the test contributes no
-peak at all. A group whose best passes replaces the pass peak only when B is
-strictly larger than the current peak.
+peak at all. The groups are judged in increasing order, and a group whose
+best passes replaces the pass peak only when B is strictly larger than the
+current peak.
 
 After the last group the pass decision is formed from the peak metric M_peak
 and the metric sum M_sum:
@@ -200,10 +205,14 @@ control unit except ``pass_start`` must be held from ``pass_start`` until
      - in
      - 8
      - valid bit of each skip center
-   * - skip_center
+   * - skip_index
      - in
-     - 8 x 24
-     - skip centers, packed, entry e in bits 24e + 23 to 24e
+     - 8 x 12
+     - skip entry index from pass_t0, signed, entry e in bits 12e + 11 to 12e
+   * - skip_floor
+     - in
+     - 8 x 30
+     - metric floor of each skip entry, entry e in bits 30e + 29 to 30e
    * - strm_start
      - out
      - 1
@@ -290,19 +299,30 @@ the decision run only after the last group.
    * - 20 to 37
      - THR_SCALE x P256, 17 steps and the resolve
    * - 38
-     - group test compare flags, loading of M_sum for the final product
-   * - 39 to 40
-     - group test result, then update of the pass peak
+     - T of the group into the ring, compare flags of every queued best
+       against it, loading of M_sum for the final product
+   * - 39
+     - pass flags of the queued bests
+   * - 40 to 41
+     - retirement of the oldest queued best, compare flags against the pass
+       peak, then update of the pass peak
+   * - 40 to 41 + 2k
+     - after the last group, retirement of all k + 1 queued bests in order
    * - 39 to 56
      - THR_SCALE x M_sum, 17 steps and the resolve
    * - 57 to 59
      - decision compare flags, decision, ``pass_done``
 
-The group's best metric is ready 12 cycles after the energy, and the metric
-sum settles 5 cycles after the last metric, both well ahead of cycle 38.
-Every group ends its test long before the next group's energy is complete.
-Because the test starts from the energy, the extra steps and resolve cycles
-add nothing to the 63-cycle tail given above.
+The group's best metric is ready 12 cycles after the energy and enters a
+queue of k + 1 slots. Two cycles later its compare flags against the k
+thresholds of the ring are registered, and in the next cycle they clear its
+pass flag if any of them fails. The metric sum settles 5 cycles after the
+last metric, well ahead of cycle 38. The retirement after the last group ends
+by cycle 51 at L = 56, before the decision reads the peak. Because the test
+starts from the energy, the extra steps, resolve cycles and retirements add
+nothing to the 63-cycle tail given above. The peak is kept as an index, and
+peak_t = pass_t0 + index is formed in two 12-bit halves in the decision
+cycles.
 
 Every compare of 32 bits or more (the group best against a new metric, the
 group test, the pass peak and both decision terms) is split into four 8-bit
@@ -310,10 +330,11 @@ fields whose greater and equal flags are registered before they are combined.
 The running maximum of a group would need such a compare every cycle, so the
 metrics are first paired by lane (lanes 2i and 2i + 1, the even lane winning
 a tie) and the maximum is taken over the pair winners, one every two cycles
-at most. With an odd L the last lane of a group is passed on alone. The skip
-test compares each center for equality with three offset registers that hold
-t - 1, t and t + 1, and the metric sum is kept as six 8-bit fields with
-registered carries.
+at most. With an odd L the last lane of a group is passed on alone. Each skip
+entry is held as its index less 263, loaded at pass_start, from which one 14-bit subtract
+per entry and offset gives the distance for both ranges. The floor compare of
+each entry is split into 8-bit fields like the others, and the metric sum is
+kept as six 8-bit fields with registered carries.
 
 The pipeline stages are listed below.
 
@@ -333,5 +354,5 @@ The pipeline stages are listed below.
        carry rows, power (segment energy), delay line
    * - Tracker
      - metric input, candidate flags, pair compare flags, pair winner, group
-       best compare flags, group best, serial multiplier, threshold compare
-       flags, pass peak
+       best compare flags, group best, serial multiplier, threshold ring,
+       queue of group bests, threshold compare flags, pass peak

@@ -92,10 +92,10 @@ Doppler is the unwrapped angle over 32, saturated to 16 bits.
 --------------------------
 
 The second read takes the 258 samples from ``t - 1``. Each sample ``i``
-(``i = 0`` at ``t - 1``) feeds two block sums: the lag 0 sum with chip
-``s_(i-1)``, and the lag difference sum with ``s_(i-2) - s_i``, a chip outside
-0 to 255 counting as zero. The lag difference sum equals the lag +1 minus the
-lag -1 correlation, so the three lags need only two accumulators. Blocks cover
+(``i = 0`` at ``t - 1``) feeds three block sums: the lag 0 sum with chip
+``s_(i-1)``, the lag +1 sum with ``s_(i-2)`` and the lag -1 sum with ``s_i``, a
+chip outside 0 to 255 counting as zero. The lag difference block sum is the
+lag +1 sum less the lag -1 sum, formed when the block is held. Blocks cover
 ``i`` = 0 to 16, 17 to 32, and so on up to 241 to 257.
 
 Each block sum is derotated at its centre by the NCO answer for phase
@@ -122,6 +122,18 @@ The divider gives ``|rho|`` as an unsigned 0.16 fraction, saturated below 1,
 and the timing map gives ``tau`` with the sign of the numerator. ``tau`` is
 rounded to 1/32 chip and clamped to plus or minus 16/32. A zero ``C0`` gives
 ``tau = 0``.
+
+After its eight derotation products each block takes six more: the squares
+of the real and imaginary parts of its lag 0, +1 and -1 sums, each shifted
+right by three bits (floor) so that a sum of 17 samples fits 17 magnitude
+bits. They add into the block energies ``E0``, ``E+`` and ``E-`` (40 bits),
+which are not derotated. ``E+`` is the side energy when ``E+ > E0`` and
+``E+ >= E-``, else ``E-`` when ``E- > E0``. With a side energy, ``tau`` is
+replaced by +16/32 (lag +1) or -17/32 (lag -1) when the ratio gave ``tau`` of
+the other sign or the side energy exceeds ``2 E0``. A ``tau`` of -17/32 gives
+``t_floor = t - 1`` and ``frac = 15`` and takes the pulse gain of 16/32. The
+fourteen products of a block fit in the 16 cycles that its samples take, and
+only those of the last block lengthen the read, by six cycles.
 
 3.3 Amplitude
 -------------
@@ -241,8 +253,8 @@ at half a chip, not the fit, sets the largest fraction.
 6. Latency
 ==========
 
-``est_done`` is asserted 771 + 2d cycles after ``est_start``, where d is the
-number of cycles from ``strm_start`` to the first ``strm_valid`` (773 to 779
+``est_done`` is asserted 777 + 2d cycles after ``est_start``, where d is the
+number of cycles from ``strm_start`` to the first ``strm_valid`` (779 to 785
 cycles for d = 1 to 4). The two reads take 256 and 258 cycles. Each
 arctangent takes about 59 cycles, the Doppler gain 17, the timing about 67,
 and the amplitude and the floor rotation about 30 together.
