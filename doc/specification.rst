@@ -462,15 +462,6 @@ regenerated and subtracted.
 
 =========  ==========================================================  ============================================
 Outcome    Condition                                                   Action
-owned      R in H-2303 to H-256, and in the first epoch t_floor >= 0   handled, skip entry at R
-deferred   R above H-256                                               no report, skip entry at p, kept for the
-                                                                       next epoch
-accepted   R below H-2303 and a deferred entry within one chip of R    handled with its own estimate, skip entry
-                                                                       at R, the deferred entry is used up
-skipped    any other R below the range, or in the first epoch a        no report, skip entry at p
-           t_floor below 0
-=========  ==========================================================  ========================================
-=======
 =========  ==========================================================  ============================================
 owned      R in H-2303 to H-256, and in the first epoch t_floor >= 0   handled, skip entry at R, floor 2^-8 of M_peak
 deferred   R above H-256                                               no report, skip entry at p, floor 2^-2 of
