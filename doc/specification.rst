@@ -1372,8 +1372,13 @@ residual_gap        a residual range does not continue the one being sent
 The reference model writes the testbench's cases into tests/cases/ from fixed
 seeds, each as configuration, input samples, expected reports and expected
 residual. The bursts are pulses of the signature at chosen timing, Doppler and
-chip amplitude, in Gaussian noise of 200 LSB per component. The cases are
-listed below.
+chip amplitude, in Gaussian noise of 200 LSB per component. The cases from
+beyond_range on hold strong bursts in lower noise, each with a signature of its
+own for which the detection fails. The pause case is modelled with the
+samples from the first epoch's head on missing during that epoch's rounds. The
+testbench stops the input there for 16,000 cycles, longer than the first
+round, and the later rounds read no sample at or above the head.
+The cases are listed below.
 
 =================  =======  ======  =======  ==============  =========================================================================
 Case               Samples  Bursts  Reports  Residual words  Content
@@ -1386,7 +1391,32 @@ quiet                6,144       0        0           5,885  noise only, the res
 sidelobe             6,144       3        2           5,885  strong burst at H-128, a burst at -0.4 that is not owned
 strong               4,096       2        1           3,837  a burst of 12,025 just below the group test, one of 13,000 at 6 kHz reported
 boundary_sidelobe    8,192       5        6           7,933  the boundary case with a burst of 900 at 1,792.8, one false report (section 4.1)
+beyond_range         4,096       2        1           3,837  noise 40, one round, 7,759 at 3,892.88 beyond the range, 1,347 at 2,540.25
+residue              4,096       2        7           3,837  noise 20, 11,992 at 385.032 and 18,823 at 2,470.109
+unsubtracted         2,048       2        2           1,789  noise 30, three rounds, 2,500 at -0.355 and 1,200 at 1,119.34
+edge_twice           6,144       2        4           5,885  noise 30, 3,115 at 3,841.523 and 2,500 at 5,607.544
+held_tick            4,096       1        1           3,837  noise 30, one round, 2,500 at 603.507
+pause                4,096       1        1           3,837  noise 30, 2,500 at 1,791.0, 257 samples below the first epoch's head
 =================  =======  ======  =======  ==============  =========================================================================
+
+The generator compares every detection with the injected bursts and ends with
+exit status 1, once every case file is written, when it finds any of the
+faults below. A handled burst takes part of an injected burst when its refined
+time lies within 2.5 chips of it.
+
+* A handled burst whose refined time lies more than half a chip from every
+  injected burst, a false report.
+* An injected burst that two or more handled bursts take part of, a burst
+  handled twice.
+* An injected burst that no handled burst reports within half a chip, although
+  the epoch that owns its rounded time ran fewer rounds on injected bursts than
+  its round limit allows. The 85 kHz burst and the second of the pair in the
+  doppler case and the burst of 12,025 in the strong case are exempt.
+
+With the present detection the generator reports the false reports of
+boundary_sidelobe, beyond_range, residue, unsubtracted and edge_twice, the
+bursts handled twice in residue and edge_twice, and the missed burst at
+2,540.25 in beyond_range.
 
 11.4 Layout checks
 ------------------

@@ -14,9 +14,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import params as p  # noqa: E402
 import receiver  # noqa: E402
-from correlator import correlate_pass, norm_constant  # noqa: E402
+from correlator import chip_signs, correlate_pass, norm_constant, offset_metrics  # noqa: E402
 from pulse import rrc  # noqa: E402
-from receiver import OWNED, ACCEPTED, run, signed  # noqa: E402
+from receiver import OWNED, ACCEPTED, Receiver, signed  # noqa: E402
 from regenerator import regenerate  # noqa: E402
 
 SAMPLE_RATE    = 3.0e6
@@ -106,7 +106,9 @@ def doppler():
                 (4300.4, -60e3), (5200.2, 85e3)]
     bursts = [(start, f, 1200.0, 1.1 * k) for k, (start, f) in enumerate(settings)]
     bursts += [(4800.3, 10e3, 1000.0, 0.5), (4800.9, -30e3, 900.0, 2.0)]
-    return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4301}
+
+    # Neither the burst at 85 kHz nor the second of the pair is reported
+    return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4301, "unreported": [5200.2, 4800.9]}
 
 
 def boundary():
@@ -155,7 +157,66 @@ def strong():
     # exceeds 2^32 in both parts.
     bursts = [(800.23, 0.0, 12025.0, 0.0),
               (2600.2, 6e3, 13000.0, 0.6)]
-    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4701, "thr_scale": 597}
+    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4701, "thr_scale": 597, "unreported": [800.23]}
+
+
+# The cases below hold strong bursts in low noise, each with its own
+# signature, for which the detection reports a burst that does not exist,
+# handles one burst twice or misses a real one. The generator's check
+# flags each of them.
+
+
+def beyond_range():
+    # A strong burst 53 chips beyond the last offset 3,840 of the epoch with
+    # head 4,096, and a weaker one inside that range, with one round an epoch
+    bursts = [(3892.88, 16.7e3, 7759.0, 0.6),
+              (2540.25, 12.9e3, 1347.0, -1.2)]
+    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4801, "noise": 40.0,
+            "signature_seed": 13, "round_limit": 1}
+
+
+def residue():
+    # Strong bursts whose residue after cancellation, beside the skip entry
+    # or at its code sidelobes, stays far above the noise
+    bursts = [(385.032, -27.7e3, 11992.0, 2.1),
+              (2470.109, -20.4e3, 18823.0, -0.4)]
+    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4811, "noise": 20.0,
+            "signature_seed": 356}
+
+
+def unsubtracted():
+    # A burst just below sample 0, found and not owned, so that its code
+    # sidelobes stay in the window
+    bursts = [(-0.355, -4.2e3, 2500.0, 0.8),
+              (1119.34, 3.9e3, 1200.0, 2.6)]
+    return {"samples": p.EPOCH, "bursts": bursts, "seed": 4821, "noise": 30.0,
+            "signature_seed": 116, "round_limit": 3}
+
+
+def edge_twice():
+    # A burst 1.52 chips beyond the last offset of the epoch with head 4,096,
+    # which the next epoch owns, and a strong one in the next epoch's range
+    bursts = [(3841.523, 7.0e3, 3115.0, 1.4),
+              (5607.544, -18.4e3, 2500.0, -2.2)]
+    return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4831, "noise": 30.0,
+            "signature_seed": 266}
+
+
+def held_tick():
+    # The testbench feeds the second epoch's samples at about one every three
+    # cycles, so that its tick is held while the first epoch's pass runs
+    bursts = [(603.507, -4.5e3, 2500.0, 0.5)]
+    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4841, "noise": 30.0,
+            "signature_seed": 4842, "round_limit": 1}
+
+
+def pause():
+    # A burst at H-257 of the first epoch, whose regeneration reaches H+2.
+    # The testbench stops the input at that epoch's tick for longer than its
+    # first round.
+    bursts = [(p.EPOCH - 257.0, 6e3, 2500.0, -0.9)]
+    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4851, "noise": 30.0,
+            "signature_seed": 4852, "pause": p.EPOCH}
 
 
 CASES = {
@@ -167,6 +228,12 @@ CASES = {
     "quiet":             quiet,
     "sidelobe":          sidelobe,
     "strong":            strong,
+    "beyond_range":      beyond_range,
+    "residue":           residue,
+    "unsubtracted":      unsubtracted,
+    "edge_twice":        edge_twice,
+    "held_tick":         held_tick,
+    "pause":             pause,
 }
 
 # ----------------------------------------------------------------------------
@@ -249,20 +316,67 @@ def print_summary(name, case, result, rows):
 
 
 # ----------------------------------------------------------------------------
+# Paused input
+# ----------------------------------------------------------------------------
+
+
+class HeadView:
+    """The window as an epoch sees it while the input stops at its tick."""
+
+    def __init__(self, window, head):
+        self.window = window
+        self.head = head
+        self.size = window.size
+
+    def read(self, n):
+        return self.window.read(n) if n < self.head else (0, 0)
+
+    def subtract(self, n, ri, rq):
+        if n < self.head:
+            self.window.subtract(n, ri, rq)
+
+
+class PausedReceiver(Receiver):
+    """The receiver with the input stopped at the tick of one epoch.
+
+    A sample not yet taken reads as zero and its write-back is dropped
+    (bolan_rrx specification, section 3.5). The receiver model takes every
+    sample as present, so the epoch whose input stops gets a view of the
+    window without the samples from its head on. Its rounds after the first
+    read none of them at L = 64, so the view may last the whole epoch.
+    """
+
+    def __init__(self, sig_bits, pause=None, **config):
+        super().__init__(sig_bits, **config)
+        self.pause = pause
+
+    def epoch(self, window, head, carried, deferred_in):
+        if head == self.pause:
+            window = HeadView(window, head)
+        return super().epoch(window, head, carried, deferred_in)
+
+
+# ----------------------------------------------------------------------------
 # Reports against the bursts
 # ----------------------------------------------------------------------------
 
-TIME_TOLERANCE = 0.5          # chips between a report and its burst
+TIME_TOLERANCE   = 0.5        # chips between a report and its burst
+REPEAT_TOLERANCE = 2.5        # chips within which a handled time takes part of a burst's main lobe
 
 
-def traced_run(samples, sig_bits, config):
-    """The receiver's result, and the figures of each detecting pass in order."""
+def traced_run(samples, sig_bits, config, pause=None):
+    """The receiver's result, and the figures of every pass in order."""
     passes = []
 
     # The receiver keeps no pass figures, so its correlator call is wrapped
     # to record them before the round subtracts anything.
     def traced(read, t0, sig, scale, floor, skip, skip_below, lanes):
         found = correlate_pass(read, t0, sig, scale, floor, skip, skip_below, lanes)
+        span = [read(t0 + k) for k in range(p.OFFSETS + p.CHIPS - 1)]
+        xi = np.array([sample[0] for sample in span], dtype=np.int64)
+        xq = np.array([sample[1] for sample in span], dtype=np.int64)
+        figures = {"head": t0 - p.FIRST_OFFSET, "det": found.det, "metric_sum": found.metric_sum,
+                   "metrics": offset_metrics(xi, xq, chip_signs(sig), p.OFFSETS)}
         if found.det:
             group = ((found.peak_t - t0) & p.INDEX_MASK) // lanes
             first = t0 + group * lanes
@@ -270,43 +384,103 @@ def traced_run(samples, sig_bits, config):
             for n in range(first, first + lanes + p.CHIPS - 1):
                 i, q = read(n)
                 energy += i * i + q * q
-            passes.append({"metric_sum": found.metric_sum,
-                           "energy_256": (energy * norm_constant(lanes)) >> 16})
+            figures["energy_256"] = (energy * norm_constant(lanes)) >> 16
+        passes.append(figures)
         return found
 
     receiver.correlate_pass = traced
     try:
-        result = run(samples, sig_bits, **config)
+        result = PausedReceiver(sig_bits, pause, **config).run(samples)
     finally:
         receiver.correlate_pass = correlate_pass
     return result, passes
 
 
-def false_reports(case, result, passes):
+def handled(entry):
+    return entry["outcome"] in (OWNED, ACCEPTED)
+
+
+def refined_time(entry):
+    est = entry["est"]
+    return signed(est["t_floor"], p.INDEX_BITS) + est["frac"] / 32.0
+
+
+def nearest_burst(case, time):
+    return min(case["bursts"], key=lambda burst: abs(burst[0] - time), default=None)
+
+
+def false_reports(name, case, result, passes):
     """Handled bursts whose refined time lies near no injected burst."""
     scale = settings(case)["thr_scale"]
-    found = []
-    for entry, figures in zip(result.rounds, passes):
-        if entry["outcome"] not in (OWNED, ACCEPTED):
+    lines = []
+    detecting = [figures for figures in passes if figures["det"]]
+    for entry, figures in zip(result.rounds, detecting):
+        if not handled(entry):
             continue
-        est = entry["est"]
-        time = signed(est["t_floor"], p.INDEX_BITS) + est["frac"] / 32.0
-        nearest = min((burst[0] for burst in case["bursts"]), key=lambda start: abs(start - time), default=None)
-        if nearest is not None and abs(nearest - time) <= TIME_TOLERANCE:
+        time = refined_time(entry)
+        nearest = nearest_burst(case, time)
+        if nearest is not None and abs(nearest[0] - time) <= TIME_TOLERANCE:
             continue
-        found.append({"head": entry["head"], "round": entry["round"], "peak": entry["peak"],
-                      "time": time, "nearest": nearest, "metric": entry["metric"],
-                      "group_threshold": scale * figures["energy_256"] / (1 << 17),
-                      "pass_threshold": scale * figures["metric_sum"] / (1 << 15)})
-    return found
+        where = "no burst" if nearest is None else "burst %.3f" % nearest[0]
+        lines.append("%s: false report in round %d of the epoch with head %d, offset %d (time %.3f, nearest %s), "
+                     "metric %d against a group threshold of %.0f and a pass threshold of %.0f"
+                     % (name, entry["round"], entry["head"], entry["peak"], time, where, entry["metric"],
+                        scale * figures["energy_256"] / (1 << 17), scale * figures["metric_sum"] / (1 << 15)))
+    return lines
 
 
-def describe(name, report):
-    where = "no burst" if report["nearest"] is None else "burst %.3f" % report["nearest"]
-    return ("%s: false report in round %d of the epoch with head %d, offset %d (time %.3f, nearest %s), "
-            "metric %d against a group threshold of %.0f and a pass threshold of %.0f"
-            % (name, report["round"], report["head"], report["peak"], report["time"], where,
-               report["metric"], report["group_threshold"], report["pass_threshold"]))
+def repeated_bursts(name, case, result):
+    """Bursts that more than one handled round takes part of."""
+    lines = []
+    for burst in case["bursts"]:
+        takers = [entry for entry in result.rounds
+                  if handled(entry) and nearest_burst(case, refined_time(entry)) is burst
+                  and abs(refined_time(entry) - burst[0]) <= REPEAT_TOLERANCE]
+        if len(takers) < 2:
+            continue
+        rounds = ", ".join("round %d of the epoch with head %d at %.3f (metric %d)"
+                           % (entry["round"], entry["head"], refined_time(entry), entry["metric"])
+                           for entry in takers)
+        lines.append("%s: burst %.3f handled %d times: %s" % (name, burst[0], len(takers), rounds))
+    return lines
+
+
+def owner_head(time):
+    """Head of the epoch whose offset range holds the rounded time."""
+    rounded = math.floor(time + 0.5)
+    return -(-(rounded - p.LAST_OFFSET) // p.EPOCH) * p.EPOCH
+
+
+def missed_bursts(name, case, result, passes):
+    """Bursts never reported although their epoch had rounds that no real burst took."""
+    config = settings(case)
+    if not config["enable"]:
+        return []
+    limit = min(config["round_limit"], p.max_rounds(p.LANES))
+    lines = []
+    for burst in case["bursts"]:
+        time = burst[0]
+        head = owner_head(time)
+        if head < p.EPOCH or head > case["samples"] or (head == p.EPOCH and time < 0):
+            continue
+        if time in case.get("unreported", ()):
+            continue
+        if any(handled(entry) and abs(refined_time(entry) - time) <= TIME_TOLERANCE for entry in result.rounds):
+            continue
+        real = [entry for entry in result.rounds if entry["head"] == head
+                and abs(refined_time(entry) - nearest_burst(case, refined_time(entry))[0]) <= REPEAT_TOLERANCE]
+        if len(real) >= limit:
+            continue
+        first = next(figures for figures in passes if figures["head"] == head)
+        index = math.floor(time + 0.5) - (head + p.FIRST_OFFSET)
+        near = range(max(0, index - 1), min(p.OFFSETS, index + 2))
+        peak = max(near, key=lambda k: first["metrics"][k])
+        lines.append("%s: burst %.3f (chip amplitude %.0f) never reported, and the epoch with head %d spent %d of "
+                     "its %d rounds on real bursts; its first pass gave it metric %d at offset %d against a mean "
+                     "metric of %.0f"
+                     % (name, time, burst[2], head, len(real), limit, first["metrics"][peak],
+                        head + p.FIRST_OFFSET + peak, first["metric_sum"] / p.OFFSETS))
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -316,13 +490,14 @@ def describe(name, report):
 
 def make(name, out_dir, summary):
     case = CASES[name]()
-    sig_bits = signature()
-    samples = synthesize(sig_bits, case["bursts"], case["samples"], NOISE, case["seed"])
-    result, passes = traced_run(samples, sig_bits, settings(case))
+    sig_bits = signature(case.get("signature_seed", SIGNATURE_SEED))
+    samples = synthesize(sig_bits, case["bursts"], case["samples"], case.get("noise", NOISE), case["seed"])
+    result, passes = traced_run(samples, sig_bits, settings(case), case.get("pause"))
     write_case(name, case, sig_bits, samples, result, out_dir)
     if summary:
         print_summary(name, case, result, quality(sig_bits, case["bursts"], result))
-    return false_reports(case, result, passes)
+    return (false_reports(name, case, result, passes) + repeated_bursts(name, case, result)
+            + missed_bursts(name, case, result, passes))
 
 
 def main():
@@ -334,14 +509,15 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = []
     for name in args.only:
-        failures += [describe(name, report) for report in make(name, args.out, args.summary)]
+        failures += make(name, args.out, args.summary)
 
     # Every case is written before the verdict, so the testbench still gets
     # the files of a case whose reports fail the check
     for line in failures:
         print("FAIL " + line)
     if failures:
-        print("FAIL %d report(s) lie more than %.1f chip from every injected burst; all case files are written"
+        print("FAIL %d finding(s): a report more than %.1f chip from every injected burst, a burst handled twice "
+              "or a real burst missed while its epoch had rounds left; all case files are written"
               % (len(failures), TIME_TOLERANCE))
         sys.exit(1)
 
