@@ -1328,10 +1328,10 @@ Run                   Covers
 ====================  =================================================================================================================
 +test=workload        sustained 3 Msps with overlapping bursts and four rounds, FIGURE pass_cycles and epoch_cycles, activity for power
 +test=timing_sweep    fractional timing swept over -0.5 to +0.5 chip, reported time and cancellation (R1, R17)
-+test=doppler         0, plus and minus 40 kHz and 60 kHz, a failed cancellation, no burst reported twice (R2)
-+test=boundary        bursts within half a chip of each epoch boundary, exactly one report each (R5, R15)
-+test=residual_paced  res_ready paced at the sample rate, an epoch without detection, every sample in the residual (R3, R4)
-+test=sidelobe        strong burst just beyond the search range without false detection, first epoch after reset (R13, R18), then the strong and boundary_sidelobe cases
++test=doppler         0, plus and minus 40 kHz and 60 kHz, a failed cancellation, no burst reported twice (R2), then the residue case
++test=boundary        bursts within half a chip of each epoch boundary, exactly one report each (R5, R15), then the edge_twice case, and the pause case with the input stopped at the first tick
++test=residual_paced  res_ready paced at the sample rate, an epoch without detection, every sample in the residual (R3, R4), then the held_tick case with its second tick held, and rounds off at one sample a cycle with every waiting range sent straight after the one before
++test=sidelobe        strong burst just beyond the search range without false detection, first epoch after reset (R13, R18), then the strong, boundary_sidelobe, beyond_range and unsubtracted cases
 +test=reset_core      core reset alone in mid-traffic at the minimum length from a random state, access in the first cycle after it
 +test=reset_apb       APB reset alone in each core_clk cycle of a register write (R8)
 +test=reset_both      both resets together at the minimum lengths from a random state, in each cycle of a transfer between the clocks
@@ -1365,6 +1365,10 @@ regen_overflow      the buffer of regenerated words overflows
 regen_missing       a subtract read finds no regenerated word
 residual_gap        a residual range does not continue the one being sent
 ==================  =================================================================
+
+A check bound into every regional clock gate fails when the gated clock rises
+while the core reset is asserted (section 6.3). Like the regenerator's timing
+checks of section 4.3, it runs in the extra bench of the coverage check.
 
 11.3 Model cases
 ----------------

@@ -99,12 +99,14 @@ reason = "Registers sit at word addresses, so address bits 1:0 are ignored (bola
 # ============================================================================
 
 # The top-level testbench with the regenerator's end-of-burst timing checks
-# bound into the units (specification, section 4.3). The design's own bench
-# may not reach inside the design, so these checks run with coverage, and
-# are absent from the mutant runs, which read the design flattened.
+# bound into the units (specification, section 4.3) and a check that every
+# regional clock gate stays closed during a core reset (section 6.3). The
+# design's own bench may not reach inside the design, so these checks run
+# with coverage, and are absent from the mutant runs, which read the design
+# flattened.
 [[extra_bench]]
 top       = "bolan_rrx_tb"
-files     = ["tb/bolan_rrx_port_checks.sv", "tb/bolan_rrx_tb.sv", "tb/regen_timing_checks.sv"]
+files     = ["tb/bolan_rrx_port_checks.sv", "tb/bolan_rrx_tb.sv", "tb/regen_timing_checks.sv", "tb/gate_reset_checks.sv"]
 timescale = "1ns/1ps"
 plusargs  = [
   "+test=workload",

@@ -61,10 +61,15 @@ module bolan_rrx_tb;
   localparam real CORE_SETTLE_NS    = 101.0;
   localparam int  DRAIN_CYCLES      = 4000;
   localparam int  RANGE_WAITS       = 16;
+  localparam int  POWER_ON_RELEASE  = 4;
+  localparam int  GROUP_GAP         = 16;
+  localparam int  PAUSE_CYCLES      = 16000;
   localparam int  ERROR_LIMIT       = 6;
 
-  // Core cycles from a report to the earliest first read of its subtract stream
+  // Core cycles from a report to the earliest first read of its subtract
+  // stream, and to the latest done pulse of its regeneration
   localparam int  REPORT_TO_READ    = 92;
+  localparam int  REPORT_TO_DONE    = 362;
 
   localparam int SMP_DEPTH = 32768;
   localparam int RES_DEPTH = 32768;
@@ -330,6 +335,9 @@ module bolan_rrx_tb;
   int     fast_timer;
   int     feed_percent;
   int     feed_slack;
+  int     group_gap;
+  int     pause_sample;
+  int     pause_cycles;
   bit     feed_restart;
   bit     feed_strict;
   int     pace_timer;
@@ -389,12 +397,17 @@ module bolan_rrx_tb;
           if (offer) begin
             fast_timer = fast_spacing;
             pace_timer = 27;
+
+            // Groups of eight keep the samples in step with the write slots
+            if (group_gap > 0 && feed_next >= EPOCH_SAMPLES && feed_next % 8 == 7)
+              fast_timer = fast_spacing + group_gap;
           end
         end else if (pace_timer == 0) begin
           offer = 1'b1;
           pace_timer = pace_long ? 28 : 27;
           pace_long = !pace_long;
         end
+        if (offer && feed_next == pause_sample - 1) pace_timer = pause_cycles;
         if (offer) word = smp_mem[feed_next];
       end else if (feed_mode == FEED_RANDOM) begin
         // Never faster than 3 Msps once the first epoch has started, so
@@ -439,6 +452,8 @@ module bolan_rrx_tb;
   int     res_range_first;
   bit     res_range_steady;
   int     res_range_excess;
+  bit     res_join_check;
+  int     res_joins;
 
   // With res_ready high the reader sends one word per cycle. It loses a
   // cycle when it meets a new stream's bank and up to three for a write-back
@@ -490,6 +505,14 @@ module bolan_rrx_tb;
       end
       range_words(res_count, core_cycle);
       if (res_count == res_watch) res_watch_gap = int'(core_cycle - res_last_cycle) - 1;
+
+      // First word of a range after a full one
+      if (res_join_check && res_count > EPOCH_SAMPLES && (res_count + RESIDUAL_END - 1) % EPOCH_SAMPLES == 0) begin
+        res_joins = res_joins + 1;
+        if (core_cycle - res_last_cycle != 1)
+          report_error($sformatf("residual word %0d, first of its range, left %0d idle cycles after the last word of the range before, which it was waiting behind",
+                                 res_count, core_cycle - res_last_cycle - 1));
+      end
       res_last_cycle = core_cycle;
       res_count = res_count + 1;
       if (res_credit > 0) res_credit = res_credit - 1;
@@ -1107,17 +1130,51 @@ module bolan_rrx_tb;
     join
     res_watch = -1;
     check_clean_finish(cfg_samples);
+
+    // Burst beyond the last offset, then the input stopped at a tick
+    test_model_case("edge_twice");
+    test_pause();
+  endtask
+
+  // The input stops at the first epoch's tick for longer than its first
+  // round, whose burst at H-257 is regenerated up to H+2. The subtract
+  // stream reads samples not yet taken, which are not valid, so they come
+  // as zero and their write-backs are dropped.
+  task automatic test_pause();
+    longint resumed;
+    restart_case("pause");
+    pause_sample = EPOCH_SAMPLES;
+    pause_cycles = PAUSE_CYCLES;
+    play_case(cfg_samples);
+    pause_sample = -1;
+    resumed = accept_cycle[EPOCH_SAMPLES];
+    $display("input stopped for %0d cycles after sample %0d, report at cycle %0d",
+             resumed - accept_cycle[EPOCH_SAMPLES - 1], EPOCH_SAMPLES - 1, rpt_count > 0 ? rpt_cycle[0] : -1);
+    if (rpt_count == 0 || rpt_cycle[0] + longint'(REPORT_TO_DONE) > resumed)
+      report_error("the input resumed before the first round's subtraction had ended");
+    check_clean_finish(cfg_samples);
   endtask
 
   // The strong case holds one burst just short of the group threshold and
   // reports another whose lag products pass 2^32. In boundary_sidelobe the
   // code sidelobe of a burst deferred at the first epoch's edge passes the
-  // group test, and its false report is expected here because the model
-  // gives it too.
+  // group test, in beyond_range the code sidelobe of a strong burst beyond
+  // the search range does, and in unsubtracted a burst below sample 0 leaves
+  // its code sidelobes in the window. These false reports are expected here
+  // because the model gives them too.
   task automatic test_sidelobe();
     test_model_case("sidelobe");
     test_model_case("strong");
     test_model_case("boundary_sidelobe");
+    test_model_case("beyond_range");
+    test_model_case("unsubtracted");
+  endtask
+
+  // The residue case leaves strong bursts' residues after cancellation in
+  // the window, which later rounds report as the model does
+  task automatic test_doppler();
+    test_model_case("doppler");
+    test_model_case("residue");
   endtask
 
   task automatic test_workload();
@@ -1165,6 +1222,56 @@ module bolan_rrx_tb;
     res_mode = READY_PACED;
     play_case(cfg_samples);
     check_clean_finish(cfg_samples);
+    test_held_tick();
+    test_residual_joins();
+  endtask
+
+  // The second epoch's samples come in groups of eight at one every three
+  // cycles on average, so that the second tick falls in the first epoch's
+  // detect pass and is held until its round ends. The burst that the round
+  // reports must leave the residual.
+  task automatic test_held_tick();
+    longint tick_gap;
+    restart_case("held_tick");
+    fast_samples = 2 * EPOCH_SAMPLES;
+    group_gap = GROUP_GAP;
+    play_case(cfg_samples);
+    fast_samples = EPOCH_SAMPLES;
+    group_gap = 0;
+    tick_gap = accept_cycle[2 * EPOCH_SAMPLES - 1] - accept_cycle[EPOCH_SAMPLES - 1];
+    $display("the second tick came %0d cycles after the first", tick_gap);
+    if (tick_gap >= longint'(pass_length()))
+      report_error($sformatf("the second tick came %0d cycles after the first, beyond the first detect pass of %0d cycles",
+                             tick_gap, pass_length()));
+    check_clean_finish(cfg_samples);
+  endtask
+
+  // Rounds off, one sample a cycle and the demodulator always ready. Each
+  // range is then given at least six cycles before the range ahead of it
+  // ends, so from the third range on it must follow without an idle cycle.
+  task automatic test_residual_joins();
+    longint took;
+    restart_case("workload");
+    write_static(REG_CTRL, 32'h0000_0000);
+    cfg_reports = 0;
+    res_from_input = 1'b1;
+    fast_samples = cfg_samples;
+    res_joins = 0;
+    res_join_check = 1'b1;
+    play_case(cfg_samples);
+    res_join_check = 1'b0;
+    res_from_input = 1'b0;
+    fast_samples = EPOCH_SAMPLES;
+    for (int head = 2 * EPOCH_SAMPLES; head <= cfg_samples; head += EPOCH_SAMPLES) begin
+      took = accept_cycle[head - 1] - accept_cycle[head - EPOCH_SAMPLES - 1];
+      if (took != longint'(EPOCH_SAMPLES))
+        report_error($sformatf("the epoch with head %0d took %0d cycles of input, not one sample a cycle", head, took));
+    end
+    $display("rounds off at one sample a cycle: %0d residual ranges checked against the range before", res_joins);
+    if (res_joins != cfg_samples / EPOCH_SAMPLES - 2)
+      report_error($sformatf("%0d residual ranges checked, expected %0d", res_joins, cfg_samples / EPOCH_SAMPLES - 2));
+    check_clean_finish(cfg_samples);
+    load_case("workload");
   endtask
 
   // Reports held off past the queue depth, and the residual held off past
@@ -1600,8 +1707,8 @@ module bolan_rrx_tb;
     logic [31:0] identity;
     bit          identity_error;
 
-    // Inputs idle, both domains in reset from time zero
-    core_rst_n = 1'b0;
+    // Inputs idle, the APB domain in reset from time zero
+    core_rst_n = 1'b1;
     apb_rst_n = 1'b0;
     smp_valid = 1'b0;
     smp_data = '0;
@@ -1637,6 +1744,9 @@ module bolan_rrx_tb;
     fast_timer = 0;
     feed_percent = 50;
     feed_slack = 0;
+    group_gap = 0;
+    pause_sample = -1;
+    pause_cycles = 0;
     feed_strict = 1'b1;
     pace_timer = 0;
     pace_long = 1'b0;
@@ -1655,6 +1765,8 @@ module bolan_rrx_tb;
     res_timer = 0;
     res_long = 1'b0;
     res_range_excess = 0;
+    res_join_check = 1'b0;
+    res_joins = 0;
     rpt_mode = READY_ALWAYS;
     rpt_hold = 1'b0;
     rpt_check = 1'b0;
@@ -1690,10 +1802,20 @@ module bolan_rrx_tb;
              test_name, seed, core_period_ns, apb_period_ns, apb_phase_ns);
     clocks_ready = 1'b1;
 
-    // Power-on reset, APB released once the core side answers
+    // Power-on reset. A two-state simulation starts every register at zero,
+    // and the registers behind the regional gates, which stay closed in
+    // reset, take their reset values only at a falling edge of the core
+    // reset. The core reset is therefore released for a few cycles first, so
+    // that its synchronizer output rises and then falls with it.
+    repeat (POWER_ON_RELEASE) @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    core_reset_state();
     #(CORE_RESET_CYCLES * core_period_ns + 0.5);
     core_rst_n = 1'b1;
     core_release_time = $realtime;
+
+    // APB released once the core side answers
     #(CORE_SETTLE_NS);
     @(posedge apb_clk);
     #(1.0);
@@ -1709,7 +1831,7 @@ module bolan_rrx_tb;
     case (test_name)
       "workload":       test_workload();
       "timing_sweep":   test_model_case("timing_sweep");
-      "doppler":        test_model_case("doppler");
+      "doppler":        test_doppler();
       "boundary":       test_boundary();
       "sidelobe":       test_sidelobe();
       "residual_paced": test_residual_paced();
