@@ -1485,11 +1485,11 @@ boundary             8,192       5        5           7,933  near sample 0 and w
 quiet                6,144       0        0           5,885  noise only, the residual equals the input
 sidelobe             6,144       3        2           5,885  strong burst at H-128, a burst at -0.4 that is not owned
 strong               4,096       2        1           3,837  a burst of 12,025 just below the group test, one of 13,000 at 6 kHz reported
-boundary_sidelobe    8,192       5        5           7,933  the boundary case with a burst of 900 at 1,792.8, whose sidelobe the group test rejects
+boundary_sidelobe    8,192       5        5           7,933  the boundary case with a burst of 900 at 1,792.8, whose sidelobe is not reported
 beyond_range         4,096       2        1           3,837  noise 40, one round, 7,759 at 3,892.88 beyond the range, 1,347 at 2,540.25
-residue              4,096       2        7           3,837  noise 20, 11,992 at 385.032 and 18,823 at 2,470.109
-unsubtracted         2,048       2        2           1,789  noise 30, three rounds, 2,500 at -0.355 and 1,200 at 1,119.34
-edge_twice           6,144       2        4           5,885  noise 30, 3,115 at 3,841.523 and 2,500 at 5,607.544
+residue              4,096       2        2           3,837  noise 20, 11,992 at 385.032 and 18,823 at 2,470.109
+unsubtracted         2,048       2        1           1,789  noise 30, three rounds, 2,500 at -0.355 and 1,200 at 1,119.34
+edge_twice           6,144       2        2           5,885  noise 30, 3,115 at 3,841.523 and 2,500 at 5,607.544
 held_tick            4,096       1        1           3,837  noise 30, one round, 2,500 at 603.507
 pause                4,096       1        1           3,837  noise 30, 2,500 at 1,791.0, 257 samples below the first epoch's head
 =================  =======  ======  =======  ==============  =========================================================================
@@ -1508,10 +1508,8 @@ time lies within 2.5 chips of it.
   its round limit allows. The 85 kHz burst and the second of the pair in the
   doppler case and the burst of 12,025 in the strong case are exempt.
 
-With the present detection the generator reports the false reports of
-boundary_sidelobe, beyond_range, residue, unsubtracted and edge_twice, the
-bursts handled twice in residue and edge_twice, and the missed burst at
-2,540.25 in beyond_range.
+With the present detection the generator finds none of these in any case and
+ends with exit status 0.
 
 11.4 Layout checks
 ------------------
