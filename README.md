@@ -254,16 +254,18 @@ these items are open or limited:
 - The carry rule that accepts a burst deferred by the previous epoch is
   covered by the control unit bench only: the estimator never moves a peak
   below its epoch's range, so no top-level case can reach it.
-- False report from code sidelobes, a listed miss (specification, section
-  4.1). In the case boundary_sidelobe a burst of chip amplitude 900 at
-  1,792.8, in noise of 200 LSB per component, is deferred from the first
-  epoch, and round 3 of that epoch reports its code sidelobe at offset 1,600
-  (time 1,599.625) with a metric of 30,464 against a group threshold of 28,611
-  and a pass threshold of 15,134. The RTL gives the same report as the model,
-  so the testbench passes the case in its sidelobe run. model/make_cases.py
-  checks every report against the injected bursts, prints this one as false
-  and exits with status 1 after writing every case, so `make cases` fails
-  while the miss stands.
+- False reports near a strong burst beyond the search range, a listed
+  weakness (specification, section 4.1). The group test against the
+  neighbouring groups' energy and the floors of the skip entries remove the
+  false reports of every model case, boundary_sidelobe, beyond_range,
+  residue, unsubtracted and edge_twice among them, and model/make_cases.py
+  ends with exit status 0. A burst beyond the last offset leaves no entry in
+  its epoch, so only the group test stands against its sidelobes. In the
+  reference model, with noise of 30 LSB per component and bursts of 3,000 to
+  9,000, such a burst 3 to 230 chips beyond the last offset still gave a
+  false report in 9 of 60 random cases, and 0.5 to 3 chips beyond it in 1 of
+  60. A burst 24 dB weaker than a handled one and 6 to 250 chips from it was
+  found in 14 of 30 cases, and 28 dB weaker in none.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
 - Specification section 4.3: the last write-back, window done and done rows
