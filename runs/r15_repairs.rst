@@ -1,0 +1,156 @@
+..
+   ----------------------------------------------------------------------------
+   r15_repairs.rst
+   Run record: RTL and constraint repairs after the RTL freeze
+   ----------------------------------------------------------------------------
+
+#######################################################################
+R15 RTL and constraint repairs after the RTL freeze
+#######################################################################
+
+Seven faults were found in simulation of the RTL of commit 280c068 at
+LANES = 64 and 96 with legal input, or read from the files. The RTL freeze
+of specification section 1.3 allows their repair. Each is listed below with
+its cause, its mend and the test that fails before the mend and passes
+after it. The RTL of this record is commit 3b3664f. The model figures come
+from the reference model (model/receiver.py) with Gaussian noise, random
+signatures and THR_SCALE and THR_FLOOR at their reset values.
+
+1 False reports from strong bursts
+==================================
+
+The group test compared a group's best metric with the energy of the
+samples streamed for that group alone, and the pass test with the mean
+metric of the pass. Both energies fall when a burst is subtracted, and a
+group that holds only the first or last chips of a strong burst holds
+little of its energy. The code sidelobes of a strong burst just beyond the
+search range, of a burst that is not subtracted, and of the residue of a
+subtracted one therefore passed both tests, as did the residue's pulse 1.5
+to 2.5 chips from its time, just outside the skip entry of one chip either
+side.
+
+The group best of group g is now tested against the largest normalized
+energy of the groups g-k to g+k, with k = ceil(255/L), so a sidelobe is set
+against the energy of the whole burst that gives it. Each skip entry now
+blocks three offsets either side, and carries a metric floor that a
+candidate within 263 offsets must exceed: 2^-8 of the peak metric of a
+handled burst, 2^-2 of one that is deferred or skipped. Every handled entry
+within three offsets of the last offset is carried into the next epoch
+(specification, sections 4.1 and 4.2).
+
+False reports in 20 random signatures for each case, reference model:
+
+===============================================  ======  =====
+Case                                             Before  After
+===============================================  ======  =====
+strong burst beyond the range (noise 40)              9      0
+residue two chips after a burst of 18,823            18      0
+residue two chips before a burst of 2,500             1      0
+code sidelobes of the residue of 11,992              19      0
+sidelobe of a burst not subtracted                   14      0
+burst 1.52 chips beyond the last offset              10      2
+===============================================  ======  =====
+
+The weaker burst of the first case is reported in all 20. The two reports
+left in the last row are sidelobes of the burst beyond the range, whose
+peak the pass cannot see. Specification 4.1 gives the limits that the rules
+leave, measured in the same way.
+
+2 A burst beyond the last offset handled twice
+==============================================
+
+More than a chip from the peak offset p the timing ratio of specification
+4.2 changes sign, so the clamp turned a burst 1.52 chips beyond the last
+offset into a timing of half a chip below p. The burst was owned and
+subtracted two chips early, then handled again by the next epoch. The
+second read now also forms the block energies at lags 0, +1 and -1, and a
+side lag with more energy than lag 0 clamps the timing to its own side when
+the ratio has the other sign or the side lag has twice the energy. The
+estimation takes 785 cycles instead of 779. In 20 signatures the burst is
+handled once, by the next epoch, in all 20.
+
+3 A held tick moved the write-back floor
+========================================
+
+The window loaded the write-back floor at its epoch tick. A tick held
+behind the rounds of the previous epoch therefore raised the floor of the
+running epoch by 2,048, and its write-backs were dropped. The floor is now
+loaded when the sequencer starts the epoch, from that epoch's head. In the
+case of the paced input, words 599 to 862 of the residual were equal to the
+input before and are the input less the regenerated burst after.
+
+4 Each waiting residual range started nine cycles late
+======================================================
+
+The sequencer gave a waiting range to the reader only once the residual
+output register had emptied, so every range paid the whole request
+latency. It now gives the range while the range before is still sent, and
+the reader continues its read. With CTRL.enable at 0, one sample a cycle
+and res_ready high, 440,320 samples gave 26,883 zero words before and none
+after, in a scratch simulation outside the testbench.
+
+5 The stream_overwrite assertion on samples not yet taken
+=========================================================
+
+The age rule took an index at or above the head as overwritten. A sample
+now counts as overwritten only when (H - n) mod 2^24 exceeds 4,096 and is
+below 2^23 (specification, section 3.6). A stream from H-4097 still fires
+the assertion.
+
+6 The regional clock gates open during a core reset
+===================================================
+
+The enable flops of the four regional gates reset to 1. They now reset to
+0, so the gates are closed while core_rst_n is asserted, and the scan test
+enable still opens them in the shift mode. Every register behind a gate has
+an asynchronous reset. The testbench releases the power-on reset for four
+core_clk cycles and then asserts it, so that a two-state simulation sees a
+reset edge. In a scratch simulation of 200 cycles of core reset each
+regional clock rose 199 times before the mend and never after.
+
+7 SRAM setup and hold checks at typical values
+==============================================
+
+The macro's delay arcs carried a 10% derate, but its setup (0.103 ns) and
+hold (-0.056 ns) checks were used unchanged at both corners. Its 16 clock
+pins now carry 0.155 ns more setup uncertainty and 0.056 ns more hold
+uncertainty than the clocks, so its setup is taken at 2.5 times the typical
+and its hold at zero (specification, section 7.3). A cell-check derate was
+tried first. An early factor below one failed the sign-off's sdc check on
+a placed database, which reads it as a derate that helps:
+
+.. code-block:: text
+
+   FAIL  sdc          20 of 22 items passed, 96 s
+           fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check: the derate helps, by 100%
+
+With the uncertainty the same early run passed sdc (22 of 22),
+constrained and exceptions.
+
+8 Tests
+=======
+
+Each new test was seen to fail on commit 280c068 and passes on commit
+3b3664f. The model cases beyond_range, residue, unsubtracted and edge_twice
+hold the cases of sections 1 and 2. The case generator fails on a false
+report, on a burst handled twice and on a real burst left unreported while
+rounds were left, and it printed 14 such findings before the mend and none
+after. The testbench holds the paced input with a held tick and the residual
+joins (run residual_paced), the paused input (run boundary) and, in a bound
+check of the extra bench (tb/gate_reset_checks.sv), the gates in reset:
+
+.. code-block:: text
+
+   case held_tick residual word 599 mismatch: expected 0xfffbffdc, got 0xffeeffc7
+   residual word 3837, first of its range, left 9 idle cycles after the last word of the range before
+   win_stream.sv:272 ... stream_overwrite
+   bolan_rrx_tb.dut.u_gate_corr.gate_reset: gated clock rises during core reset 1 at 54545
+
+The sign-off's bench and coverage checks on commit 3b3664f passed, 17 of 17
+and 3 of 3, with 98.4% of lines and 98.2% of branches by the design's own
+bench. The runs took 70 s in all, against the aim of 40 s, because the new
+cases add about 550,000 simulated cycles. The workload run's pass took
+10,463 cycles as before, and its epoch 48,550 instead of 48,523.
+
+Not yet run on this RTL: the mutant draw, the gate-level runs, synthesis
+to GDS and the sign-off of a layout.
