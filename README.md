@@ -12,6 +12,31 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout, run eco_14: control purple, correlator red, estimator blue, regenerator green, window orange, macros grey](runs/layout_eco14.png)
 
+## Repairs after release 1.1
+
+The RTL, the constraints and the documents on main hold the repairs of run
+record R15, which the RTL freeze allows (specification, section 1.3):
+
+- Detection (specification, sections 4.1 and 4.2). A group's best is tested
+  against the largest energy of the groups within ceil(255/L) of it, a skip
+  entry blocks three offsets either side and carries a metric floor for the
+  263 offsets either side, and a timing beyond half a chip of the peak is
+  clamped to the side of the burst, so that a burst more than a chip beyond
+  the last offset is deferred. The model's cases give no false report, no
+  burst handled twice and no missed burst.
+- Window and sequencer (sections 3.3, 3.4 and 3.6). The write-back floor is
+  loaded when the sequencer starts the epoch, a waiting residual range
+  follows the one before without idle cycles, and a sample at or above the
+  head does not count as overwritten.
+- Clock gates (section 6.3). The four regional gates are closed during a
+  core reset.
+- Constraints (section 7.3). The macro's setup and hold checks carry a
+  margin at both corners.
+
+No layout of this RTL has been signed off yet. Release 1.1, below, is the
+layout and the views of the RTL before these repairs, and its figures are
+not those of the present RTL.
+
 ## Release 1.1
 
 Release 1.1 (commit a4b4760, build eco_14) is **not signed off**, because
@@ -221,8 +246,9 @@ figures that chip integration needs, from eco_9.
 
 ## Status
 
-The RTL is frozen at commit 6463df4 (specification, section 1.3) and the die
-outline at 3,185.72 x 2,130.72 um (6,787,877 um2). Besides the misses above,
+The RTL was frozen at commit 6463df4 (specification, section 1.3), and the
+repairs of run record R15 (commit 3b3664f) are its only changes since. The
+die outline is 3,185.72 x 2,130.72 um (6,787,877 um2). Besides the misses above,
 these items are open or limited:
 
 - Placed cells: 91,542 with antenna diodes and without taps and fill on
