@@ -1210,8 +1210,8 @@ instance of the synthesized netlist, divides it by 0.45, rounds the width of a
 stops when the core is narrower than the 3,120.4 um that the macro rows need
 (four macros with gaps of 80, 200 and 80 um, and 14 um to each core edge). The
 derivation is given below for the planned cell area, for the first synthesis
-at L = 64 and for the netlist at RTL freeze (section 1.3). The outline follows
-each new synthesis.
+at L = 64 and for the netlist at RTL freeze (section 1.3). The outline
+followed each new synthesis up to the RTL freeze.
 
 ====================================  ======================  ======================  ======================
 Item                                  Planned                 First synthesis         RTL freeze
@@ -1231,7 +1231,10 @@ The tool puts the core's lower left corner on the site and row grid, at
 which takes off less than one row. At RTL freeze the die is 3,185.72 x
 2,130.72 um (6,787,877 um2) and the core as placed 3,165.26 x 2,108.00 um
 (6,672,368 um2), with a utilization of 45.0% from the synthesized area. The
-core exceeds the width that the macro rows need by 45 um.
+core exceeds the width that the macro rows need by 45 um. The outline stays
+frozen after the RTL freeze. The repairs of run record R15 raise the
+synthesized cells and macros from 3,001,391 to 3,040,711 um2, which fill
+45.57% of the core.
 
 8.2 Placement
 -------------
@@ -1516,8 +1519,10 @@ ends with exit status 0.
 
 make check-floorplan holds the synthesized and placed databases to this
 document. It fails when the core aspect is not 1.5 within 0.01, the
-synthesized utilization is not 45% within 0.5 points, the placed cells, taps
-and macros exceed 60% of the core, a macro row departs from section 8.2, a cell
+netlist at RTL freeze (3,001,391 um2 of cells and macros) does not fill 45%
+of the core within 0.5 points, the synthesized netlist fills more than 46%
+of it, the placed cells, taps and macros exceed 60% of the core, a macro row
+departs from section 8.2, a cell
 stands within 5 um of a macro, a pin leaves its edge or its order, a scan chain
 departs from section 9, or a signal or supply wire uses a layer outside section
 8.4. The per-region clock report of section 7.2 is checked against its limits
