@@ -442,13 +442,17 @@ module estimator
     end
   end
 
-  always_comb begin
-    case (res_tag[3:2])
-      MODE_SUB:  file_new = file_old - res_product;
-      MODE_LOAD: file_new = res_product;
-      default:   file_new = file_old + res_product;
-    endcase
-  end
+  // One adder with a carry-in serves all three modes. A separate subtract
+  // put the negation's carry chain, an OR tree over the product, ahead of
+  // the adder and missed the slow corner by 0.9 ns at placement.
+  logic                            file_subtract;
+  logic signed [PRODUCT_WIDTH-1:0] file_base;
+  logic signed [PRODUCT_WIDTH-1:0] file_term;
+
+  assign file_subtract = (res_tag[3:2] == MODE_SUB);
+  assign file_base     = (res_tag[3:2] == MODE_LOAD) ? '0 : file_old;
+  assign file_term     = file_subtract ? ~res_product : res_product;
+  assign file_new      = file_base + file_term + PRODUCT_WIDTH'(file_subtract);
 
   always_ff @(posedge clk) begin
     if (file_clear) begin
@@ -475,14 +479,47 @@ module estimator
   logic                    clamp_high;
   logic                    clamp_low;
 
+  // Each energy is accumulated in two halves, the low half in the cycle of
+  // the product and the high half with its carry one cycle later, because
+  // the 40-bit add behind the tag decode missed the slow corner by 1.1 ns at
+  // placement. The last high half lands in the cycle before NORMALIZE.
+  localparam int ENERGY_LOW = 20;
+
+  logic [ENERGY_LOW-1:0]              energy_low  [3];
+  logic [ENERGY_WIDTH-ENERGY_LOW-1:0] energy_high [3];
+  logic [ENERGY_LOW:0]                low_sum;
+  logic                               high_valid;
+  logic [1:0]                         high_index;
+  logic                               high_carry;
+  logic [ENERGY_WIDTH-ENERGY_LOW-1:0] high_term;
+  logic                               energy_write;
+
+  assign energy_write = res_valid && (res_tag[5:4] == DEST_ENERGY);
+  assign low_sum      = {1'b0, energy_low[res_tag[1:0]]} + {1'b0, res_product[ENERGY_LOW-1:0]};
+
   always_ff @(posedge clk) begin
+    high_valid <= energy_write && !file_clear;
+    high_index <= res_tag[1:0];
+    high_carry <= low_sum[ENERGY_LOW];
+    high_term  <= res_product[ENERGY_WIDTH-1:ENERGY_LOW];
     if (file_clear) begin
       for (int r = 0; r < 3; r++) begin
-        energy[r] <= '0;
+        energy_low[r]  <= '0;
+        energy_high[r] <= '0;
       end
-    end else if (res_valid && res_tag[5:4] == DEST_ENERGY) begin
-      energy[res_tag[1:0]] <= energy[res_tag[1:0]] + ENERGY_WIDTH'(res_product);
+    end else begin
+      if (energy_write) begin
+        energy_low[res_tag[1:0]] <= low_sum[ENERGY_LOW-1:0];
+      end
+      if (high_valid) begin
+        energy_high[high_index] <= energy_high[high_index] + high_term
+                                   + (ENERGY_WIDTH-ENERGY_LOW)'(high_carry);
+      end
     end
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : gen_energy
+    assign energy[r] = {energy_high[r], energy_low[r]};
   end
 
   assign side_high = (energy[1] > energy[0]) && (energy[1] >= energy[2]);
