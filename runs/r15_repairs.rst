@@ -12,7 +12,8 @@ Seven faults were found in simulation of the RTL of commit 280c068 at
 LANES = 64 and 96 with legal input, or read from the files. The RTL freeze
 of specification section 1.3 allows their repair. Each is listed below with
 its cause, its mend and the test that fails before the mend and passes
-after it. The RTL of this record is commit 3b3664f. The model figures come
+after it. The RTL of this record is commit 3b3664f, with the estimator change of
+section 9 (commit 10584a8). The model figures come
 from the reference model (model/receiver.py) with Gaussian noise, random
 signatures and THR_SCALE and THR_FLOOR at their reset values.
 
@@ -152,5 +153,31 @@ bench. The runs took 70 s in all, against the aim of 40 s, because the new
 cases add about 550,000 simulated cycles. The workload run's pass took
 10,463 cycles as before, and its epoch 48,550 instead of 48,523.
 
-Not yet run on this RTL: the mutant draw, the gate-level runs, synthesis
-to GDS and the sign-off of a layout.
+9 Timing at placement
+=====================
+
+rel_16 is one `make signoff` in a fresh clone of commit 96e49cb, the
+repaired RTL before this section, at ten threads, started at 23:03 UTC on
+2026-12-27. Its synthesized cells and macros fill 45.57% of the frozen core
+(44.98% before the repairs), and its placement missed the slow corner with
+ideal clocks, where the same flow on commit 280c068 (place_16a) met it:
+
+.. code-block:: text
+
+   u_est/energy[1][39]$_SDFFCE_PN0P_/D (sky130_fd_sc_hd__sedfxbp_1)   10.82   11.97   -1.14 (VIOLATED)
+   u_est/file[1][42]$_SDFFCE_PN0P_/D (sky130_fd_sc_hd__sedfxbp_1)     10.77   11.72   -0.94 (VIOLATED)
+
+The block energies of the timing clamp were added to their register in one
+cycle behind the tag decode of the multiplier's result (2.2 ns of decode and
+buffers, then 8.7 ns of 40-bit add). The accumulator file's subtract put the
+negation's carry, an OR tree over the product (or4_1 and or3_2 at 1.5 ns
+each), ahead of the add. Its logic is unchanged by the repairs, and the
+slack it had on commit 280c068 was not measured, since it was not among the
+worst paths there. The file now adds the product or its complement with the
+mode's carry-in in one adder, and each energy adds its low 20 bits in the
+product's cycle and its high half with the carry one cycle later (commit
+10584a8). rel_16 was stopped in its tree step, where the tree left a worst
+slack of -1.36 ns before repair.
+
+Not yet run on the present RTL: the gate-level runs, synthesis to GDS and
+the sign-off of a layout.
