@@ -343,16 +343,16 @@ scripts/clock_report.sh on its final database with OpenRCX parasitics
 
 | Target | Specification | Measured | Run |
 |--------|---------------|----------|-----|
-| Detect pass, cycles | at most 10,500 | 10,463 | testbench run workload (`FIGURE pass_cycles`) |
-| Epoch with four rounds and its residual, cycles | at most 56,320 | 48,523 | testbench run workload (`FIGURE epoch_cycles`) |
+| Detect pass, cycles | at most 10,500 | 10,463 | testbench run workload (`FIGURE pass_cycles`), present RTL |
+| Epoch with four rounds and its residual, cycles | at most 56,320 | 48,550 (48,523 for release 1.1) | testbench run workload (`FIGURE epoch_cycles`), present RTL |
 | LANES | 56 to 96, four rounds 2,000 cycles before the deadline | 64 | run record R02 |
 | Placed standard cells | about 38,000 (requirement), 38,900 planned at L = 64 (specification, section 2) | 91,542 cells, 1,031,031 um2, with antenna diodes and without taps and fill (open) | sign-off placement |
 | Cells at synthesis, buffers and ties aside | at most 114,000 | 64,690 | sign-off size |
 | Die | at most 6,788,000 um2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | sign-off goals |
 | Utilization | 45% at freeze | 45.0% synthesized, 50.65% routed | check_floorplan; sign-off placement |
-| Testbench runs | all pass | 12 of 12; gate-level on both netlists | sign-off bench, gatesim |
+| Testbench runs | all pass | 12 of 12 on the present RTL; gate-level on both netlists for release 1.1, not yet run on the present RTL | sign-off bench, gatesim |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | 90% | 98.3% of lines, 98.1% of branches | sign-off coverage |
+| Line and branch coverage | 90% | 98.4% of lines, 98.2% of branches on the present RTL | sign-off coverage |
 | Proof against the RTL | every register paired | pass, 16 of 41,281 points by simulation | sign-off rtl |
 | Global route overflow | 0 | 0 | route_12 |
 | Detailed route violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
