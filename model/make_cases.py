@@ -101,11 +101,16 @@ def timing_sweep():
 
 def doppler():
     # 0, +-40 kHz and +-60 kHz, one burst beyond the detectable range, and a
-    # pair 0.6 chip apart whose cancellation fails without a second report
+    # pair 0.6 chip apart whose cancellation fails without a second report.
+    # A weaker burst 8.5 chips after the one at 1,200.7 is found in the third
+    # round, at pass index 1,464. The second round's skip entry, at 1,456,
+    # and the first round's, at 555, differ in bit 3, so an entry that took
+    # that bit from the first round would cover the new burst.
     settings = [(300.3, 0.0), (1200.7, 40e3), (2300.1, -40e3), (3200.6, 60e3),
                 (4300.4, -60e3), (5200.2, 85e3)]
     bursts = [(start, f, 1200.0, 1.1 * k) for k, (start, f) in enumerate(settings)]
-    bursts += [(4800.3, 10e3, 1000.0, 0.5), (4800.9, -30e3, 900.0, 2.0)]
+    bursts += [(4800.3, 10e3, 1000.0, 0.5), (4800.9, -30e3, 900.0, 2.0),
+               (1209.2, -15e3, 600.0, 0.3)]
 
     # Neither the burst at 85 kHz nor the second of the pair is reported
     return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4301, "unreported": [5200.2, 4800.9]}
