@@ -200,9 +200,13 @@ def unsubtracted():
 
 def edge_twice():
     # A burst 1.52 chips beyond the last offset of the epoch with head 4,096,
-    # which the next epoch owns, and a strong one in the next epoch's range
+    # which the next epoch owns, and a strong one in the next epoch's range.
+    # A third burst 82 chips below sample 0 is never searched, and its code
+    # sidelobes at the first epoch's first offsets pass the group test only
+    # if the energy of the groups before theirs is left out.
     bursts = [(3841.523, 7.0e3, 3115.0, 1.4),
-              (5607.544, -18.4e3, 2500.0, -2.2)]
+              (5607.544, -18.4e3, 2500.0, -2.2),
+              (-82.1, 0.0, 3000.0, 0.7)]
     return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4831, "noise": 30.0,
             "signature_seed": 266}
 
