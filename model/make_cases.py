@@ -182,11 +182,18 @@ def beyond_range():
 
 def residue():
     # Strong bursts whose residue after cancellation, beside the skip entry
-    # or at its code sidelobes, stays far above the noise
+    # or at its code sidelobes, stays far above the noise. A pair at the
+    # last offset 3,840 of the epoch with head 4,096 puts a burst 0.3 chip
+    # below it and one of twice its amplitude, in quadrature, 0.7 chip
+    # above it. The ratio gives +6/32, and lag +1 holds 2.7 times the energy
+    # of lag 0, which clamps the time to half a chip and defers the peak, so
+    # the inner burst is never reported.
     bursts = [(385.032, -27.7e3, 11992.0, 2.1),
-              (2470.109, -20.4e3, 18823.0, -0.4)]
+              (2470.109, -20.4e3, 18823.0, -0.4),
+              (3839.7, 0.0, 2000.0, 0.0),
+              (3840.7, 0.0, 4000.0, 1.57)]
     return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4811, "noise": 20.0,
-            "signature_seed": 356}
+            "signature_seed": 356, "unreported": [3839.7]}
 
 
 def unsubtracted():
