@@ -247,10 +247,10 @@ these items are open or limited:
   load outside IDLE only if regen_start came while the regenerator was busy.
   The sequencer starts it once per handled burst, with a detect pass between
   two starts, which the testbench checks on the report port and the control
-  unit bench checks at the start itself. The estimator's chip_prev1_ok update
-  without strm_valid would change a result only if one of its reads had a
-  gap, and the window unit bench checks that every stream arrives without
-  one.
+  unit bench checks at the start itself. The estimator's sample_i, loaded
+  without strm_valid, differs only in a cycle after one without a stream
+  word, and term_valid, two registers behind strm_valid, keeps the term of
+  that cycle out of every block sum.
 - The carry rule that accepts a burst deferred by the previous epoch is
   covered by the control unit bench only: the estimator never moves a peak
   below its epoch's range, so no top-level case can reach it.
