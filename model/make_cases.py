@@ -101,11 +101,16 @@ def timing_sweep():
 
 def doppler():
     # 0, +-40 kHz and +-60 kHz, one burst beyond the detectable range, and a
-    # pair 0.6 chip apart whose cancellation fails without a second report
+    # pair 0.6 chip apart whose cancellation fails without a second report.
+    # A weaker burst 8.5 chips after the one at 1,200.7 is found in the third
+    # round, at pass index 1,464. The second round's skip entry, at 1,456,
+    # and the first round's, at 555, differ in bit 3, so an entry that took
+    # that bit from the first round would cover the new burst.
     settings = [(300.3, 0.0), (1200.7, 40e3), (2300.1, -40e3), (3200.6, 60e3),
                 (4300.4, -60e3), (5200.2, 85e3)]
     bursts = [(start, f, 1200.0, 1.1 * k) for k, (start, f) in enumerate(settings)]
-    bursts += [(4800.3, 10e3, 1000.0, 0.5), (4800.9, -30e3, 900.0, 2.0)]
+    bursts += [(4800.3, 10e3, 1000.0, 0.5), (4800.9, -30e3, 900.0, 2.0),
+               (1209.2, -15e3, 600.0, 0.3)]
 
     # Neither the burst at 85 kHz nor the second of the pair is reported
     return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4301, "unreported": [5200.2, 4800.9]}
@@ -177,11 +182,18 @@ def beyond_range():
 
 def residue():
     # Strong bursts whose residue after cancellation, beside the skip entry
-    # or at its code sidelobes, stays far above the noise
+    # or at its code sidelobes, stays far above the noise. A pair at the
+    # last offset 3,840 of the epoch with head 4,096 puts a burst 0.3 chip
+    # below it and one of twice its amplitude, in quadrature, 0.7 chip
+    # above it. The ratio gives +6/32, and lag +1 holds 2.7 times the energy
+    # of lag 0, which clamps the time to half a chip and defers the peak, so
+    # the inner burst is never reported.
     bursts = [(385.032, -27.7e3, 11992.0, 2.1),
-              (2470.109, -20.4e3, 18823.0, -0.4)]
+              (2470.109, -20.4e3, 18823.0, -0.4),
+              (3839.7, 0.0, 2000.0, 0.0),
+              (3840.7, 0.0, 4000.0, 1.57)]
     return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4811, "noise": 20.0,
-            "signature_seed": 356}
+            "signature_seed": 356, "unreported": [3839.7]}
 
 
 def unsubtracted():
@@ -195,9 +207,13 @@ def unsubtracted():
 
 def edge_twice():
     # A burst 1.52 chips beyond the last offset of the epoch with head 4,096,
-    # which the next epoch owns, and a strong one in the next epoch's range
+    # which the next epoch owns, and a strong one in the next epoch's range.
+    # A third burst 82 chips below sample 0 is never searched, and its code
+    # sidelobes at the first epoch's first offsets pass the group test only
+    # if the energy of the groups before theirs is left out.
     bursts = [(3841.523, 7.0e3, 3115.0, 1.4),
-              (5607.544, -18.4e3, 2500.0, -2.2)]
+              (5607.544, -18.4e3, 2500.0, -2.2),
+              (-82.1, 0.0, 3000.0, 0.7)]
     return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4831, "noise": 30.0,
             "signature_seed": 266}
 
