@@ -1483,16 +1483,16 @@ Case               Samples  Bursts  Reports  Residual words  Content
 =================  =======  ======  =======  ==============  =========================================================================
 workload             8,192      16       16           7,933  four overlapping bursts in each epoch, four rounds
 timing_sweep         6,144       9        9           5,885  fractional timing from -0.5 to +0.5 chip in steps of 1/8
-doppler              6,144       8        6           5,885  0, 40 and 60 kHz of either sign, 85 kHz undetected, a pair 0.6 chip apart
+doppler              6,144       9        7           5,885  0, 40 and 60 kHz of either sign, 85 kHz undetected, a pair 0.6 chip apart, 600 at 1,209.2
 boundary             8,192       5        5           7,933  near sample 0 and within half a chip of each epoch boundary
 quiet                6,144       0        0           5,885  noise only, the residual equals the input
 sidelobe             6,144       3        2           5,885  strong burst at H-128, a burst at -0.4 that is not owned
 strong               4,096       2        1           3,837  a burst of 12,025 just below the group test, one of 13,000 at 6 kHz reported
 boundary_sidelobe    8,192       5        5           7,933  the boundary case with a burst of 900 at 1,792.8, whose sidelobe is not reported
 beyond_range         4,096       2        1           3,837  noise 40, one round, 7,759 at 3,892.88 beyond the range, 1,347 at 2,540.25
-residue              4,096       2        2           3,837  noise 20, 11,992 at 385.032 and 18,823 at 2,470.109
+residue              4,096       4        2           3,837  noise 20, 11,992 at 385.032, 18,823 at 2,470.109, a pair at 3,839.7 and 3,840.7 deferred
 unsubtracted         2,048       2        1           1,789  noise 30, three rounds, 2,500 at -0.355 and 1,200 at 1,119.34
-edge_twice           6,144       2        2           5,885  noise 30, 3,115 at 3,841.523 and 2,500 at 5,607.544
+edge_twice           6,144       3        2           5,885  noise 30, 3,115 at 3,841.523, 2,500 at 5,607.544, 3,000 at -82.1 not searched
 held_tick            4,096       1        1           3,837  noise 30, one round, 2,500 at 603.507
 pause                4,096       1        1           3,837  noise 30, 2,500 at 1,791.0, 257 samples below the first epoch's head
 =================  =======  ======  =======  ==============  =========================================================================
