@@ -96,6 +96,9 @@ cts_14c1   rel_13's placement            far groups, scan way      clock tree   
 cts_14c2   as cts_14c1 (beff5c2 flow)    far groups joined         clock tree        -         -          -         -         -    3.362 ns, shift 0.610
 rel_15     6463df4 (beff5c2 flow)        far groups, scan way      route, extracted  -         -          -         0         0    3.549 ns, stopped in eco
 cts_14c3   as cts_14c1 (working flow)    SRAM root repeaters       clock tree        -         -          -         -         -    latest 3.54 ns, not adopted
+place_16a  280c068 (0ff6997 constraints)  SRAM check margins        placement         +0.15 ns  0          +0.50 ns  -         -    44.98% synthesized
+rel_16     96e49cb                       repairs of R15            placement         -1.14 ns  -10.81 ns  +0.68 ns  -         -    stopped in the tree step
+rel_17     da44079                       estimator adders          placement         +0.00 ns  0          +0.46 ns  -         -    45.62% synthesized
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -190,3 +193,9 @@ detailed route before make eco (extracted), and layout_rel15_route.png
 shows that database (its finish stage's 6_final.odb, drawn by
 scripts/layout_dump.tcl and scripts/layout_picture.py; colours as in
 layout_eco14.png).
+r15_repairs.rst covers the repairs of the RTL and the constraints after
+the RTL freeze: their causes, mends and tests, and the placements of
+place_16a (commit 280c068's RTL with the SRAM check margins, in the flow
+up to placement alone), rel_16 and rel_17, both started as `make signoff`
+in a fresh clone. Their figures come from OpenSTA on 3_place.odb at the
+slow corner with placement parasitics.

@@ -179,5 +179,24 @@ product's cycle and its high half with the carry one cycle later (commit
 10584a8). rel_16 was stopped in its tree step, where the tree left a worst
 slack of -1.36 ns before repair.
 
+rel_17 is one `make signoff` in a fresh clone of commit da44079, with that
+change, at twelve threads, started at 00:38 UTC on 2026-12-28. Its
+synthesized cells and macros fill 45.62% of the core, and its placement
+meets the slow corner with ideal clocks (OpenSTA on 3_place.odb with
+placement parasitics, func mode):
+
+=======================  ==========  ==========  ===========
+Figure                   place_16a   rel_16      rel_17
+=======================  ==========  ==========  ===========
+RTL                      280c068     96e49cb     da44079
+worst setup slack        +0.148 ns   -1.142 ns   +0.002 ns
+total negative slack     0           -10.81 ns   0
+worst hold slack         +0.498 ns   +0.675 ns   +0.456 ns
+synthesized utilization  44.98%      45.57%      45.62%
+=======================  ==========  ==========  ===========
+
+The worst path of rel_17 is the regenerator's NCO polynomial, as on
+place_16a, and the estimator's worst endpoint (far_low) has +0.37 ns.
+
 Not yet run on the present RTL: the gate-level runs, synthesis to GDS and
 the sign-off of a layout.
