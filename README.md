@@ -269,7 +269,8 @@ these items are open or limited:
   step, so the sink groups that the tree builder balanced are no longer
   exactly its own. Its clock report is the project's measure of the result.
 - Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
-  control), both equivalent in the whole design. Regenerator base_q would
+  control), both argued below to change no output of the whole design. The
+  sign-off's proof did not settle either within its time. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
   The sequencer starts it once per handled burst, with a detect pass between
   two starts, which the testbench checks on the report port and the control
@@ -278,8 +279,9 @@ these items are open or limited:
   word, and term_valid, two registers behind strm_valid, keeps the term of
   that cycle out of every block sum.
 - The carry rule that accepts a burst deferred by the previous epoch is
-  covered by the control unit bench only: the estimator never moves a peak
-  below its epoch's range, so no top-level case can reach it.
+  covered by the control unit bench only. At the top level only the low
+  clamp of the timing at an epoch's first offset gives an R below the range
+  (specification, section 4.2), and no model case reaches it.
 - False reports near a strong burst beyond the search range, a listed
   weakness (specification, section 4.1). The group test against the
   neighbouring groups' energy and the floors of the skip entries remove the
@@ -351,7 +353,7 @@ scripts/clock_report.sh on its final database with OpenRCX parasitics
 | Die | at most 6,788,000 um2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | sign-off goals |
 | Utilization | 45% at freeze | 45.0% synthesized, 50.65% routed | check_floorplan; sign-off placement |
 | Testbench runs | all pass | 12 of 12 on the present RTL; gate-level on both netlists for release 1.1, not yet run on the present RTL | sign-off bench, gatesim |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 on the present RTL (survivors 10 and 94, see Status) | sign-off mutants |
 | Line and branch coverage | 90% | 98.4% of lines, 98.2% of branches on the present RTL | sign-off coverage |
 | Proof against the RTL | every register paired | pass, 16 of 41,281 points by simulation | sign-off rtl |
 | Global route overflow | 0 | 0 | route_12 |
