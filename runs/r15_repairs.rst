@@ -198,5 +198,15 @@ synthesized utilization  44.98%      45.57%      45.62%
 The worst path of rel_17 is the regenerator's NCO polynomial, as on
 place_16a, and the estimator's worst endpoint (far_low) has +0.37 ns.
 
+At rel_17's tree step the flow's repair met setup (one endpoint, -0.107 ns
+to +0.025 ns) and hold with 313 buffers (-0.256 ns to its 0.15 ns margin).
+The clock report on its tree-step database passes at both corners in both
+modes (runs/clock_report_rel17_cts.md). At the slow corner in the func mode
+it reads 3.340 ns of core_clk insertion delay, 0.444 ns of skew and
+0.913 ns of largest clock slew, where cts_14c2 read 3.275 ns, 0.333 ns and
+0.885 ns (run record R14, section 8). These are placement estimates, which
+rel_15's extracted route exceeded at the SRAM read roots (run record R14,
+section 9), and the flow of those roots has not changed.
+
 Not yet run on the present RTL: the gate-level runs, synthesis to GDS and
 the sign-off of a layout.
