@@ -314,7 +314,9 @@ these items are open or limited:
   the continuous integration before the clock rework 1,308 s, and the run
   of the continuous integration after the clock rework (commit 2b9d1ac)
   1,102 s. A dry run (`.ci/run` in a fresh clone of commit 6a7154b with an
-  empty HOME, on a machine otherwise idle) passed in 1,146 s.
+  empty HOME, on a machine otherwise idle) passed in 1,146 s. A dry run in a
+  fresh clone of commit b634b64, the repaired RTL, with an empty HOME passed
+  in 3,031 s while a twelve-thread flow run (rel_17) used the same machine.
 - The clock rework's review (design review, R20 to R27) leaves the SRAM
   roots open: on rel_15's extracted routes the read roots of three macro
   columns and the west write root ramp 1.05 to 1.25 ns at 35 clock pins and
