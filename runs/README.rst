@@ -99,6 +99,7 @@ cts_14c3   as cts_14c1 (working flow)    SRAM root repeaters       clock tree   
 place_16a  280c068 (0ff6997 constraints)  SRAM check margins        placement         +0.15 ns  0          +0.50 ns  -         -    44.98% synthesized
 rel_16     96e49cb                       repairs of R15            placement         -1.14 ns  -10.81 ns  +0.68 ns  -         -    stopped in the tree step
 rel_17     da44079                       estimator adders          placement         +0.00 ns  0          +0.46 ns  -         -    45.62% synthesized
+rel_17     as rel_17                     as rel_17                 global route      -         -          -         22        -    stopped, clock rules off
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed

@@ -208,5 +208,38 @@ it reads 3.340 ns of core_clk insertion delay, 0.444 ns of skew and
 rel_15's extracted route exceeded at the SRAM read roots (run record R14,
 section 9), and the flow of those roots has not changed.
 
-Not yet run on the present RTL: the gate-level runs, synthesis to GDS and
-the sign-off of a layout.
+10 Global route of rel_17
+=========================
+
+rel_17's global route ended with overflow after 30 congestion iterations
+and three more rounds of 30, where rel_15 (commit beff5c2's flow on the RTL
+of commit 280c068) had none:
+
+.. code-block:: text
+
+   met1            673730        232255           34.47%             1 /  0 /  1
+   met3            891015        281222           31.56%             1 /  0 / 19
+   met4            503553         75334           14.96%             0 /  1 /  2
+   Total          2809604        827435           29.45%             2 /  1 / 22
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO GRT-0303] Global routing runtime = 00:30:59
+
+The six tiles still over after the fifth round of iterations lie in the read
+channel between the macro rows (y = 1,104 to 1,194 um), at x = 807 to
+814 um, just east of the west gap, and at x = 1,470 to 1,477 um, at the
+west edge of the central gap. The nets there are the window's read address,
+stream and residual nets and the clock nets with the trunk's rule. To
+reduce congestion the router took the rule off three of those clock nets
+(GRT-0273): clock_free_channel_1_net, clock_sram_root_read46_net and
+clock_sram_root_read810_net, two of the read roots whose extracted ramps
+already set the latest clock pin on rel_15. The placement differs from
+rel_15's by the repaired RTL: the estimation region is 1,010 um wide
+instead of 924 um and the control region 502 um instead of 668 um (the
+regions follow their units' synthesized area at a density of 0.48, section
+8.2 of the specification), with 4,235 control cells instead of 3,906.
+rel_17 was stopped in the repairs of its global routing stage, before
+detailed routing, because it could not end before this record landed and
+the overflow would have to be removed first.
+
+Not yet run on the present RTL: the gate-level runs, detailed routing, the
+layout's sign-off and the project's own checks on a final database.

@@ -35,7 +35,17 @@ record R15, which the RTL freeze allows (specification, section 1.3):
 
 No layout of this RTL has been signed off yet. Release 1.1, below, is the
 layout and the views of the RTL before these repairs, and its figures are
-not those of the present RTL.
+not those of the present RTL. rel_17, one `make signoff` in a fresh clone
+of commit da44079 at twelve threads, met the slow corner at placement
+(+0.002 ns with ideal clocks) and after its tree step (+0.025 ns, hold
+repaired with 313 buffers), and its clock report on the tree step passes
+(3.340 ns of insertion delay and 0.444 ns of skew on placement
+parasitics). Its global route ended with 22 overflows in the read channel
+beside the west and central gaps, where rel_15 had none, and the router
+took the trunk's rule off two SRAM read roots and one ungated group net
+there. rel_17 was stopped in its global routing stage (run record R15,
+sections 9 and 10). The overflow, the SRAM read roots' ramps of rel_15
+and a layout of the present RTL through sign-off remain to be done.
 
 ## Release 1.1
 
