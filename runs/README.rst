@@ -100,6 +100,7 @@ place_16a  280c068 (0ff6997 constraints)  SRAM check margins        placement   
 rel_16     96e49cb                       repairs of R15            placement         -1.14 ns  -10.81 ns  +0.68 ns  -         -    stopped in the tree step
 rel_17     da44079                       estimator adders          placement         +0.00 ns  0          +0.46 ns  -         -    45.62% synthesized
 rel_17     as rel_17                     as rel_17                 global route      -         -          -         22        -    stopped, clock rules off
+grt_17a    rel_17's tree step            trunk width, no spacing   global route      -         -          -         9         -    not adopted
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -198,5 +199,6 @@ r15_repairs.rst covers the repairs of the RTL and the constraints after
 the RTL freeze: their causes, mends and tests, and the placements of
 place_16a (commit 280c068's RTL with the SRAM check margins, in the flow
 up to placement alone), rel_16 and rel_17, both started as `make signoff`
-in a fresh clone. Their figures come from OpenSTA on 3_place.odb at the
-slow corner with placement parasitics.
+in a fresh clone, rel_17's global route, and the trial grt_17a of a global
+route without the trunk rule's spacing. The placement figures come from
+OpenSTA on 3_place.odb at the slow corner with placement parasitics.

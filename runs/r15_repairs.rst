@@ -237,9 +237,19 @@ rel_15's by the repaired RTL: the estimation region is 1,010 um wide
 instead of 924 um and the control region 502 um instead of 668 um (the
 regions follow their units' synthesized area at a density of 0.48, section
 8.2 of the specification), with 4,235 control cells instead of 3,906.
-rel_17 was stopped in the repairs of its global routing stage, before
-detailed routing, because it could not end before this record landed and
-the overflow would have to be removed first.
+rel_17 was stopped by hand in the design repair of its global routing
+stage, before detailed routing, at 02:59 UTC, because it could not end
+before this record landed and the overflow would have to be removed first.
+
+The trial grt_17a routed rel_17's tree-step database globally with the
+flow's settings, without the stage's repairs, with the 37 nets of the
+trunk's rule given its width (0.6 um on met3 and met4) without its double
+spacing. It ended with 9 overflows (met3 5, met4 4) in 17 minutes, and the
+router took the rule off one net (clock_sram_root_read46_net). Its tiles
+still over at the fifth round lay in the same channel, at x = 807 to
+986 um and 1,470 to 1,477 um, with a horizontal capacity of 13 to 18
+tracks a tile. The rule's spacing is therefore part of the demand there
+but not the whole of it, and the trial was not adopted.
 
 Not yet run on the present RTL: the gate-level runs, detailed routing, the
 layout's sign-off and the project's own checks on a final database.
