@@ -77,7 +77,7 @@ eco_12t    route_11 (working flow)       nets near violations      ECO route    
 eco_12u    route_11 (working flow)       room check for upsizing   ECO route         -         -          -         -         22   stopped by hand
 eco_12a    route_12 (b987000 flow)       the two changes above     ECO route         -         -          -         -         0    stopped (FLW-0995), 104 nets
 eco_12b    route_12 (135300e flow)       diodes between rounds     ECO, 2 passes     -         -          -         -         0    2 port slew pins, stopped
-eco_12c    route_12 (958cacc flow)       output ports in the search sign-off         +0.25 ns  0          +0.12 ns  0         6    shorts under split buffers
+eco_12c    route_12 (958cacc flow)       output ports searched     sign-off          +0.25 ns  0          +0.12 ns  0         6    shorts under split buffers
 eco_12     route_12 (3a9e35d flow)       held nets over new cells  ECO route         -         -          -         -         12   stopped (FLW-0995)
 eco_13     route_12 (9a863ec flow)       rounds keep their wires   sign-off --only   +0.25 ns  0          +0.12 ns  -         0    skew 0.634 ns, pass 1
 eco_14     route_12 (8867f94 flow)       buffer for early sinks    sign-off          +0.25 ns  0          +0.12 ns  0         0    1,031,031 um2, 50.6%
@@ -96,7 +96,7 @@ cts_14c1   rel_13's placement            far groups, scan way      clock tree   
 cts_14c2   as cts_14c1 (beff5c2 flow)    far groups joined         clock tree        -         -          -         -         -    3.362 ns, shift 0.610
 rel_15     6463df4 (beff5c2 flow)        far groups, scan way      route, extracted  -         -          -         0         0    3.549 ns, stopped in eco
 cts_14c3   as cts_14c1 (working flow)    SRAM root repeaters       clock tree        -         -          -         -         -    latest 3.54 ns, not adopted
-place_16a  280c068 (0ff6997 constraints)  SRAM check margins        placement         +0.15 ns  0          +0.50 ns  -         -    44.98% synthesized
+place_16a  280c068 (0ff6997 SDC)         SRAM check margins        placement         +0.15 ns  0          +0.50 ns  -         -    44.98% synthesized
 rel_16     96e49cb                       repairs of R15            placement         -1.14 ns  -10.81 ns  +0.68 ns  -         -    stopped in the tree step
 rel_17     da44079                       estimator adders          placement         +0.00 ns  0          +0.46 ns  -         -    45.62% synthesized
 rel_17     as rel_17                     as rel_17                 global route      -         -          -         22        -    stopped, clock rules off
