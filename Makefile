@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 SKIP_REPORT_METRICS ?= 1
 
-.PHONY: all synth floorplan place cts route finish eco handoff handoff-views handoff-readback release-views checks signoff views signoff-early check-floorplan picture cases units ci ci-bench ci-mutants ci-place clean
+.PHONY: all synth floorplan place cts route finish eco handoff handoff-views handoff-readback release-views checks signoff views signoff-early check-floorplan picture cases units round-figures ci ci-bench ci-mutants ci-place clean
 
 all: place
 
@@ -196,6 +196,29 @@ units:
 	tb/unit/win/run.sh
 	$(MAKE) -C tb/unit/ctl
 	$(MAKE) -C tb/unit/corr
+
+# The workload run of the testbench, held by a harness that dates each
+# phase of the rounds from the sequencer (specification, section 5.3). Its
+# C++ is compiled without optimization, because the default takes eight
+# minutes to build. Build and run then take about a minute each.
+FIGURES     := build/figures
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := tb/bolan_rrx_port_checks.sv tb/bolan_rrx_tb.sv
+KIT_MODELS  := $(SRAM_DIR)/verilog/$(SRAM).v tb/unit/win/kit_cells.sv
+HARNESS     := tb/figures/round_phases.sv
+
+$(FIGURES)/obj/round_phases: $(RTL_FILES) $(BENCH_FILES) $(HARNESS)
+	mkdir -p $(FIGURES)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module round_phases --Mdir $(FIGURES)/obj -o round_phases -MAKEFLAGS OPT_FAST=-O0 \
+	    $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) $(HARNESS) \
+	    > $(FIGURES)/build.log 2>&1 || (tail -n 20 $(FIGURES)/build.log; exit 1)
+
+round-figures: $(FIGURES)/obj/round_phases
+	$(FIGURES)/obj/round_phases +test=workload +period_ns=12.121 2>&1 | tee $(FIGURES)/sim.log
+	grep -q '^BENCH PASS' $(FIGURES)/sim.log
+	grep -q '^ROUNDS PASS' $(FIGURES)/sim.log
+	! grep -q -E '^(BENCH|ROUNDS) FAIL' $(FIGURES)/sim.log
 
 # ============================================================================
 # Continuous integration

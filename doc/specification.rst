@@ -444,7 +444,7 @@ The complex amplitude A is C0 times a pulse-gain table entry indexed by the
 timing (half a chip for the low clamp) and a Doppler gain that removes the
 loss of the block derotation. When the floor of the time moves below p, A is
 turned back by one sample of Doppler, so that its phase origin is t_floor. An
-estimation took 785 cycles from its start to its done pulse in the workload
+estimation took 789 cycles from its start to its done pulse in the workload
 run.
 
 The refined first-chip time is T = t_floor + frac/32, with t_floor an integer
@@ -728,18 +728,21 @@ must end by cycle 49,152, which leaves the residual reader 73 cycles to read
 sample H-2307.
 
 Each round is charged a fixed budget B, which is the pass without its pipeline
-plus an allowance of 1,300 cycles. It is derived below for L = 64, with the
-phase lengths measured in the workload run of the testbench.
+plus an allowance of 1,300 cycles. It is derived below for L = 64 from the
+longest phase lengths in the workload run of the testbench, which make
+round-figures measures. The sequencer's nine cycles are one from CHECK to
+pass_start, two from pass_done to est_start, five from est_done to
+regen_start and one from regen_done to the next CHECK.
 
 ========================================  ======
 Item                                      Cycles
 ========================================  ======
 detect pass, 32 groups of L + 255 + 6     10,400
 correlator pipeline after the last group      63
-estimation                                   785
+estimation                                   789
 regeneration and subtraction                 362
-sequencer states and start pulses              8
-spare                                         82
+sequencer states and start pulses              9
+spare                                         77
 budget B                                  11,700
 ========================================  ======
 
@@ -757,26 +760,32 @@ FLAGS bit 2.
 
 The table below applies the budget to values of L in the accepted range. It
 gives the number of rounds that the sequencer can start, the cycle by which
-they end at the full budget and at the expected round length (the measured
-phases with the pass of that L), and the margin of each to the overwrite at
-cycle 49,225.
+they end at the full budget and at the expected round length, and the margin
+of each to the overwrite at cycle 49,225. The expected end at L = 64 is the
+latest of the four epochs of the workload run. The other expected ends are
+computed, not simulated. They take the pass P(L) of section 5.2 and the
+longest phases measured at L = 64, since the estimator and the regenerator do
+not depend on L. A round then takes P(L) + 1,160 cycles, and the first round
+starts 2 cycles after the epoch start.
 
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
  L  Groups    Pass  Budget B  Rounds  End at full budget  Margin  Expected end  Margin
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
-56      37  11,792    13,029       3              39,087  10,138        38,841  10,384
-60      35  11,298    12,535       3              37,605  11,620        37,359  11,866
-61      34  11,011    12,248       4              48,992     233        48,664     561
-63      33  10,755    11,992       4              47,968   1,257        47,640   1,585
-64      32  10,463    11,700       4              46,800   2,425        46,472   2,753
-96      22   7,917     9,154       4              36,616  12,609        36,288  12,937
+56      37  11,792    13,029       3              39,087  10,138        38,858  10,367
+60      35  11,298    12,535       3              37,605  11,620        37,376  11,849
+61      34  11,011    12,248       4              48,992     233        48,686     539
+63      33  10,755    11,992       4              47,968   1,257        47,662   1,563
+64      32  10,463    11,700       4              46,800   2,425        46,493   2,732
+96      22   7,917     9,154       4              36,616  12,609        36,310  12,915
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
 
 Four rounds need L of 61 or more, and below that the sequencer starts only
 three rounds per epoch. Four rounds end at least 2,000 cycles before the
-deadline only from L = 64, which is therefore the floor for L. At L = 64 a
-round takes 11,618 cycles in the workload run, and the four rounds end about
-46,474 cycles after the epoch start, 2,751 cycles before the deadline.
+overwrite only from L = 64, which is therefore the floor for L. At L = 64 a
+round takes 11,622 or 11,623 cycles in the workload run, because a
+regeneration takes 361 or 362 (section 4.3). The four rounds of its epochs end
+46,490 to 46,493 cycles after the epoch start, 2,732 to 2,735 cycles before
+the overwrite.
 
 5.5 Residual stream and hold-off
 --------------------------------
@@ -799,11 +808,11 @@ starts. A demodulator that takes one word per input sample from the end of the
 rounds, at cycle E, therefore meets each word with the same margin of
 49,225 - E cycles. That margin is the residual hold-off limit, the total time
 by which the demodulator may fall behind the input. With four rounds at L = 64
-the limit is about 3,000 cycles (109 samples) at the measured round length and
-at least 2,425 cycles (88 samples) at the full budget. Fewer rounds leave a
-longer limit. Each sample that is overwritten before it is read is sent as a
-zero word, counted and flagged (section 3.4), so a short stall damages only the
-samples that it loses.
+the limit is 2,732 cycles (99 samples) in the workload run and at least 2,425
+cycles (88 samples) at the full budget. Fewer rounds leave a longer limit.
+Each sample that is overwritten before it is read is sent as a zero word,
+counted and flagged (section 3.4), so a short stall damages only the samples
+that it loses.
 
 Up to eight ranges can wait behind the one being sent, one of them already
 given to the reader. A demodulator that falls behind by more than that, about

@@ -100,16 +100,16 @@ Item                                               Cycles  Source
 ============================================  ===========  ==========================
 detect pass, 32 groups of L + 255 + 6              10,400  correlator, window delay 6
 correlator pipeline after the last group               63  correlator
-estimation, est_start to est_done                     785  estimator
+estimation, est_start to est_done                     789  estimator
 regeneration, regen_start to regen_done               362  regenerator and window
-states CHECK to COMMIT and the start pulses             8  sequencer
-spare                                                  82
+states CHECK to COMMIT and the start pulses             9  sequencer
+spare                                                  77
 budget B                                           11,700  pass and an allowance of 1,300
 ============================================  ===========  ==========================
 
-The phase lengths are those measured in the testbench's workload run, where
-each round took 11,558 cycles and the four rounds ended 46,234 cycles after
-the epoch start.
+The phase lengths are the longest of the testbench's workload run, measured
+by make round-figures. There each round took 11,622 or 11,623 cycles, and the
+four rounds of an epoch ended 46,490 to 46,493 cycles after the epoch start.
 
 A round may start only if it would end by cycle 49,152 after every earlier
 round of the epoch had taken its whole budget. Round r (from 0) therefore

@@ -254,10 +254,11 @@ at half a chip, not the fit, sets the largest fraction.
 ==========
 
 ``est_done`` is asserted 777 + 2d cycles after ``est_start``, where d is the
-number of cycles from ``strm_start`` to the first ``strm_valid`` (779 to 785
-cycles for d = 1 to 4). The two reads take 256 and 258 cycles. Each
-arctangent takes about 59 cycles, the Doppler gain 17, the timing about 67,
-and the amplitude and the floor rotation about 30 together.
+number of cycles from ``strm_start`` to the first ``strm_valid``. The unit
+testbench covers d = 1 to 4 (779 to 785 cycles). In the receiver the window
+gives d = 6, so an estimation takes 789 cycles. The two reads take 256 and
+258 cycles. Each arctangent takes about 59 cycles, the Doppler gain 17, the
+timing about 67, and the amplitude and the floor rotation about 30 together.
 
 An NCO request leaves a register in the estimator, so its answer arrives 8
 cycles after the cycle in which the request is decided. In the second read
