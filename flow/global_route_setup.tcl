@@ -9,11 +9,16 @@ source [file join [file dirname [info script]] cell_padding.tcl]
 # pin access of dense logic, so they keep the most in reserve; the
 # adjustments are set here rather than at the floorplan because the placer
 # reads them too and would spread the cells.
+# met1 keeps 0.35: at 0.45 the repaired netlist's route ended with 22
+# overflows at the mouths of the macro gaps and in the read channel, where
+# the horizontal layers had 12 to 18 tracks a gcell, and the router took the
+# trunk rule off three clock nets there. At 0.35 the same database routed
+# with none and kept every rule (run record R16).
 # met3 keeps none: with 0.10 on met3 and met4, 86 tracks overflowed by one
 # in the read channel beside the central gap, 78 of them on met3, and with
 # 0.0 on met3 and 0.05 on met4 none did, on the same database (run record
 # R05).
-set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.05
