@@ -101,6 +101,10 @@ rel_16     96e49cb                       repairs of R15            placement    
 rel_17     da44079                       estimator adders          placement         +0.00 ns  0          +0.46 ns  -         -    45.62% synthesized
 rel_17     as rel_17                     as rel_17                 global route      -         -          -         22        -    stopped, clock rules off
 grt_17a    rel_17's tree step            trunk width, no spacing   global route      -         -          -         9         -    not adopted
+grt_17b    rel_17's tree step            met1 0.40                 global route      -         -          -         -         -    stopped, rule off
+grt_17c    rel_17's tree step            met1 0.35                 global route      -         -          -         0         -    adopted (36be329)
+grt_17d    rel_17's tree step            met1 0.35, band 0.45      global route      -         -          -         0         -    not routed further
+rel_18     da44079 (36be329 flow)        met1 0.35                 route, extracted  +0.09 ns  -          -0.19 ns  0         -    3.318 ns, in make eco
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -200,5 +204,9 @@ the RTL freeze: their causes, mends and tests, and the placements of
 place_16a (commit 280c068's RTL with the SRAM check margins, in the flow
 up to placement alone), rel_16 and rel_17, both started as `make signoff`
 in a fresh clone, rel_17's global route, and the trial grt_17a of a global
-route without the trunk rule's spacing. The placement figures come from
+route without the trunk rule's spacing. r16_layout.rst covers the
+global route trials grt_17b to grt_17d and rel_18, whose clock report on
+the finish stage before make eco (extracted) is clock_report_rel18_route.md
+and whose layout is layout_rel18_route.png; its route row gives make eco's
+own measurement before its repair. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.

@@ -10,7 +10,7 @@ hardened level in sky130 (sky130_fd_sc_hd and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) at an 82.5 MHz core clock, built
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout, run eco_14: control purple, correlator red, estimator blue, regenerator green, window orange, macros grey](runs/layout_eco14.png)
+![routed layout, run eco_14 (release 1.1; the repaired RTL's route of rel_18 is runs/layout_rel18_route.png): control purple, correlator red, estimator blue, regenerator green, window orange, macros grey](runs/layout_eco14.png)
 
 ## Repairs after release 1.1
 
@@ -44,8 +44,18 @@ parasitics). Its global route ended with 22 overflows in the read channel
 beside the west and central gaps, where rel_15 had none, and the router
 took the trunk's rule off two SRAM read roots and one ungated group net
 there. rel_17 was stopped in its global routing stage (run record R15,
-sections 9 and 10). The overflow, the SRAM read roots' ramps of rel_15
-and a layout of the present RTL through sign-off remain to be done.
+sections 9 and 10). With the met1 adjustment of global routing at 0.35
+instead of 0.45, the same tree-step database routed globally with no
+overflow and every trunk rule kept. rel_18, a `make signoff` in a fresh
+clone at twelve threads, brought to commit 36be329 before its global
+routing stage, routed cleanly after 3,916 s of detailed routing. On its
+finish stage before make eco (extracted, slow corner, func mode) the clock
+report gives 3.318 ns of core_clk insertion delay and 0.472 ns of skew,
+both within their limits, and no SRAM root over the slew limit; ten
+apb_clk pins ramp up to 1.400 ns and the apb_clk tree's skew is 1.134 ns
+against 0.8 ns (runs/clock_report_rel18_route.md, run record R16).
+rel_18 ended in make eco's first pass when the session's runs stopped, so
+the present RTL still has no signed-off layout, views or own checks.
 
 ## Release 1.1
 
