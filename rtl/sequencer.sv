@@ -66,8 +66,8 @@ module sequencer #(
   // sample. Rounds end by DEADLINE, which leaves the residual reader 73 cycles
   // to take that sample. A group of the pass takes L+255 cycles and 6 of
   // window delay. The allowance covers the correlator pipeline (63), the
-  // estimation (779), the regeneration with its subtraction (308) and the
-  // handover (8), with 142 cycles to spare.
+  // estimation (789), the regeneration with its subtraction (362) and the
+  // sequencer's states (9), with 77 cycles to spare (specification 5.3).
   localparam int GROUPS      = (2048 + LANES - 1) / LANES;
   localparam int PASS        = GROUPS * (LANES + 261);
   localparam int ALLOWANCE   = 1300;
