@@ -105,6 +105,7 @@ grt_17b    rel_17's tree step            met1 0.40                 global route 
 grt_17c    rel_17's tree step            met1 0.35                 global route      -         -          -         0         -    adopted (36be329)
 grt_17d    rel_17's tree step            met1 0.35, band 0.45      global route      -         -          -         0         -    not routed further
 rel_18     da44079 (36be329 flow)        met1 0.35                 route, extracted  +0.09 ns  -          -0.19 ns  0         -    3.318 ns, in make eco
+rel_19     99c8f8d                       rebuild of rel_18         route, extracted  +0.09 ns  -          -0.19 ns  0         -    equal to rel_18, in eco
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -208,5 +209,8 @@ route without the trunk rule's spacing. r16_layout.rst covers the
 global route trials grt_17b to grt_17d and rel_18, whose clock report on
 the finish stage before make eco (extracted) is clock_report_rel18_route.md
 and whose layout is layout_rel18_route.png; its route row gives make eco's
-own measurement before its repair. The placement figures come from
+own measurement before its repair. r17_rebuild.rst covers rel_19, a
+rebuild of the same layout that repeated rel_18 to the end of detailed
+routing, the first pass of its make eco, and sign-off checks on its finish
+stage. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.

@@ -54,8 +54,15 @@ report gives 3.318 ns of core_clk insertion delay and 0.472 ns of skew,
 both within their limits, and no SRAM root over the slew limit; ten
 apb_clk pins ramp up to 1.400 ns and the apb_clk tree's skew is 1.134 ns
 against 0.8 ns (runs/clock_report_rel18_route.md, run record R16).
-rel_18 ended in make eco's first pass when the session's runs stopped, so
-the present RTL still has no signed-off layout, views or own checks.
+rel_18 ended in make eco's first pass when the session's runs stopped.
+rel_19, a `make signoff` of commit 99c8f8d in a fresh clone at twelve
+threads, repeated rel_18 to the end of detailed routing and also ended in
+make eco's first pass (run record R17). That pass split the apb_clk
+leaves over its slew target, and left alone 31 capture flops of banks 0,
+3 and 7 whose clock pins ramp 148 to 166 ps at the typical corner, 13 of
+them over the limit of 150 ps, because their nets belong to the SRAM
+subtree that make eco does not change. The present RTL therefore still has no
+signed-off layout, views or own checks.
 
 ## Release 1.1
 
