@@ -76,7 +76,27 @@ subtree alone (FLW-0809):
    clock_sram7_capture1_net u_win/gen_bank[7].capture_q[10]$_DFF_P_/CLK 0.1501 0.6740
 
 The last column is the ramp at the input of the capture driver, a
-clkbuf_16 at the end of an SRAM read root. The specification's limit for
+clkbuf_16 on an SRAM read root. The three drivers of one bank see about
+the same input ramp, but their output ramps differ. On the finish stage,
+with make eco's typical extraction:
+
+==========================  =======  ===========  ==========  ===========
+Net                         Flops    Span in x    Output      Worst flop
+                                                  ramp        pin
+==========================  =======  ===========  ==========  ===========
+clock_sram3_capture0_net    11       1,850-2,125  0.104 ns    0.104 ns
+clock_sram3_capture1_net    10       2,137-2,729  0.154 ns    0.166 ns
+clock_sram3_capture2_net    11       2,752-2,952  0.086 ns    0.086 ns
+clock_sram0_capture0_net    11       579-1,035    0.149 ns    0.150 ns
+clock_sram7_capture1_net    10       2,161-2,717  0.147 ns    0.150 ns
+==========================  =======  ===========  ==========  ===========
+
+flow/clock_trunk.tcl cuts each bank's capture flops, sorted along x, into
+runs of equal count (at most 12), so that a run over a sparse stretch
+spans 450 to 590 um while its neighbours span 90 to 280 um. The ramps
+over the limit are on those long runs. Cutting the runs by span as well
+as by count at the tree step, or letting make eco split these nets, are
+the two mends; neither was run. The specification's limit for
 register clock pins at the typical corner is 150 ps. 13 of these pins
 are over it by up to 16 ps (ten of bank 3, two of bank 7 and one of
 bank 0), so the sign-off's clock check can be expected to fail on them. Release 1.1 had no such pin, since its
