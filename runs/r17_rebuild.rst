@@ -111,8 +111,25 @@ While make eco ran, `signoff run --only` judged the finish stage before
 make eco (its 6_final.odb and GDS given to the sign-off as the final
 results through -D flow), three groups side by side at one core each.
 
-The results are in section 5 where the checks ended before the session's
-runs stopped.
+The results of the checks that ended before the session's runs stopped
+are listed below.
+
+=============================================  ==========  ========
+Check                                          Result      Time
+=============================================  ==========  ========
+structure                                      7 of 7      75 s
+antenna                                        1 of 1      514 s
+placement                                      4 of 4      1,143 s
+grid                                           7 of 7      1,689 s
+lvs                                            10 of 10    2,006 s
+macros                                         error       1,826 s
+drc, routing, ir                               not ended   -
+=============================================  ==========  ========
+
+The macros check failed to find the flow's copy of the SRAM LEF, because
+the folder given through -D flow held no views/ folder. That is a fault of
+this trial, not of the layout, and the check has not been judged on it.
+LVS treats the SRAM as the kit's black box.
 
 4 Not run
 =========

@@ -61,7 +61,9 @@ make eco's first pass (run record R17). That pass split the apb_clk
 leaves over its slew target, and left alone 31 capture flops of banks 0,
 3 and 7 whose clock pins ramp 148 to 166 ps at the typical corner, 13 of
 them over the limit of 150 ps, because their nets belong to the SRAM
-subtree that make eco does not change. The present RTL therefore still has no
+subtree that make eco does not change. On its finish stage before make
+eco, the sign-off's LVS, structure, antenna, placement and grid checks
+passed (run record R17, section 3). The present RTL therefore still has no
 signed-off layout, views or own checks.
 
 ## Release 1.1
