@@ -24,7 +24,7 @@ global route has the same resource table, no overflow and 7,274,994 um of
 wire, the stage's repair again left u_regen/u_nco/u_poly at -0.155 ns on
 the router's parasitics and added 62 hold buffers, and detailed routing
 went from 77,202 violations to none in the same thirteen iterations. The
-antenna rounds added 355, 50, 12 and 5 diodes, as on rel_18.
+antenna rounds added 355, 50, 12, 5 and 6 diodes and ended with no violation.
 
 The table below gives the time of each part of rel_19 at twelve threads.
 
