@@ -291,8 +291,12 @@ utl::info FLW 812 [format "core_clk latest sink %.3f ns; %d nets with sinks more
 # (166 ps). A net with a pin over the target gets a copy of its driver, fed
 # from the same parent net, for the loads on its far side, split where the
 # larger of the two spans is smallest. Where the driver's own input ramps
-# over 200 ps, the parent net is split the same way. The next pass measures
-# again.
+# over 200 ps, the parent net is split the same way. A capture driver of
+# the SRAM read roots is held with its trunk net, so its far loads go behind
+# a clkbuf_8 placed beside it, which takes the far wire off the driver: on
+# rel_19 the tree step's runs of equal count left 10 and 11 capture flops of
+# banks 0, 3 and 7 over 456 to 593 um, the driver between two groups, at up
+# to 166 ps (run record R17). The next pass measures again.
 set ::env(ECO_CLOCK_SLEW) 0.135
 set ::env(ECO_CLOCK_PINS) $::eco_dir/6_0_eco_clock_pins_$pass.txt
 set ::env(ECO_INPUT) $input
@@ -329,7 +333,12 @@ proc split_clock_net {net} {
         }
     }
     set parent [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
-    if {$parent eq "NULL" || [$driver isDoNotTouch] || [$net getName] in $::trunk_names || [$parent getName] in $::trunk_names} {
+    # A leaf whose driver hangs on a trunk net (the SRAM capture drivers on
+    # the read roots) cannot gain a copy of its driver without changing the
+    # trunk net; its far loads go behind a buffer fed from the leaf itself
+    set behind [expr {$parent ne "NULL" && [$parent getName] in $::trunk_names
+                      && [$net getName] ni $::trunk_names && ![$net isDoNotTouch]}]
+    if {$parent eq "NULL" || (!$behind && ([$driver isDoNotTouch] || [$net getName] in $::trunk_names || [$parent getName] in $::trunk_names))} {
         utl::warn FLW 809 "Clock net [$net getName] ([[$driver getMaster] getName]) is not split"
         return ""
     }
@@ -385,21 +394,36 @@ proc split_clock_net {net} {
     while {[$block findInst eco_clock_copy_$number] ne "NULL" || [$block findNet eco_clock_net_$number] ne "NULL"} {
         incr number
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_copy_$number]
+    if {$behind} {
+        # Beside the driver, so that the far wire leaves the driver's net
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+        set feed $net
+        set x $driver_x
+        set y $driver_y
+    } else {
+        set master [$driver getMaster]
+        set feed $parent
+    }
+    set copy [odb::dbInst_create $block $master eco_clock_copy_$number]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     set copy_net [odb::dbNet_create $block eco_clock_net_$number]
     $copy_net setSigType CLOCK
-    [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect $parent
-    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach pin [$copy getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $feed
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $copy_net
+        }
+    }
     foreach load $group {
         set pin [lindex $load 0]
         $pin disconnect
         $pin connect $copy_net
     }
-    utl::info FLW 808 [format "Clock net %s: %d of %d loads moved to %s at (%.1f, %.1f) um, fed from %s" \
-        [$net getName] [llength $group] $count [$copy getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$parent getName]]
-    return $parent
+    utl::info FLW 808 [format "Clock net %s: %d of %d loads moved to %s (%s) at (%.1f, %.1f) um, fed from %s" \
+        [$net getName] [llength $group] $count [$copy getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$feed getName]]
+    return [expr {$behind ? "-" : $parent}]
 }
 
 set clock_splits 0
@@ -414,7 +438,7 @@ dict for {name ramp} $clock_ramps {
         continue
     }
     incr clock_splits
-    if {$ramp > 0.2 && $parent ni $split_parents} {
+    if {$ramp > 0.2 && $parent ne "-" && $parent ni $split_parents} {
         lappend split_parents $parent
     }
 }
