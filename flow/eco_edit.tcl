@@ -32,6 +32,28 @@ source [file join $flow_dir global_route_setup.tcl]
 set round $::env(ECO_ROUND)
 set nets [dict create]
 
+# Lower-left corner for a cell of the given master just outside the edge
+# of the macro inst that lies nearest its pin
+proc beside_macro_pin {inst pin_name master} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 796 "The macro [$inst getName] has no pin $pin_name"
+    }
+    set pin [$iterm getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 1}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set sides [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - $height}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
 switch $kind {
     access {
         # ====================================================================
@@ -74,7 +96,11 @@ switch $kind {
 
         # A diode beside each listed pin, legalized with every other cell
         # locked; its net and the nets with wires over the diode are routed
-        # again
+        # again. A macro pin's diode goes just outside the macro edge
+        # nearest the pin: placed at the macro's origin, on rel_19 the
+        # diodes of an SRAM data pin landed 290 um from it, each round's
+        # wire to them added to the met4 side area, and the same pin broke
+        # the rule in four rounds in a row.
         set last 0
         foreach inst [$block getInsts] {
             if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
@@ -91,7 +117,11 @@ switch $kind {
                 utl::error FLW 909 "The antenna check names $name at $path, which cannot be repaired here"
             }
             set diode [odb::dbInst_create $block $diode_master ANTENNA_[incr last]]
-            $diode setLocation {*}[$inst getLocation]
+            set location [$inst getLocation]
+            if {[[$inst getMaster] isBlock]} {
+                set location [beside_macro_pin $inst [string range $path [expr {[string last / $path] + 1}] end] $diode_master]
+            }
+            $diode setLocation {*}$location
             $diode setPlacementStatus PLACED
             [$diode findITerm DIODE] connect $net
             lappend diodes $diode
