@@ -633,7 +633,13 @@ foreach entry $slow_nets {
 # loads. On route_8 the three such nets each led one mux4 input 530 to 650
 # um away and carried 33 to 46 diodes, whose detours gave them 2,100 to
 # 2,450 um of wire. Each half is routed afresh, and the routing rounds of
-# eco_route.tcl give each the diodes that its own route needs.
+# eco_route.tcl give each the diodes that its own route needs. A net whose
+# only load is a macro pin gets its buffer just outside the macro edge
+# nearest the pin: on rel_19 the halfway point to the macro's origin lay
+# inside bank 2's SRAM, the buffer was legalized on the macro's far side,
+# and its 430 um of met4 over the macro into din0[29] broke the antenna
+# rule by a side-area ratio of 10,900 against 3,500, which diodes
+# (about 170 of ratio each) could not mend.
 set split_cell sky130_fd_sc_hd__buf_8
 set diodes_removed 0
 foreach name $still_over {
@@ -642,6 +648,7 @@ foreach name $still_over {
     set load_x 0.0
     set load_y 0.0
     set loads 0
+    set macro_pins {}
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
             continue
@@ -651,6 +658,9 @@ foreach name $still_over {
             odb::dbInst_destroy $inst
             incr diodes_removed
             continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_pins $pin
         }
         lassign [$inst getLocation] x y
         set load_x [expr {$load_x + $x}]
@@ -668,6 +678,13 @@ foreach name $still_over {
     }
     set x [ord::dbu_to_microns [expr {round(($driver_x + $load_x / $loads) / 2.0)}]]
     set y [ord::dbu_to_microns [expr {round(($driver_y + $load_y / $loads) / 2.0)}]]
+    if {$loads == 1 && [llength $macro_pins] == 1} {
+        set pin [lindex $macro_pins 0]
+        lassign [beside_macro_pin [$pin getInst] [[$pin getMTerm] getName] \
+                     [[ord::get_db] findMaster $split_cell]] x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+    }
     set buffer [insert_buffer -net $name -buffer_cell $split_cell -location [list $x $y] \
                     -buffer_name eco_split -net_name eco_split_net]
     utl::info FLW 974 [format "Net %s split by %s at (%.1f, %.1f) um" $name [get_full_name $buffer] $x $y]

@@ -145,3 +145,25 @@ proc find_inst {name} {
     }
     return $inst
 }
+
+# Lower-left corner for a cell of the given master just outside the edge
+# of the macro inst that lies nearest its pin
+proc beside_macro_pin {inst pin_name master} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 796 "The macro [$inst getName] has no pin $pin_name"
+    }
+    set pin [$iterm getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 1}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set sides [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - $height}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
