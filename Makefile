@@ -73,12 +73,17 @@ finish: route
 # checks read them.
 # Up to ECO_PASSES repair passes, each a session on the result of the one
 # before, and a last session that only measures. The loop ends early on a
-# pass that changes no cell.
+# pass that changes no cell. ECO_FROM=N resumes at pass N on the result
+# of pass N-1 (6_0_eco_pass<N-1>.odb); no other file passes from one pass
+# to the next, and a pass takes about an hour at twelve threads.
 ECO_PASSES ?= 3
+ECO_FROM   ?= 1
 
 eco: finish
-	rm -f $(ECO_RESULTS)/6_0_eco_settled $(ECO_RESULTS)/6_0_eco_pass*
-	for pass in $$(seq 1 $$(($(ECO_PASSES) + 1))); do \
+	rm -f $(ECO_RESULTS)/6_0_eco_settled
+	if [ $(ECO_FROM) -eq 1 ]; then rm -f $(ECO_RESULTS)/6_0_eco_pass*; \
+	else test -f $(ECO_RESULTS)/6_0_eco_pass$$(($(ECO_FROM) - 1)).odb || exit 1; fi
+	for pass in $$(seq $(ECO_FROM) $$(($(ECO_PASSES) + 1))); do \
 	    $(ORFS) FLOW_VARIANT=eco ECO_PASS=$$pass ECO_PASSES=$(ECO_PASSES) run \
 	        RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_$$pass || exit 1; \
 	    cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_pass$$pass.odb || exit 1; \
