@@ -32,6 +32,106 @@ source [file join $flow_dir global_route_setup.tcl]
 set round $::env(ECO_ROUND)
 set nets [dict create]
 
+# Diodes that each pin of the antenna report needs: for every violated
+# ratio, the diffusion area at which the layer's PWL rule in the technology
+# LEF allows 110% of the ratio found, less the area that the rule's present
+# allowance implies, in diodes of the given cell (its ANTENNADIFFAREA in
+# the cell LEF). A ratio beyond the rule's last point gets the diodes of
+# that point, and a warning.
+proc lef_pwl_rules {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set rules [dict create]
+    set layer ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*(ANTENNADIFFSIDEAREARATIO|ANTENNADIFFAREARATIO)\s+PWL\s+\((.*)\)\s*;} $line -> kind points]} {
+            set pairs {}
+            foreach {-> d r} [regexp -all -inline {\(\s*([0-9.eE+-]+)\s+([0-9.eE+-]+)\s*\)} $points] {
+                lappend pairs [list $d $r]
+            }
+            if {[llength $pairs] < 2} {
+                utl::error FLW 794 "Unparsed PWL rule of $layer in $file: $line"
+            }
+            dict set rules $layer $kind $pairs
+        }
+    }
+    return $rules
+}
+
+# Diffusion area at which a PWL rule allows the ratio, or "" beyond it
+proc pwl_area {pairs ratio} {
+    if {$ratio <= [lindex $pairs 0 1]} {
+        return 0.0
+    }
+    for {set i 1} {$i < [llength $pairs]} {incr i} {
+        lassign [lindex $pairs [expr {$i - 1}]] d0 r0
+        lassign [lindex $pairs $i] d1 r1
+        if {$ratio <= $r1 && $r1 > $r0} {
+            return [expr {$d0 + ($ratio - $r0) / ($r1 - $r0) * ($d1 - $d0)}]
+        }
+    }
+    return ""
+}
+
+proc antenna_diode_counts {report diode_cell} {
+    set rules [lef_pwl_rules $::env(TECH_LEF)]
+    set channel [open $::env(SC_LEF)]
+    set text [read $channel]
+    close $channel
+    set start [string first "MACRO $diode_cell\n" $text]
+    set end [string first "END $diode_cell" $text $start]
+    if {$start < 0 || $end < 0
+        || ![regexp {ANTENNADIFFAREA\s+([0-9.]+)} [string range $text $start $end] -> diode_area]
+        || $diode_area <= 0} {
+        utl::error FLW 793 "No ANTENNADIFFAREA of $diode_cell in $::env(SC_LEF)"
+    }
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set counts [dict create]
+    set pin ""
+    set layer ""
+    set found ""
+    foreach line $lines {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+            continue
+        }
+        if {[regexp {^\s*(Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> -> found]} {
+            continue
+        }
+        if {![regexp {Required ratio:\s+([0-9.]+)\s+\(([A-Za-z ]+)\)\s+\(VIOLATED\)} $line -> allowed kind]} {
+            continue
+        }
+        if {$pin eq "" || $layer eq "" || $found eq ""} {
+            utl::error FLW 792 "Antenna report line before its pin, layer or ratio: $line"
+        }
+        set rule [expr {$kind eq "Side area" ? "ANTENNADIFFSIDEAREARATIO" : "ANTENNADIFFAREARATIO"}]
+        set count 1
+        if {$kind in {"Side area" "Gate area"} && [dict exists $rules $layer $rule]} {
+            set pairs [dict get $rules $layer $rule]
+            set present [pwl_area $pairs $allowed]
+            set needed [pwl_area $pairs [expr {1.1 * $found}]]
+            if {$needed eq ""} {
+                set needed [lindex $pairs end 0]
+                utl::warn FLW 791 "$pin: $layer $kind ratio $found is beyond the rule's last point; [format %.2f $needed] um2 of diffusion placed"
+            }
+            if {$present ne ""} {
+                set count [expr {max(1, int(ceil(($needed - $present) / $diode_area)))}]
+            }
+        }
+        if {![dict exists $counts $pin] || [dict get $counts $pin] < $count} {
+            dict set counts $pin $count
+        }
+    }
+    return $counts
+}
+
 switch $kind {
     access {
         # ====================================================================
@@ -72,9 +172,14 @@ switch $kind {
         # Antenna diodes
         # ====================================================================
 
-        # A diode beside each listed pin, legalized with every other cell
-        # locked; its net and the nets with wires over the diode are routed
-        # again. A macro pin's diode goes just outside the macro edge
+        # Diodes beside each listed pin, legalized with every other cell
+        # locked; its net and the nets with wires over the diodes are routed
+        # again. A pin gets as many diodes as its worst violated ratio needs
+        # by the kit's PWL rule, with a 10% margin (antenna_diode_counts):
+        # with one diode a round, on rel_19 u_regen/_2838_/A3 went from
+        # round 3 to round 5 with its met3 side-area ratio at 6,593
+        # against 3,296 allowed with four diodes, when each diode raises
+        # the allowed ratio by about 174. A macro pin's diode goes just outside the macro edge
         # nearest the pin: placed at the macro's origin, on rel_19 the
         # diodes of an SRAM data pin landed 290 um from it, each round's
         # wire to them added to the met4 side area, and the same pin broke
@@ -86,9 +191,19 @@ switch $kind {
             }
         }
         set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-        set diodes {}
+        set counts [antenna_diode_counts $::env(REPORTS_DIR)/6_0_eco_antennas.log [$diode_master getName]]
+        set places {}
         foreach line $lines {
             lassign $line name path
+            set count [expr {[dict exists $counts $path] ? [dict get $counts $path] : 1}]
+            if {$count > 1} {
+                utl::info FLW 795 "$path: $count diodes"
+            }
+            lappend places {*}[lrepeat $count [list $name $path]]
+        }
+        set diodes {}
+        foreach place $places {
+            lassign $place name path
             set net [find_net $name]
             set inst [find_inst [string range $path 0 [expr {[string last / $path] - 1}]]]
             if {$net eq "NULL" || $inst eq "NULL" || [$net getName] in $::trunk_names} {
