@@ -208,9 +208,9 @@ the bolan_rrx specification, and run names to its section 11.1.
        offsets of the pass to about five times the mean metric, and the
        threshold accepts a false burst that is then reported and subtracted.
      - serious
-     - A group's best metric can become the pass peak only if it also
-       exceeds THR_SCALE times the group's sample energy normalized to 256
-       samples (section 4.1).
+     - An offset can become the pass peak only if its spread metric, twice
+       the smaller half of its metric, passes the window test against the
+       power of its own 256 samples (section 4.1).
      - +test=sidelobe, model case sidelobe
    * - R19
      - The residual stream was undefined while the block is disabled. If the

@@ -257,7 +257,7 @@ Address         Name          Access  Reset value    Fields
 0x00C           FLAGS         RW1C    0x0000_0000    0 report dropped, 1 residual sample overwritten, 2 round not started at the deadline
 0x010           ROUND_LIMIT   RW      0x0000_0004    2:0 rounds per epoch, 1 to 4
 0x014           THR_SCALE     RW      0x0000_0040    15:0 threshold scale, unsigned, 4 fractional bits
-0x018           THR_FLOOR     RW      0x0000_1000    31:0 metric floor
+0x018           THR_FLOOR     RW      0x0000_1000    31:0 spread metric floor
 0x01C           DROP_COUNT    RO, WC  0x0000_0000    15:0 reports dropped, saturating
 0x020           SKIP_COUNT    RO, WC  0x0000_0000    15:0 residual samples sent as zero, saturating
 0x024           PASS_CYCLES   RO      0x0000_0000    17:0 core_clk cycles of the last detect pass

@@ -122,6 +122,13 @@ two squaring units with their 32-word energy delay lines hold 8,308 cells and
 the estimator and the regenerator are the complex multiplier (3,007 cells), the
 sine and cosine polynomials (5,720) and the two amplitude products (3,876).
 
+The repair of the detection after the freeze (sections 1.3 and 4.1) adds a
+second delay loop to each squaring unit, the window power's shift register
+and the window test's multiplier, and removes the group test. In the flow's
+synthesis (make synth, the same script) the whole design grows from 72,304 to
+79,775 cells and its flop area from 0.334 to 0.447 mm2, and the correlator's
+cell area from 0.394 to 0.521 mm2, which its region follows (section 8.2).
+
 ==============================================
 3 Window memory
 ==============================================
@@ -309,95 +316,121 @@ Doppler of 40 kHz to 2.8 dB. A burst at 50 kHz loses 4.5 dB and can still be
 detected.
 
 Lanes complete one per cycle in increasing offset order, so a single tracker
-sees every metric of the pass in order. Each skip entry of the epoch (section
-4.2) holds an offset c and a metric floor F. An offset t is not a candidate
-when any of the following holds:
+sees every metric of the pass in order. With the metric of offset t it receives
+the sum of its segments 0 to 3, M_low(t), and the window power Pw(t) of its own
+256 samples. A burst aligned at t spreads its metric evenly over the eight
+segments, and the tracker judges each offset by its spread metric
+
+.. code-block:: text
+
+   V(t) = 2 x min(M_low(t), M(t) - M_low(t))
+
+which is close to M(t) for such a burst. The window power is formed from the
+group's stream. The sum of I^2 + Q^2 over the samples streamed so far is kept
+exactly, and Pw(t) of lane j is the difference of that sum after sample j+255
+and before sample j, each first cut to whole units of 256 (floor of the sum
+divided by 256). Pw(t) is therefore within one of the mean power per sample of
+the window, and it is 32 bits wide.
+
+Each skip entry of the epoch (section 4.2) holds an offset c and a metric floor
+F. An offset t is not a candidate when any of the following holds:
 
 - its index in the pass is below the number of skipped leading offsets,
 - it lies within three offsets of a valid entry (abs(t - c) <= 3),
 - it lies within 263 offsets of a valid entry (abs(t - c) <= 263) and its
-  metric is F or less,
+  spread metric is F or less,
+- its spread metric fails the window test below,
 - its index is 2,048 or more.
 
-Every offset with an index below 2,048 counts in the metric sum M_sum (43
-bits), skipped or not.
-
-Within each group the tracker keeps the largest candidate metric B, and a tie
-keeps the lower offset. The group energy P is the sum of I^2 + Q^2 over the
-L+255 samples streamed for the group, normalized to 256 samples with
-K = round(2^24/(L+255)), which is 52,593 at L = 64. The best B(g) of group g
-is tested against the largest normalized energy of the groups g-k to g+k of
-the pass, with k = ceil(255/L). The test and the pass decision are given
-below.
+Every offset with an index below 2,048 counts in the spread sum V_sum (43
+bits), skipped or not. The pass peak V_peak is the largest spread metric of
+the candidates, and a tie keeps the lower offset. When there is no candidate,
+V_peak is 0 and nothing is detected. The window test and the pass decision
+are given below.
 
 .. code-block:: text
 
-   P256(g) = floor(P(g) * K / 2^16)
-   group   = B(g) * 2^17 > THR_SCALE * max(P256(g-k), ..., P256(g+k))
-   det     = (M_peak >= THR_FLOOR) and (M_peak * 2^15 > THR_SCALE * M_sum)
+   window = V(t) * 2^9 > THR_SCALE * Pw(t)
+   det    = (V_peak >= THR_FLOOR) and (V_peak * 2^15 > THR_SCALE * V_sum)
 
-A group whose best fails the test offers no peak. The groups are taken in
-increasing order, and a group whose best passes replaces the pass peak M_peak
-only with a strictly larger metric. When no group passes, M_peak is 0 and
-nothing is detected. THR_SCALE is unsigned with four
-fractional bits, so the group test reads B > (THR_SCALE/16) P256/2^13 and the
-pass test M_peak > (THR_SCALE/16) times the mean metric of the 2,048 offsets.
-In noise alone P256/2^13 and the mean metric both have the expected value
-N/32, so one scale serves both rules. The reset value of THR_FLOOR, 0x1000, is
-the metric of a noiseless burst with a chip amplitude of 64 LSB, and it keeps
-an empty window after reset from giving a detection.
+THR_SCALE is unsigned with four fractional bits, so the window test reads
+V > (THR_SCALE/16) Pw/32 and the pass test V_peak > (THR_SCALE/16) times the
+mean spread metric of the 2,048 offsets. In noise of power N per sample Pw/32
+is N/32, the expected metric, and the mean spread metric is about 0.73 N/32. A
+burst aligned at t in that noise has V/Pw near A^2/(A^2 + N), so at THR_SCALE
+4.0 the window test passes it down to about 0.14 N. The reset value of
+THR_FLOOR, 0x1000, is the metric of a noiseless burst with a chip amplitude of
+64 LSB, and it keeps an empty window after reset from giving a detection.
 
-A strong burst gives code sidelobes over every offset whose correlation
-window overlaps its chips, that is up to 255 offsets either side of it. For
-random signatures the largest sidelobe of the segment metric within that span
-is about 0.10 of the burst's own metric (median over 300 signatures), 0.20 at
-the 99th percentile and 0.29 at most. A burst at offset b lies wholly in the
-stream of the group that holds offset b, and that group is at most
-ceil(255/L) groups from any offset within 255 of b (4 at L = 64, 3 at L = 96,
-5 at L = 56). The group test therefore sets the sidelobes against the energy
-of the whole burst even where they fall in a group that holds only a few of
-its chips, in particular beyond the last offset, where the last group holds
-all the chips that the pass can see. With THR_SCALE at 4.0 the test passes a
-sidelobe only above about 0.1 of the metric that the burst would have if
-aligned.
+A strong burst at offset b gives code sidelobes over every offset t whose
+window overlaps its chips, that is up to 255 offsets either side of it. Those
+sidelobes fall on the segments of t that hold the burst's chips: the upper half
+alone when b - t is 128 or more, and the lower half alone when t - b is. The
+spread metric of such an offset holds no more than its other half gives, so a
+burst whose window overlaps a stronger one by fewer than 128 chips, or not at
+all, is judged on its own samples. Where both halves hold chips of the burst,
+the window test sets the sidelobe against the power of the chips in the
+window, and a burst that the pass cannot see whole, beyond the last offset or
+below the first, adds to Pw only the chips that give its sidelobes. For
+random signatures and noiseless bursts (model/sidelobes.py, 200 signatures,
+offsets 4 to 255 either side), the largest ratio of V to Pw is 0.066 (median),
+0.099 at the 99th percentile and 0.102 at most, below the 0.125 of the window
+test at THR_SCALE 4.0. The same sidelobes measured as M against the burst's own
+metric reach 0.100, 0.201 and 0.254. A THR_SCALE below about 3.3 lets the
+largest of them through.
 
-The floors of the skip entries cover what the group test lets through near a
+The floors of the skip entries cover what the window test lets through near a
 burst that the epoch has already found. A handled burst has been subtracted,
 and what remains is its residue: a pulse error of 15 to 32 dB within about
 2.5 chips of its time, the pulse tails beyond the four chips that the
 regenerator rebuilds (about 40 dB down, peaking 4 to 6 offsets away) and the
-code sidelobes of both. Its entry keeps the offsets within three of it, and
-its floor of 2^-8 of its metric (24 dB) keeps the rest within 263 offsets, the
-offsets whose windows overlap the 264 regenerated samples. A burst that is not
-subtracted, because it is deferred or skipped, keeps its full sidelobes, and
-its floor is 2^-2 of its peak metric, above the largest sidelobe found.
+code sidelobes of both. Overlapping bursts are each estimated under the
+other's sidelobes, so they leave a deeper residue together. The floor is
+therefore taken from the window power at the peak, Pw(p), which holds the power
+of every burst with chips in those 256 samples and, unlike the metric at the
+peak, does not fall to about a third when the burst lies half a chip from the
+peak. A handled entry keeps the offsets within three of it, and its floor of
+2^-8 of Pw(p) (24 dB) keeps the rest within 263 offsets, the offsets whose
+windows overlap the 264 regenerated samples. A burst that is not subtracted,
+because it is deferred or skipped, keeps its full sidelobes, and its floor is
+2^-2 of Pw(p), above the largest sidelobe found. For a burst deferred a chip or
+more beyond the last offset the metric at the peak is a small part of the
+burst's own metric, while Pw(p) still holds nearly all of its chips.
 
-The rules limit what can be found near another burst, and they leave some
-false reports. The figures below come from the reference model, with noise of
-30 LSB per component and bursts of chip amplitude 3,000 to 9,000 at random
-Doppler, phase and signature.
+The rules limit what can be found near another burst. The figures below come
+from the reference model (model/stress.py with its default scenes and seeds),
+with noise of 30 LSB per component (20 LSB for the overlapping pairs), random
+Doppler within 40 kHz, phase and signature, each burst shaped as the
+regenerator rebuilds it.
 
 =====================================================  ===========================================
 Condition                                              Result
 =====================================================  ===========================================
-weaker burst 6 to 250 chips from a handled one,        found in 30 of 30 cases
-18 dB weaker
-the same, 24 dB weaker                                 found in 14 of 30
+weaker burst 6 to 250 chips from a handled one of      found in 30 of 30 cases
+3,000 to 9,000 LSB, 18 dB weaker
+the same, 24 dB weaker                                 found in 6 of 30
 the same, 28 dB weaker                                 found in 0 of 30
 burst within three offsets of any entry                not found in that epoch
 burst within 263 offsets of a burst left in the        found only above 2^-2 of that burst's
-window                                                 metric (6 dB)
-strong burst 0.5 to 3 chips beyond the last offset     false report in 1 of 60 cases
-strong burst 3 to 230 chips beyond the last offset     false report in 9 of 60 cases
+window                                                 window power (6 dB)
+burst 9.5 to 14 dB weaker whose samples end 10 to 250  found in 120 of 120 cases
+before a burst of 4,000 to 8,000 LSB 20 to 150 chips
+beyond the last offset
+burst 10 to 16 dB weaker anywhere in the range of a    found in 118 of 120, no false report, with a
+burst of 3,000 to 9,000 LSB 0.5 to 230 chips beyond    round limit of 1 or 4
+the last offset
+two bursts of 1,000 to 4,000 LSB 20 to 200 chips       no false report in 120 cases
+apart
+burst of 3,000 to 9,000 LSB 0.5 to 3 chips beyond the  no false report in 60 cases
+last offset
+the same, 3 to 230 chips beyond                        no false report in 60 cases
 =====================================================  ===========================================
 
 A burst beyond the last offset leaves no entry in the epoch, because the pass
-cannot see its peak, so only the group test stands against its sidelobes.
-When the last group holds few of its chips, the sidelobes come from the last
-one or two segments alone and vary far more than those of a full overlap, and
-some exceed 0.1 of the burst's metric. Such a report is a burst that does not
-exist, and it is regenerated and subtracted. The burst itself is handled once,
-by the next epoch, in every case of the table.
+cannot see its peak, and its sidelobes on the last offsets are refused by the
+window test. The two weaker bursts missed in the table lie within 255 chips
+below such a burst, so their windows hold part of it, and the window test sets
+them against that power. Their own epoch is the only one that searches them.
 
 4.2 Estimation
 --------------
@@ -463,14 +496,14 @@ regenerated and subtracted.
 =========  ==========================================================  ============================================
 Outcome    Condition                                                   Action
 =========  ==========================================================  ============================================
-owned      R in H-2303 to H-256, and in the first epoch t_floor >= 0   handled, skip entry at R, floor 2^-8 of M_peak
+owned      R in H-2303 to H-256, and in the first epoch t_floor >= 0   handled, skip entry at R, floor 2^-8 of Pw(p)
 deferred   R above H-256                                               no report, skip entry at p, floor 2^-2 of
-                                                                       M_peak, kept for the next epoch
+                                                                       Pw(p), kept for the next epoch
 accepted   R below H-2303 and a deferred entry within one chip of R    handled with its own estimate, skip entry at
-                                                                       R, floor 2^-8 of M_peak, the deferred entry
+                                                                       R, floor 2^-8 of Pw(p), the deferred entry
                                                                        is used up
 skipped    any other R below the range, or in the first epoch a        no report, skip entry at p, floor 2^-2 of
-           t_floor below 0                                             M_peak
+           t_floor below 0                                             Pw(p)
 =========  ==========================================================  ============================================
 
 A skip entry keeps the correlator off every offset within three of it, and
@@ -706,7 +739,8 @@ Each group streams L+255 samples at one per cycle, and the correlator requests
 the next stream in the cycle after the last sample of the current one arrives.
 The window delivers the first sample of a stream W = 6 cycles after the
 request, and 63 cycles of squaring, tracking and decision follow the last
-group. A pass therefore takes
+group. About half of them are a fixed wait in the tracker, which keeps the
+pass at this length. A pass therefore takes
 
 .. math::
 
@@ -1481,7 +1515,10 @@ seeds, each as configuration, input samples, expected reports and expected
 residual. The bursts are pulses of the signature at chosen timing, Doppler and
 chip amplitude, in Gaussian noise of 200 LSB per component. The cases from
 beyond_range on hold strong bursts in lower noise, each with a signature of its
-own for which the detection fails. The pause case is modelled with the
+own, placed where a burst that an epoch does not subtract, or the residue of
+one that it does, could give a false report or hide a weaker burst. The cases
+from masked_beyond on give each burst's complex chip amplitude with its phase
+at sample floor(T) and shape it with the regenerator's pulse (section 4.3). The pause case is modelled with the
 samples from the first epoch's head on missing during that epoch's rounds. The
 testbench stops the input there for 16,000 cycles, longer than the first
 round, and the later rounds read no sample at or above the head.
@@ -1496,7 +1533,7 @@ doppler              6,144       9        7           5,885  0, 40 and 60 kHz of
 boundary             8,192       5        5           7,933  near sample 0 and within half a chip of each epoch boundary
 quiet                6,144       0        0           5,885  noise only, the residual equals the input
 sidelobe             6,144       3        2           5,885  strong burst at H-128, a burst at -0.4 that is not owned
-strong               4,096       2        1           3,837  a burst of 12,025 just below the group test, one of 13,000 at 6 kHz reported
+strong               4,096       2        1           3,837  THR_SCALE 478, a burst of 12,025 under one part in a million below the window test, one of 13,000 at 6 kHz reported
 boundary_sidelobe    8,192       5        5           7,933  the boundary case with a burst of 900 at 1,792.8, whose sidelobe is not reported
 beyond_range         4,096       2        1           3,837  noise 40, one round, 7,759 at 3,892.88 beyond the range, 1,347 at 2,540.25
 residue              4,096       4        2           3,837  noise 20, 11,992 at 385.032, 18,823 at 2,470.109, a pair at 3,839.7 and 3,840.7 deferred
@@ -1504,6 +1541,12 @@ unsubtracted         2,048       2        1           1,789  noise 30, three rou
 edge_twice           6,144       3        2           5,885  noise 30, 3,115 at 3,841.523, 2,500 at 5,607.544, 3,000 at -82.1 not searched
 held_tick            4,096       1        1           3,837  noise 30, one round, 2,500 at 603.507
 pause                4,096       1        1           3,837  noise 30, 2,500 at 1,791.0, 257 samples below the first epoch's head
+masked_beyond        8,192       4        4           7,933  noise 30, 1,318 at 5,556.545 ending 109 samples before 4,747 at 5,924.729, 37 chips beyond the range
+masked_first         4,096       5        5           3,837  noise 60, four bursts in the first epoch, 1,206 at 1,498.523 the last, 3,286 at 1,925.113 beyond it
+masked_fourth        8,192       5        5           7,933  noise 40, four bursts in range, 1,207 at 5,598.551 the weakest, 3,240 at 5,954.033 beyond it
+sidelobe_beyond      6,144       2        2           5,885  noise 40, one round, 6,207 at 3,978.942, 139 chips beyond the range, 1,501 at 2,476.773
+deferred_sidelobe    6,144       1        1           5,885  noise 30, 2,765 at 3,841.313, 1.3 chips beyond the range and deferred
+pair_residue         4,096       6        6           3,837  noise 20, 3,000 at 2,362.470 and 1,545 at 2,450.140, four overlapping bursts near 1,140
 =================  =======  ======  =======  ==============  =========================================================================
 
 The generator compares every detection with the injected bursts and ends with

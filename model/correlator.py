@@ -13,28 +13,15 @@ SEGMENT = 32
 MASK24 = (1 << 24) - 1
 SKIP_REACH = 3               # offsets either side of a skip center
 SHADOW_REACH = 263           # offsets either side of an entry whose metric floor applies
-SHIFT_HANDLED = 8            # metric floor of a subtracted burst, 2^-8 of its peak
+SHIFT_HANDLED = 8            # metric floor of a subtracted burst, 2^-8 of its window power
 SHIFT_KEPT = 2               # and of a burst left in the window, 2^-2
-NEIGHBOURS = None            # groups either side in the group test, None for the geometry's
+POWER_SHIFT = 8              # running power sums are kept in units of 256
 
-PassResult = namedtuple("PassResult", "det peak_t peak_metric metric_sum")
+PassResult = namedtuple("PassResult", "det peak_t peak_metric peak_power metric_sum")
 
 
 def groups(lanes):
     return (OFFSETS + lanes - 1) // lanes
-
-
-def neighbours(lanes):
-    """Groups either side whose energy can hold a burst that overlaps a group's offsets."""
-    if NEIGHBOURS is not None:
-        return NEIGHBOURS
-    return (CHIPS - 1 + lanes - 1) // lanes
-
-
-def norm_constant(lanes):
-    """256 / (L + 255) with 16 fractional bits, rounded to nearest."""
-    stream = lanes + 255
-    return ((1 << 24) + stream // 2) // stream
 
 
 def chip_signs(sig_bits):
@@ -46,9 +33,9 @@ def chip_signs(sig_bits):
     return np.array([1 - 2 * b for b in bits], dtype=np.int64)
 
 
-def offset_metrics(xi, xq, signs, count):
-    """Metric of offsets 0..count-1 of the sample arrays."""
-    metric = np.zeros(count, dtype=np.int64)
+def segment_energies(xi, xq, signs, count):
+    """Energy of each segment for offsets 0..count-1 of the sample arrays."""
+    energies = []
     for segment in range(CHIPS // SEGMENT):
         lo = segment * SEGMENT
         taps = signs[lo:lo + SEGMENT]
@@ -58,13 +45,45 @@ def offset_metrics(xi, xq, signs, count):
         # sum/32 rounded half up
         round_i = ((sum_i >> 4) + 1) >> 1
         round_q = ((sum_q >> 4) + 1) >> 1
-        metric += (round_i * round_i + round_q * round_q) >> 3
-    return metric
+        energies.append((round_i * round_i + round_q * round_q) >> 3)
+    return np.array(energies)
 
 
-def entry_floor(metric, handled):
-    """Metric that a candidate near a skip entry must exceed."""
-    return metric >> (SHIFT_HANDLED if handled else SHIFT_KEPT)
+def offset_metrics(xi, xq, signs, count):
+    """Metric of offsets 0..count-1 of the sample arrays."""
+    return segment_energies(xi, xq, signs, count).sum(axis=0)
+
+
+def spread_values(xi, xq, signs, count):
+    """Metric and spread metric of offsets 0..count-1.
+
+    The spread metric is twice the smaller of the sums of segments 0 to 3
+    and 4 to 7.
+    """
+    energies = segment_energies(xi, xq, signs, count)
+    lower = energies[:4].sum(axis=0)
+    upper = energies[4:].sum(axis=0)
+    return lower + upper, 2 * np.minimum(lower, upper)
+
+
+def window_powers(power, lanes, group_count):
+    """Power of the 256 samples of each offset, from sums in units of 256.
+
+    Each group keeps the running sum of its stream truncated to units of
+    256, and an offset's power is the difference of two such sums.
+    """
+    powers = np.zeros(group_count * lanes, dtype=np.int64)
+    stream = lanes + CHIPS - 1
+    for group in range(group_count):
+        part = power[group * lanes:group * lanes + stream]
+        running = np.concatenate(([0], np.cumsum(part))) >> POWER_SHIFT
+        powers[group * lanes:(group + 1) * lanes] = running[CHIPS:CHIPS + lanes] - running[:lanes]
+    return powers
+
+
+def entry_floor(power, handled):
+    """Metric that a candidate near a skip entry must exceed, from the window power at the peak."""
+    return power >> (SHIFT_HANDLED if handled else SHIFT_KEPT)
 
 
 def blocked(offset, value, entries):
@@ -91,48 +110,31 @@ def correlate_pass(x, t0, sig_bits, scale, floor, skip_entries, skip_below, lane
     PassResult.
     """
     group_count = groups(lanes)
-    stream = lanes + 255
     span = group_count * lanes + CHIPS - 1
     samples = [x(t0 + k) for k in range(span)]
     xi = np.array([s[0] for s in samples], dtype=np.int64)
     xq = np.array([s[1] for s in samples], dtype=np.int64)
     power = xi * xi + xq * xq
 
-    metric = offset_metrics(xi, xq, chip_signs(sig_bits), group_count * lanes)
-    norm = norm_constant(lanes)
+    metric, spread = spread_values(xi, xq, chip_signs(sig_bits), group_count * lanes)
+    window = window_powers(power, lanes, group_count)
 
+    # Each offset's spread metric is tested against the power of its own
+    # 256 samples, in metric units with 9 fractional bits
     metric_sum = 0
-    bests = []
-    energies = []
-    for group in range(group_count):
-        best = 0
-        best_t = 0
-        for lane in range(lanes):
-            index = group * lanes + lane
-            if index >= OFFSETS:
-                continue
-            value = int(metric[index])
-            metric_sum += value
-            offset = (t0 + index) & MASK24
-            if index < skip_below or blocked(offset, value, skip_entries):
-                continue
-            if value > best:
-                best = value
-                best_t = offset
-        bests.append((best, best_t))
-        energy = int(power[group * lanes:group * lanes + stream].sum())
-        energies.append((energy * norm) >> 16)
-
-    # Each group best is tested against the largest normalized energy of the
-    # groups within reach, in metric units with 17 fractional bits
-    reach = neighbours(lanes)
     peak = 0
     peak_t = t0 & MASK24
-    for group, (best, best_t) in enumerate(bests):
-        energy_256 = max(energies[max(0, group - reach):group + reach + 1])
-        if (best << 17) > scale * energy_256 and best > peak:
-            peak = best
-            peak_t = best_t
+    peak_power = 0
+    for index in range(OFFSETS):
+        metric_sum += int(spread[index])
+        value = int(spread[index])
+        offset = (t0 + index) & MASK24
+        if index < skip_below or blocked(offset, value, skip_entries):
+            continue
+        if (value << 9) > scale * int(window[index]) and value > peak:
+            peak = value
+            peak_t = offset
+            peak_power = int(window[index])
 
     det = peak >= floor and (peak << 15) > scale * metric_sum
-    return PassResult(bool(det), peak_t, peak, metric_sum)
+    return PassResult(bool(det), peak_t, peak, peak_power, metric_sum)

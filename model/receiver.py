@@ -174,12 +174,12 @@ class Receiver:
                     if low_change <= index < window.size:
                         window.subtract(index, ri, rq)
                 centre = t0 + relative
-                entry = (centre, correlator.entry_floor(found.peak_metric, True))
+                entry = (centre, correlator.entry_floor(found.peak_power, True))
                 skip.append(entry)
                 if centre + correlator.SKIP_REACH > last:
                     carry_next.append(entry)
             else:
-                skip.append((peak, correlator.entry_floor(found.peak_metric, False)))
+                skip.append((peak, correlator.entry_floor(found.peak_power, False)))
 
         return carry_next, deferred_next
 

@@ -170,7 +170,7 @@ module bolan_rrx #(
   logic              pass_done;
   logic              det;
   logic [23:0]       peak_t;
-  logic [31:0]       peak_metric;
+  logic [31:0]       peak_power;
   logic              corr_busy;
 
   // Estimate
@@ -264,7 +264,7 @@ module bolan_rrx #(
     .pass_done       (pass_done),
     .det             (det),
     .peak_t          (peak_t),
-    .peak_metric     (peak_metric),
+    .peak_power     (peak_power),
     .busy            (corr_busy)
   );
 
@@ -368,7 +368,7 @@ module bolan_rrx #(
     .pass_done       (pass_done),
     .det             (det),
     .peak_t          (peak_t),
-    .peak_metric     (peak_metric),
+    .peak_power     (peak_power),
     .corr_busy       (corr_busy),
     .est_start       (est_start),
     .est_peak        (est_peak),

@@ -44,7 +44,7 @@ module control #(
   input  logic             pass_done,
   input  logic             det,
   input  logic [23:0]      peak_t,
-  input  logic [31:0]      peak_metric,
+  input  logic [31:0]      peak_power,
   input  logic             corr_busy,
 
   // Estimator
@@ -182,7 +182,7 @@ module control #(
     .reg_thr_scale   (reg_thr_scale),
     .reg_thr_floor   (reg_thr_floor),
     .peak_t          (peak_t),
-    .peak_metric     (peak_metric),
+    .peak_power     (peak_power),
     .est_t_floor     (est_t_floor),
     .est_frac        (est_frac),
     .est_dop         (est_dop),

@@ -9,9 +9,11 @@ module corr_energy (
   input  logic [20:0] tap_i,
   input  logic [20:0] tap_q,
   input  logic        tap_first,
+  input  logic        tap_half,
   input  logic        tap_last,
   output logic        metric_valid,
-  output logic [31:0] metric
+  output logic [31:0] metric,
+  output logic [30:0] lower
 );
 
   // --------------------------------------------------------------------------
@@ -87,38 +89,48 @@ module corr_energy (
   assign segment_energy = power[31:3];
 
   // --------------------------------------------------------------------------
-  // Energy delay line
+  // Energy delay lines
   // --------------------------------------------------------------------------
 
   // The 32 registers form one loop, so each lane finds its own partial
-  // energy back at the adder exactly when its next segment arrives.
+  // energy back at the adder exactly when its next segment arrives. A second
+  // loop keeps the sum of segments 0 to 3 of each lane until its last
+  // segment, 128 cycles or four turns later.
 
   logic [31:0] line [32];
   logic [31:0] line_base;
-
-  logic [5:0] first_pipe;
-  logic [6:0] last_pipe;
+  logic [31:0] line_next;
+  logic [30:0] half_line [32];
+  logic [5:0]  first_pipe;
+  logic [5:0]  half_pipe;
+  logic [6:0]  last_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pipe <= '0;
+      half_pipe <= '0;
       last_pipe <= '0;
     end else begin
       first_pipe <= {first_pipe[4:0], tap_first};
+      half_pipe <= {half_pipe[4:0], tap_half};
       last_pipe <= {last_pipe[5:0], tap_last};
     end
   end
 
   assign line_base = first_pipe[5] ? '0 : line[31];
+  assign line_next = line_base + 32'(segment_energy);
 
   always_ff @(posedge clk) begin
-    line[0] <= line_base + 32'(segment_energy);
+    line[0] <= line_next;
+    half_line[0] <= half_pipe[5] ? line_next[30:0] : half_line[31];
     for (int stage = 1; stage < 32; stage++) begin
       line[stage] <= line[stage-1];
+      half_line[stage] <= half_line[stage-1];
     end
   end
 
   assign metric_valid = last_pipe[6];
   assign metric = line[0];
+  assign lower = half_line[0];
 
 endmodule

@@ -9,15 +9,15 @@ module corr_lane (
   input  logic [15:0] sample_i,
   input  logic [15:0] sample_q,
   input  logic        chip_sign_in,
-  input  logic [3:0]  chip_mark_in,
+  input  logic [4:0]  chip_mark_in,
   output logic        chip_sign,
-  output logic [3:0]  chip_mark,
+  output logic [4:0]  chip_mark,
   output logic [20:0] tap_i,
   output logic [20:0] tap_q
 );
 
   // chip_mark bits: 0 segment boundary, 1 chip zero, 2 first segment
-  // done, 3 last segment done
+  // done, 3 last segment done, 4 fourth segment done
 
   // --------------------------------------------------------------------------
   // Chip register

@@ -16,26 +16,24 @@ module corr_track #(
   input  logic [7:0][29:0] skip_floor,
   input  logic [15:0]      thr_scale,
   input  logic [31:0]      thr_floor,
-  input  logic             energy_ready,
-  input  logic [39:0]      group_energy,
   input  logic             metric_valid,
   input  logic [31:0]      metric,
+  input  logic [30:0]      lower,
+  input  logic             power_valid,
+  input  logic [31:0]      power,
   output logic             done,
   output logic             det,
   output logic [23:0]      peak_t,
-  output logic [31:0]      peak_metric
+  output logic [31:0]      peak_metric,
+  output logic [31:0]      peak_power
 );
 
   localparam int GROUPS = (2048 + LANES - 1) / LANES;
-  localparam int STREAM = LANES + 255;
-  localparam int REACH  = (255 + LANES - 1) / LANES;
+  localparam int LAST   = GROUPS * LANES - 1;
 
   // Skip window and metric floor of an entry, in offsets either side
   localparam int SKIP_REACH   = 3;
   localparam int SHADOW_REACH = 263;
-
-  // Energy of one group scaled to 256 samples, 16 fractional bits
-  localparam logic [15:0] NORM = 16'(((1 << 24) + STREAM / 2) / STREAM);
 
   // --------------------------------------------------------------------------
   // Field compare
@@ -66,14 +64,15 @@ module corr_track #(
   endfunction
 
   // --------------------------------------------------------------------------
-  // Offset counters
+  // Offset counter
   // --------------------------------------------------------------------------
 
   logic        in_valid;
   logic [31:0] in_metric;
+  logic [30:0] in_lower;
+  logic [31:0] in_power;
   logic [11:0] index;
-  logic [6:0]  lane;
-  logic        group_end;
+  logic        last_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,25 +84,24 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     in_metric <= metric;
+    in_lower <= lower;
+    in_power <= power;
   end
-
-  assign group_end = lane == 7'(LANES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
-      lane <= '0;
     end else if (clear) begin
       index <= '0;
-      lane <= '0;
     end else if (in_valid) begin
       index <= index + 12'd1;
-      lane <= group_end ? '0 : lane + 7'd1;
     end
   end
 
+  assign last_in = in_valid & (index == 12'(LAST));
+
   // --------------------------------------------------------------------------
-  // Candidate test
+  // Skip entries
   // --------------------------------------------------------------------------
 
   // Each entry is held as the index where its metric floor begins, so the
@@ -111,7 +109,6 @@ module corr_track #(
   logic [7:0][13:0] shadow_start;
   logic [7:0]       near;
   logic [7:0]       shadowed;
-  order_t [7:0]     entry_order;
   logic             counted;
   logic             reached;
   logic             reached_now;
@@ -132,7 +129,6 @@ module corr_track #(
                        & (distance >= 14'(SHADOW_REACH - SKIP_REACH))
                        & (distance <= 14'(SHADOW_REACH + SKIP_REACH));
     assign shadowed[entry] = skip_valid[entry] & (distance <= 14'(2 * SHADOW_REACH));
-    assign entry_order[entry] = field_order(in_metric, {2'b00, skip_floor[entry]});
   end
 
   // skip_below is held for the pass, so the index passes it exactly once
@@ -147,36 +143,152 @@ module corr_track #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Spread metric and window test
+  // --------------------------------------------------------------------------
+
+  // The spread metric is twice the smaller of the metric's two halves. It is
+  // tested against THR_SCALE times the power of the offset's own samples,
+  // whose product takes the same three cycles as the spread metric.
+
+  logic        half_valid;
+  logic        half_counted;
+  logic        half_open;
+  logic [7:0]  half_shadowed;
+  logic        half_odd;
+  logic [10:0] half_offset;
+  logic [30:0] half_lower;
+  logic [30:0] half_upper;
+  logic [31:0] half_power;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= in_valid & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_counted <= counted;
+    half_open <= counted & reached_now & ~|near;
+    half_shadowed <= shadowed;
+    half_odd <= index[0];
+    half_offset <= index[10:0];
+    half_lower <= in_lower;
+    half_upper <= 31'(in_metric - {1'b0, in_lower});
+    half_power <= in_power;
+  end
+
+  logic        order_valid;
+  logic        order_counted;
+  logic        order_open;
+  logic [7:0]  order_shadowed;
+  logic        order_odd;
+  logic [10:0] order_offset;
+  order_t      order_halves;
+  logic [30:0] order_lower;
+  logic [30:0] order_upper;
+  logic [31:0] order_power;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= half_valid & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_counted <= half_counted;
+    order_open <= half_open;
+    order_shadowed <= half_shadowed;
+    order_odd <= half_odd;
+    order_offset <= half_offset;
+    order_halves <= field_order({1'b0, half_lower}, {1'b0, half_upper});
+    order_lower <= half_lower;
+    order_upper <= half_upper;
+    order_power <= half_power;
+  end
+
+  logic        spread_valid;
+  logic        spread_counted;
+  logic        spread_open;
+  logic [7:0]  spread_shadowed;
+  logic        spread_odd;
+  logic [10:0] spread_offset;
+  logic [31:0] spread;
+  logic [31:0] spread_power;
+  logic [47:0] product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spread_valid <= 1'b0;
+    end else begin
+      spread_valid <= order_valid & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spread_counted <= order_counted;
+    spread_open <= order_open;
+    spread_shadowed <= order_shadowed;
+    spread_odd <= order_odd;
+    spread_offset <= order_offset;
+    spread <= above(order_halves) ? {order_upper, 1'b0} : {order_lower, 1'b0};
+    spread_power <= order_power;
+  end
+
+  corr_scale #(
+    .FACTOR (16),
+    .WIDTH  (32)
+  ) u_scale (
+    .clk     (clk),
+    .factor  (thr_scale),
+    .value   (in_power),
+    .product (product)
+  );
+
+  // --------------------------------------------------------------------------
+  // Candidate test
+  // --------------------------------------------------------------------------
+
+  // spread * 2^9 > product is spread > product[47:9], so the product is
+  // compared as product[40:9] and a flag for a nonzero product[47:41].
   logic         cand_valid;
-  logic         cand_counted;
   logic         cand_open;
   logic [7:0]   cand_shadowed;
   order_t [7:0] cand_floor_order;
+  order_t       cand_window_order;
+  logic         cand_window_over;
   logic [7:0]   cand_low;
   logic         cand_ok;
   logic         cand_odd;
-  logic         cand_group_end;
-  logic [31:0]  cand_metric;
+  logic [31:0]  cand_spread;
   logic [10:0]  cand_offset;
+  logic [31:0]  cand_power;
   logic [31:0]  cand_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= in_valid & ~clear;
+      cand_valid <= spread_valid & ~clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    cand_counted <= counted;
-    cand_open <= counted & reached_now & ~|near;
-    cand_shadowed <= shadowed;
-    cand_floor_order <= entry_order;
-    cand_odd <= lane[0];
-    cand_group_end <= group_end;
-    cand_metric <= in_metric;
-    cand_offset <= index[10:0];
+    cand_open <= spread_open;
+    cand_shadowed <= spread_shadowed;
+    for (int entry = 0; entry < 8; entry++) begin
+      cand_floor_order[entry] <= field_order(spread, {2'b00, skip_floor[entry]});
+    end
+    cand_window_order <= field_order(spread, product[40:9]);
+    cand_window_over <= |product[47:41];
+    cand_odd <= spread_odd;
+    cand_spread <= spread;
+    cand_offset <= spread_offset;
+    cand_power <= spread_power;
   end
 
   // A metric at or below the floor of an entry within reach is no candidate
@@ -184,17 +296,18 @@ module corr_track #(
     assign cand_low[entry] = cand_shadowed[entry] & ~above(cand_floor_order[entry]);
   end
 
-  assign cand_ok = cand_open & ~|cand_low;
+  assign cand_ok = cand_open & ~|cand_low & ~cand_window_over & above(cand_window_order);
 
-  // A skipped offset enters the search as 0, which never beats a best
-  assign cand_value = cand_metric & {32{cand_ok}};
+  // A refused offset enters the search as 0, which never beats the peak
+  assign cand_value = cand_spread & {32{cand_ok}};
 
   // --------------------------------------------------------------------------
   // Metric sum
   // --------------------------------------------------------------------------
 
-  // Six 8-bit fields with registered carries. A carry moves up one field
-  // per cycle, so the sum is exact five cycles after the last metric.
+  // The sum of the spread metrics of the 2,048 offsets, in six 8-bit fields
+  // with registered carries. A carry moves up one field per cycle, so the
+  // sum is exact five cycles after the last offset.
 
   logic [47:0] sum_field;
   logic [5:0]  sum_carry;
@@ -203,7 +316,7 @@ module corr_track #(
   logic [5:0]  sum_carry_next;
   logic [42:0] metric_sum;
 
-  assign sum_addend = (cand_valid & cand_counted) ? cand_metric : '0;
+  assign sum_addend = (spread_valid & spread_counted) ? spread : '0;
 
   always_comb begin
     sum_carry_next[0] = 1'b0;
@@ -233,107 +346,97 @@ module corr_track #(
   assign metric_sum = sum_field[42:0];
 
   // --------------------------------------------------------------------------
-  // Group best
+  // Pass peak
   // --------------------------------------------------------------------------
 
-  // Metrics are paired by lane before the running maximum, so the loop sees
-  // at most one value every two cycles and gets two cycles per compare. The
-  // held even lane stays untouched while its pair is resolved, because the
-  // next even lane arrives two cycles later at the earliest. With an odd
-  // LANES the last lane is sent alone one cycle after it arrives.
+  // Values are paired by offset before the running maximum, so the loop
+  // sees at most one value every two cycles and gets two cycles per
+  // compare. The held even offset stays untouched while its pair is
+  // resolved, because the next even offset arrives two cycles later at the
+  // earliest. Offset 2,047 is odd, so every candidate is paired.
 
-  logic        flush;
-  logic        pair_go;
   logic [31:0] held_value;
   logic [10:0] held_offset;
+  logic [31:0] held_power;
+  logic        pair_go;
 
-  assign pair_go = (cand_valid & cand_odd) | flush;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= cand_valid & ~cand_odd & cand_group_end;
-    end
-  end
+  assign pair_go = cand_valid & cand_odd;
 
   always_ff @(posedge clk) begin
     if (cand_valid & ~cand_odd) begin
       held_value <= cand_value;
       held_offset <= cand_offset;
+      held_power <= cand_power;
     end
   end
 
   // pair compare
   logic        pair_valid;
-  logic        pair_single;
-  logic        pair_group_end;
   order_t      pair_order;
   logic [31:0] pair_value;
   logic [10:0] pair_offset;
+  logic [31:0] pair_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= pair_go;
+      pair_valid <= pair_go & ~clear;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair_go) begin
-      pair_single <= flush;
-      pair_group_end <= flush | cand_group_end;
       pair_order <= field_order(cand_value, held_value);
       pair_value <= cand_value;
       pair_offset <= cand_offset;
+      pair_power <= cand_power;
     end
   end
 
-  // pair winner, the even lane on a tie
+  // pair winner, the even offset on a tie
   logic        win_valid;
-  logic        win_group_end;
   logic [31:0] win_value;
   logic [10:0] win_offset;
+  logic [31:0] win_power;
   logic        second_wins;
 
-  assign second_wins = ~pair_single & above(pair_order);
+  assign second_wins = above(pair_order);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
     end else begin
-      win_valid <= pair_valid;
+      win_valid <= pair_valid & ~clear;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      win_group_end <= pair_group_end;
       win_value <= second_wins ? pair_value : held_value;
       win_offset <= second_wins ? pair_offset : held_offset;
+      win_power <= second_wins ? pair_power : held_power;
     end
   end
 
   // running maximum, compare then update
   logic        step_valid;
-  logic        step_group_end;
   order_t      step_order;
   logic        better;
   logic [31:0] best;
   logic [10:0] best_offset;
+  logic [31:0] best_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= win_valid;
+      step_valid <= win_valid & ~clear;
     end
   end
 
   always_ff @(posedge clk) begin
     if (win_valid) begin
-      step_group_end <= win_group_end;
       step_order <= field_order(win_value, best);
     end
   end
@@ -341,11 +444,14 @@ module corr_track #(
   assign better = above(step_order);
 
   always_ff @(posedge clk) begin
-    if (clear | (step_valid & step_group_end)) begin
+    if (clear) begin
       best <= '0;
+      best_offset <= '0;
+      best_power <= '0;
     end else if (step_valid & better) begin
       best <= win_value;
       best_offset <= win_offset;
+      best_power <= win_power;
     end
   end
 
@@ -353,24 +459,19 @@ module corr_track #(
   // Serial multiplier
   // --------------------------------------------------------------------------
 
-  // One shift-and-add engine forms every threshold product, LSB of the
-  // 16-bit factor first. The accumulator is kept as 8-bit fields with
+  // One shift-and-add engine forms THR_SCALE times the metric sum, LSB of
+  // the scale first. The accumulator is kept as 8-bit fields with
   // registered carries. A 17th step adds zero and leaves at most one carry
-  // into each field, and the resolve cycle then settles those carries with a
-  // lookahead across the eight fields and writes the product back.
+  // into each field, and the resolve cycle then settles those carries with
+  // a lookahead across the eight fields. The product starts DRAIN_CYCLES
+  // after the last metric. The sum and the peak are final after ten, and the
+  // rest keeps the pass at its specified length.
 
-  // The group test starts from energy_ready, eight cycles before the
-  // group's last metric, so the extra steps and resolve cycles do not
-  // lengthen the pass. The group best is ready 26 cycles before JUDGE.
+  localparam int DRAIN_CYCLES = 31;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    NORMALIZE,
-    NORMALIZE_RESOLVE,
-    SCALE_LOAD,
-    SCALE,
-    SCALE_RESOLVE,
-    JUDGE,
+    DRAIN,
     FINAL,
     FINAL_RESOLVE,
     DECIDE_COMPARE,
@@ -380,8 +481,6 @@ module corr_track #(
   state_t      state;
   logic [4:0]  step;
   logic        step_last;
-  logic [5:0]  energy_count;
-  logic        final_due;
   logic [15:0] factor;
   logic [63:0] addend;
   logic [63:0] acc;
@@ -419,57 +518,25 @@ module corr_track #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_count <= '0;
-    end else if (clear) begin
-      energy_count <= '0;
-    end else if (energy_ready) begin
-      energy_count <= energy_count + 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       state <= IDLE;
       step <= '0;
-      final_due <= 1'b0;
     end else if (clear) begin
       state <= IDLE;
       step <= '0;
-      final_due <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           step <= '0;
-          if (energy_ready) begin
-            state <= NORMALIZE;
-            final_due <= energy_count == 6'(GROUPS - 1);
+          if (last_in) begin
+            state <= DRAIN;
           end
         end
-        NORMALIZE: begin
+        DRAIN: begin
           step <= step + 5'd1;
-          if (step_last) begin
-            state <= NORMALIZE_RESOLVE;
+          if (step == 5'(DRAIN_CYCLES - 1)) begin
+            step <= '0;
+            state <= FINAL;
           end
-        end
-        NORMALIZE_RESOLVE: begin
-          step <= '0;
-          state <= SCALE_LOAD;
-        end
-        SCALE_LOAD: begin
-          state <= SCALE;
-        end
-        SCALE: begin
-          step <= step + 5'd1;
-          if (step_last) begin
-            state <= SCALE_RESOLVE;
-          end
-        end
-        SCALE_RESOLVE: begin
-          state <= JUDGE;
-        end
-        JUDGE: begin
-          step <= '0;
-          state <= final_due ? FINAL : IDLE;
         end
         FINAL: begin
           step <= step + 5'd1;
@@ -485,7 +552,6 @@ module corr_track #(
         end
         default: begin
           step <= '0;
-          final_due <= 1'b0;
           state <= IDLE;
         end
       endcase
@@ -497,216 +563,15 @@ module corr_track #(
     addend <= {addend[62:0], 1'b0};
     acc <= acc_next;
     acc_carry <= acc_carry_next;
-    if (state == IDLE) begin
-      factor <= NORM;
-      acc <= '0;
-      acc_carry <= '0;
-    end
-    if (state == IDLE && energy_ready) begin
-      addend <= 64'(group_energy);
-    end
-    if (state == NORMALIZE_RESOLVE || state == SCALE_RESOLVE || state == FINAL_RESOLVE) begin
-      acc <= resolved;
-      acc_carry <= '0;
-    end
-    if (state == SCALE_LOAD) begin
-      factor <= thr_scale;
-      addend <= 64'(acc[55:16]);
-      acc <= '0;
-      acc_carry <= '0;
-    end
-    if (state == JUDGE) begin
+    if (state != FINAL) begin
       factor <= thr_scale;
       addend <= 64'(metric_sum);
       acc <= '0;
       acc_carry <= '0;
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Group test and pass peak
-  // --------------------------------------------------------------------------
-
-  // A group best is tested against the thresholds of every group within
-  // REACH either side. The thresholds of the last REACH groups stay in a
-  // ring, and the bests wait in a queue until the threshold of the group
-  // REACH later is known, or the pass ends. Slot q of the queue holds the
-  // best of the group q groups before the latest threshold, and ring entry
-  // r the threshold r groups before the group being inserted.
-
-  // B * 2^17 > T is B > T[58:17], and B has only 32 bits, so a threshold is
-  // kept as T[48:17] and a flag for a nonzero T[58:49].
-  typedef struct packed {
-    logic        over;
-    logic [31:0] value;
-  } threshold_t;
-
-  typedef struct packed {
-    logic        pass;
-    logic [31:0] value;
-    logic [10:0] offset;
-  } queued_t;
-
-  threshold_t [REACH:1] ring;
-  logic       [REACH:1] ring_valid;
-  queued_t    [REACH:0] queue;
-  logic       [REACH:0] queue_valid;
-  threshold_t           latest;
-
-  assign latest = '{over: |acc[58:49], value: acc[48:17]};
-
-  // insertion, then the test against the ring two cycles later
-  logic               insert;
-  logic               insert_test;
-  order_t [REACH:1]   ring_order;
-  logic   [REACH:1]   ring_fail;
-
-  assign insert = step_valid & step_group_end;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      insert_test <= 1'b0;
-    end else begin
-      insert_test <= insert & ~clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (insert_test) begin
-      for (int r = 1; r <= REACH; r++) begin
-        ring_order[r] <= field_order(queue[0].value, ring[r].value);
-      end
-    end
-  end
-
-  for (genvar r = 1; r <= REACH; r++) begin : gen_ring_test
-    assign ring_fail[r] = ring_valid[r] & (ring[r].over | ~above(ring_order[r]));
-  end
-
-  logic ring_judge;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_judge <= 1'b0;
-    end else begin
-      ring_judge <= insert_test & ~clear;
-    end
-  end
-
-  // test of every queued best against the latest threshold
-  logic             judge_update;
-  logic             latest_over;
-  order_t [REACH:0] latest_order;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      judge_update <= 1'b0;
-    end else begin
-      judge_update <= state == JUDGE & ~clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == JUDGE) begin
-      latest_over <= latest.over;
-      for (int q = 0; q <= REACH; q++) begin
-        latest_order[q] <= field_order(queue[q].value, latest.value);
-      end
-    end
-  end
-
-  // retirement of the oldest slot, two cycles per slot, oldest group first
-  logic [2:0]  retire_left;
-  logic        retire_compare;
-  logic        retire_update;
-  logic        retire_ok;
-  order_t      peak_order;
-  logic [31:0] peak;
-  logic [10:0] peak_offset;
-
-  assign retire_compare = (retire_left != '0) & ~retire_update;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retire_left <= '0;
-      retire_update <= 1'b0;
-    end else if (clear) begin
-      retire_left <= '0;
-      retire_update <= 1'b0;
-    end else begin
-      if (judge_update) begin
-        retire_left <= final_due ? 3'(REACH + 1) : 3'd1;
-      end else if (retire_update) begin
-        retire_left <= retire_left - 3'd1;
-      end
-      retire_update <= retire_compare & ~judge_update;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (retire_compare) begin
-      retire_ok <= queue_valid[REACH] & queue[REACH].pass;
-      peak_order <= field_order(queue[REACH].value, peak);
-    end
-  end
-
-  // queue and ring updates
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_valid <= '0;
-      queue_valid <= '0;
-    end else if (clear) begin
-      ring_valid <= '0;
-      queue_valid <= '0;
-    end else begin
-      if (insert) begin
-        queue_valid[0] <= 1'b1;
-      end
-      if (state == JUDGE) begin
-        ring_valid <= {ring_valid[REACH-1:1], 1'b1};
-      end
-      if (retire_update) begin
-        for (int q = REACH; q > 0; q--) begin
-          queue_valid[q] <= queue_valid[q-1];
-        end
-        queue_valid[0] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (insert) begin
-      queue[0].pass <= 1'b1;
-      queue[0].value <= better ? win_value : best;
-      queue[0].offset <= better ? win_offset : best_offset;
-    end
-    if (ring_judge) begin
-      queue[0].pass <= queue[0].pass & ~|ring_fail;
-    end
-    if (state == JUDGE) begin
-      ring <= {ring[REACH-1:1], latest};
-    end
-    if (judge_update) begin
-      for (int q = 0; q <= REACH; q++) begin
-        queue[q].pass <= queue[q].pass & ~latest_over & above(latest_order[q]);
-      end
-    end
-    if (retire_update) begin
-      for (int q = REACH; q > 0; q--) begin
-        queue[q].pass <= queue[q-1].pass;
-        queue[q].value <= queue[q-1].value;
-        queue[q].offset <= queue[q-1].offset;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      peak <= '0;
-      peak_offset <= '0;
-    end else if (retire_update & retire_ok & above(peak_order)) begin
-      peak <= queue[REACH].value;
-      peak_offset <= queue[REACH].offset;
+    if (state == FINAL_RESOLVE) begin
+      acc <= resolved;
+      acc_carry <= '0;
     end
   end
 
@@ -724,8 +589,8 @@ module corr_track #(
   always_ff @(posedge clk) begin
     if (state == DECIDE_COMPARE) begin
       mean_clear <= ~|acc[58:47];
-      mean_order <= field_order(peak, acc[46:15]);
-      floor_order <= field_order(peak, thr_floor);
+      mean_order <= field_order(best, acc[46:15]);
+      floor_order <= field_order(best, thr_floor);
     end
   end
 
@@ -750,12 +615,21 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     if (state == DECIDE_COMPARE) begin
-      {peak_carry, peak_low} <= {1'b0, first_offset[11:0]} + 13'(peak_offset);
+      {peak_carry, peak_low} <= {1'b0, first_offset[11:0]} + 13'(best_offset);
     end
     if (state == DECIDE) begin
       peak_t <= {first_offset[23:12] + 12'(peak_carry), peak_low};
-      peak_metric <= peak;
+      peak_metric <= best;
+      peak_power <= best_power;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The window power of an offset arrives with its metric
+  power_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+    power_valid == metric_valid);
 
 endmodule

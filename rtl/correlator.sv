@@ -28,6 +28,7 @@ module correlator #(
   output logic             det,
   output logic [23:0]      peak_t,
   output logic [31:0]      peak_metric,
+  output logic [31:0]      peak_power,
   output logic             busy
 );
 
@@ -100,7 +101,6 @@ module correlator #(
   logic [8:0]  chip_count;
   logic        in_valid;
   logic        in_first;
-  logic        in_last;
   logic [15:0] in_i;
   logic [15:0] in_q;
 
@@ -109,7 +109,6 @@ module correlator #(
       chip_count <= '0;
       in_valid <= 1'b0;
       in_first <= 1'b0;
-      in_last <= 1'b0;
     end else begin
       if (launch) begin
         chip_count <= '0;
@@ -118,7 +117,6 @@ module correlator #(
       end
       in_valid <= take;
       in_first <= take & (chip_count == 9'd0);
-      in_last <= stream_end;
     end
   end
 
@@ -136,7 +134,7 @@ module correlator #(
 
   logic [15:0] chip_word;
   logic [3:0]  chip_select;
-  logic [3:0]  chip_mark_source;
+  logic [4:0]  chip_mark_source;
   logic        chip_boundary;
 
   assign chip_boundary = take & (chip_count[4:0] == 5'd0) & (chip_count <= 9'd256);
@@ -154,6 +152,7 @@ module correlator #(
       chip_mark_source[1] <= chip_boundary & (chip_count == 9'd0);
       chip_mark_source[2] <= chip_boundary & (chip_count == 9'd32);
       chip_mark_source[3] <= chip_boundary & (chip_count == 9'd256);
+      chip_mark_source[4] <= chip_boundary & (chip_count == 9'd128);
     end
   end
 
@@ -179,13 +178,13 @@ module correlator #(
   // --------------------------------------------------------------------------
 
   logic        lane_sign [LANES];
-  logic [3:0]  lane_mark [LANES];
+  logic [4:0]  lane_mark [LANES];
   logic [20:0] lane_tap_i [LANES];
   logic [20:0] lane_tap_q [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
     logic       sign_in;
-    logic [3:0] mark_in;
+    logic [4:0] mark_in;
 
     if (j == 0) begin : gen_head
       assign sign_in = chip_word[chip_select];
@@ -218,6 +217,7 @@ module correlator #(
 
   logic        unit_valid [UNITS];
   logic [31:0] unit_metric [UNITS];
+  logic [30:0] unit_lower [UNITS];
 
   for (genvar u = 0; u < UNITS; u++) begin : gen_unit
     localparam int FIRST = 32 * u;
@@ -226,17 +226,20 @@ module correlator #(
     logic [20:0] tap_i;
     logic [20:0] tap_q;
     logic        tap_first;
+    logic        tap_half;
     logic        tap_last;
 
     always_comb begin
       tap_i = '0;
       tap_q = '0;
       tap_first = 1'b0;
+      tap_half = 1'b0;
       tap_last = 1'b0;
       for (int j = FIRST; j < FIRST + COUNT; j++) begin
         tap_i = tap_i | lane_tap_i[j];
         tap_q = tap_q | lane_tap_q[j];
         tap_first = tap_first | lane_mark[j][2];
+        tap_half = tap_half | lane_mark[j][4];
         tap_last = tap_last | lane_mark[j][3];
       end
     end
@@ -247,33 +250,54 @@ module correlator #(
       .tap_i        (tap_i),
       .tap_q        (tap_q),
       .tap_first    (tap_first),
+      .tap_half     (tap_half),
       .tap_last     (tap_last),
       .metric_valid (unit_valid[u]),
-      .metric       (unit_metric[u])
+      .metric       (unit_metric[u]),
+      .lower        (unit_lower[u])
     );
   end
 
   logic        metric_valid;
   logic [31:0] metric;
+  logic [30:0] lower;
 
   always_comb begin
     metric_valid = 1'b0;
     metric = '0;
+    lower = '0;
     for (int u = 0; u < UNITS; u++) begin
       metric_valid = metric_valid | unit_valid[u];
       metric = metric | (unit_metric[u] & {32{unit_valid[u]}});
+      lower = lower | (unit_lower[u] & {31{unit_valid[u]}});
     end
   end
 
   // --------------------------------------------------------------------------
-  // Group sample energy
+  // Window power
   // --------------------------------------------------------------------------
+
+  // The power of lane j's 256 samples is the difference of the group's
+  // running power sum after sample j+255 and before sample j, both in units
+  // of 256. The sums before the first L samples wait in a shift register
+  // until the lanes end.
+
+  localparam int POWER_DELAY = 5;
 
   logic [31:0] sample_power;
   logic [1:0]  energy_valid;
   logic [1:0]  energy_first;
-  logic [2:0]  energy_last;
   logic [39:0] energy_sum;
+  logic [39:0] energy_before;
+  logic [8:0]  energy_count;
+  logic [8:0]  energy_index;
+  logic        power_push;
+  logic        power_due;
+  logic [31:0] power_base [LANES];
+  logic        power_valid;
+  logic [31:0] window_power;
+  logic [POWER_DELAY:1]        power_valid_pipe;
+  logic [POWER_DELAY:1][31:0]  power_pipe;
 
   // The squarer reads strm_data rather than in_i, because its first stage
   // takes the place of the in_i register and the sample power must stay
@@ -293,19 +317,37 @@ module correlator #(
     if (!rst_n) begin
       energy_valid <= '0;
       energy_first <= '0;
-      energy_last <= '0;
+      power_due <= 1'b0;
+      power_valid <= 1'b0;
+      power_valid_pipe <= '0;
     end else begin
       energy_valid <= {energy_valid[0], in_valid};
       energy_first <= {energy_first[0], in_first};
-      energy_last <= {energy_last[1:0], in_last};
+      power_due <= energy_valid[1] & (energy_index >= 9'd255);
+      power_valid <= power_due;
+      power_valid_pipe <= {power_valid_pipe[POWER_DELAY-1:1], power_valid};
     end
   end
 
-  // The tracker loads the sum while energy_last[2] is asserted
+  assign energy_before = energy_first[1] ? '0 : energy_sum;
+  assign energy_index = energy_first[1] ? '0 : energy_count;
+  assign power_push = energy_valid[1] & (energy_index < 9'(LANES));
+
   always_ff @(posedge clk) begin
     if (energy_valid[1]) begin
-      energy_sum <= (energy_first[1] ? '0 : energy_sum) + 40'(sample_power);
+      energy_sum <= energy_before + 40'(sample_power);
+      energy_count <= energy_index + 9'd1;
     end
+    if (power_push | power_due) begin
+      power_base[0] <= energy_before[39:8];
+      for (int lane = 1; lane < LANES; lane++) begin
+        power_base[lane] <= power_base[lane-1];
+      end
+    end
+    if (power_due) begin
+      window_power <= energy_sum[39:8] - power_base[LANES-1];
+    end
+    power_pipe <= {power_pipe[POWER_DELAY-1:1], window_power};
   end
 
   // --------------------------------------------------------------------------
@@ -325,14 +367,16 @@ module correlator #(
     .skip_floor   (skip_floor),
     .thr_scale    (thr_scale),
     .thr_floor    (thr_floor),
-    .energy_ready (energy_last[2]),
-    .group_energy (energy_sum),
     .metric_valid (metric_valid),
     .metric       (metric),
+    .lower        (lower),
+    .power_valid  (power_valid_pipe[POWER_DELAY]),
+    .power        (power_pipe[POWER_DELAY]),
     .done         (pass_done),
     .det          (det),
     .peak_t       (peak_t),
-    .peak_metric  (peak_metric)
+    .peak_metric  (peak_metric),
+    .peak_power   (peak_power)
   );
 
 endmodule

@@ -24,7 +24,7 @@ module ctl_epoch (
 
   // Pass and estimate
   input  logic [23:0]     peak_t,
-  input  logic [31:0]     peak_metric,
+  input  logic [31:0]     peak_power,
   input  logic [23:0]     est_t_floor,
   input  logic [4:0]      est_frac,
   input  logic [15:0]     est_dop,
@@ -174,7 +174,8 @@ module ctl_epoch (
   // Slot 0 holds the entry carried from the previous epoch and slot r+1 the
   // entry of round r. Entries are kept as indices from the epoch's first
   // offset. A handled burst is entered at its rounded time with a floor of
-  // 2^-8 of its metric, any other at its peak with a floor of 2^-2.
+  // 2^-8 of the window power at its peak, any other at its peak with a floor
+  // of 2^-2.
   //
   // A handled entry within three offsets of the last one also covers the
   // first offsets of the next epoch, so it is carried there, 2,048 lower.
@@ -190,7 +191,7 @@ module ctl_epoch (
   logic [29:0]      entry_floor;
 
   assign slot = {1'b0, round} + 3'd1;
-  assign entry_floor = handled ? 30'(peak_metric[31:8]) : peak_metric[31:2];
+  assign entry_floor = handled ? 30'(peak_power[31:8]) : peak_power[31:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -178,12 +178,14 @@ skipped    any other R below the range, or in the         skip entry at the peak
 
 Owned and accepted bursts are called handled. A skip entry makes the
 correlator pass over every offset within three of it, and over every offset
-within 263 of it whose metric does not exceed its floor, for the rest of the
-epoch. The floor is 2^-8 of the pass peak metric for a handled burst and 2^-2
-for any other. Entries are kept as signed 12-bit indices from the epoch's
-first offset (R - pass_t0 for a handled burst, p - pass_t0 for any other). An
-epoch has at most ROUND_LIMIT entries of its own and one carried entry, in
-slots 1 to 4 and slot 0 of the skip list. Slots 5 to 7 stay invalid.
+within 263 of it whose spread metric does not exceed its floor, for the rest
+of the epoch. The floor is taken from the window power at the peak, Pw(p),
+which the correlator gives as peak_power. It is floor(Pw(p) / 256) for a
+handled burst and floor(Pw(p) / 4) for any other. Entries are kept as signed
+12-bit indices from the epoch's first offset (R - pass_t0 for a handled
+burst, p - pass_t0 for any other). An epoch has at most ROUND_LIMIT entries
+of its own and one carried entry, in slots 1 to 4 and slot 0 of the skip
+list. Slots 5 to 7 stay invalid.
 
 3.2 Carry rules
 ---------------
@@ -341,11 +343,11 @@ pass_t0           out  24      first offset
 pass_skip_below   out  9       leading offsets skipped
 skip_valid        out  8       skip entries valid
 skip_index        out  8 x 12  skip entry indices from pass_t0, signed, packed
-skip_floor        out  8 x 30  skip entry metric floors, packed
+skip_floor        out  8 x 30  skip entry spread metric floors, packed
 pass_done         in   1       pass done, one cycle
 det               in   1       detection
 peak_t            in   24      peak offset
-peak_metric       in   32      peak metric
+peak_power        in   32      window power at the peak
 corr_busy         in   1       correlator busy
 est_start         out  1       estimation start, one cycle
 est_peak          out  24      peak offset for the estimator
@@ -374,21 +376,8 @@ ctl_clk_req       out  1
 model/receiver.py runs the whole block on a sample stream with the unit
 models and the rules of sections 2 and 3, and gives the reports in order and
 the residual from sample 0. Subtraction below H-2307 is dropped, as in the
-window. model/make_cases.py writes the testbench's cases from fixed seeds.
-The bursts are RRC pulses of the signature at chosen timing, Doppler and chip
-amplitude, in Gaussian noise of 200 LSB per component. The cases are listed
-below.
-
-============  =======  ======  =======  =========  =====================================================
-Case          Samples  Bursts  Reports  Residual   Content
-============  =======  ======  =======  =========  =====================================================
-workload        8,192      16       16      7,933  four overlapping bursts in each epoch, four rounds
-timing_sweep    6,144       9        9      5,885  fractional timing -0.5 to +0.5 chip in steps of 1/8
-doppler         6,144       8        6      5,885  0, +-40 and +-60 kHz, 85 kHz undetected, a pair 0.6 chip apart
-boundary        8,192       5        5      7,933  near sample 0 and within half a chip of each epoch boundary
-quiet           6,144       0        0      5,885  noise only, the residual equals the input
-sidelobe        6,144       3        2      5,885  strong burst at H-128, burst at -0.4 not owned
-============  =======  ======  =======  =========  =====================================================
+window. model/make_cases.py writes the testbench's cases from fixed seeds,
+and the bolan_rrx specification, section 11.3, lists them.
 
 The unit bench tb/unit/ctl runs the control unit with stand-ins for the other
 units on gated clocks of the same kind as clock_gate, so a missing request

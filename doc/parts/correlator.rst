@@ -22,9 +22,13 @@ end the lane presents its sums to one of ceil(L/32) shared squaring units.
 Lanes 32u to 32u + 31 reach their segment ends one per cycle, so unit u
 selects its lane with an OR over taps gated by the lane's own segment-end
 flag. The unit keeps the partial energy of its 32 lanes in a 32-stage delay
-line, whose loop time equals the segment length. After the eighth segment the
-metric leaves the unit. Lanes complete in increasing offset order, one per
-cycle, so a single tracker receives every metric of the pass in order.
+line, whose loop time equals the segment length. A second loop of 32 words
+takes each lane's partial energy after its fourth segment, marked at chip 128,
+and holds it for four turns. After the eighth segment the metric leaves the
+unit together with this lower sum. The correlator also forms the power of the
+256 samples of each lane from the stream. Lanes complete in increasing offset
+order, one per cycle, so a single tracker receives the metric, the lower sum
+and the window power of every offset of the pass in order.
 
 2 Arithmetic
 ------------
@@ -33,8 +37,9 @@ All arithmetic is exact two's complement integer arithmetic. The model in
 ``model/correlator.py`` (function ``correlate_pass``) follows it bit for bit.
 The signature chip s(c) is +1 for bit c of ``sig`` equal to 0 and -1 for a 1.
 
-The steps from samples to the metric of offset t are listed below, with x(n)
-the complex sample n and m the segment index from 0 to 7.
+The steps from samples to the metric of offset t and the values that the
+tracker derives from it are listed below, with x(n) the complex sample n and
+m the segment index from 0 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +59,26 @@ the complex sample n and m the segment index from 0 to 7.
    * - Metric
      - M(t) = sum over m of E(m)
      - 0 to 2^31, 32 bits unsigned
+   * - Lower sum
+     - M_low(t) = E(0) + E(1) + E(2) + E(3)
+     - 0 to 2^30, 31 bits unsigned
+   * - Spread metric
+     - V(t) = 2 min(M_low(t), M(t) - M_low(t))
+     - 0 to 2^31, 32 bits unsigned
+   * - Window power
+     - Pw(t) = floor(P(t + 256) / 256) - floor(P(t) / 256)
+     - 0 to 2^31, 32 bits unsigned
 
 R is S / 32 rounded to nearest with ties toward plus infinity. The
 metric reaches 2^31 only when every chip of a segment is a full-scale sample
 of matching sign, so no width can overflow for any 16-bit input. The total
 right shift from the exact energy is 13 bits (5 + 5 before squaring and 3
 after).
+
+In the window power, P(n) is the sum of I^2 + Q^2 over the samples of the
+group's stream from its first sample up to sample n - 1, kept exactly in 40
+bits. Pw(t) is within one of the mean power per sample of the 256 samples of
+offset t, so Pw / 32 is in metric units.
 
 A burst of complex chip amplitude A (in sample LSBs), aligned, without
 Doppler and without noise, gives a metric of about abs(A)^2. Noise of
@@ -81,53 +100,58 @@ operands from ``strm_data``, in the cycle in which the stream input register
 is loaded, so the power of a sample is valid 3 cycles after its
 ``strm_valid``.
 
+The window power of lane j is the difference of the running sum after sample
+j + 255 of the stream and before sample j, each cut to bits 39:8. While the
+first L samples of a stream arrive, the sum before each of them is pushed
+into a shift register of L words. From sample 255 on, every sample completes
+the window of one lane, whose power is the current sum less the oldest word
+of the register, and the register moves on by one word. The shift register
+therefore always presents the base of the next lane to complete.
+
 3 Detection rule
 ----------------
 
-An offset is a candidate unless one of the following holds:
+The tracker judges every offset by its spread metric V (section 2). A burst
+aligned at t spreads its metric evenly over the eight segments, so V is close
+to M there, while a code sidelobe that falls on one half of the segments
+alone gives a small V. An offset is a candidate unless one of the following
+holds:
 
 - its index within the pass (t - pass_t0) is below ``pass_skip_below``,
 - its index lies within three of the index e of a valid skip entry
   (``skip_index``, signed), that is abs(t - pass_t0 - e) <= 3,
-- its index lies within 263 of e and its metric is not above the entry's
-  ``skip_floor``,
+- its index lies within 263 of e and its spread metric is not above the
+  entry's ``skip_floor``,
+- its spread metric fails the window test below,
 - its index is 2,048 or more.
 
-Every offset with an index below 2,048 counts in the metric sum, skipped or
-not. The sum has 43 bits and cannot overflow.
-
-Within each group the tracker keeps the largest candidate metric. A later
-offset replaces it only when its metric is strictly larger, so the lowest
-offset wins a tie. The group sample energy P is the sum of I^2 + Q^2 over the
-L + 255 samples streamed for the group. P is normalized to 256 samples with
-the constant K = round(2^24 / (L + 255)), which is 52,593 at L = 64, 53,946
-at L = 56 and 47,798 at L = 96. The best metric B of group g is tested
-against the thresholds of the groups g - k to g + k of the pass, with
-k = ceil(255 / L) (5 at L = 56, 4 at L = 64, 3 at L = 96).
+The window test sets the spread metric against the power of the offset's own
+256 samples.
 
 .. code-block:: text
 
-   P256(h)     = floor(P(h) * K / 2^16)
-   T(h)        = THR_SCALE * P256(h)
-   group test  = B(g) * 2^17 > T(h) for every h from g - k to g + k
+   window test = V(t) * 2^9 > THR_SCALE * Pw(t)
 
-P256 / 2^13 is in metric units, and THR_SCALE carries 4 fractional bits,
-so the test reads B > (THR_SCALE / 16) x P256 / 2^13. In noise alone both
-sides have the same mean. A group whose best fails the test contributes no
-peak at all. The groups are judged in increasing order, and a group whose
-best passes replaces the pass peak only when B is strictly larger than the
-current peak.
+THR_SCALE carries 4 fractional bits, so the test reads
+V > (THR_SCALE / 16) x Pw / 32. In noise alone Pw / 32 is the expected metric.
 
-After the last group the pass decision is formed from the peak metric M_peak
-and the metric sum M_sum:
+Every offset with an index below 2,048 adds its spread metric to the spread
+sum V_sum, candidate or not. The sum has 43 bits and cannot overflow. The
+pass peak V_peak is the largest spread metric of the candidates. A later
+offset replaces it only when its spread metric is strictly larger, so the
+lowest offset wins a tie. The window power of the peak offset is kept with it
+and leaves the correlator as ``peak_power``, from which the control unit sets
+the floor of the skip entry (bolan_rrx specification, section 4.2).
+
+After the last offset the pass decision is formed from V_peak and V_sum:
 
 .. code-block:: text
 
-   det = (M_peak >= THR_FLOOR) and (M_peak * 2^15 > THR_SCALE * M_sum)
+   det = (V_peak >= THR_FLOOR) and (V_peak * 2^15 > THR_SCALE * V_sum)
 
-The second condition is M_peak > (THR_SCALE / 16) times the mean metric of
-the 2,048 offsets. When no group passes, the peak is 0, peak_t is pass_t0
-and det is 0.
+The second condition is V_peak > (THR_SCALE / 16) times the mean spread
+metric of the 2,048 offsets. When no offset is a candidate, V_peak and
+``peak_power`` are 0, ``peak_t`` is pass_t0 and det is 0.
 
 4 Threshold registers
 ---------------------
@@ -144,16 +168,17 @@ control unit at the start of an epoch and held through the pass.
      - Reset
    * - THR_SCALE
      - 16 bits unsigned, 4 fractional bits
-     - Ratio of the peak to the mean metric, and of a group best to the
-       normalized group energy
+     - Ratio of the spread metric to Pw / 32 in the window test, and of the
+       peak to the mean spread metric in the pass decision
      - 0x0040 (4.0)
    * - THR_FLOOR
      - 32 bits unsigned, metric units
-     - Smallest peak metric that can be detected
+     - Smallest peak spread metric that can be detected
      - 0x0000_1000
 
-The floor of 0x1000 corresponds to a noiseless burst with a chip amplitude of
-64 LSB. It prevents detections on a window that is still empty after reset.
+The floor of 0x1000 corresponds to a noiseless aligned burst with a chip
+amplitude of 64 LSB. It prevents detections on a window that is still empty
+after reset.
 
 5 Ports
 -------
@@ -212,7 +237,8 @@ control unit except ``pass_start`` must be held from ``pass_start`` until
    * - skip_floor
      - in
      - 8 x 30
-     - metric floor of each skip entry, entry e in bits 30e + 29 to 30e
+     - spread metric floor of each skip entry, entry e in bits 30e + 29 to
+       30e
    * - strm_start
      - out
      - 1
@@ -256,7 +282,11 @@ control unit except ``pass_start`` must be held from ``pass_start`` until
    * - peak_metric
      - out
      - 32
-     - metric of the peak, held
+     - spread metric V_peak of the peak, held, left open in ``bolan_rrx``
+   * - peak_power
+     - out
+     - 32
+     - window power Pw of the peak offset, held
    * - busy
      - out
      - 1
@@ -265,76 +295,139 @@ control unit except ``pass_start`` must be held from ``pass_start`` until
 6 Timing
 --------
 
-A group occupies L + 255 + W cycles, where W is the delay of the window from
-``strm_start`` to the first ``strm_valid``. ``pass_done`` is asserted
-ceil(2048/L) x (L + 255 + W) + 63 cycles after ``pass_start``. The last 63
-cycles cover the squaring and tracking pipeline, the group test of the last
-group and the pass decision. With
-W = 3 the pass takes 10,367 cycles at L = 64, 11,681 at L = 56 and 7,851 at
-L = 96.
+6.1 Pass length
+~~~~~~~~~~~~~~~
 
-The threshold products are formed by one shift-and-add multiplier with a
-16-bit factor, one bit per cycle, least significant bit first. The
-accumulator is held as eight 8-bit fields whose carries are registered, so no
-carry chain in the tracker is longer than 8 bits. A 17th step adds zero and
-leaves at most one carry into each field. One resolve cycle then settles
-those carries with a lookahead across the fields and writes the product
-back, so a product takes 18 cycles.
+A group occupies L + 255 + d cycles, where d is the delay of the window from
+``strm_start`` to the first ``strm_valid``. This delay is the W of the pass
+length P(L) in the bolan_rrx specification, section 5.2. ``pass_done`` is
+asserted ceil(2048/L) x (L + 255 + d) + 63 cycles after ``pass_start``. The
+window gives d = 6, so a pass takes 10,463 cycles at L = 64, 11,792 at
+L = 56 and 7,917 at L = 96. The unit bench (``make -C tb/unit/corr``) runs
+every case with d = 3 and d = 6 (its latency 1 and 4). It reports these
+lengths for d = 6, and 10,367, 11,681 and 7,851 cycles for d = 3.
 
-The sample energy P of a group is complete 8 cycles before the group's last
-metric reaches the candidate stage, and the group test starts from that
-point (``energy_last`` in the correlator). The schedule of one group is
-listed below, in cycles after the energy is complete. The final product and
-the decision run only after the last group.
+The 63 cycles after the last sample of the last group are listed below,
+counted from the cycle in which that sample arrives with ``strm_valid`` and
+``strm_last``. Cycles 1 to 10 follow the registers of sections 1 and 2, and
+the rest follow the tracker stages of section 6.2 and the final product of
+section 6.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycles
      - Step
-   * - 1 to 18
-     - P256 = K x P, 17 steps and the resolve
-   * - 19
-     - load P256 as the next operand
-   * - 20 to 37
-     - THR_SCALE x P256, 17 steps and the resolve
-   * - 38
-     - T of the group into the ring, compare flags of every queued best
-       against it, loading of M_sum for the final product
-   * - 39
-     - pass flags of the queued bests
-   * - 40 to 41
-     - retirement of the oldest queued best, compare flags against the pass
-       peak, then update of the pass peak
-   * - 40 to 41 + 2k
-     - after the last group, retirement of all k + 1 queued bests in order
-   * - 39 to 56
-     - THR_SCALE x M_sum, 17 steps and the resolve
-   * - 57 to 59
-     - decision compare flags, decision, ``pass_done``
+   * - 1
+     - stream input register
+   * - 2
+     - copy register, chip 255 added in lane L - 1
+   * - 3
+     - tap of lane L - 1
+   * - 4 to 9
+     - squaring unit, segment energy in the power register at cycle 9
+   * - 10
+     - metric and lower sum of lane L - 1 at the tracker, with its window
+       power
+   * - 11
+     - tracker input register, last offset flagged
+   * - 12 to 42
+     - wait of 31 cycles (``DRAIN_CYCLES``)
+   * - 43 to 59
+     - THR_SCALE x V_sum, 17 steps
+   * - 60
+     - resolve of the product
+   * - 61
+     - decision compare flags, lower half of peak_t
+   * - 62
+     - decision, det, peak_t, peak_metric and peak_power registered
+   * - 63
+     - ``pass_done``
 
-The group's best metric is ready 12 cycles after the energy and enters a
-queue of k + 1 slots. Two cycles later its compare flags against the k
-thresholds of the ring are registered, and in the next cycle they clear its
-pass flag if any of them fails. The metric sum settles 5 cycles after the
-last metric, well ahead of cycle 38. The retirement after the last group ends
-by cycle 51 at L = 56, before the decision reads the peak. Because the test
-starts from the energy, the extra steps, resolve cycles and retirements add
-nothing to the 63-cycle tail given above. The peak is kept as an index, and
+The last spread metric enters V_sum in cycle 14 and its carries have settled
+by cycle 20. The last pair reaches the peak in cycle 18, so the peak is final
+from cycle 19. The product could therefore start 22 cycles earlier. The
+wait keeps the pass at the length P(L) of the bolan_rrx specification,
+section 5.2, on which the round budget of the control unit rests.
+
+The window power of lane j is computed 5 cycles after sample j + 255 arrives,
+3 cycles in the sample squarer, one for the running sum and one for the
+difference. It then passes a delay line of ``POWER_DELAY`` = 5 registers and
+reaches the tracker in the same cycle as the lane's metric, 10 cycles after
+that sample. An assertion in the tracker checks this alignment.
+
+6.2 Tracker
+~~~~~~~~~~~
+
+The tracker takes one offset per cycle. Its steps are listed below, with m
+the cycle in which an offset's metric, lower sum and window power reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - m + 1
+     - input registers and offset index, skip distances and the leading
+       offset test formed from the index
+   * - m + 2
+     - lower half M_low and upper half M - M_low (31 bits), skip window and
+       floor reach flags
+   * - m + 3
+     - compare flags of the two halves
+   * - m + 4
+     - spread metric V, product THR_SCALE x Pw, V added to V_sum
+   * - m + 5
+     - compare flags against the eight floors and the window product,
+       candidate decision, even offset held
+   * - m + 6
+     - pair compare flags, odd offset against the held even one
+   * - m + 7
+     - pair winner
+   * - m + 8
+     - compare flags against the peak, peak update at the end of the cycle
+
+The window product is formed by its own multiplier (``corr_scale``) in
+three stages, in step with the spread metric. The first stage forms the 16
+partial products of 48 bits and the upper three carry-save levels, the second
+reduces the registered six rows to a sum row and a carry row, and the third
+adds them. The test compares V with product bits 40:9, and any nonzero bit in
+47:41 fails it. An offset that is not a candidate enters the peak search as
+0, which never replaces the peak.
+
+Every wide compare (the two halves, the skip floors, the window test, the
+pair, the pass peak and both decision terms) is split into four 8-bit fields
+whose greater and equal flags are registered before they are combined. The
+running maximum would need such a compare every cycle, so the offsets are
+first paired by index within the pass (2i and 2i + 1, the even one winning a
+tie) and the maximum is taken over the pair winners, one every two cycles at
+most. The held even offset stays in place until its partner arrives, which
+with an odd L can be in the next group. Index 2,047 is odd, so every offset
+of the pass is paired. The window power travels with each value through the
+pairing and is kept with the peak.
+
+Each skip entry is held as its index less 263, loaded at pass_start, from
+which one 14-bit subtract per entry and offset gives the distance for both
+ranges. V_sum is kept as six 8-bit fields with registered carries, so a carry
+moves up one field per cycle. The peak is kept as an index, and
 peak_t = pass_t0 + index is formed in two 12-bit halves in the decision
 cycles.
 
-Every compare of 32 bits or more (the group best against a new metric, the
-group test, the pass peak and both decision terms) is split into four 8-bit
-fields whose greater and equal flags are registered before they are combined.
-The running maximum of a group would need such a compare every cycle, so the
-metrics are first paired by lane (lanes 2i and 2i + 1, the even lane winning
-a tie) and the maximum is taken over the pair winners, one every two cycles
-at most. With an odd L the last lane of a group is passed on alone. Each skip
-entry is held as its index less 263, loaded at pass_start, from which one 14-bit subtract
-per entry and offset gives the distance for both ranges. The floor compare of
-each entry is split into 8-bit fields like the others, and the metric sum is
-kept as six 8-bit fields with registered carries.
+6.3 Final product
+~~~~~~~~~~~~~~~~~
+
+THR_SCALE x V_sum is formed by one shift-and-add multiplier with a 16-bit
+factor, one bit per cycle, least significant bit first. It loads V_sum in
+the last cycle of the wait. The accumulator is held as eight 8-bit fields
+whose carries are registered, so no carry chain in the multiplier is longer
+than 8 bits. A 17th step adds zero and leaves at most one carry into each
+field. One resolve cycle then settles those carries with a lookahead across
+the fields and writes the product back, so a product takes 18 cycles. The
+decision compares V_peak with product bits 46:15 and requires bits 58:47 to
+be zero.
+
+6.4 Pipeline stages
+~~~~~~~~~~~~~~~~~~~
 
 The pipeline stages are listed below.
 
@@ -344,15 +437,21 @@ The pipeline stages are listed below.
    * - Stage
      - Registers
    * - Stream input
-     - sample, valid, first and last flags, chip index
+     - sample, valid and first flags, chip index
    * - Chip select and broadcast
-     - 16-chip signature word, copy registers
+     - 16-chip signature word, chip marks (five bits), copy registers
    * - Lane
-     - chip sign and flags, field sums and carries
+     - chip sign and marks, field sums and carries
    * - Squaring unit
      - tap, carry resolve, rounded magnitude, upper carry-save rows, sum and
-       carry rows, power (segment energy), delay line
+       carry rows, power (segment energy), metric loop of 32 x 32 bits, lower
+       sum loop of 32 x 31 bits
+   * - Window power
+     - sample squarer (three stages), running sum (40 bits) and sample count,
+       shift register of L x 32 bits, window power, delay line of 5 x 32 bits
    * - Tracker
-     - metric input, candidate flags, pair compare flags, pair winner, group
-       best compare flags, group best, serial multiplier, threshold ring,
-       queue of group bests, threshold compare flags, pass peak
+     - input registers and offset index, halves and skip flags, half compare
+       flags, spread metric, window product (three stages), candidate compare
+       flags, held even offset, pair compare flags, pair winner, peak compare
+       flags, peak with its index and window power, V_sum fields, serial
+       multiplier, decision flags

@@ -72,7 +72,7 @@ def make_case(name, rng, lanes, t0, noise, bursts, scale, floor, centers, skip_b
     words += [(center - t0) & 0xFFF for center, _ in entries]
     words += [entry_floor for _, entry_floor in entries]
     words += [(sig_word >> (32 * w)) & 0xFFFFFFFF for w in range(8)]
-    words += [int(result.det), result.peak_t, result.peak_metric, span]
+    words += [int(result.det), result.peak_t, result.peak_metric, span, result.peak_power]
     return words, [((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF) for i, q in zip(xi, xq)], result
 
 

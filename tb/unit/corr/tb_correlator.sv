@@ -9,7 +9,7 @@ module tb_correlator;
 
   parameter int LANES = 64;
 
-  localparam int CONFIG_WORDS = 33;
+  localparam int CONFIG_WORDS = 34;
   localparam int SPAN_LIMIT   = 4096;
 
   // --------------------------------------------------------------------------
@@ -46,6 +46,7 @@ module tb_correlator;
   logic             det;
   logic [23:0]      peak_t;
   logic [31:0]      peak_metric;
+  logic [31:0]      peak_power;
   logic             busy;
 
   correlator #(
@@ -73,6 +74,7 @@ module tb_correlator;
     .det             (det),
     .peak_t          (peak_t),
     .peak_metric     (peak_metric),
+    .peak_power      (peak_power),
     .busy            (busy)
   );
 
@@ -182,9 +184,11 @@ module tb_correlator;
       $display("ERROR %0d streams requested", streams);
       errors++;
     end
-    if (det !== config_words[29][0] || peak_t !== config_words[30][23:0] || peak_metric !== config_words[31]) begin
-      $display("ERROR result det=%0d peak_t=%06h peak_metric=%0d, expected det=%0d peak_t=%06h peak_metric=%0d",
-               det, peak_t, peak_metric, config_words[29][0], config_words[30][23:0], config_words[31]);
+    if (det !== config_words[29][0] || peak_t !== config_words[30][23:0] || peak_metric !== config_words[31]
+        || peak_power !== config_words[33]) begin
+      $display("ERROR result det=%0d peak_t=%06h peak_metric=%0d peak_power=%0d, expected det=%0d peak_t=%06h peak_metric=%0d peak_power=%0d",
+               det, peak_t, peak_metric, peak_power, config_words[29][0], config_words[30][23:0], config_words[31],
+               config_words[33]);
       errors++;
     end
     @(posedge clk);

@@ -65,7 +65,7 @@ module tb_control;
   logic              pass_done;
   logic              det;
   logic [23:0]       peak_t;
-  logic [31:0]       peak_metric;
+  logic [31:0]       peak_power;
   logic              corr_busy;
   logic              est_start;
   logic [23:0]       est_peak;
@@ -116,7 +116,7 @@ module tb_control;
     .pass_done       (pass_done),
     .det             (det),
     .peak_t          (peak_t),
-    .peak_metric     (peak_metric),
+    .peak_power      (peak_power),
     .corr_busy       (corr_busy),
     .est_start       (est_start),
     .est_peak        (est_peak),
@@ -185,7 +185,7 @@ module tb_control;
           pass_done <= 1'b1;
           det       <= script_det[passes];
           peak_t    <= script_peak[passes];
-          peak_metric <= 32'(passes + 1) << 20;
+          peak_power <= 32'(passes + 1) << 20;
         end
         if (pass_done) begin
           corr_busy <= 1'b0;

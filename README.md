@@ -17,13 +17,18 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The RTL, the constraints and the documents on main hold the repairs of run
 record R15, which the RTL freeze allows (specification, section 1.3):
 
-- Detection (specification, sections 4.1 and 4.2). A group's best is tested
-  against the largest energy of the groups within ceil(255/L) of it, a skip
-  entry blocks three offsets either side and carries a metric floor for the
-  263 offsets either side, and a timing beyond half a chip of the peak is
-  clamped to the side of the burst, so that a burst more than a chip beyond
-  the last offset is deferred. The model's cases give no false report, no
-  burst handled twice and no missed burst.
+- Detection (specification, sections 4.1 and 4.2). Each offset is judged
+  by its spread metric, twice the smaller of the sums of its segments 0 to 3
+  and 4 to 7, against THR_SCALE times the power of its own 256 samples, and
+  the pass test sets the peak against the mean spread metric. A code
+  sidelobe of a burst whose window overlaps the offset's by fewer than 128
+  chips reaches only one half, and a burst that the pass does not subtract
+  no longer masks a weaker one whose samples it does not share. A skip
+  entry blocks three offsets either side and carries a floor, taken from the
+  window power at the peak, for the 263 offsets either side. A timing beyond
+  half a chip of the peak is clamped to the side of the burst, so that a
+  burst more than a chip beyond the last offset is deferred. The model's
+  cases give no false report, no burst handled twice and no missed burst.
 - Window and sequencer (sections 3.3, 3.4 and 3.6). The write-back floor is
   loaded when the sequencer starts the epoch, a waiting residual range
   follows the one before without idle cycles, and a sample at or above the
@@ -311,18 +316,15 @@ these items are open or limited:
   covered by the control unit bench only. At the top level only the low
   clamp of the timing at an epoch's first offset gives an R below the range
   (specification, section 4.2), and no model case reaches it.
-- False reports near a strong burst beyond the search range, a listed
-  weakness (specification, section 4.1). The group test against the
-  neighbouring groups' energy and the floors of the skip entries remove the
-  false reports of every model case, boundary_sidelobe, beyond_range,
-  residue, unsubtracted and edge_twice among them, and model/make_cases.py
-  ends with exit status 0. A burst beyond the last offset leaves no entry in
-  its epoch, so only the group test stands against its sidelobes. In the
-  reference model, with noise of 30 LSB per component and bursts of 3,000 to
-  9,000, such a burst 3 to 230 chips beyond the last offset still gave a
-  false report in 9 of 60 random cases, and 0.5 to 3 chips beyond it in 1 of
-  60. A burst 24 dB weaker than a handled one and 6 to 250 chips from it was
-  found in 14 of 30 cases, and 28 dB weaker in none.
+- Detection near a burst that an epoch does not subtract (specification,
+  section 4.1). In the reference model (model/stress.py, default scenes),
+  with noise of 30 LSB per component, a burst 10 to 16 dB weaker than one of
+  3,000 to 9,000 LSB lying 0.5 to 230 chips beyond the last offset was missed
+  in 2 of 120 scenes, both within 255 chips below the strong burst, so that
+  their windows hold part of it. No scene of the model gave a false report.
+  A burst 24 dB weaker than a handled one and 6 to 250 chips from it was
+  found in 6 of 30 scenes, and 28 dB weaker in none, because the floor of a
+  handled entry is 2^-8 of the window power at its peak.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
 - Specification section 4.3: the last write-back, window done and done rows
