@@ -115,6 +115,7 @@ plusargs  = [
   "+test=boundary",
   "+test=residual_paced",
   "+test=sidelobe",
+  "+test=detection",
   "+test=reset_core",
   "+test=backpressure",
   "+test=apb_errors"

@@ -302,7 +302,8 @@ module bolan_rrx_tb;
   endfunction
 
   // The quiet case with every sample zero and both thresholds at zero. Every
-  // metric and group energy is then zero, which the strict group test refuses.
+  // spread metric and window power is then zero, which the strict window
+  // test refuses.
   function automatic void load_silence();
     load_case("quiet");
     case_name = "silence";
@@ -1155,13 +1156,10 @@ module bolan_rrx_tb;
     check_clean_finish(cfg_samples);
   endtask
 
-  // The strong case holds one burst just short of the group threshold and
-  // reports another whose lag products pass 2^32. In boundary_sidelobe the
-  // code sidelobe of a burst deferred at the first epoch's edge passes the
-  // group test, in beyond_range the code sidelobe of a strong burst beyond
-  // the search range does, and in unsubtracted a burst below sample 0 leaves
-  // its code sidelobes in the window. These false reports are expected here
-  // because the model gives them too.
+  // The strong case's first burst misses the window test by under one part
+  // in a million, and its second has lag products beyond 2^32. The other
+  // cases leave the code sidelobes of a burst that is deferred, beyond the
+  // search range or below sample 0 in the window, and none may be reported.
   task automatic test_sidelobe();
     test_model_case("sidelobe");
     test_model_case("strong");
@@ -1170,11 +1168,23 @@ module bolan_rrx_tb;
     test_model_case("unsubtracted");
   endtask
 
-  // The residue case leaves strong bursts' residues after cancellation in
-  // the window, which later rounds report as the model does
+  // The residue case leaves strong bursts' residues in the window after
+  // cancellation, which later rounds must not report
   task automatic test_doppler();
     test_model_case("doppler");
     test_model_case("residue");
+  endtask
+
+  // Weaker bursts beside a strong one beyond the last offset, code sidelobes
+  // of a burst beyond the last offset or deferred, and overlapping bursts
+  // whose residues stay after they are handled
+  task automatic test_detection();
+    test_model_case("masked_beyond");
+    test_model_case("masked_first");
+    test_model_case("masked_fourth");
+    test_model_case("sidelobe_beyond");
+    test_model_case("deferred_sidelobe");
+    test_model_case("pair_residue");
   endtask
 
   task automatic test_workload();
@@ -1834,6 +1844,7 @@ module bolan_rrx_tb;
       "doppler":        test_doppler();
       "boundary":       test_boundary();
       "sidelobe":       test_sidelobe();
+      "detection":      test_detection();
       "residual_paced": test_residual_paced();
       "backpressure":   test_backpressure();
       "apb_errors":     test_apb_errors();
