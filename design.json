@@ -15,7 +15,6 @@
     "rtl/corr_lane.sv",
     "rtl/corr_lane_sum.sv",
     "rtl/corr_power.sv",
-    "rtl/corr_scale.sv",
     "rtl/corr_track.sv",
     "rtl/correlator.sv",
     "rtl/ctl_counters.sv",

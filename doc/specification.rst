@@ -1533,7 +1533,7 @@ doppler              6,144       9        7           5,885  0, 40 and 60 kHz of
 boundary             8,192       5        5           7,933  near sample 0 and within half a chip of each epoch boundary
 quiet                6,144       0        0           5,885  noise only, the residual equals the input
 sidelobe             6,144       3        2           5,885  strong burst at H-128, a burst at -0.4 that is not owned
-strong               4,096       2        1           3,837  THR_SCALE 478, a burst of 12,025 under one part in a million below the window test, one of 13,000 at 6 kHz reported
+strong               4,096       2        1           3,837  THR_SCALE 491, a burst of 12,025 about one part in a million below the window test, one of 13,000 at 6 kHz reported
 boundary_sidelobe    8,192       5        5           7,933  the boundary case with a burst of 900 at 1,792.8, whose sidelobe is not reported
 beyond_range         4,096       2        1           3,837  noise 40, one round, 7,759 at 3,892.88 beyond the range, 1,347 at 2,540.25
 residue              4,096       4        2           3,837  noise 20, 11,992 at 385.032, 18,823 at 2,470.109, a pair at 3,839.7 and 3,840.7 deferred

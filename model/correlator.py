@@ -16,6 +16,8 @@ SHADOW_REACH = 263           # offsets either side of an entry whose metric floo
 SHIFT_HANDLED = 8            # metric floor of a subtracted burst, 2^-8 of its window power
 SHIFT_KEPT = 2               # and of a burst left in the window, 2^-2
 POWER_SHIFT = 8              # running power sums are kept in units of 256
+POWER_BLOCK = 8              # lanes that share one window power
+SIGNIFICANT = 6              # bits kept of each half of the metric
 
 PassResult = namedtuple("PassResult", "det peak_t peak_metric peak_power metric_sum")
 
@@ -54,30 +56,42 @@ def offset_metrics(xi, xq, signs, count):
     return segment_energies(xi, xq, signs, count).sum(axis=0)
 
 
+def round_down(values):
+    """Values below 2^31 rounded down to SIGNIFICANT significant bits."""
+    values = np.asarray(values, dtype=np.int64)
+    lengths = np.frexp(values.astype(np.float64))[1]
+    drop = np.maximum(0, lengths - SIGNIFICANT)
+    return (values >> drop) << drop
+
+
 def spread_values(xi, xq, signs, count):
     """Metric and spread metric of offsets 0..count-1.
 
     The spread metric is twice the smaller of the sums of segments 0 to 3
-    and 4 to 7.
+    and 4 to 7, each rounded down to SIGNIFICANT bits.
     """
     energies = segment_energies(xi, xq, signs, count)
     lower = energies[:4].sum(axis=0)
     upper = energies[4:].sum(axis=0)
-    return lower + upper, 2 * np.minimum(lower, upper)
+    return lower + upper, 2 * np.minimum(round_down(lower), round_down(upper))
 
 
 def window_powers(power, lanes, group_count):
-    """Power of the 256 samples of each offset, from sums in units of 256.
+    """Window power of each offset, in units of 256.
 
-    Each group keeps the running sum of its stream truncated to units of
-    256, and an offset's power is the difference of two such sums.
+    Lanes 8b to 8b+7 of a group share the power of the 256 samples from
+    lane 8b's first one. Each group keeps the running sum of its stream
+    truncated to units of 256, and the power is the difference of two such
+    sums.
     """
+    assert lanes % POWER_BLOCK == 0
     powers = np.zeros(group_count * lanes, dtype=np.int64)
     stream = lanes + CHIPS - 1
+    starts = POWER_BLOCK * (np.arange(lanes) // POWER_BLOCK)
     for group in range(group_count):
         part = power[group * lanes:group * lanes + stream]
         running = np.concatenate(([0], np.cumsum(part))) >> POWER_SHIFT
-        powers[group * lanes:(group + 1) * lanes] = running[CHIPS:CHIPS + lanes] - running[:lanes]
+        powers[group * lanes:(group + 1) * lanes] = running[starts + CHIPS] - running[starts]
     return powers
 
 

@@ -110,10 +110,10 @@ def workload():
 
 def timing_sweep():
     # Fractional timing from -0.5 to +0.5 chip, one burst apart from the rest.
-    # The burst at 2639 peaks on lane 14 (offsets one above a multiple of 64
-    # fall on lane 0), which no other case reaches.
+    # The bursts at 2639 and 4665.375 peak on lanes 14 and 56 (offsets one
+    # above a multiple of 64 fall on lane 0), which no other case reaches.
     fractions = np.linspace(-0.5, 0.5, 9)
-    starts = [120, 640, 1160, 2110, 2639, 3150, 4100, 4620, 5140]
+    starts = [120, 640, 1160, 2110, 2639, 3150, 4100, 4665, 5140]
     bursts = [(start + fraction, 5e3, 800.0, 0.4 * k)
               for k, (start, fraction) in enumerate(zip(starts, fractions))]
     return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4201}
@@ -177,12 +177,12 @@ def sidelobe():
 def strong():
     # Chip amplitudes above 12,000 with the scale just below the ratio of
     # spread metric to window power that a clean burst reaches. The first
-    # burst misses the window test by less than one part in a million, so a
+    # burst misses the window test by about one part in a million, so a
     # window power taken even slightly low detects it. The second passes by
     # 0.13%, and its lag-32 product exceeds 2^32 in both parts.
-    bursts = [(800.2333, 0.0, 12025.0, 0.0),
+    bursts = [(800.205428, 0.0, 12025.0, 0.0),
               (2600.2, 6e3, 13000.0, 0.6)]
-    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4701, "thr_scale": 478, "unreported": [800.2333]}
+    return {"samples": 2 * p.EPOCH, "bursts": bursts, "seed": 4701, "thr_scale": 491, "unreported": [800.205428]}
 
 
 # The cases below hold strong bursts in low noise, each with its own

@@ -12,8 +12,8 @@ module corr_energy (
   input  logic        tap_half,
   input  logic        tap_last,
   output logic        metric_valid,
-  output logic [31:0] metric,
-  output logic [30:0] lower
+  output logic [30:0] upper,
+  output logic [10:0] lower
 );
 
   // --------------------------------------------------------------------------
@@ -93,44 +93,65 @@ module corr_energy (
   // --------------------------------------------------------------------------
 
   // The 32 registers form one loop, so each lane finds its own partial
-  // energy back at the adder exactly when its next segment arrives. A second
-  // loop keeps the sum of segments 0 to 3 of each lane until its last
-  // segment, 128 cycles or four turns later.
+  // energy back at the adder exactly when its next segment arrives. A lane's
+  // sum of segments 0 to 3 leaves the loop one register after the adder,
+  // and the loop then sums segments 4 to 7.
+  // The first sum waits in a second loop for four turns, as six
+  // significant bits and a shift (round_code), and comes out one stage
+  // behind, at the loop's last register.
 
-  logic [31:0] line [32];
-  logic [31:0] line_base;
-  logic [31:0] line_next;
-  logic [30:0] half_line [32];
+  logic [30:0] line [32];
+  logic [30:0] line_base;
+  logic [30:0] line_next;
+  logic        half_due;
+  logic [10:0] half_line [32];
   logic [5:0]  first_pipe;
   logic [5:0]  half_pipe;
   logic [6:0]  last_pipe;
+
+  // Six significant bits of a sum and the shift that restores them
+  function automatic logic [10:0] round_code(input logic [30:0] value);
+    logic [4:0] shift;
+    shift = '0;
+    for (int bit_index = 6; bit_index < 31; bit_index++) begin
+      if (value[bit_index]) begin
+        shift = 5'(bit_index - 5);
+      end
+    end
+    return {shift, 6'(value >> shift)};
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pipe <= '0;
       half_pipe <= '0;
       last_pipe <= '0;
+      half_due <= 1'b0;
     end else begin
       first_pipe <= {first_pipe[4:0], tap_first};
       half_pipe <= {half_pipe[4:0], tap_half};
       last_pipe <= {last_pipe[5:0], tap_last};
+      half_due <= half_pipe[5];
     end
   end
 
   assign line_base = first_pipe[5] ? '0 : line[31];
-  assign line_next = line_base + 32'(segment_energy);
+  assign line_next = line_base + 31'(segment_energy);
 
   always_ff @(posedge clk) begin
     line[0] <= line_next;
-    half_line[0] <= half_pipe[5] ? line_next[30:0] : half_line[31];
-    for (int stage = 1; stage < 32; stage++) begin
+    line[1] <= half_due ? '0 : line[0];
+    half_line[0] <= half_due ? round_code(line[0]) : half_line[31];
+    for (int stage = 2; stage < 32; stage++) begin
       line[stage] <= line[stage-1];
+    end
+    for (int stage = 1; stage < 32; stage++) begin
       half_line[stage] <= half_line[stage-1];
     end
   end
 
   assign metric_valid = last_pipe[6];
-  assign metric = line[0];
-  assign lower = half_line[0];
+  assign upper = line[0];
+  assign lower = half_line[31];
 
 endmodule

@@ -9,15 +9,15 @@ module corr_lane (
   input  logic [15:0] sample_i,
   input  logic [15:0] sample_q,
   input  logic        chip_sign_in,
-  input  logic [4:0]  chip_mark_in,
+  input  logic [3:0]  chip_mark_in,
   output logic        chip_sign,
-  output logic [4:0]  chip_mark,
+  output logic [3:0]  chip_mark,
   output logic [20:0] tap_i,
   output logic [20:0] tap_q
 );
 
-  // chip_mark bits: 0 segment boundary, 1 chip zero, 2 first segment
-  // done, 3 last segment done, 4 fourth segment done
+  // chip_mark bit 0 marks a segment boundary, and bits 3:1 name it: 1 chip
+  // zero, 2 first segment done, 3 fourth segment done, 4 last segment done
 
   // --------------------------------------------------------------------------
   // Chip register
@@ -43,7 +43,7 @@ module corr_lane (
   logic tap_select;
 
   assign restart = chip_mark[0];
-  assign tap_select = chip_mark[0] & ~chip_mark[1];
+  assign tap_select = chip_mark[0] & (chip_mark[3:1] != 3'd1);
 
   corr_lane_sum u_sum_i (
     .clk        (clk),

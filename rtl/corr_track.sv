@@ -17,8 +17,8 @@ module corr_track #(
   input  logic [15:0]      thr_scale,
   input  logic [31:0]      thr_floor,
   input  logic             metric_valid,
-  input  logic [31:0]      metric,
-  input  logic [30:0]      lower,
+  input  logic [30:0]      upper,
+  input  logic [10:0]      lower,
   input  logic             power_valid,
   input  logic [31:0]      power,
   output logic             done,
@@ -68,8 +68,10 @@ module corr_track #(
   // --------------------------------------------------------------------------
 
   logic        in_valid;
-  logic [31:0] in_metric;
-  logic [30:0] in_lower;
+  logic [30:0] in_upper;
+  logic [10:0] in_lower;
+  logic        in_fresh;
+  logic        fresh_seen;
   logic [31:0] in_power;
   logic [11:0] index;
   logic        last_in;
@@ -77,15 +79,22 @@ module corr_track #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_fresh <= 1'b0;
+      fresh_seen <= 1'b0;
     end else begin
       in_valid <= metric_valid;
+      in_fresh <= power_valid;
+      fresh_seen <= in_fresh;
     end
   end
 
+  // A window power comes one cycle ahead of every eighth metric
   always_ff @(posedge clk) begin
-    in_metric <= metric;
+    in_upper <= upper;
     in_lower <= lower;
-    in_power <= power;
+    if (power_valid) begin
+      in_power <= power;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,27 +113,19 @@ module corr_track #(
   // Skip entries
   // --------------------------------------------------------------------------
 
-  // Each entry is held as the index where its metric floor begins, so the
-  // tests per offset are one 14-bit subtract and two range checks.
-  logic [7:0][13:0] shadow_start;
-  logic [7:0]       near;
-  logic [7:0]       shadowed;
-  logic             counted;
-  logic             reached;
-  logic             reached_now;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      for (int entry = 0; entry < 8; entry++) begin
-        shadow_start[entry] <= {{2{skip_index[entry][11]}}, skip_index[entry]} - 14'(SHADOW_REACH);
-      end
-    end
-  end
+  // The entries are held by the control unit for the whole pass
+  logic [7:0] near;
+  logic [7:0] shadowed;
+  logic       counted;
+  logic       reached;
+  logic       reached_now;
 
   for (genvar entry = 0; entry < 8; entry++) begin : gen_skip
     logic [13:0] distance;
 
-    assign distance = {3'b000, index[10:0]} - shadow_start[entry];
+    // index - (entry - SHADOW_REACH), from 0 to 2 x SHADOW_REACH in the
+    // entry's reach
+    assign distance = {3'b000, index[10:0]} - {{2{skip_index[entry][11]}}, skip_index[entry]} + 14'(SHADOW_REACH);
     assign near[entry] = skip_valid[entry]
                        & (distance >= 14'(SHADOW_REACH - SKIP_REACH))
                        & (distance <= 14'(SHADOW_REACH + SKIP_REACH));
@@ -144,12 +145,27 @@ module corr_track #(
   end
 
   // --------------------------------------------------------------------------
-  // Spread metric and window test
+  // Spread metric
   // --------------------------------------------------------------------------
 
-  // The spread metric is twice the smaller of the metric's two halves. It is
-  // tested against THR_SCALE times the power of the offset's own samples,
-  // whose product takes the same three cycles as the spread metric.
+  // The spread metric is twice the smaller of the offset's two half sums,
+  // each rounded down to six significant bits. A rounded value travels as
+  // its eight bits and a shift, whose order is the order of the values.
+
+  function automatic logic [10:0] round_code(input logic [30:0] value);
+    logic [4:0] shift;
+    shift = '0;
+    for (int bit_index = 6; bit_index < 31; bit_index++) begin
+      if (value[bit_index]) begin
+        shift = 5'(bit_index - 5);
+      end
+    end
+    return {shift, 6'(value >> shift)};
+  endfunction
+
+  function automatic logic [31:0] spread_value(input logic [10:0] code);
+    return 32'(code[5:0]) << (code[10:6] + 5'd1);
+  endfunction
 
   logic        half_valid;
   logic        half_counted;
@@ -157,9 +173,8 @@ module corr_track #(
   logic [7:0]  half_shadowed;
   logic        half_odd;
   logic [10:0] half_offset;
-  logic [30:0] half_lower;
-  logic [30:0] half_upper;
-  logic [31:0] half_power;
+  logic [10:0] half_lower;
+  logic [10:0] half_upper;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,8 +191,7 @@ module corr_track #(
     half_odd <= index[0];
     half_offset <= index[10:0];
     half_lower <= in_lower;
-    half_upper <= 31'(in_metric - {1'b0, in_lower});
-    half_power <= in_power;
+    half_upper <= round_code(in_upper);
   end
 
   logic        order_valid;
@@ -186,10 +200,7 @@ module corr_track #(
   logic [7:0]  order_shadowed;
   logic        order_odd;
   logic [10:0] order_offset;
-  order_t      order_halves;
-  logic [30:0] order_lower;
-  logic [30:0] order_upper;
-  logic [31:0] order_power;
+  logic [10:0] order_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,10 +216,7 @@ module corr_track #(
     order_shadowed <= half_shadowed;
     order_odd <= half_odd;
     order_offset <= half_offset;
-    order_halves <= field_order({1'b0, half_lower}, {1'b0, half_upper});
-    order_lower <= half_lower;
-    order_upper <= half_upper;
-    order_power <= half_power;
+    order_code <= half_lower > half_upper ? half_upper : half_lower;
   end
 
   logic        spread_valid;
@@ -217,9 +225,8 @@ module corr_track #(
   logic [7:0]  spread_shadowed;
   logic        spread_odd;
   logic [10:0] spread_offset;
+  logic [10:0] spread_code;
   logic [31:0] spread;
-  logic [31:0] spread_power;
-  logic [47:0] product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,26 +242,82 @@ module corr_track #(
     spread_shadowed <= order_shadowed;
     spread_odd <= order_odd;
     spread_offset <= order_offset;
-    spread <= above(order_halves) ? {order_upper, 1'b0} : {order_lower, 1'b0};
-    spread_power <= order_power;
+    spread_code <= order_code;
+    spread <= spread_value(order_code);
   end
 
-  corr_scale #(
-    .FACTOR (16),
-    .WIDTH  (32)
-  ) u_scale (
-    .clk     (clk),
-    .factor  (thr_scale),
-    .value   (in_power),
-    .product (product)
-  );
+  // --------------------------------------------------------------------------
+  // Window threshold
+  // --------------------------------------------------------------------------
+
+  // THR_SCALE times the window power, one four-bit digit of the scale per
+  // cycle from the top, ready when the first of the power's eight offsets
+  // reaches the candidate test. The product is kept as bits 40:9 and a flag
+  // for a nonzero bits 47:41. The last two powers stay for the peak.
+
+  logic [1:0]  scale_step;
+  logic        scale_busy;
+  logic [47:0] scale_acc;
+  logic [47:0] scale_next;
+  logic [3:0]  scale_digit;
+  logic [47:0] power_wide;
+  logic        window_over;
+  logic [31:0] window_threshold;
+  logic        power_slot;
+  logic [31:0] power_ring [2];
+
+  assign power_wide = 48'(in_power);
+
+  always_comb begin
+    case (scale_step)
+      2'd1:    scale_digit = thr_scale[11:8];
+      2'd2:    scale_digit = thr_scale[7:4];
+      default: scale_digit = thr_scale[3:0];
+    endcase
+  end
+
+  assign scale_next = {scale_acc[43:0], 4'd0} + power_wide * 48'(scale_digit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_busy <= 1'b0;
+      scale_step <= '0;
+    end else if (in_fresh) begin
+      scale_busy <= 1'b1;
+      scale_step <= 2'd1;
+    end else if (scale_busy) begin
+      scale_step <= scale_step + 2'd1;
+      if (scale_step == 2'd3) begin
+        scale_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_fresh) begin
+      scale_acc <= power_wide * 48'(thr_scale[15:12]);
+    end else if (scale_busy) begin
+      scale_acc <= scale_next;
+      if (scale_step == 2'd3) begin
+        window_over <= |scale_next[47:41];
+        window_threshold <= scale_next[40:9];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      power_slot <= '0;
+    end else if (in_fresh) begin
+      power_ring[power_slot] <= in_power;
+      power_slot <= ~power_slot;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Candidate test
   // --------------------------------------------------------------------------
 
-  // spread * 2^9 > product is spread > product[47:9], so the product is
-  // compared as product[40:9] and a flag for a nonzero product[47:41].
   logic         cand_valid;
   logic         cand_open;
   logic [7:0]   cand_shadowed;
@@ -264,10 +327,9 @@ module corr_track #(
   logic [7:0]   cand_low;
   logic         cand_ok;
   logic         cand_odd;
-  logic [31:0]  cand_spread;
+  logic [10:0]  cand_code;
   logic [10:0]  cand_offset;
-  logic [31:0]  cand_power;
-  logic [31:0]  cand_value;
+  logic [10:0]  cand_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,12 +345,11 @@ module corr_track #(
     for (int entry = 0; entry < 8; entry++) begin
       cand_floor_order[entry] <= field_order(spread, {2'b00, skip_floor[entry]});
     end
-    cand_window_order <= field_order(spread, product[40:9]);
-    cand_window_over <= |product[47:41];
+    cand_window_order <= field_order(spread, window_threshold);
+    cand_window_over <= window_over;
     cand_odd <= spread_odd;
-    cand_spread <= spread;
+    cand_code <= spread_code;
     cand_offset <= spread_offset;
-    cand_power <= spread_power;
   end
 
   // A metric at or below the floor of an entry within reach is no candidate
@@ -299,10 +360,10 @@ module corr_track #(
   assign cand_ok = cand_open & ~|cand_low & ~cand_window_over & above(cand_window_order);
 
   // A refused offset enters the search as 0, which never beats the peak
-  assign cand_value = cand_spread & {32{cand_ok}};
+  assign cand_value = cand_code & {11{cand_ok}};
 
   // --------------------------------------------------------------------------
-  // Metric sum
+  // Spread sum
   // --------------------------------------------------------------------------
 
   // The sum of the spread metrics of the 2,048 offsets, in six 8-bit fields
@@ -355,9 +416,8 @@ module corr_track #(
   // resolved, because the next even offset arrives two cycles later at the
   // earliest. Offset 2,047 is odd, so every candidate is paired.
 
-  logic [31:0] held_value;
+  logic [10:0] held_value;
   logic [10:0] held_offset;
-  logic [31:0] held_power;
   logic        pair_go;
 
   assign pair_go = cand_valid & cand_odd;
@@ -366,16 +426,14 @@ module corr_track #(
     if (cand_valid & ~cand_odd) begin
       held_value <= cand_value;
       held_offset <= cand_offset;
-      held_power <= cand_power;
     end
   end
 
   // pair compare
   logic        pair_valid;
-  order_t      pair_order;
-  logic [31:0] pair_value;
+  logic        pair_greater;
+  logic [10:0] pair_value;
   logic [10:0] pair_offset;
-  logic [31:0] pair_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -387,21 +445,16 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     if (pair_go) begin
-      pair_order <= field_order(cand_value, held_value);
+      pair_greater <= cand_value > held_value;
       pair_value <= cand_value;
       pair_offset <= cand_offset;
-      pair_power <= cand_power;
     end
   end
 
   // pair winner, the even offset on a tie
   logic        win_valid;
-  logic [31:0] win_value;
+  logic [10:0] win_value;
   logic [10:0] win_offset;
-  logic [31:0] win_power;
-  logic        second_wins;
-
-  assign second_wins = above(pair_order);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,17 +466,16 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      win_value <= second_wins ? pair_value : held_value;
-      win_offset <= second_wins ? pair_offset : held_offset;
-      win_power <= second_wins ? pair_power : held_power;
+      win_value <= pair_greater ? pair_value : held_value;
+      win_offset <= pair_greater ? pair_offset : held_offset;
     end
   end
 
-  // running maximum, compare then update
+  // running maximum, compare then update, with the window power of the
+  // peak's eight offsets from the ring
   logic        step_valid;
-  order_t      step_order;
   logic        better;
-  logic [31:0] best;
+  logic [10:0] best;
   logic [10:0] best_offset;
   logic [31:0] best_power;
 
@@ -437,11 +489,9 @@ module corr_track #(
 
   always_ff @(posedge clk) begin
     if (win_valid) begin
-      step_order <= field_order(win_value, best);
+      better <= win_value > best;
     end
   end
-
-  assign better = above(step_order);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -451,7 +501,7 @@ module corr_track #(
     end else if (step_valid & better) begin
       best <= win_value;
       best_offset <= win_offset;
-      best_power <= win_power;
+      best_power <= power_ring[win_offset[3]];
     end
   end
 
@@ -580,17 +630,20 @@ module corr_track #(
   // --------------------------------------------------------------------------
 
   // peak * 2^15 > S is peak > S[58:15]
-  logic   mean_clear;
-  order_t mean_order;
-  order_t floor_order;
-  logic   floor_ok;
-  logic   mean_ok;
+  logic [31:0] peak;
+  logic        mean_clear;
+  order_t      mean_order;
+  order_t      floor_order;
+  logic        floor_ok;
+  logic        mean_ok;
+
+  assign peak = spread_value(best);
 
   always_ff @(posedge clk) begin
     if (state == DECIDE_COMPARE) begin
       mean_clear <= ~|acc[58:47];
-      mean_order <= field_order(best, acc[46:15]);
-      floor_order <= field_order(best, thr_floor);
+      mean_order <= field_order(peak, acc[46:15]);
+      floor_order <= field_order(peak, thr_floor);
     end
   end
 
@@ -619,7 +672,7 @@ module corr_track #(
     end
     if (state == DECIDE) begin
       peak_t <= {first_offset[23:12] + 12'(peak_carry), peak_low};
-      peak_metric <= best;
+      peak_metric <= peak;
       peak_power <= best_power;
     end
   end
@@ -628,8 +681,10 @@ module corr_track #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // The window power of an offset arrives with its metric
+  // A window power arrives one cycle ahead of every eighth metric of the pass
   power_aligned: assert property (@(posedge clk) disable iff (!rst_n)
-    power_valid == metric_valid);
+    power_valid |=> metric_valid);
+  power_block: assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> fresh_seen == (index[2:0] == 3'd0));
 
 endmodule

@@ -134,7 +134,7 @@ module correlator #(
 
   logic [15:0] chip_word;
   logic [3:0]  chip_select;
-  logic [4:0]  chip_mark_source;
+  logic [3:0]  chip_mark_source;
   logic        chip_boundary;
 
   assign chip_boundary = take & (chip_count[4:0] == 5'd0) & (chip_count <= 9'd256);
@@ -149,10 +149,16 @@ module correlator #(
       chip_mark_source <= '0;
     end else begin
       chip_mark_source[0] <= chip_boundary;
-      chip_mark_source[1] <= chip_boundary & (chip_count == 9'd0);
-      chip_mark_source[2] <= chip_boundary & (chip_count == 9'd32);
-      chip_mark_source[3] <= chip_boundary & (chip_count == 9'd256);
-      chip_mark_source[4] <= chip_boundary & (chip_count == 9'd128);
+      chip_mark_source[3:1] <= '0;
+      if (chip_boundary) begin
+        case (chip_count)
+          9'd0:    chip_mark_source[3:1] <= 3'd1;
+          9'd32:   chip_mark_source[3:1] <= 3'd2;
+          9'd128:  chip_mark_source[3:1] <= 3'd3;
+          9'd256:  chip_mark_source[3:1] <= 3'd4;
+          default: chip_mark_source[3:1] <= 3'd0;
+        endcase
+      end
     end
   end
 
@@ -178,13 +184,13 @@ module correlator #(
   // --------------------------------------------------------------------------
 
   logic        lane_sign [LANES];
-  logic [4:0]  lane_mark [LANES];
+  logic [3:0]  lane_mark [LANES];
   logic [20:0] lane_tap_i [LANES];
   logic [20:0] lane_tap_q [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
     logic       sign_in;
-    logic [4:0] mark_in;
+    logic [3:0] mark_in;
 
     if (j == 0) begin : gen_head
       assign sign_in = chip_word[chip_select];
@@ -216,8 +222,8 @@ module correlator #(
   // plain OR over the gated taps selects the lane for unit u.
 
   logic        unit_valid [UNITS];
-  logic [31:0] unit_metric [UNITS];
-  logic [30:0] unit_lower [UNITS];
+  logic [30:0] unit_upper [UNITS];
+  logic [10:0] unit_lower [UNITS];
 
   for (genvar u = 0; u < UNITS; u++) begin : gen_unit
     localparam int FIRST = 32 * u;
@@ -225,6 +231,7 @@ module correlator #(
 
     logic [20:0] tap_i;
     logic [20:0] tap_q;
+    logic [2:0]  tap_mark;
     logic        tap_first;
     logic        tap_half;
     logic        tap_last;
@@ -232,17 +239,17 @@ module correlator #(
     always_comb begin
       tap_i = '0;
       tap_q = '0;
-      tap_first = 1'b0;
-      tap_half = 1'b0;
-      tap_last = 1'b0;
+      tap_mark = '0;
       for (int j = FIRST; j < FIRST + COUNT; j++) begin
         tap_i = tap_i | lane_tap_i[j];
         tap_q = tap_q | lane_tap_q[j];
-        tap_first = tap_first | lane_mark[j][2];
-        tap_half = tap_half | lane_mark[j][4];
-        tap_last = tap_last | lane_mark[j][3];
+        tap_mark = tap_mark | lane_mark[j][3:1];
       end
     end
+
+    assign tap_first = tap_mark == 3'd2;
+    assign tap_half = tap_mark == 3'd3;
+    assign tap_last = tap_mark == 3'd4;
 
     corr_energy u_energy (
       .clk          (clk),
@@ -253,23 +260,23 @@ module correlator #(
       .tap_half     (tap_half),
       .tap_last     (tap_last),
       .metric_valid (unit_valid[u]),
-      .metric       (unit_metric[u]),
+      .upper        (unit_upper[u]),
       .lower        (unit_lower[u])
     );
   end
 
   logic        metric_valid;
-  logic [31:0] metric;
-  logic [30:0] lower;
+  logic [30:0] upper;
+  logic [10:0] lower;
 
   always_comb begin
     metric_valid = 1'b0;
-    metric = '0;
+    upper = '0;
     lower = '0;
     for (int u = 0; u < UNITS; u++) begin
       metric_valid = metric_valid | unit_valid[u];
-      metric = metric | (unit_metric[u] & {32{unit_valid[u]}});
-      lower = lower | (unit_lower[u] & {31{unit_valid[u]}});
+      upper = upper | (unit_upper[u] & {31{unit_valid[u]}});
+      lower = lower | (unit_lower[u] & {11{unit_valid[u]}});
     end
   end
 
@@ -277,12 +284,19 @@ module correlator #(
   // Window power
   // --------------------------------------------------------------------------
 
-  // The power of lane j's 256 samples is the difference of the group's
-  // running power sum after sample j+255 and before sample j, both in units
-  // of 256. The sums before the first L samples wait in a shift register
-  // until the lanes end.
+  // Lanes 8b to 8b+7 share the power of the 256 samples from lane 8b's
+  // first one: the difference of the group's running power sum after
+  // sample 8b+255 and before sample 8b, both in units of 256. The sums
+  // before samples 0, 8, 16 and so on wait in a shift register until their
+  // window ends. Each power is held for eight samples, and the tracker takes
+  // it one cycle before lane 8b's metric.
 
-  localparam int POWER_DELAY = 5;
+  localparam int BLOCKS      = LANES / 8;
+  localparam int POWER_DELAY = 4;
+
+  if (LANES % 8 != 0) begin : gen_lane_check
+    $error("LANES must be a multiple of 8");
+  end
 
   logic [31:0] sample_power;
   logic [1:0]  energy_valid;
@@ -293,11 +307,10 @@ module correlator #(
   logic [8:0]  energy_index;
   logic        power_push;
   logic        power_due;
-  logic [31:0] power_base [LANES];
+  logic [29:0] power_base [BLOCKS];
   logic        power_valid;
   logic [31:0] window_power;
-  logic [POWER_DELAY:1]        power_valid_pipe;
-  logic [POWER_DELAY:1][31:0]  power_pipe;
+  logic [POWER_DELAY:1] power_valid_pipe;
 
   // The squarer reads strm_data rather than in_i, because its first stage
   // takes the place of the in_i register and the sample power must stay
@@ -323,7 +336,7 @@ module correlator #(
     end else begin
       energy_valid <= {energy_valid[0], in_valid};
       energy_first <= {energy_first[0], in_first};
-      power_due <= energy_valid[1] & (energy_index >= 9'd255);
+      power_due <= energy_valid[1] & (energy_index >= 9'd255) & (energy_index[2:0] == 3'd7);
       power_valid <= power_due;
       power_valid_pipe <= {power_valid_pipe[POWER_DELAY-1:1], power_valid};
     end
@@ -331,7 +344,7 @@ module correlator #(
 
   assign energy_before = energy_first[1] ? '0 : energy_sum;
   assign energy_index = energy_first[1] ? '0 : energy_count;
-  assign power_push = energy_valid[1] & (energy_index < 9'(LANES));
+  assign power_push = energy_valid[1] & (energy_index < 9'(LANES)) & (energy_index[2:0] == 3'd0);
 
   always_ff @(posedge clk) begin
     if (energy_valid[1]) begin
@@ -339,15 +352,14 @@ module correlator #(
       energy_count <= energy_index + 9'd1;
     end
     if (power_push | power_due) begin
-      power_base[0] <= energy_before[39:8];
-      for (int lane = 1; lane < LANES; lane++) begin
-        power_base[lane] <= power_base[lane-1];
+      power_base[0] <= energy_before[37:8];
+      for (int block = 1; block < BLOCKS; block++) begin
+        power_base[block] <= power_base[block-1];
       end
     end
     if (power_due) begin
-      window_power <= energy_sum[39:8] - power_base[LANES-1];
+      window_power <= energy_sum[39:8] - 32'(power_base[BLOCKS-1]);
     end
-    power_pipe <= {power_pipe[POWER_DELAY-1:1], window_power};
   end
 
   // --------------------------------------------------------------------------
@@ -368,10 +380,10 @@ module correlator #(
     .thr_scale    (thr_scale),
     .thr_floor    (thr_floor),
     .metric_valid (metric_valid),
-    .metric       (metric),
+    .upper        (upper),
     .lower        (lower),
     .power_valid  (power_valid_pipe[POWER_DELAY]),
-    .power        (power_pipe[POWER_DELAY]),
+    .power        (window_power),
     .done         (pass_done),
     .det          (det),
     .peak_t       (peak_t),

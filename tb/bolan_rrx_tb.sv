@@ -1156,7 +1156,7 @@ module bolan_rrx_tb;
     check_clean_finish(cfg_samples);
   endtask
 
-  // The strong case's first burst misses the window test by under one part
+  // The strong case's first burst misses the window test by about one part
   // in a million, and its second has lag products beyond 2^32. The other
   // cases leave the code sidelobes of a burst that is deferred, beyond the
   // search range or below sample 0 in the window, and none may be reported.

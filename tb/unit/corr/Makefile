@@ -5,7 +5,7 @@
 
 LANES   ?= 64
 BUILD   ?= ../../../build/unit/corr
-RTL     := $(addprefix ../../../rtl/,correlator.sv corr_lane.sv corr_lane_sum.sv corr_energy.sv corr_power.sv corr_scale.sv corr_track.sv)
+RTL     := $(addprefix ../../../rtl/,correlator.sv corr_lane.sv corr_lane_sum.sv corr_energy.sv corr_power.sv corr_track.sv)
 CASES   := burst noise skip floor reset sidelobe fullscale
 VECTORS := $(BUILD)/cases$(LANES)
 SIM     := $(BUILD)/obj$(LANES)/Vtb_correlator
