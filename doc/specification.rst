@@ -123,11 +123,12 @@ the estimator and the regenerator are the complex multiplier (3,007 cells), the
 sine and cosine polynomials (5,720) and the two amplitude products (3,876).
 
 The repair of the detection after the freeze (sections 1.3 and 4.1) adds a
-second delay loop to each squaring unit, the window power's shift register
-and the window test's multiplier, and removes the group test. In the flow's
-synthesis (make synth, the same script) the whole design grows from 72,304 to
-79,775 cells and its flop area from 0.334 to 0.447 mm2, and the correlator's
-cell area from 0.394 to 0.521 mm2, which its region follows (section 8.2).
+second delay loop of 11-bit codes to each squaring unit, the window power's
+running sums and a four-digit threshold multiplier, and removes the group
+test. In the flow's synthesis (make synth, the same script) the design grows
+from 72,304 to 74,320 cells, its flop area from 0.334 to 0.345 mm2 and the
+correlator's cell area from 0.394 to 0.414 mm2. The synthesized cells and
+macros cover 45.92% of the core, against 45.62% before.
 
 ==============================================
 3 Window memory
@@ -316,21 +317,24 @@ Doppler of 40 kHz to 2.8 dB. A burst at 50 kHz loses 4.5 dB and can still be
 detected.
 
 Lanes complete one per cycle in increasing offset order, so a single tracker
-sees every metric of the pass in order. With the metric of offset t it receives
-the sum of its segments 0 to 3, M_low(t), and the window power Pw(t) of its own
-256 samples. A burst aligned at t spreads its metric evenly over the eight
-segments, and the tracker judges each offset by its spread metric
+sees every offset of the pass in order. With each offset t it receives the two
+half sums M_low(t) = E(0) + ... + E(3), already rounded as below, and
+M_high(t) = E(4) + ... + E(7), and the window power Pw(t). A burst aligned at t spreads its metric evenly over
+the eight segments, and the tracker judges each offset by its spread metric
 
 .. code-block:: text
 
-   V(t) = 2 x min(M_low(t), M(t) - M_low(t))
+   V(t) = 2 x min(r(M_low(t)), r(M_high(t)))
 
-which is close to M(t) for such a burst. The window power is formed from the
-group's stream. The sum of I^2 + Q^2 over the samples streamed so far is kept
-exactly, and Pw(t) of lane j is the difference of that sum after sample j+255
-and before sample j, each first cut to whole units of 256 (floor of the sum
-divided by 256). Pw(t) is therefore within one of the mean power per sample of
-the window, and it is 32 bits wide.
+where r(x) is x rounded down to six significant bits (x itself below 64). V is
+close to M(t) for such a burst. The window power is formed from the group's
+stream, whose running sum of I^2 + Q^2 is kept exactly. The offsets of lanes
+8b to 8b+7 of a group share one window power, the power of the 256 samples
+from the first sample of lane 8b, which is the difference of the running sum
+after that lane's last sample and before its first, each first cut to whole
+units of 256 (floor of the sum divided by 256). Pw(t) is therefore within one
+of the mean power per sample of 256 samples that start 0 to 7 samples before
+t, and it is 32 bits wide. L must be a multiple of 8.
 
 Each skip entry of the epoch (section 4.2) holds an offset c and a metric floor
 F. An offset t is not a candidate when any of the following holds:
@@ -356,7 +360,7 @@ are given below.
 THR_SCALE is unsigned with four fractional bits, so the window test reads
 V > (THR_SCALE/16) Pw/32 and the pass test V_peak > (THR_SCALE/16) times the
 mean spread metric of the 2,048 offsets. In noise of power N per sample Pw/32
-is N/32, the expected metric, and the mean spread metric is about 0.73 N/32. A
+is N/32, the expected metric, and the mean spread metric is about 0.72 N/32. A
 burst aligned at t in that noise has V/Pw near A^2/(A^2 + N), so at THR_SCALE
 4.0 the window test passes it down to about 0.14 N. The reset value of
 THR_FLOOR, 0x1000, is the metric of a noiseless burst with a chip amplitude of
@@ -374,7 +378,7 @@ window, and a burst that the pass cannot see whole, beyond the last offset or
 below the first, adds to Pw only the chips that give its sidelobes. For
 random signatures and noiseless bursts (model/sidelobes.py, 200 signatures,
 offsets 4 to 255 either side), the largest ratio of V to Pw is 0.066 (median),
-0.099 at the 99th percentile and 0.102 at most, below the 0.125 of the window
+0.100 at the 99th percentile and 0.103 at most, below the 0.125 of the window
 test at THR_SCALE 4.0. The same sidelobes measured as M against the burst's own
 metric reach 0.100, 0.201 and 0.254. A THR_SCALE below about 3.3 lets the
 largest of them through.
@@ -386,10 +390,10 @@ and what remains is its residue: a pulse error of 15 to 32 dB within about
 regenerator rebuilds (about 40 dB down, peaking 4 to 6 offsets away) and the
 code sidelobes of both. Overlapping bursts are each estimated under the
 other's sidelobes, so they leave a deeper residue together. The floor is
-therefore taken from the window power at the peak, Pw(p), which holds the power
-of every burst with chips in those 256 samples and, unlike the metric at the
-peak, does not fall to about a third when the burst lies half a chip from the
-peak. A handled entry keeps the offsets within three of it, and its floor of
+therefore taken from the window power at the peak, Pw(p), the power of the 256
+samples that start 0 to 7 samples before p. It holds the power of every burst
+with chips in those samples and, unlike the metric at the peak, does not fall
+to about a third when the burst lies half a chip from the peak. A handled entry keeps the offsets within three of it, and its floor of
 2^-8 of Pw(p) (24 dB) keeps the rest within 263 offsets, the offsets whose
 windows overlap the 264 regenerated samples. A burst that is not subtracted,
 because it is deferred or skipped, keeps its full sidelobes, and its floor is
@@ -813,7 +817,9 @@ starts 2 cycles after the epoch start.
 96      22   7,917     9,154       4              36,616  12,609        36,310  12,915
 ==  ======  ======  ========  ======  ==================  ======  ============  ======
 
-Four rounds need L of 61 or more, and below that the sequencer starts only
+The correlator takes only multiples of 8 (section 4.1), and the rows of 60 to
+63 show where the budget changes. Four rounds need L of 61 or more, and below
+that the sequencer starts only
 three rounds per epoch. Four rounds end at least 2,000 cycles before the
 overwrite only from L = 64, which is therefore the floor for L. At L = 64 a
 round takes 11,622 or 11,623 cycles in the workload run, because a
@@ -1331,8 +1337,9 @@ entry, the estimator and regenerator east of it, control west of it, and the
 interface registers beside their pins. Each unit is fenced into its part of
 the band by an inclusive region. The correlator's and the estimator and
 regenerator's regions are sized for 48% of their units' synthesized cell
-area (1,573 um and 924 um wide), and control takes the rest (668 um, at
-about 19%). With the former 1,600, 783 and 783 um the estimator and
+area, and control takes the rest. For the present RTL (rel_20) they are
+1,732 um and 1,012 um wide, and control's 421 um hold its cells at about
+33%. With the former 1,600, 783 and 783 um the estimator and
 regenerator stood at 57% and made the most crowded part of the band: in the
 global routes of the tree step's database its region held 29 of the 32
 tiles of 50 um whose met1 and met2 guides exceeded 30 times the tile's

@@ -110,10 +110,11 @@ def workload():
 
 def timing_sweep():
     # Fractional timing from -0.5 to +0.5 chip, one burst apart from the rest.
-    # The bursts at 2639 and 4665.375 peak on lanes 14 and 56 (offsets one
-    # above a multiple of 64 fall on lane 0), which no other case reaches.
+    # The bursts at 2639, 3155.125 and 4665.375 peak on lanes 14, 18 and 56
+    # (offsets one above a multiple of 64 fall on lane 0), which no other
+    # case reaches.
     fractions = np.linspace(-0.5, 0.5, 9)
-    starts = [120, 640, 1160, 2110, 2639, 3150, 4100, 4665, 5140]
+    starts = [120, 640, 1160, 2110, 2639, 3155, 4100, 4665, 5140]
     bursts = [(start + fraction, 5e3, 800.0, 0.4 * k)
               for k, (start, fraction) in enumerate(zip(starts, fractions))]
     return {"samples": 3 * p.EPOCH, "bursts": bursts, "seed": 4201}

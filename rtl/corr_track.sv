@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // corr_track.sv
-// Peak, metric sum and detection threshold
+// Peak, spread sum and detection threshold
 // ----------------------------------------------------------------------------
 
 module corr_track #(
@@ -150,7 +150,7 @@ module corr_track #(
 
   // The spread metric is twice the smaller of the offset's two half sums,
   // each rounded down to six significant bits. A rounded value travels as
-  // its eight bits and a shift, whose order is the order of the values.
+  // its six bits and a shift, whose order is the order of the values.
 
   function automatic logic [10:0] round_code(input logic [30:0] value);
     logic [4:0] shift;
@@ -509,7 +509,7 @@ module corr_track #(
   // Serial multiplier
   // --------------------------------------------------------------------------
 
-  // One shift-and-add engine forms THR_SCALE times the metric sum, LSB of
+  // One shift-and-add engine forms THR_SCALE times the spread sum, LSB of
   // the scale first. The accumulator is kept as 8-bit fields with
   // registered carries. A 17th step adds zero and leaves at most one carry
   // into each field, and the resolve cycle then settles those carries with

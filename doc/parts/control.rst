@@ -134,8 +134,11 @@ L     Pass    B       49,152 - B   Rounds
 96     7,854   9,154       39,998       5
 ====  ======  ======  ===========  ======
 
-Four rounds therefore need L of 61 or more. At L = 64 the fourth round starts
-by cycle 35,100 and the rounds end by cycle 46,800 at the full budget.
+Four rounds therefore need L of 61 or more. The correlator takes only
+multiples of 8 (Correlator, section 1), so the rows of 60 and 61 show only
+where the count changes, and 64 is the smallest L with four rounds. At
+L = 64 the fourth round starts by cycle 35,100 and the rounds end by cycle
+46,800 at the full budget.
 
 2.4 Residual reads
 ------------------
@@ -179,9 +182,11 @@ skipped    any other R below the range, or in the         skip entry at the peak
 Owned and accepted bursts are called handled. A skip entry makes the
 correlator pass over every offset within three of it, and over every offset
 within 263 of it whose spread metric does not exceed its floor, for the rest
-of the epoch. The floor is taken from the window power at the peak, Pw(p),
-which the correlator gives as peak_power. It is floor(Pw(p) / 256) for a
-handled burst and floor(Pw(p) / 4) for any other. Entries are kept as signed
+of the epoch. The floor is taken from the window power Pw(p) that the
+correlator gives with the peak as peak_power, the power of the 256 samples
+from the first offset of the peak's block of eight lanes (Correlator,
+section 2). It is floor(Pw(p) / 256) for a handled burst and floor(Pw(p) / 4)
+for any other, and it is held in 30 bits. Entries are kept as signed
 12-bit indices from the epoch's first offset (R - pass_t0 for a handled
 burst, p - pass_t0 for any other). An epoch has at most ROUND_LIMIT entries
 of its own and one carried entry, in slots 1 to 4 and slot 0 of the skip
@@ -347,7 +352,7 @@ skip_floor        out  8 x 30  skip entry spread metric floors, packed
 pass_done         in   1       pass done, one cycle
 det               in   1       detection
 peak_t            in   24      peak offset
-peak_power        in   32      window power at the peak
+peak_power        in   32      window power of the peak's block
 corr_busy         in   1       correlator busy
 est_start         out  1       estimation start, one cycle
 est_peak          out  24      peak offset for the estimator

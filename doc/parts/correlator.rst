@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------------
+   correlator.rst
+   Preamble correlator, window power and detection
+   ----------------------------------------------------------------------------
+
 Correlator
 ==========
 
@@ -6,9 +12,10 @@ Correlator
 
 The correlator searches the 2,048 offsets of one detect pass for the 256-chip
 signature and reports the strongest offset that passes the threshold. Offset
-t = pass_t0 + g L + j is handled by lane j in group g, with L = ``LANES``
-(56 to 96) and g = 0 to ceil(2048/L) - 1. Offsets of the last group beyond
-the 2,048th are computed and ignored.
+t = pass_t0 + g L + j is handled by lane j in group g, with L = ``LANES`` and
+g = 0 to ceil(2048/L) - 1. L is a multiple of 8 from 56 to 96, and
+elaboration stops with an error when it is not a multiple of 8. Offsets of
+the last group beyond the 2,048th are computed and ignored.
 
 For each group the correlator requests a read-only stream of L + 255
 samples starting at pass_t0 + g L. Every sample is broadcast to all lanes
@@ -17,29 +24,63 @@ lanes. Chip k of the signature enters lane 0 with sample k and moves one lane
 per cycle, so lane j correlates sample k + j with chip k. The next stream is
 requested in the cycle after the last sample of the current one arrives.
 
-Each lane forms coherent sums of I and Q over 32-chip segments. At a segment
-end the lane presents its sums to one of ceil(L/32) shared squaring units.
-Lanes 32u to 32u + 31 reach their segment ends one per cycle, so unit u
-selects its lane with an OR over taps gated by the lane's own segment-end
-flag. The unit keeps the partial energy of its 32 lanes in a 32-stage delay
-line, whose loop time equals the segment length. A second loop of 32 words
-takes each lane's partial energy after its fourth segment, marked at chip 128,
-and holds it for four turns. After the eighth segment the metric leaves the
-unit together with this lower sum. The correlator also forms the power of the
-256 samples of each lane from the stream. Lanes complete in increasing offset
-order, one per cycle, so a single tracker receives the metric, the lower sum
-and the window power of every offset of the pass in order.
+Each lane forms coherent sums of I and Q over 32-chip segments. A 4-bit chip
+mark travels with each chip from lane to lane. Bit 0 marks a segment
+boundary, at which the lane's sums restart, and bits 3:1 name the boundary as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 3:1
+     - Boundary
+     - Action in the squaring unit
+   * - 0
+     - chips 64, 96, 160, 192 and 224
+     - segment energy added to the lane's partial sum
+   * - 1
+     - chip 0
+     - none, the lane presents no tap
+   * - 2
+     - chip 32, first segment done
+     - ``tap_first``, the partial sum starts from zero
+   * - 3
+     - chip 128, fourth segment done
+     - ``tap_half``, the lower half leaves the energy loop
+   * - 4
+     - chip 256, last segment done
+     - ``tap_last``, both halves leave the unit
+
+At every boundary except chip 0 the lane presents its sums to one of
+ceil(L/32) shared squaring units. Lanes 32u to 32u + 31 reach their segment
+ends one per cycle, so unit u selects its lane with an OR over taps gated by
+the lanes' own boundary marks. The unit ORs the 3-bit codes of its lanes in
+the same way and decodes ``tap_first``, ``tap_half`` and ``tap_last``.
+
+The unit keeps the partial energy of its 32 lanes in a loop of 32 registers,
+whose loop time equals the segment length. It sums segments 0 to 3 of a lane,
+writes that lower half as an 11-bit code into a second loop of 32 words, and
+then sums segments 4 to 7 from zero. After the eighth segment the upper half
+and the code of the lower half leave the unit together. The sum of all eight
+segments, the metric M(t) of the bolan_rrx specification, section 4.1, is not
+formed.
+
+Lanes 8b to 8b + 7 of a group share one window power, formed from the stream.
+Lanes complete in increasing offset order, one per cycle, so a single tracker
+receives both halves of every offset of the pass in order, and the window
+power of each block of eight offsets one cycle before the first of them.
 
 2 Arithmetic
 ------------
 
-All arithmetic is exact two's complement integer arithmetic. The model in
-``model/correlator.py`` (function ``correlate_pass``) follows it bit for bit.
-The signature chip s(c) is +1 for bit c of ``sig`` equal to 0 and -1 for a 1.
+All arithmetic is integer arithmetic with the roundings defined below. The
+model in ``model/correlator.py`` (function ``correlate_pass``) follows it bit
+for bit. The signature chip s(c) is +1 for bit c of ``sig`` equal to 0 and
+-1 for a 1.
 
-The steps from samples to the metric of offset t and the values that the
-tracker derives from it are listed below, with x(n) the complex sample n and
-m the segment index from 0 to 7.
+The steps from samples to the values that the tracker uses for offset t are
+listed below, with x(n) the complex sample n, m the segment index from 0 to 7
+and j the lane of offset t.
 
 .. list-table::
    :header-rows: 1
@@ -56,33 +97,47 @@ m the segment index from 0 to 7.
    * - Segment energy
      - E(m) = floor((R_I^2 + R_Q^2) / 8)
      - 0 to 2^28
-   * - Metric
-     - M(t) = sum over m of E(m)
-     - 0 to 2^31, 32 bits unsigned
-   * - Lower sum
+   * - Lower half
      - M_low(t) = E(0) + E(1) + E(2) + E(3)
      - 0 to 2^30, 31 bits unsigned
+   * - Upper half
+     - M_high(t) = E(4) + E(5) + E(6) + E(7)
+     - 0 to 2^30, 31 bits unsigned
+   * - Half code
+     - C(x) = 64 k + floor(x / 2^k), with k = max(0, n - 6) and n the
+       number of significant bits of x
+     - k from 0 to 25, 11 bits
+   * - Rounded half
+     - r(x) = floor(x / 2^k) x 2^k
+     - x rounded down to six significant bits
    * - Spread metric
-     - V(t) = 2 min(M_low(t), M(t) - M_low(t))
+     - V(t) = 2 min(r(M_low(t)), r(M_high(t)))
      - 0 to 2^31, 32 bits unsigned
    * - Window power
-     - Pw(t) = floor(P(t + 256) / 256) - floor(P(t) / 256)
+     - Pw(t) = floor(P(u + 256) / 256) - floor(P(u) / 256), with
+       u = 8 floor(j / 8)
      - 0 to 2^31, 32 bits unsigned
 
-R is S / 32 rounded to nearest with ties toward plus infinity. The
-metric reaches 2^31 only when every chip of a segment is a full-scale sample
-of matching sign, so no width can overflow for any 16-bit input. The total
-right shift from the exact energy is 13 bits (5 + 5 before squaring and 3
-after).
+R is S / 32 rounded to nearest with ties toward plus infinity. A half reaches
+2^30 only when every chip of its four segments is a full-scale sample of
+matching sign, so no width can overflow for any 16-bit input. The total right
+shift from the exact energy is 13 bits (5 + 5 before squaring and 3 after).
 
-In the window power, P(n) is the sum of I^2 + Q^2 over the samples of the
-group's stream from its first sample up to sample n - 1, kept exactly in 40
-bits. Pw(t) is within one of the mean power per sample of the 256 samples of
-offset t, so Pw / 32 is in metric units.
+The code holds k in bits 10:6 and the six bits of x from bit k up in bits
+5:0. For k of 1 or more bit 5 of the code is set, so the order of two codes
+as unsigned numbers is the order of their rounded values. The smaller half
+is therefore chosen on the codes, and the peak is searched on them. V is the
+smaller code's bits 5:0 shifted left by k + 1.
+
+In the window power, P(n) is the sum of I^2 + Q^2 over the first n samples of
+the group's stream, kept exactly in 40 bits. Offset t starts at stream sample
+j, so Pw(t) is within one of the mean power per sample of the 256 samples
+that start j mod 8 samples before t. Pw / 32 is in metric units.
 
 A burst of complex chip amplitude A (in sample LSBs), aligned, without
-Doppler and without noise, gives a metric of about abs(A)^2. Noise of
-complex power N per sample gives a mean metric of N / 32.
+Doppler and without noise, gives about abs(A)^2 / 2 in each half and a
+spread metric of about abs(A)^2. Noise of complex power N per sample gives a
+mean of N / 64 in each half.
 
 The lane keeps each 22-bit sum as fields of 6, 6, 5 and 5 bits. The carry
 out of a field is registered and enters the next field with the next chip,
@@ -100,22 +155,35 @@ operands from ``strm_data``, in the cycle in which the stream input register
 is loaded, so the power of a sample is valid 3 cycles after its
 ``strm_valid``.
 
-The window power of lane j is the difference of the running sum after sample
-j + 255 of the stream and before sample j, each cut to bits 39:8. While the
-first L samples of a stream arrive, the sum before each of them is pushed
-into a shift register of L words. From sample 255 on, every sample completes
-the window of one lane, whose power is the current sum less the oldest word
-of the register, and the register moves on by one word. The shift register
-therefore always presents the base of the next lane to complete.
+The energy loop has 32 registers of 31 bits. Its adder adds the segment
+energy to the loop's last register, or to zero at ``tap_first``, and writes
+the first register. At ``tap_half`` the first register holds M_low one cycle
+after the adder. In the next cycle the code of M_low is written into the
+first word of the code loop, and the second register of the energy loop takes
+zero in place of M_low, so segments 4 to 7 of the lane are summed from zero.
+The code goes four times round the code loop. At ``tap_last`` the first
+register of the energy loop holds M_high and the last word of the code loop
+holds the lane's code, and both leave the unit 7 cycles after the tap.
+
+The window power of lanes 8b to 8b + 7 is the difference of the running sum
+after sample 8b + 255 of the stream and before sample 8b, each cut to units
+of 256. While the first L samples of a stream arrive, the sums before samples
+0, 8, 16 and so on are pushed into a shift register of L/8 words. A word
+holds bits 37:8 of its sum, which stays below 2^38 before sample L - 8. From
+sample 255 on, every eighth sample (255, 263 and so on) completes the window
+of one block, whose power is bits 39:8 of the current sum less the oldest
+word, and the register moves on by one word. The shift register therefore
+always presents the base of the next block to complete. The power register
+holds each power for eight samples.
 
 3 Detection rule
 ----------------
 
 The tracker judges every offset by its spread metric V (section 2). A burst
-aligned at t spreads its metric evenly over the eight segments, so V is close
-to M there, while a code sidelobe that falls on one half of the segments
-alone gives a small V. An offset is a candidate unless one of the following
-holds:
+aligned at t spreads its energy evenly over the eight segments, so V is close
+to the full metric there, while a code sidelobe that falls on one half of the
+segments alone gives a small V. An offset is a candidate unless one of the
+following holds:
 
 - its index within the pass (t - pass_t0) is below ``pass_skip_below``,
 - its index lies within three of the index e of a valid skip entry
@@ -125,8 +193,8 @@ holds:
 - its spread metric fails the window test below,
 - its index is 2,048 or more.
 
-The window test sets the spread metric against the power of the offset's own
-256 samples.
+The window test sets the spread metric against the window power of the
+offset's block.
 
 .. code-block:: text
 
@@ -139,9 +207,9 @@ Every offset with an index below 2,048 adds its spread metric to the spread
 sum V_sum, candidate or not. The sum has 43 bits and cannot overflow. The
 pass peak V_peak is the largest spread metric of the candidates. A later
 offset replaces it only when its spread metric is strictly larger, so the
-lowest offset wins a tie. The window power of the peak offset is kept with it
-and leaves the correlator as ``peak_power``, from which the control unit sets
-the floor of the skip entry (bolan_rrx specification, section 4.2).
+lowest offset wins a tie. The window power of the peak's block is kept with
+it and leaves the correlator as ``peak_power``, from which the control unit
+sets the floor of the skip entry (bolan_rrx specification, section 4.2).
 
 After the last offset the pass decision is formed from V_peak and V_sum:
 
@@ -286,7 +354,7 @@ control unit except ``pass_start`` must be held from ``pass_start`` until
    * - peak_power
      - out
      - 32
-     - window power Pw of the peak offset, held
+     - window power Pw of the peak's block, held
    * - busy
      - out
      - 1
@@ -327,8 +395,7 @@ section 6.3.
    * - 4 to 9
      - squaring unit, segment energy in the power register at cycle 9
    * - 10
-     - metric and lower sum of lane L - 1 at the tracker, with its window
-       power
+     - upper half and lower code of lane L - 1 at the tracker
    * - 11
      - tracker input register, last offset flagged
    * - 12 to 42
@@ -350,68 +417,88 @@ from cycle 19. The product could therefore start 22 cycles earlier. The
 wait keeps the pass at the length P(L) of the bolan_rrx specification,
 section 5.2, on which the round budget of the control unit rests.
 
-The window power of lane j is computed 5 cycles after sample j + 255 arrives,
-3 cycles in the sample squarer, one for the running sum and one for the
-difference. It then passes a delay line of ``POWER_DELAY`` = 5 registers and
-reaches the tracker in the same cycle as the lane's metric, 10 cycles after
-that sample. An assertion in the tracker checks this alignment.
+The window power of lanes 8b to 8b + 7 is in the power register 5 cycles
+after sample 8b + 255 arrives, 3 cycles in the sample squarer, one for the
+running sum and one for the difference. Its valid flag passes a delay line of
+``POWER_DELAY`` = 4 registers and reaches the tracker 9 cycles after that
+sample, one cycle before the metric of lane 8b, while the power register
+still holds the power. The power of the last block reaches the tracker in
+cycle 2 of the table above. Assertions in the tracker check that a power
+arrives one cycle before the metric of every offset whose index is a
+multiple of 8, and at no other time.
 
 6.2 Tracker
 ~~~~~~~~~~~
 
 The tracker takes one offset per cycle. Its steps are listed below, with m
-the cycle in which an offset's metric, lower sum and window power reach it.
+the cycle in which an offset's upper half and lower code reach it. The rows
+m - 1 and m apply to the first offset of a block only.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
+   * - m - 1
+     - window power of the block at the tracker
+   * - m
+     - window power in its input register, first digit of THR_SCALE x Pw
    * - m + 1
      - input registers and offset index, skip distances and the leading
        offset test formed from the index
    * - m + 2
-     - lower half M_low and upper half M - M_low (31 bits), skip window and
-       floor reach flags
+     - upper half rounded to its code, lower code, skip window and floor
+       reach flags
    * - m + 3
-     - compare flags of the two halves
+     - smaller of the two codes
    * - m + 4
-     - spread metric V, product THR_SCALE x Pw, V added to V_sum
+     - spread code and spread metric V, V added to V_sum
    * - m + 5
-     - compare flags against the eight floors and the window product,
+     - compare flags against the eight floors and the window threshold,
        candidate decision, even offset held
    * - m + 6
-     - pair compare flags, odd offset against the held even one
+     - pair compare flag, odd offset against the held even one
    * - m + 7
      - pair winner
    * - m + 8
-     - compare flags against the peak, peak update at the end of the cycle
+     - peak compare flag, peak update at the end of the cycle
 
-The window product is formed by its own multiplier (``corr_scale``) in
-three stages, in step with the spread metric. The first stage forms the 16
-partial products of 48 bits and the upper three carry-save levels, the second
-reduces the registered six rows to a sum row and a carry row, and the third
-adds them. The test compares V with product bits 40:9, and any nonzero bit in
-47:41 fails it. An offset that is not a candidate enters the peak search as
-0, which never replaces the peak.
+The window threshold THR_SCALE x Pw is formed once per block by a serial
+multiplier with 4-bit digits, the most significant digit first. In cycle m
+the accumulator is loaded with Pw times bits 15:12 of THR_SCALE, and in each
+of the cycles m + 1 to m + 3 it is shifted left by four bits and Pw times the
+next digit is added. The last step registers bits 40:9 of the 48-bit product
+as the threshold, with a flag for any nonzero bit in 47:41. The threshold
+holds in cycles m + 4 to m + 11, in which offsets 8b to 8b + 7 form their
+compare flags against it. The test compares V with the threshold and fails
+when the flag is set. An offset that is not a candidate enters the peak
+search as 0, which never replaces the peak.
 
-Every wide compare (the two halves, the skip floors, the window test, the
-pair, the pass peak and both decision terms) is split into four 8-bit fields
-whose greater and equal flags are registered before they are combined. The
-running maximum would need such a compare every cycle, so the offsets are
-first paired by index within the pass (2i and 2i + 1, the even one winning a
-tie) and the maximum is taken over the pair winners, one every two cycles at
-most. The held even offset stays in place until its partner arrives, which
-with an odd L can be in the next group. Index 2,047 is odd, so every offset
-of the pass is paired. The window power travels with each value through the
-pairing and is kept with the peak.
+The compares against the skip floors and the window threshold and both
+decision terms are split into four 8-bit fields whose greater and equal
+flags are registered before they are combined. The smaller half, the pair
+and the pass peak compare 11-bit codes directly. The running maximum
+registers its compare a cycle before the update, so it can take a new value
+only every second cycle. The offsets are therefore first paired by index
+within the pass (2i and 2i + 1, the even one winning a tie), and the maximum
+is taken over the pair winners. A pair never spans two groups, because L is a
+multiple of 8, and index 2,047 is odd, so every offset of the pass is paired.
 
-Each skip entry is held as its index less 263, loaded at pass_start, from
-which one 14-bit subtract per entry and offset gives the distance for both
-ranges. V_sum is kept as six 8-bit fields with registered carries, so a carry
-moves up one field per cycle. The peak is kept as an index, and
-peak_t = pass_t0 + index is formed in two 12-bit halves in the decision
-cycles.
+The last two window powers are kept in a ring of two words. Each power is
+written as it arrives, into the word given by bit 3 of its block's first
+index, and a peak update takes the word of its offset's block. A word is
+overwritten at the end of cycle m + 16 of its block's first offset, one cycle
+after the update of the block's last offset.
+
+The skip entries are compared with the offset index directly, from the
+``skip_index`` and ``skip_floor`` that the control unit holds through the
+pass. One 14-bit subtract per entry and offset gives the distance
+index - e + 263, which lies in 260 to 266 inside the skip window and in 0 to
+526 inside the floor's reach. V_sum is kept as six 8-bit fields with
+registered carries, so a carry moves up one field per cycle. The peak is
+kept as its code and index. peak_t = pass_t0 + index is formed in two 12-bit
+halves in the decision cycles, and peak_metric is the peak's code decoded
+to V_peak.
 
 6.3 Final product
 ~~~~~~~~~~~~~~~~~
@@ -439,19 +526,21 @@ The pipeline stages are listed below.
    * - Stream input
      - sample, valid and first flags, chip index
    * - Chip select and broadcast
-     - 16-chip signature word, chip marks (five bits), copy registers
+     - 16-chip signature word, chip marks (four bits), copy registers
    * - Lane
      - chip sign and marks, field sums and carries
    * - Squaring unit
      - tap, carry resolve, rounded magnitude, upper carry-save rows, sum and
-       carry rows, power (segment energy), metric loop of 32 x 32 bits, lower
-       sum loop of 32 x 31 bits
+       carry rows, power (segment energy), tap mark delays, energy loop of
+       32 x 31 bits, code loop of 32 x 11 bits
    * - Window power
      - sample squarer (three stages), running sum (40 bits) and sample count,
-       shift register of L x 32 bits, window power, delay line of 5 x 32 bits
+       shift register of L/8 x 30 bits, window power (32 bits), valid delay
+       of 4 registers
    * - Tracker
-     - input registers and offset index, halves and skip flags, half compare
-       flags, spread metric, window product (three stages), candidate compare
-       flags, held even offset, pair compare flags, pair winner, peak compare
-       flags, peak with its index and window power, V_sum fields, serial
-       multiplier, decision flags
+     - input registers and offset index, half codes and skip flags, smaller
+       code, spread code and metric, threshold multiplier (48-bit
+       accumulator and digit count), window threshold and its flag, power
+       ring of 2 x 32 bits, candidate compare flags, held even offset, pair
+       compare flag, pair winner, peak compare flag, peak code with its index
+       and window power, V_sum fields, serial multiplier, decision flags

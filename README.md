@@ -17,18 +17,20 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The RTL, the constraints and the documents on main hold the repairs of run
 record R15, which the RTL freeze allows (specification, section 1.3):
 
-- Detection (specification, sections 4.1 and 4.2). Each offset is judged
-  by its spread metric, twice the smaller of the sums of its segments 0 to 3
-  and 4 to 7, against THR_SCALE times the power of its own 256 samples, and
-  the pass test sets the peak against the mean spread metric. A code
-  sidelobe of a burst whose window overlaps the offset's by fewer than 128
-  chips reaches only one half, and a burst that the pass does not subtract
-  no longer masks a weaker one whose samples it does not share. A skip
-  entry blocks three offsets either side and carries a floor, taken from the
-  window power at the peak, for the 263 offsets either side. A timing beyond
-  half a chip of the peak is clamped to the side of the burst, so that a
-  burst more than a chip beyond the last offset is deferred. The model's
-  cases give no false report, no burst handled twice and no missed burst.
+- Detection (specification, sections 4.1 and 4.2; run record R18). Each
+  offset is judged by its spread metric, twice the smaller of the sums of
+  its segments 0 to 3 and 4 to 7 (each rounded down to six significant
+  bits), against THR_SCALE times the power of 256 samples that start 0 to
+  7 samples before it, shared by eight lanes, and the pass test sets the
+  peak against the mean spread metric. A code sidelobe of a burst whose
+  window overlaps the offset's by fewer than 128 chips reaches only one
+  half, so a burst that the pass does not subtract no longer masks a
+  weaker one whose samples it does not share. A skip entry blocks three
+  offsets either side and carries a floor, taken from the window power at
+  the peak, for the 263 offsets either side. A timing beyond half a chip of
+  the peak is clamped to the side of the burst, so that a burst more than a
+  chip beyond the last offset is deferred. The model's cases give no false
+  report, no burst handled twice and no missed burst.
 - Window and sequencer (sections 3.3, 3.4 and 3.6). The write-back floor is
   loaded when the sequencer starts the epoch, a waiting residual range
   follows the one before without idle cycles, and a sample at or above the
@@ -40,36 +42,18 @@ record R15, which the RTL freeze allows (specification, section 1.3):
 
 No layout of this RTL has been signed off yet. Release 1.1, below, is the
 layout and the views of the RTL before these repairs, and its figures are
-not those of the present RTL. rel_17, one `make signoff` in a fresh clone
-of commit da44079 at twelve threads, met the slow corner at placement
-(+0.002 ns with ideal clocks) and after its tree step (+0.025 ns, hold
-repaired with 313 buffers), and its clock report on the tree step passes
-(3.340 ns of insertion delay and 0.444 ns of skew on placement
-parasitics). Its global route ended with 22 overflows in the read channel
-beside the west and central gaps, where rel_15 had none, and the router
-took the trunk's rule off two SRAM read roots and one ungated group net
-there. rel_17 was stopped in its global routing stage (run record R15,
-sections 9 and 10). With the met1 adjustment of global routing at 0.35
-instead of 0.45, the same tree-step database routed globally with no
-overflow and every trunk rule kept. rel_18, a `make signoff` in a fresh
-clone at twelve threads, brought to commit 36be329 before its global
-routing stage, routed cleanly after 3,916 s of detailed routing. On its
-finish stage before make eco (extracted, slow corner, func mode) the clock
-report gives 3.318 ns of core_clk insertion delay and 0.472 ns of skew,
-both within their limits, and no SRAM root over the slew limit; ten
-apb_clk pins ramp up to 1.400 ns and the apb_clk tree's skew is 1.134 ns
-against 0.8 ns (runs/clock_report_rel18_route.md, run record R16).
-rel_18 ended in make eco's first pass when the session's runs stopped.
-rel_19, a `make signoff` of commit 99c8f8d in a fresh clone at twelve
-threads, repeated rel_18 to the end of detailed routing and also ended in
-make eco's first pass (run record R17). That pass split the apb_clk
-leaves over its slew target, and left alone 31 capture flops of banks 0,
-3 and 7 whose clock pins ramp 148 to 166 ps at the typical corner, 13 of
-them over the limit of 150 ps, because their nets belong to the SRAM
-subtree that make eco does not change. On its finish stage before make
-eco, the sign-off's LVS, structure, antenna, placement and grid checks
-passed (run record R17, section 3). The present RTL therefore still has no
-signed-off layout, views or own checks.
+not those of the present RTL. The layouts rel_17 to rel_19 were built from
+the RTL before the detection change of run record R18 (run records R15 to
+R17). rel_18 and rel_19 routed cleanly, and on their finish stage before
+make eco (extracted, slow corner, func mode) the clock report gives 3.318 ns
+of core_clk insertion delay and 0.472 ns of skew, both within their limits,
+while ten apb_clk pins ramp up to 1.400 ns and the apb_clk skew is 1.134 ns
+against 0.8 ns (runs/clock_report_rel18_route.md). Both ended in make eco's
+first pass. The make eco changes that rel_19's first pass asked for
+(commits 5136c19, b93ddab, 4647a29 and 0074a55) were tried only on parts of
+its databases. rel_20, a `make signoff` of the present RTL in a fresh clone,
+is described in run record R19, which gives the stage that it reached. The
+present RTL therefore has no signed-off layout, views or own checks.
 
 ## Release 1.1
 
@@ -302,16 +286,17 @@ these items are open or limited:
 - The clock split of make eco adds copies of clock drivers after the tree
   step, so the sink groups that the tree builder balanced are no longer
   exactly its own. Its clock report is the project's measure of the result.
-- Mutant survivors: two of the last draw's 50 (29 of 30 caught, 19 of 20 in
-  control), both argued below to change no output of the whole design. The
+- Mutant survivors: three of the last draw's 50 (29 of 30 caught, 18 of 20
+  in control; survivors 10, 93 and 108 of run record R18), argued below to
+  change no output of the whole design. The
   sign-off's proof did not settle either within its time. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
   The sequencer starts it once per handled burst, with a detect pass between
   two starts, which the testbench checks on the report port and the control
-  unit bench checks at the start itself. The estimator's sample_i, loaded
-  without strm_valid, differs only in a cycle after one without a stream
-  word, and term_valid, two registers behind strm_valid, keeps the term of
-  that cycle out of every block sum.
+  unit bench checks at the start itself. The estimator's sample_i and
+  chip_prev1_ok, loaded without strm_valid, differ only in a cycle after one
+  without a stream word, and term_valid, two registers behind strm_valid,
+  keeps the term of that cycle out of every block sum.
 - The carry rule that accepts a burst deferred by the previous epoch is
   covered by the control unit bench only. At the top level only the low
   clamp of the timing at an epoch's first offset gives an R below the range
@@ -386,8 +371,8 @@ scripts/clock_report.sh on its final database with OpenRCX parasitics
 | Die | at most 6,788,000 um2 | 3,185.72 x 2,130.72 um, 6,787,877 um2 | sign-off goals |
 | Utilization | 45% at freeze | 45.0% synthesized, 50.65% routed | check_floorplan; sign-off placement |
 | Testbench runs | all pass | 12 of 12 on the present RTL; gate-level on both netlists for release 1.1, not yet run on the present RTL | sign-off bench, gatesim |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 on the present RTL (survivors 10 and 94, see Status) | sign-off mutants |
-| Line and branch coverage | 90% | 98.4% of lines, 98.2% of branches on the present RTL | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the present RTL (survivors 10, 93 and 108, see Status) | sign-off mutants |
+| Line and branch coverage | 90% | 98.3% of lines, 98.1% of branches on the present RTL | sign-off coverage |
 | Proof against the RTL | every register paired | pass, 16 of 41,281 points by simulation | sign-off rtl |
 | Global route overflow | 0 | 0 | route_12 |
 | Detailed route violations, antennas | 0 | 0, 0 | sign-off routing, antenna |
