@@ -72,6 +72,7 @@ module corr_track #(
   logic [10:0] in_lower;
   logic        in_fresh;
   logic        fresh_seen;
+  logic        fresh_late;
   logic [31:0] in_power;
   logic [11:0] index;
   logic        last_in;
@@ -81,14 +82,16 @@ module corr_track #(
       in_valid <= 1'b0;
       in_fresh <= 1'b0;
       fresh_seen <= 1'b0;
+      fresh_late <= 1'b0;
     end else begin
       in_valid <= metric_valid;
       in_fresh <= power_valid;
       fresh_seen <= in_fresh;
+      fresh_late <= fresh_seen;
     end
   end
 
-  // A window power comes one cycle ahead of every eighth metric
+  // A window power comes two cycles ahead of every eighth metric
   always_ff @(posedge clk) begin
     in_upper <= upper;
     in_lower <= lower;
@@ -252,63 +255,59 @@ module corr_track #(
 
   // THR_SCALE times the window power, one four-bit digit of the scale per
   // cycle from the top, ready when the first of the power's eight offsets
-  // reaches the candidate test. The product is kept as bits 40:9 and a flag
-  // for a nonzero bits 47:41. The last two powers stay for the peak.
+  // reaches the candidate test. Each digit's product is registered before
+  // it is added, so that no cycle holds both a multiply and a 48-bit add.
+  // The product is kept as bits 40:9 and a flag for a nonzero bits 47:41.
+  // The last two powers stay for the peak.
 
-  logic [1:0]  scale_step;
-  logic        scale_busy;
+  logic [2:0]  scale_step;
+  logic [35:0] scale_digit_product;
   logic [47:0] scale_acc;
   logic [47:0] scale_next;
   logic [3:0]  scale_digit;
-  logic [47:0] power_wide;
   logic        window_over;
   logic [31:0] window_threshold;
   logic        power_slot;
   logic [31:0] power_ring [2];
 
-  assign power_wide = 48'(in_power);
-
   always_comb begin
     case (scale_step)
-      2'd1:    scale_digit = thr_scale[11:8];
-      2'd2:    scale_digit = thr_scale[7:4];
+      3'd0:    scale_digit = thr_scale[15:12];
+      3'd1:    scale_digit = thr_scale[11:8];
+      3'd2:    scale_digit = thr_scale[7:4];
       default: scale_digit = thr_scale[3:0];
     endcase
   end
 
-  assign scale_next = {scale_acc[43:0], 4'd0} + power_wide * 48'(scale_digit);
+  assign scale_next = {scale_acc[43:0], 4'd0} + 48'(scale_digit_product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_busy <= 1'b0;
       scale_step <= '0;
     end else if (in_fresh) begin
-      scale_busy <= 1'b1;
-      scale_step <= 2'd1;
-    end else if (scale_busy) begin
-      scale_step <= scale_step + 2'd1;
-      if (scale_step == 2'd3) begin
-        scale_busy <= 1'b0;
-      end
+      scale_step <= 3'd1;
+    end else if (scale_step != 3'd0) begin
+      scale_step <= scale_step == 3'd4 ? 3'd0 : scale_step + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_fresh) begin
-      scale_acc <= power_wide * 48'(thr_scale[15:12]);
-    end else if (scale_busy) begin
+    scale_digit_product <= 36'(in_power) * 36'(scale_digit);
+    if (scale_step == 3'd1) begin
+      scale_acc <= 48'(scale_digit_product);
+    end else begin
       scale_acc <= scale_next;
-      if (scale_step == 2'd3) begin
-        window_over <= |scale_next[47:41];
-        window_threshold <= scale_next[40:9];
-      end
+    end
+    if (scale_step == 3'd4) begin
+      window_over <= |scale_next[47:41];
+      window_threshold <= scale_next[40:9];
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       power_slot <= '0;
-    end else if (in_fresh) begin
+    end else if (fresh_seen) begin
       power_ring[power_slot] <= in_power;
       power_slot <= ~power_slot;
     end
@@ -681,10 +680,11 @@ module corr_track #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // A window power arrives one cycle ahead of every eighth metric of the pass
+  // A window power arrives two cycles ahead of every eighth metric of the
+  // pass
   power_aligned: assert property (@(posedge clk) disable iff (!rst_n)
-    power_valid |=> metric_valid);
+    in_fresh |=> metric_valid);
   power_block: assert property (@(posedge clk) disable iff (!rst_n)
-    in_valid |-> fresh_seen == (index[2:0] == 3'd0));
+    in_valid |-> fresh_late == (index[2:0] == 3'd0));
 
 endmodule

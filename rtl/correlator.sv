@@ -289,10 +289,10 @@ module correlator #(
   // sample 8b+255 and before sample 8b, both in units of 256. The sums
   // before samples 0, 8, 16 and so on wait in a shift register until their
   // window ends. Each power is held for eight samples, and the tracker takes
-  // it one cycle before lane 8b's metric.
+  // it two cycles before lane 8b's metric.
 
   localparam int BLOCKS      = LANES / 8;
-  localparam int POWER_DELAY = 4;
+  localparam int POWER_DELAY = 3;
 
   if (LANES % 8 != 0) begin : gen_lane_check
     $error("LANES must be a multiple of 8");
