@@ -106,6 +106,9 @@ grt_17c    rel_17's tree step            met1 0.35                 global route 
 grt_17d    rel_17's tree step            met1 0.35, band 0.45      global route      -         -          -         0         -    not routed further
 rel_18     da44079 (36be329 flow)        met1 0.35                 route, extracted  +0.09 ns  -          -0.19 ns  0         -    3.318 ns, in make eco
 rel_19     99c8f8d                       rebuild of rel_18         route, extracted  +0.09 ns  -          -0.19 ns  0         -    equal to rel_18, in eco
+rel_20a    0cd088b                       spread detection          floorplan         -         -          -         -         -    FLW-0924, 47.5% synth.
+rel_20b    ab3d0b0                       shared window power       clock tree        -0.12 ns  -          -         -         -    45.92% synthesized
+rel_20     916a71c                       digit product register    see R19           -         -          -         -         -    see R19
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -212,5 +215,7 @@ and whose layout is layout_rel18_route.png; its route row gives make eco's
 own measurement before its repair. r17_rebuild.rst covers rel_19, a
 rebuild of the same layout that repeated rel_18 to the end of detailed
 routing, the first pass of its make eco, and sign-off checks on its finish
-stage. The placement figures come from
+stage. r18_detection.rst covers the detection change that rel_20a
+to rel_20 lay out, and r19_layout.rst those layouts; rel_20b's WNS is the
+tree step's after its repair (placement parasitics). The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.

@@ -81,7 +81,7 @@ L-word shift register), kept the halves at full width and used a pipelined
 16 x 32 multiplier. Its synthesis covered 47.5% of the core with the macros
 (3,170,383 um2), over the 46% that the floorplan check allows, and its
 correlator region did not fit the logic band at 48% density (FLW-0924 at
-the floorplan of the first rel_20 try, which was stopped there). The
+the floorplan of rel_20a, run record R19). The
 shared window power moves each offset's window by up to seven samples,
 which the sidelobe figures below include.
 
@@ -131,7 +131,9 @@ mm2, correlator cell area 0.414 against 0.394 mm2, and cells and macros over
 ========
 
 The checks below ran on the final form (commit ab3d0b0 and the case files
-that follow it).
+that follow it). Commit 916a71c then registers the window threshold's digit
+products (run record R19); the unit benches, the bench and the mutant draw
+were run again on it.
 
 - Unit benches: tb/unit/corr passes 14 of 14 at L = 56, 64 and 96 against
   the model, the result word now including peak_power, and tb/unit/ctl
@@ -148,7 +150,7 @@ that follow it).
   draw then gave 29 of 30 in all and 18 of 20 in control, with survivors
   10, 93 and 108, those of the earlier draws that the README argues change
   no output.
-- The floorplan and scan check on rel_20's placement (run record R19)
+- The floorplan and scan check on rel_20b's placement (run record R19)
   passes, with the synthesized cells and macros at 45.92% of the core.
 - No gate-level simulation, equivalence check or sign-off of a netlist of
   this RTL had run when this record was written.
