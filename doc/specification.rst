@@ -1482,6 +1482,7 @@ Run                   Covers
 +test=backpressure    report queue full past its depth, residual held off past the limit (R7, R16)
 +test=apb_errors      every PSLVERR case and refused write, disable and signature write in each phase of a round (R6, R19)
 +test=registers       accesses right after reset and between passes, every reset value and field (R4)
++test=detection       a weaker burst beside one beyond the range, sidelobes of a burst beyond the range or deferred, residues of two overlapping bursts (section 4.1)
 ====================  =================================================================================================================
 
 11.2 Assertions
@@ -1489,7 +1490,8 @@ Run                   Covers
 
 The window RTL carries an assertion for each hazard of section 3.6, and the
 testbench runs with assertions enabled, so every run checks them. They are
-listed below with the further protocol checks of the window. The testbench adds
+listed below with the further protocol checks of the window and the two
+alignment checks of the correlator's window power. The testbench adds
 its own assertions on the ports: quiet outputs during reset, known outputs
 after it, data held while valid waits for ready, and the APB setup and access
 phases.
@@ -1508,6 +1510,8 @@ regen_early         a regenerated word arrives outside a subtract stream
 regen_overflow      the buffer of regenerated words overflows
 regen_missing       a subtract read finds no regenerated word
 residual_gap        a residual range does not continue the one being sent
+power_aligned       the correlator's tracker gets a window power not followed by a metric
+power_block         a window power does not come with the first of its eight offsets
 ==================  =================================================================
 
 A check bound into every regional clock gate fails when the gated clock rises
