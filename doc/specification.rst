@@ -125,10 +125,10 @@ sine and cosine polynomials (5,720) and the two amplitude products (3,876).
 The repair of the detection after the freeze (sections 1.3 and 4.1) adds a
 second delay loop of 11-bit codes to each squaring unit, the window power's
 running sums and a four-digit threshold multiplier, and removes the group
-test. In the flow's synthesis (make synth, the same script) the design grows
-from 72,304 to 74,320 cells, its flop area from 0.334 to 0.345 mm2 and the
-correlator's cell area from 0.394 to 0.414 mm2. The synthesized cells and
-macros cover 45.92% of the core, against 45.62% before.
+test. In the flow's synthesis (rel_20, the same script) the design grows from
+72,304 to 73,649 cells, its flop area from 0.334 to 0.346 mm2 and the
+correlator's cell area from 0.394 to 0.409 mm2. The synthesized cells and
+macros cover 45.84% of the core, against 45.62% before.
 
 ==============================================
 3 Window memory

@@ -125,7 +125,9 @@ first and the final form.
 The flow's synthesis (make synth) of the final form gives 74,320 cells
 against 72,304 for the RTL before this change, flop area 0.345 against 0.334
 mm2, correlator cell area 0.414 against 0.394 mm2, and cells and macros over
-45.92% of the core against 45.62%.
+45.92% of the core against 45.62%. With the threshold's digit products
+registered (commit 916a71c), rel_20's synthesis gives 73,649 cells and
+45.84% of the core.
 
 4 Checks
 ========
