@@ -1338,8 +1338,8 @@ interface registers beside their pins. Each unit is fenced into its part of
 the band by an inclusive region. The correlator's and the estimator and
 regenerator's regions are sized for 48% of their units' synthesized cell
 area, and control takes the rest. For the present RTL (rel_20) they are
-1,732 um and 1,012 um wide, and control's 421 um hold its cells at about
-33%. With the former 1,600, 783 and 783 um the estimator and
+1,714 um and 1,012 um wide, and control's 439 um hold its cells at about
+31%. With the former 1,600, 783 and 783 um the estimator and
 regenerator stood at 57% and made the most crowded part of the band: in the
 global routes of the tree step's database its region held 29 of the 32
 tiles of 50 um whose met1 and met2 guides exceeded 30 times the tile's

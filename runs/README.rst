@@ -108,7 +108,7 @@ rel_18     da44079 (36be329 flow)        met1 0.35                 route, extrac
 rel_19     99c8f8d                       rebuild of rel_18         route, extracted  +0.09 ns  -          -0.19 ns  0         -    equal to rel_18, in eco
 rel_20a    0cd088b                       spread detection          floorplan         -         -          -         -         -    FLW-0924, 47.5% synth.
 rel_20b    ab3d0b0                       shared window power       clock tree        -0.12 ns  -          -         -         -    45.92% synthesized
-rel_20     916a71c                       digit product register    see R19           -         -          -         -         -    see R19
+rel_20     916a71c                       digit product register    clock tree        +0.00 ns  -          -         -         -    45.84% synth., in grt
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed

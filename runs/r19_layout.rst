@@ -23,7 +23,7 @@ Run      Commit   Stage reached                          Result
 rel_20a  0cd088b  floorplan (2_2_floorplan_macro)        FLW-0924: the correlator and estimator regions
                                                          do not fit the band at a density of 0.48
 rel_20b  ab3d0b0  tree step (4_1_cts), stopped after it  -0.119 ns after the stage's repair, 3 endpoints
-rel_20   916a71c  see section 3                          see section 3
+rel_20   916a71c  global routing (5_1_grt) at the stop    +0.002 ns after the tree step's repair
 =======  =======  =====================================  ==============================================
 
 rel_20a's synthesis covered 47.5% of the core with the macros, and its
@@ -53,4 +53,15 @@ was stopped so that rel_20 could start from that commit.
 3 rel_20
 ========
 
-rel_20 started at 19:53 UTC on 2026-12-29.
+rel_20 started at 19:53 UTC on 2026-12-29. Its regions were 1,714 um,
+1,012 um and 439 um wide, holding 36,927, 27,756 and 4,139 cells, and its
+synthesis covers 45.84% of the core with the macros. Global placement took
+1,147 s and the tree step 1,065 s at eight threads. At the tree step the
+latest core_clk pin was at 3.350 ns against the tree builder's aim of 3.433
+ns (FLW-0956, placement parasitics), and the stage's repair ended at
++0.002 ns of setup slack with no violating endpoint (the worst at
+u_corr/u_track/scale_digit_product) after inserting 529 hold buffers. rel_20
+was in its global routing stage when the session's runs stopped, so its
+global route, detailed route, make eco, views, sign-off and own checks have
+not run. If its folder survives, `make signoff NUM_CORES=8` in the clone
+continues from the first stage whose result is missing.
