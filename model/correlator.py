@@ -18,8 +18,12 @@ SHIFT_KEPT = 2               # and of a burst left in the window, 2^-2
 POWER_SHIFT = 8              # running power sums are kept in units of 256
 POWER_BLOCK = 8              # lanes that share one window power
 SIGNIFICANT = 6              # bits kept of each half of the metric
+FIRST_REACH = 41             # lane j's first-segment power: samples 8b to j+40
+PREFIX_REACH = 73            # lane j's prefix power: samples 8b to j+72
+PREFIX_SHIFT = 2             # prefix test: energy x 2^2 above the power of its span
+QUIET_SHIFT = 2              # window power at least 2^2 x 2^(bit length of lane 8b's prefix power)
 
-PassResult = namedtuple("PassResult", "det peak_t peak_metric peak_power metric_sum")
+PassResult = namedtuple("PassResult", "det peak_t peak_metric peak_power metric_sum peak_prefix")
 
 
 def groups(lanes):
@@ -95,6 +99,39 @@ def window_powers(power, lanes, group_count):
     return powers
 
 
+def prefix_tests(power, energies, window, lanes, group_count):
+    """Prefix test of each offset (specification, section 4.1).
+
+    For lane j of block b (lanes 8b to 8b+7), P1 is the power of the samples
+    from 8b to j+40, which hold its first segment, and P2 that of the samples
+    from 8b to j+72, which hold its first two, both differences of the
+    group's running sums in units of 256. An offset passes when its first
+    segment's energy E0 and the sum E0+E1 of its first two each exceed a
+    quarter of P1 and P2, and its window power is at least 2^QUIET_SHIFT
+    times the power of two above lane 8b's P2 (2^L for a P2 of L bits).
+    """
+    assert lanes % POWER_BLOCK == 0
+    count = group_count * lanes
+    passed = np.zeros(count, dtype=bool)
+    stream = lanes + CHIPS - 1
+    lane = np.arange(lanes)
+    start = POWER_BLOCK * (lane // POWER_BLOCK)
+    first = energies[0]
+    both = energies[0] + energies[1]
+    for group in range(group_count):
+        part = power[group * lanes:group * lanes + stream]
+        running = np.concatenate(([0], np.cumsum(part))) >> POWER_SHIFT
+        span = slice(group * lanes, (group + 1) * lanes)
+        first_power = running[lane + FIRST_REACH] - running[start]
+        prefix_power = running[lane + PREFIX_REACH] - running[start]
+        block_power = running[start + PREFIX_REACH] - running[start]
+        lengths = np.frexp(block_power.astype(np.float64))[1]
+        passed[span] = (((first[span] << PREFIX_SHIFT) > first_power)
+                        & ((both[span] << PREFIX_SHIFT) > prefix_power)
+                        & (window[span] >= (np.int64(1) << (lengths + QUIET_SHIFT))))
+    return passed
+
+
 def entry_floor(power, handled):
     """Metric that a candidate near a skip entry must exceed, from the window power at the peak."""
     return power >> (SHIFT_HANDLED if handled else SHIFT_KEPT)
@@ -130,25 +167,35 @@ def correlate_pass(x, t0, sig_bits, scale, floor, skip_entries, skip_below, lane
     xq = np.array([s[1] for s in samples], dtype=np.int64)
     power = xi * xi + xq * xq
 
-    metric, spread = spread_values(xi, xq, chip_signs(sig_bits), group_count * lanes)
+    energies = segment_energies(xi, xq, chip_signs(sig_bits), group_count * lanes)
+    lower = energies[:4].sum(axis=0)
+    upper = energies[4:].sum(axis=0)
+    spread = 2 * np.minimum(round_down(lower), round_down(upper))
     window = window_powers(power, lanes, group_count)
+    prefix_pass = prefix_tests(power, energies, window, lanes, group_count)
 
     # Each offset's spread metric is tested against the power of its own
-    # 256 samples, in metric units with 9 fractional bits
+    # 256 samples, in metric units with 9 fractional bits, or passes by its
+    # prefix: its first segment and its first two against the power of
+    # their spans, in a window whose power is well above the prefix's
     metric_sum = 0
     peak = 0
     peak_t = t0 & MASK24
     peak_power = 0
+    peak_prefix = False
     for index in range(OFFSETS):
         metric_sum += int(spread[index])
         value = int(spread[index])
         offset = (t0 + index) & MASK24
         if index < skip_below or blocked(offset, value, skip_entries):
             continue
-        if (value << 9) > scale * int(window[index]) and value > peak:
+        whole = (value << 9) > scale * int(window[index])
+        prefix = bool(prefix_pass[index])
+        if (whole or prefix) and value > peak:
             peak = value
             peak_t = offset
             peak_power = int(window[index])
+            peak_prefix = not whole
 
     det = peak >= floor and (peak << 15) > scale * metric_sum
-    return PassResult(bool(det), peak_t, peak, peak_power, metric_sum)
+    return PassResult(bool(det), peak_t, peak, peak_power, metric_sum, peak_prefix)

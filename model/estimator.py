@@ -31,6 +31,7 @@ AMP_SHIFT    = tables.PULSE_BITS
 ROTATE_SHIFT = 15
 NORM_BITS    = 17               # lag 0 correlation is cut to this magnitude for the ratio
 ENERGY_SHIFT = 3                # block sums of up to 17 samples are cut to 17 magnitude bits
+PREFIX_BLOCKS = 4              # blocks of the lag energies, and of C0 and the lag difference after a prefix pass
 
 
 def saturate(value, bits):
@@ -132,8 +133,13 @@ def first_read(x, peak, chips):
     return products
 
 
-def second_read(x, peak, chips, dop):
-    """Lag 0 and lag difference correlations, derotated once per 16-sample block."""
+def second_read(x, peak, chips, dop, prefix=False):
+    """Lag 0 and lag difference correlations, derotated once per 16-sample block.
+
+    The lag energies sum the first PREFIX_BLOCKS blocks. For a peak that
+    passed by its prefix, C0 and the lag difference also sum those blocks
+    alone, each block's terms times 4.
+    """
     phase0 = (dop * 120) & PHASE_MASK
     increment = (dop * 256) & PHASE_MASK
 
@@ -158,14 +164,18 @@ def second_read(x, peak, chips, dop):
         e_i = up_i - down_i
         e_q = up_q - down_q
         cos_q, sin_q = sincos((phase0 + block * increment) & PHASE_MASK)
-        c0[0] += round_shift(d0_i * cos_q, C0_SHIFT) + round_shift(d0_q * sin_q, C0_SHIFT)
-        c0[1] += round_shift(d0_q * cos_q, C0_SHIFT) - round_shift(d0_i * sin_q, C0_SHIFT)
-        diff[0] += round_shift(e_i * cos_q, DIFF_SHIFT) + round_shift(e_q * sin_q, DIFF_SHIFT)
-        diff[1] += round_shift(e_q * cos_q, DIFF_SHIFT) - round_shift(e_i * sin_q, DIFF_SHIFT)
+        head = block < PREFIX_BLOCKS
+        if head or not prefix:
+            weight = 4 if prefix else 1
+            c0[0] += weight * (round_shift(d0_i * cos_q, C0_SHIFT) + round_shift(d0_q * sin_q, C0_SHIFT))
+            c0[1] += weight * (round_shift(d0_q * cos_q, C0_SHIFT) - round_shift(d0_i * sin_q, C0_SHIFT))
+            diff[0] += weight * (round_shift(e_i * cos_q, DIFF_SHIFT) + round_shift(e_q * sin_q, DIFF_SHIFT))
+            diff[1] += weight * (round_shift(e_q * cos_q, DIFF_SHIFT) - round_shift(e_i * sin_q, DIFF_SHIFT))
 
         # block energies of lags 0, +1 and -1, without derotation
-        for lag, (real, imag) in enumerate(((d0_i, d0_q), (up_i, up_q), (down_i, down_q))):
-            energy[lag] += (real >> ENERGY_SHIFT) ** 2 + (imag >> ENERGY_SHIFT) ** 2
+        if head:
+            for lag, (real, imag) in enumerate(((d0_i, d0_q), (up_i, up_q), (down_i, down_q))):
+                energy[lag] += (real >> ENERGY_SHIFT) ** 2 + (imag >> ENERGY_SHIFT) ** 2
     return c0, diff, energy
 
 
@@ -183,7 +193,7 @@ def neighbour_side(energy):
     return 0, False
 
 
-def estimate(x, peak, sig_bits, trace=None):
+def estimate(x, peak, sig_bits, trace=None, prefix=False):
     """Estimate of the burst whose correlation peak is at offset peak.
 
     x(n) returns the sample (i, q) at index n, zero below position 0. The
@@ -200,7 +210,7 @@ def estimate(x, peak, sig_bits, trace=None):
     doppler_gain = tables.evaluate(tables.FUNC_GAIN, gain_argument)
 
     # Timing
-    c0, diff, energy = second_read(x, peak, chips, dop)
+    c0, diff, energy = second_read(x, peak, chips, dop, prefix)
     shift = normalize_shift(c0[0], c0[1])
     norm_re = c0[0] >> shift
     norm_im = c0[1] >> shift

@@ -356,6 +356,43 @@ def pair_residue():
     return detection_case(bursts, 20.0, words, 4911)
 
 
+def masked_pairs():
+    # Five pairs: the second burst of each starts 20 to 150 chips beyond the
+    # last offset of the epoch that owns the first, whose first chips lie 88
+    # to 201 chips before it
+    bursts = [(3765.4409, -5493.0, 565.7 + 1349.2j),
+              (3900.2106, -4103.0, 3739.0 + 5271.5j),
+              (5813.3108, 8164.0, 1380.0 - 2407.7j),
+              (5941.5608, -9650.0, -7130.5 + 5427.1j),
+              (7933.5000, 4546.0, -741.9 - 204.6j),
+              (8029.2948, -18135.0, 3064.3 + 1976.3j),
+              (9964.7525, 15623.0, 891.0 - 861.1j),
+              (10052.3154, -11857.0, -2144.6 - 5841.5j),
+              (11953.4425, 12927.0, -1566.8 - 1909.3j),
+              (12154.7075, 7864.0, 441.8 + 8635.2j)]
+    words = [0x86baf83b, 0xa5e228bb, 0x9a1a27e3, 0xf0ce424b,
+             0x851f4d4f, 0xbcf76ddc, 0x68f84677, 0x7ee4d0cd]
+    return detection_case(bursts, 30.0, words, 4921)
+
+
+def prefix_refused():
+    # The first three signature words are equal, so offset 2 holds chips 32
+    # to 95 of the burst at -30.386 in both prefix segments, which pass their
+    # energy tests in a window that is not quiet. The burst at 1,804.029 is
+    # 13 dB weaker and starts 57 chips before one beyond the last offset
+    # 1,792, and offset 1,788, 16 chips before it, passes on the sum of its
+    # first two segments in a quiet window but fails on its first segment.
+    # The first epoch reports neither: without the quiet test offset 2 is
+    # reported, and without the first segment's test offsets 1,756 and
+    # 1,740 are.
+    bursts = [(-30.386, -15990.0, -3302.2 - 1147.9j),
+              (1804.029, 6882.0, -114.1 - 1202.6j),
+              (1861.161, 24659.0, 4861.5 - 2535.8j)]
+    words = [0xbea4aee0, 0xbea4aee0, 0xbea4aee0, 0x0d44fe1b,
+             0xebeb4c08, 0x5f230458, 0xde9d59de, 0xf265e77d]
+    return detection_case(bursts, 30.0, words, 83702)
+
+
 CASES = {
     "workload":          workload,
     "timing_sweep":      timing_sweep,
@@ -377,6 +414,8 @@ CASES = {
     "sidelobe_beyond":   sidelobe_beyond,
     "deferred_sidelobe": deferred_sidelobe,
     "pair_residue":      pair_residue,
+    "masked_pairs":      masked_pairs,
+    "prefix_refused":    prefix_refused,
 }
 
 

@@ -144,7 +144,7 @@ class Receiver:
                 break
             peak = found.peak_t
 
-            est = estimate(window.read, peak, self.sig_bits)
+            est = estimate(window.read, peak, self.sig_bits, prefix=found.peak_prefix)
             t_floor = est["t_floor"]
             rounded = (t_floor + (est["frac"] >> 4)) & p.INDEX_MASK
             relative = signed(rounded - t0, p.INDEX_BITS)

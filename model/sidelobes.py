@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from correlator import SKIP_REACH, chip_signs, segment_energies, window_powers  # noqa: E402
+from correlator import SKIP_REACH, chip_signs, prefix_tests, segment_energies, window_powers  # noqa: E402
 from make_cases import synthesize  # noqa: E402
 
 REACH  = 255                  # offsets either side whose window overlaps the burst
@@ -38,6 +38,7 @@ def burst_figures(rng):
     lower = energies[:4].sum(axis=0)
     spread = 2 * np.minimum(lower, metric - lower)
     power = window_powers(xi * xi + xq * xq, count, 1)
+    prefix = prefix_tests(xi * xi + xq * xq, energies, power, count, 1)
 
     peak = int(round(time))
     own = int(metric[peak - 1:peak + 2].max())
@@ -45,7 +46,7 @@ def burst_figures(rng):
     side[peak - REACH:peak + REACH + 1] = True
     side[peak - SKIP_REACH:peak + SKIP_REACH + 1] = False
     return (metric[side].max() / own, spread[side].max() / own,
-            (spread[side] / np.maximum(power[side], 1)).max())
+            (spread[side] / np.maximum(power[side], 1)).max(), prefix[side].sum())
 
 
 def main():
@@ -55,11 +56,12 @@ def main():
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     figures = np.array([burst_figures(rng) for _ in range(args.count)])
-    names = ["metric / own metric", "spread metric / own metric", "spread metric / window power"]
-    for column, name in enumerate(names):
+    names = ["metric / own metric", "spread metric / own metric", "spread metric / window power", "prefix"]
+    for column, name in enumerate(names[:3]):
         values = figures[:, column]
         print("%-30s median %.3f  99th percentile %.3f  largest %.3f"
               % (name, np.median(values), np.percentile(values, 99), values.max()))
+    print("offsets passing the prefix test: %d" % figures[:, 3].sum())
     print("%d signatures, offsets %d to %d either side of a noiseless burst" % (args.count, SKIP_REACH + 1, REACH))
 
 

@@ -52,6 +52,18 @@ def pairs_scene(rng):
     return {"bursts": bursts, "noise": 30.0, "limits": [p.ROUND_MAX], "watch": [bursts[0][0]]}
 
 
+def masked_scene(rng):
+    # A weaker burst whose first chip lies 20 to 250 chips before that of a
+    # strong burst 20 to 150 chips beyond the last offset, so that its
+    # window holds the strong burst's first chips
+    strong_time = LAST + rng.uniform(20.0, 150.0)
+    strong = rng.uniform(3000.0, 9000.0)
+    weak_time = strong_time - rng.uniform(20.0, 250.0)
+    bursts = [random_burst(rng, weak_time, weaker(strong, rng, 10.0, 16.0)),
+              random_burst(rng, strong_time, strong)]
+    return {"bursts": bursts, "noise": 30.0, "limits": [p.ROUND_MAX], "watch": [bursts[0][0]]}
+
+
 def beyond_scene(rng):
     strong_time = LAST + rng.uniform(0.5, 230.0)
     strong = rng.uniform(3000.0, 9000.0)
@@ -91,6 +103,7 @@ def alone_scene(low, high):
 # name: (scene, seed, default count, findings counted)
 FAMILIES = {
     "pairs":   (pairs_scene, 5101, 120, [("missed", "weaker burst never reported")]),
+    "masked":  (masked_scene, 5151, 120, [("missed", "weaker burst never reported"), ("false", "false report")]),
     "beyond":  (beyond_scene, 5201, 120, [("false", "false report"), ("missed", "burst never reported")]),
     "overlap": (overlap_scene, 5301, 120, [("false", "false report")]),
     "near18":  (near_scene(18.0), 5401, 30, [("missed", "weaker burst never reported"), ("false", "false report")]),

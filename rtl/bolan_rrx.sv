@@ -171,11 +171,13 @@ module bolan_rrx #(
   logic              det;
   logic [23:0]       peak_t;
   logic [31:0]       peak_power;
+  logic              peak_prefix;
   logic              corr_busy;
 
   // Estimate
   logic              est_start;
   logic [23:0]       est_peak;
+  logic              est_prefix;
   logic              est_done;
   logic [23:0]       est_t_floor;
   logic [4:0]        est_frac;
@@ -265,6 +267,7 @@ module bolan_rrx #(
     .det             (det),
     .peak_t          (peak_t),
     .peak_power     (peak_power),
+    .peak_prefix     (peak_prefix),
     .busy            (corr_busy)
   );
 
@@ -282,6 +285,7 @@ module bolan_rrx #(
     .rst_n       (core_rst_sync_n),
     .est_start   (est_start),
     .est_peak    (est_peak),
+    .est_prefix  (est_prefix),
     .sig         (sig),
     .strm_start  (est_strm_start),
     .strm_base   (est_strm_base),
@@ -369,9 +373,11 @@ module bolan_rrx #(
     .det             (det),
     .peak_t          (peak_t),
     .peak_power     (peak_power),
+    .peak_prefix     (peak_prefix),
     .corr_busy       (corr_busy),
     .est_start       (est_start),
     .est_peak        (est_peak),
+    .est_prefix      (est_prefix),
     .est_done        (est_done),
     .est_t_floor     (est_t_floor),
     .est_frac        (est_frac),

@@ -45,11 +45,13 @@ module control #(
   input  logic             det,
   input  logic [23:0]      peak_t,
   input  logic [31:0]      peak_power,
+  input  logic             peak_prefix,
   input  logic             corr_busy,
 
   // Estimator
   output logic             est_start,
   output logic [23:0]      est_peak,
+  output logic             est_prefix,
   input  logic             est_done,
   input  logic [23:0]      est_t_floor,
   input  logic [4:0]       est_frac,
@@ -116,6 +118,7 @@ module control #(
   logic [15:0] epoch_count;
 
   assign est_peak    = peak_t;
+  assign est_prefix  = peak_prefix;
   assign epoch_start = step_setup;
   assign ctl_clk_req = seq_clk_req | reg_clk_req | count_clk_req;
 

@@ -9,11 +9,15 @@ module corr_energy (
   input  logic [20:0] tap_i,
   input  logic [20:0] tap_q,
   input  logic        tap_first,
+  input  logic        tap_second,
   input  logic        tap_half,
   input  logic        tap_last,
+  input  logic [27:0] first_threshold,
+  input  logic [27:0] prefix_threshold,
   output logic        metric_valid,
   output logic [30:0] upper,
-  output logic [10:0] lower
+  output logic [10:0] lower,
+  output logic        prefix_flag
 );
 
   // --------------------------------------------------------------------------
@@ -106,6 +110,7 @@ module corr_energy (
   logic        half_due;
   logic [10:0] half_line [32];
   logic [5:0]  first_pipe;
+  logic [5:0]  second_pipe;
   logic [5:0]  half_pipe;
   logic [6:0]  last_pipe;
 
@@ -124,11 +129,13 @@ module corr_energy (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pipe <= '0;
+      second_pipe <= '0;
       half_pipe <= '0;
       last_pipe <= '0;
       half_due <= 1'b0;
     end else begin
       first_pipe <= {first_pipe[4:0], tap_first};
+      second_pipe <= {second_pipe[4:0], tap_second};
       half_pipe <= {half_pipe[4:0], tap_half};
       last_pipe <= {last_pipe[5:0], tap_last};
       half_due <= half_pipe[5];
@@ -150,8 +157,49 @@ module corr_energy (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Segment flags
+  // --------------------------------------------------------------------------
+
+  // A lane's sum reaches line[4] five cycles after its segment is added:
+  // after segment 0 it is E0, after segment 1 E0+E1. Both are tested there
+  // against the threshold of their span, which the correlator forms for
+  // that lane in that cycle (correlator.sv). The flag is set by the first
+  // test, cleared by a failed second one, and read with the lane's metric,
+  // at line[0], as the loop carries it.
+
+  logic [4:0] first_tap;
+  logic [4:0] second_tap;
+  logic       tap_pass;
+  logic       flag_line [32];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_tap <= '0;
+      second_tap <= '0;
+    end else begin
+      first_tap <= {first_tap[3:0], first_pipe[5]};
+      second_tap <= {second_tap[3:0], second_pipe[5]};
+    end
+  end
+
+  assign tap_pass = line[4] > 31'(first_tap[4] ? first_threshold : prefix_threshold);
+
+  always_ff @(posedge clk) begin
+    flag_line[0] <= flag_line[31];
+    for (int stage = 1; stage < 32; stage++) begin
+      flag_line[stage] <= flag_line[stage-1];
+    end
+    if (first_tap[4]) begin
+      flag_line[5] <= tap_pass;
+    end else if (second_tap[4]) begin
+      flag_line[5] <= flag_line[4] & tap_pass;
+    end
+  end
+
   assign metric_valid = last_pipe[6];
   assign upper = line[0];
   assign lower = half_line[31];
+  assign prefix_flag = flag_line[0];
 
 endmodule

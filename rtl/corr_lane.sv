@@ -17,7 +17,8 @@ module corr_lane (
 );
 
   // chip_mark bit 0 marks a segment boundary, and bits 3:1 name it: 1 chip
-  // zero, 2 first segment done, 3 fourth segment done, 4 last segment done
+  // zero, 2 first segment done, 5 second segment done, 3 fourth segment
+  // done, 4 last segment done
 
   // --------------------------------------------------------------------------
   // Chip register

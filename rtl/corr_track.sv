@@ -19,13 +19,16 @@ module corr_track #(
   input  logic             metric_valid,
   input  logic [30:0]      upper,
   input  logic [10:0]      lower,
+  input  logic             metric_flag,
   input  logic             power_valid,
   input  logic [31:0]      power,
+  input  logic             power_quiet,
   output logic             done,
   output logic             det,
   output logic [23:0]      peak_t,
   output logic [31:0]      peak_metric,
-  output logic [31:0]      peak_power
+  output logic [31:0]      peak_power,
+  output logic             peak_prefix
 );
 
   localparam int GROUPS = (2048 + LANES - 1) / LANES;
@@ -70,10 +73,12 @@ module corr_track #(
   logic        in_valid;
   logic [30:0] in_upper;
   logic [10:0] in_lower;
+  logic        in_flag;
   logic        in_fresh;
   logic        fresh_seen;
   logic        fresh_late;
   logic [31:0] in_power;
+  logic        in_quiet;
   logic [11:0] index;
   logic        last_in;
 
@@ -95,8 +100,10 @@ module corr_track #(
   always_ff @(posedge clk) begin
     in_upper <= upper;
     in_lower <= lower;
+    in_flag <= metric_flag;
     if (power_valid) begin
       in_power <= power;
+      in_quiet <= power_quiet;
     end
   end
 
@@ -178,6 +185,7 @@ module corr_track #(
   logic [10:0] half_offset;
   logic [10:0] half_lower;
   logic [10:0] half_upper;
+  logic        half_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,6 +203,7 @@ module corr_track #(
     half_offset <= index[10:0];
     half_lower <= in_lower;
     half_upper <= round_code(in_upper);
+    half_flag <= in_flag;
   end
 
   logic        order_valid;
@@ -204,6 +213,7 @@ module corr_track #(
   logic        order_odd;
   logic [10:0] order_offset;
   logic [10:0] order_code;
+  logic        order_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,6 +230,7 @@ module corr_track #(
     order_odd <= half_odd;
     order_offset <= half_offset;
     order_code <= half_lower > half_upper ? half_upper : half_lower;
+    order_flag <= half_flag;
   end
 
   logic        spread_valid;
@@ -230,6 +241,7 @@ module corr_track #(
   logic [10:0] spread_offset;
   logic [10:0] spread_code;
   logic [31:0] spread;
+  logic        spread_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,6 +259,7 @@ module corr_track #(
     spread_offset <= order_offset;
     spread_code <= order_code;
     spread <= spread_value(order_code);
+    spread_flag <= order_flag;
   end
 
   // --------------------------------------------------------------------------
@@ -267,6 +280,7 @@ module corr_track #(
   logic [3:0]  scale_digit;
   logic        window_over;
   logic [31:0] window_threshold;
+  logic        window_quiet;
   logic        power_slot;
   logic [31:0] power_ring [2];
 
@@ -301,6 +315,7 @@ module corr_track #(
     if (scale_step == 3'd4) begin
       window_over <= |scale_next[47:41];
       window_threshold <= scale_next[40:9];
+      window_quiet <= in_quiet;
     end
   end
 
@@ -323,7 +338,9 @@ module corr_track #(
   order_t [7:0] cand_floor_order;
   order_t       cand_window_order;
   logic         cand_window_over;
+  logic         cand_prefix;
   logic [7:0]   cand_low;
+  logic         cand_whole;
   logic         cand_ok;
   logic         cand_odd;
   logic [10:0]  cand_code;
@@ -346,6 +363,7 @@ module corr_track #(
     end
     cand_window_order <= field_order(spread, window_threshold);
     cand_window_over <= window_over;
+    cand_prefix <= spread_flag & window_quiet;
     cand_odd <= spread_odd;
     cand_code <= spread_code;
     cand_offset <= spread_offset;
@@ -356,7 +374,9 @@ module corr_track #(
     assign cand_low[entry] = cand_shadowed[entry] & ~above(cand_floor_order[entry]);
   end
 
-  assign cand_ok = cand_open & ~|cand_low & ~cand_window_over & above(cand_window_order);
+  // An offset that fails the window test can still pass by its prefix
+  assign cand_whole = ~cand_window_over & above(cand_window_order);
+  assign cand_ok = cand_open & ~|cand_low & (cand_whole | cand_prefix);
 
   // A refused offset enters the search as 0, which never beats the peak
   assign cand_value = cand_code & {11{cand_ok}};
@@ -417,6 +437,7 @@ module corr_track #(
 
   logic [10:0] held_value;
   logic [10:0] held_offset;
+  logic        held_prefix;
   logic        pair_go;
 
   assign pair_go = cand_valid & cand_odd;
@@ -425,6 +446,7 @@ module corr_track #(
     if (cand_valid & ~cand_odd) begin
       held_value <= cand_value;
       held_offset <= cand_offset;
+      held_prefix <= ~cand_whole;
     end
   end
 
@@ -433,6 +455,7 @@ module corr_track #(
   logic        pair_greater;
   logic [10:0] pair_value;
   logic [10:0] pair_offset;
+  logic        pair_prefix;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -447,6 +470,7 @@ module corr_track #(
       pair_greater <= cand_value > held_value;
       pair_value <= cand_value;
       pair_offset <= cand_offset;
+      pair_prefix <= ~cand_whole;
     end
   end
 
@@ -454,6 +478,7 @@ module corr_track #(
   logic        win_valid;
   logic [10:0] win_value;
   logic [10:0] win_offset;
+  logic        win_prefix;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -467,6 +492,7 @@ module corr_track #(
     if (pair_valid) begin
       win_value <= pair_greater ? pair_value : held_value;
       win_offset <= pair_greater ? pair_offset : held_offset;
+      win_prefix <= pair_greater ? pair_prefix : held_prefix;
     end
   end
 
@@ -477,6 +503,7 @@ module corr_track #(
   logic [10:0] best;
   logic [10:0] best_offset;
   logic [31:0] best_power;
+  logic        best_prefix;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,10 +524,12 @@ module corr_track #(
       best <= '0;
       best_offset <= '0;
       best_power <= '0;
+      best_prefix <= 1'b0;
     end else if (step_valid & better) begin
       best <= win_value;
       best_offset <= win_offset;
       best_power <= power_ring[win_offset[3]];
+      best_prefix <= win_prefix;
     end
   end
 
@@ -673,6 +702,7 @@ module corr_track #(
       peak_t <= {first_offset[23:12] + 12'(peak_carry), peak_low};
       peak_metric <= peak;
       peak_power <= best_power;
+      peak_prefix <= best_prefix;
     end
   end
 

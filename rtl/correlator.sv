@@ -29,6 +29,7 @@ module correlator #(
   output logic [23:0]      peak_t,
   output logic [31:0]      peak_metric,
   output logic [31:0]      peak_power,
+  output logic             peak_prefix,
   output logic             busy
 );
 
@@ -154,6 +155,7 @@ module correlator #(
         case (chip_count)
           9'd0:    chip_mark_source[3:1] <= 3'd1;
           9'd32:   chip_mark_source[3:1] <= 3'd2;
+          9'd64:   chip_mark_source[3:1] <= 3'd5;
           9'd128:  chip_mark_source[3:1] <= 3'd3;
           9'd256:  chip_mark_source[3:1] <= 3'd4;
           default: chip_mark_source[3:1] <= 3'd0;
@@ -224,6 +226,9 @@ module correlator #(
   logic        unit_valid [UNITS];
   logic [30:0] unit_upper [UNITS];
   logic [10:0] unit_lower [UNITS];
+  logic        unit_flag [UNITS];
+  logic [27:0] first_threshold;
+  logic [27:0] prefix_threshold;
 
   for (genvar u = 0; u < UNITS; u++) begin : gen_unit
     localparam int FIRST = 32 * u;
@@ -233,6 +238,7 @@ module correlator #(
     logic [20:0] tap_q;
     logic [2:0]  tap_mark;
     logic        tap_first;
+    logic        tap_second;
     logic        tap_half;
     logic        tap_last;
 
@@ -248,6 +254,7 @@ module correlator #(
     end
 
     assign tap_first = tap_mark == 3'd2;
+    assign tap_second = tap_mark == 3'd5;
     assign tap_half = tap_mark == 3'd3;
     assign tap_last = tap_mark == 3'd4;
 
@@ -257,26 +264,33 @@ module correlator #(
       .tap_i        (tap_i),
       .tap_q        (tap_q),
       .tap_first    (tap_first),
+      .tap_second   (tap_second),
       .tap_half     (tap_half),
       .tap_last     (tap_last),
+      .first_threshold  (first_threshold),
+      .prefix_threshold (prefix_threshold),
       .metric_valid (unit_valid[u]),
       .upper        (unit_upper[u]),
-      .lower        (unit_lower[u])
+      .lower        (unit_lower[u]),
+      .prefix_flag  (unit_flag[u])
     );
   end
 
   logic        metric_valid;
   logic [30:0] upper;
   logic [10:0] lower;
+  logic        metric_flag;
 
   always_comb begin
     metric_valid = 1'b0;
     upper = '0;
     lower = '0;
+    metric_flag = 1'b0;
     for (int u = 0; u < UNITS; u++) begin
       metric_valid = metric_valid | unit_valid[u];
       upper = upper | (unit_upper[u] & {31{unit_valid[u]}});
       lower = lower | (unit_lower[u] & {11{unit_valid[u]}});
+      metric_flag = metric_flag | (unit_flag[u] & unit_valid[u]);
     end
   end
 
@@ -290,9 +304,22 @@ module correlator #(
   // before samples 0, 8, 16 and so on wait in a shift register until their
   // window ends. Each power is held for eight samples, and the tracker takes
   // it two cycles before lane 8b's metric.
+  //
+  // The prefix test (specification, section 4.1) reads the same sums. After
+  // the last block's sum the register rotates once every eight samples,
+  // ROTATIONS times, a multiple of BLOCKS, so that it is back in order
+  // before the first window ends. A sum is thus always found at the
+  // position given by the number of eight-sample steps since it was taken,
+  // modulo BLOCKS: the sum before sample 8b at step 5 while the running sum
+  // goes from sample 8b+41 to 8b+48, and at step 9 from 8b+73 to 8b+80.
+  // Running sums beyond sample 128 can exceed 30 bits; their differences
+  // of at most 80 samples stay exact modulo 2^30.
 
-  localparam int BLOCKS      = LANES / 8;
-  localparam int POWER_DELAY = 3;
+  localparam int BLOCKS       = LANES / 8;
+  localparam int POWER_DELAY  = 3;
+  localparam int ROTATIONS    = BLOCKS * ((9 + BLOCKS - 1) / BLOCKS);
+  localparam int FIRST_READ   = 5 % BLOCKS;
+  localparam int PREFIX_READ  = 9 % BLOCKS;
 
   if (LANES % 8 != 0) begin : gen_lane_check
     $error("LANES must be a multiple of 8");
@@ -305,9 +332,12 @@ module correlator #(
   logic [39:0] energy_before;
   logic [8:0]  energy_count;
   logic [8:0]  energy_index;
+  logic        power_step;
   logic        power_push;
+  logic        power_rotate;
   logic        power_due;
   logic [29:0] power_base [BLOCKS];
+  logic [4:0]  prefix_length [BLOCKS];
   logic        power_valid;
   logic [31:0] window_power;
   logic [POWER_DELAY:1] power_valid_pipe;
@@ -344,21 +374,73 @@ module correlator #(
 
   assign energy_before = energy_first[1] ? '0 : energy_sum;
   assign energy_index = energy_first[1] ? '0 : energy_count;
-  assign power_push = energy_valid[1] & (energy_index < 9'(LANES)) & (energy_index[2:0] == 3'd0);
+  assign power_step = energy_valid[1] & (energy_index[2:0] == 3'd0);
+  assign power_push = power_step & (energy_index < 9'(LANES));
+  assign power_rotate = power_step & (energy_index >= 9'(LANES)) & (energy_index < 9'(LANES + 8 * ROTATIONS));
+
+  // --------------------------------------------------------------------------
+  // Prefix powers
+  // --------------------------------------------------------------------------
+
+  // The power since the sum before sample 8b, read at a fixed position,
+  // is taken when the running sum reaches sample 8b+41+i and 8b+73+i, and
+  // registered; a quarter of it is the threshold with which a squaring unit
+  // tests lane 8b+i's first segment, and its first two, in the next cycle
+  // (corr_energy). Both fall in the steps given above. In the cycle after
+  // lane 8b's second test the bit length of its power is written beside the
+  // sum before sample 8b, which carries it to the window's end for the
+  // quiet test.
+
+  logic [29:0] first_power;
+  logic [29:0] prefix_power;
+  logic [27:0] first_quarter;
+  logic [29:0] prefix_held;
+  logic        length_due;
+  logic [31:0] window_next;
+  logic        block_quiet;
+
+  function automatic logic [5:0] bit_length(input logic [31:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (value[bit_index]) begin
+        length = 6'(bit_index + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  assign first_power = energy_before[37:8] - power_base[FIRST_READ];
+  assign prefix_power = energy_before[37:8] - power_base[PREFIX_READ];
+  assign first_threshold = first_quarter;
+  assign prefix_threshold = prefix_held[29:2];
+  assign length_due = energy_valid[1] & (energy_index[2:0] == 3'd2) &
+                      (energy_index >= 9'd74) & (energy_index <= 9'(LANES + 66));
+  assign window_next = energy_sum[39:8] - 32'(power_base[BLOCKS-1]);
 
   always_ff @(posedge clk) begin
     if (energy_valid[1]) begin
       energy_sum <= energy_before + 40'(sample_power);
       energy_count <= energy_index + 9'd1;
     end
-    if (power_push | power_due) begin
-      power_base[0] <= energy_before[37:8];
+    first_quarter <= first_power[29:2];
+    prefix_held <= prefix_power;
+    if (power_push | power_rotate | power_due) begin
+      power_base[0] <= power_rotate ? power_base[BLOCKS-1] : energy_before[37:8];
+      prefix_length[0] <= prefix_length[BLOCKS-1];
       for (int block = 1; block < BLOCKS; block++) begin
         power_base[block] <= power_base[block-1];
+        prefix_length[block] <= prefix_length[block-1];
       end
     end
+    if (length_due) begin
+      prefix_length[PREFIX_READ] <= 5'(bit_length(32'(prefix_held)));
+    end
+    // The window is quiet when its power is at least 2^(L+2) for a prefix
+    // power of L bits, that is when its bit length exceeds L+2
     if (power_due) begin
-      window_power <= energy_sum[39:8] - 32'(power_base[BLOCKS-1]);
+      window_power <= window_next;
+      block_quiet <= bit_length(window_next) > 6'(prefix_length[BLOCKS-1]) + 6'd2;
     end
   end
 
@@ -382,13 +464,16 @@ module correlator #(
     .metric_valid (metric_valid),
     .upper        (upper),
     .lower        (lower),
+    .metric_flag  (metric_flag),
     .power_valid  (power_valid_pipe[POWER_DELAY]),
     .power        (window_power),
+    .power_quiet  (block_quiet),
     .done         (pass_done),
     .det          (det),
     .peak_t       (peak_t),
     .peak_metric  (peak_metric),
-    .peak_power   (peak_power)
+    .peak_power   (peak_power),
+    .peak_prefix  (peak_prefix)
   );
 
 endmodule

@@ -11,6 +11,7 @@ module estimator
   input  logic         rst_n,
   input  logic         est_start,
   input  logic [23:0]  est_peak,
+  input  logic         est_prefix,
   input  logic [255:0] sig,
   output logic         strm_start,
   output logic [23:0]  strm_base,
@@ -40,8 +41,12 @@ module estimator
   localparam int DIFF_WIDTH = 22;
   localparam int PREV_WIDTH = 18;
 
-  // 32 squares of 17-bit magnitudes
-  localparam int ENERGY_WIDTH = 40;
+  // Eight squares of 17-bit magnitudes
+  localparam int ENERGY_WIDTH = 38;
+
+  // Blocks of the lag energies, and of C0 and the lag difference after a
+  // prefix pass
+  localparam int PREFIX_BLOCKS = 4;
 
   typedef enum logic [4:0] {
     IDLE,
@@ -209,6 +214,7 @@ module estimator
   // The chip is looked up in the cycle a sample arrives and registered with
   // it, which keeps the 256-way select out of the accumulate stage.
   logic               second_read;
+  logic               prefix;
   logic [8:0]         arrival_index;
   logic               sample_valid;
   logic [8:0]         sample_index;
@@ -446,12 +452,21 @@ module estimator
   // put the negation's carry chain, an OR tree over the product, ahead of
   // the adder and missed the slow corner by 0.9 ns at placement.
   logic                            file_subtract;
+  logic                            file_scale;
   logic signed [PRODUCT_WIDTH-1:0] file_base;
+  logic signed [PRODUCT_WIDTH-1:0] file_scaled;
   logic signed [PRODUCT_WIDTH-1:0] file_term;
+
+  // After a prefix pass each rounded block term is written times 4. The
+  // select is a flop of its own, so only a 2:1 mux stands ahead of the adder.
+  always_ff @(posedge clk) begin
+    file_scale <= prefix && (state == READ2);
+  end
 
   assign file_subtract = (res_tag[3:2] == MODE_SUB);
   assign file_base     = (res_tag[3:2] == MODE_LOAD) ? '0 : file_old;
-  assign file_term     = file_subtract ? ~res_product : res_product;
+  assign file_scaled   = file_scale ? (res_product <<< 2) : res_product;
+  assign file_term     = file_subtract ? ~file_scaled : file_scaled;
   assign file_new      = file_base + file_term + PRODUCT_WIDTH'(file_subtract);
 
   always_ff @(posedge clk) begin
@@ -468,9 +483,9 @@ module estimator
   // Block energies of the second read
   // --------------------------------------------------------------------------
 
-  // Lag 0, +1 and -1 without derotation. A side lag with more energy than
-  // lag 0 puts the burst over half a chip away on that side, where the ratio
-  // of the timing map no longer follows the timing.
+  // Lag 0, +1 and -1 without derotation, over blocks 0 to 3. A side lag
+  // with more energy than lag 0 puts the burst over half a chip away on that
+  // side, where the ratio of the timing map no longer follows the timing.
   logic [ENERGY_WIDTH-1:0] energy [3];
   logic                    side_high;
   logic                    side_low;
@@ -812,7 +827,8 @@ module estimator
 
   always_ff @(posedge clk) begin
     if (state == IDLE && est_start) begin
-      peak <= est_peak;
+      peak   <= est_peak;
+      prefix <= est_prefix;
     end
   end
 
@@ -904,6 +920,7 @@ module estimator
   // {im*re, -re*im} to the imaginary part, first for the lag-16 (or lag 0)
   // register pair, then for the lag-32 (or lag difference) pair.
   logic                      block_op_enable;
+  logic                      head_block;
   logic                      energy_op;
   logic signed [B_WIDTH-1:0] energy_operand;
   logic                      op_group;
@@ -917,12 +934,17 @@ module estimator
   assign op_a_imag = (op_index[1:0] == 2'd1) || (op_index[1:0] == 2'd2);
   assign op_b_imag = op_index[0];
 
+  // The block count already includes the block under operation, so blocks
+  // 0 to 3 run while it is at most 4. The second read squares only those
+  // blocks, and after a prefix pass derotates only those blocks.
+  assign head_block = (blocks <= 5'(PREFIX_BLOCKS));
+
   always_comb begin
     block_op_enable = 1'b0;
     if (state == READ1 && ops_active) begin
       block_op_enable = op_group ? (blocks >= 5'd3) : (blocks >= 5'd2);
     end else if (state == READ2 && ops_active) begin
-      block_op_enable = 1'b1;
+      block_op_enable = head_block || (!energy_op && !prefix);
     end
   end
 

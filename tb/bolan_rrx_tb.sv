@@ -1177,14 +1177,21 @@ module bolan_rrx_tb;
 
   // Weaker bursts beside a strong one beyond the last offset, code sidelobes
   // of a burst beyond the last offset or deferred, and overlapping bursts
-  // whose residues stay after they are handled
+  // whose residues stay after they are handled. The masked_pairs case finds
+  // weaker bursts by the prefix test, and the prefix_refused case holds
+  // offsets that pass the prefix's energy tests in a window that is not
+  // quiet, or pass on their first two segments but not on the first.
   task automatic test_detection();
+    // The eight cases take about 1.33 million cycles
+    watchdog_cycles = 1600000;
     test_model_case("masked_beyond");
     test_model_case("masked_first");
     test_model_case("masked_fourth");
     test_model_case("sidelobe_beyond");
     test_model_case("deferred_sidelobe");
     test_model_case("pair_residue");
+    test_model_case("masked_pairs");
+    test_model_case("prefix_refused");
   endtask
 
   task automatic test_workload();

@@ -9,7 +9,7 @@ module tb_correlator;
 
   parameter int LANES = 64;
 
-  localparam int CONFIG_WORDS = 34;
+  localparam int CONFIG_WORDS = 35;
   localparam int SPAN_LIMIT   = 4096;
 
   // --------------------------------------------------------------------------
@@ -47,6 +47,7 @@ module tb_correlator;
   logic [23:0]      peak_t;
   logic [31:0]      peak_metric;
   logic [31:0]      peak_power;
+  logic             peak_prefix;
   logic             busy;
 
   correlator #(
@@ -75,6 +76,7 @@ module tb_correlator;
     .peak_t          (peak_t),
     .peak_metric     (peak_metric),
     .peak_power      (peak_power),
+    .peak_prefix     (peak_prefix),
     .busy            (busy)
   );
 
@@ -138,6 +140,33 @@ module tb_correlator;
 
   int cycles;
 
+  // --------------------------------------------------------------------------
+  // Prefix test of every offset
+  // --------------------------------------------------------------------------
+
+  // The tracker's candidate stage takes the offsets of the pass in order.
+  // Its prefix bit, the lane's flag and its block's quiet test, must match
+  // the model's prefix test for each of the first 2,048.
+
+  logic [31:0] prefix_words [64];
+  int          prefix_seen = 0;
+  int          prefix_errors = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_track.cand_valid) begin
+      if (prefix_seen < 2048) begin
+        if (dut.u_track.cand_prefix !== prefix_words[prefix_seen / 32][prefix_seen % 32]) begin
+          if (prefix_errors < 5) begin
+            $display("ERROR prefix test of offset %0d is %0d, expected %0d", prefix_seen,
+                     dut.u_track.cand_prefix, prefix_words[prefix_seen / 32][prefix_seen % 32]);
+          end
+          prefix_errors++;
+        end
+        prefix_seen++;
+      end
+    end
+  end
+
   initial begin
     if (!$value$plusargs("case=%s", case_path)) begin
       $display("FAIL no +case given");
@@ -148,6 +177,7 @@ module tb_correlator;
     end
     $readmemh({case_path, ".cfg.hex"}, config_words);
     $readmemh({case_path, ".smp.hex"}, samples);
+    $readmemh({case_path, ".pfx.hex"}, prefix_words);
 
     pass_start = 1'b0;
     pass_t0 = config_words[0][23:0];
@@ -185,10 +215,10 @@ module tb_correlator;
       errors++;
     end
     if (det !== config_words[29][0] || peak_t !== config_words[30][23:0] || peak_metric !== config_words[31]
-        || peak_power !== config_words[33]) begin
-      $display("ERROR result det=%0d peak_t=%06h peak_metric=%0d peak_power=%0d, expected det=%0d peak_t=%06h peak_metric=%0d peak_power=%0d",
-               det, peak_t, peak_metric, peak_power, config_words[29][0], config_words[30][23:0], config_words[31],
-               config_words[33]);
+        || peak_power !== config_words[33] || peak_prefix !== config_words[34][0]) begin
+      $display("ERROR result det=%0d peak_t=%06h peak_metric=%0d peak_power=%0d peak_prefix=%0d, expected det=%0d peak_t=%06h peak_metric=%0d peak_power=%0d peak_prefix=%0d",
+               det, peak_t, peak_metric, peak_power, peak_prefix, config_words[29][0], config_words[30][23:0],
+               config_words[31], config_words[33], config_words[34][0]);
       errors++;
     end
     @(posedge clk);
@@ -197,9 +227,22 @@ module tb_correlator;
       errors++;
     end
 
+    // The result is held until the next pass
+    repeat (20) @(posedge clk);
+    if (peak_t !== config_words[30][23:0] || peak_power !== config_words[33] || peak_prefix !== config_words[34][0]) begin
+      $display("ERROR result not held after pass_done");
+      errors++;
+    end
+
+    if (prefix_seen != 2048) begin
+      $display("ERROR %0d offsets reached the prefix check", prefix_seen);
+      errors++;
+    end
+    errors += prefix_errors;
+
     if (errors == 0) begin
-      $display("PASS %s lanes=%0d latency=%0d cycles=%0d det=%0d peak_t=%06h peak_metric=%0d",
-               case_path, LANES, latency, cycles, det, peak_t, peak_metric);
+      $display("PASS %s lanes=%0d latency=%0d cycles=%0d det=%0d peak_t=%06h peak_metric=%0d peak_prefix=%0d",
+               case_path, LANES, latency, cycles, det, peak_t, peak_metric, peak_prefix);
     end else begin
       $display("FAIL %s with %0d errors", case_path, errors);
     end

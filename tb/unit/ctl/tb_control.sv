@@ -66,9 +66,11 @@ module tb_control;
   logic              det;
   logic [23:0]       peak_t;
   logic [31:0]       peak_power;
+  logic              peak_prefix;
   logic              corr_busy;
   logic              est_start;
   logic [23:0]       est_peak;
+  logic              est_prefix;
   logic              est_done;
   logic [23:0]       est_t_floor;
   logic [4:0]        est_frac;
@@ -117,9 +119,11 @@ module tb_control;
     .det             (det),
     .peak_t          (peak_t),
     .peak_power      (peak_power),
+    .peak_prefix     (peak_prefix),
     .corr_busy       (corr_busy),
     .est_start       (est_start),
     .est_peak        (est_peak),
+    .est_prefix      (est_prefix),
     .est_done        (est_done),
     .est_t_floor     (est_t_floor),
     .est_frac        (est_frac),
@@ -186,6 +190,7 @@ module tb_control;
           det       <= script_det[passes];
           peak_t    <= script_peak[passes];
           peak_power <= 32'(passes + 1) << 20;
+          peak_prefix <= passes[0];
         end
         if (pass_done) begin
           corr_busy <= 1'b0;
@@ -207,6 +212,9 @@ module tb_control;
       if (est_start) begin
         if (est_peak != script_peak[passes - 1]) begin
           $error("estimator started at %0d, expected %0d", est_peak, script_peak[passes - 1]);
+        end
+        if (est_prefix !== 1'((passes - 1) % 2)) begin
+          $error("estimator started with prefix %0d after pass %0d", est_prefix, passes - 1);
         end
         est_busy  <= 1'b1;
         est_count <= 1;

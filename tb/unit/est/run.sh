@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-out="${1:-$root/build/unit/est}"
+out="${1:-${BUILD:-$root/build/unit/est}}"
 count="${COUNT:-400}"
 mkdir -p "$out"
 

@@ -14,6 +14,7 @@ module tb_estimator;
   logic         rst_n = 1'b0;
   logic         est_start = 1'b0;
   logic [23:0]  est_peak = '0;
+  logic         est_prefix = 1'b0;
   logic [255:0] sig = '0;
   logic         strm_start;
   logic [23:0]  strm_base;
@@ -44,6 +45,7 @@ module tb_estimator;
     .rst_n       (rst_n),
     .est_start   (est_start),
     .est_peak    (est_peak),
+    .est_prefix  (est_prefix),
     .sig         (sig),
     .strm_start  (strm_start),
     .strm_base   (strm_base),
@@ -177,9 +179,11 @@ module tb_estimator;
   // Cases
   // --------------------------------------------------------------------------
 
+  // Word 0 of a case holds the peak in bits 23:0 and the prefix flag in bit 24
   initial begin
     string path;
     int    cycles;
+    int    prefix_cases = 0;
     int    latency_min = 1 << 30;
     int    latency_max = 0;
 
@@ -203,15 +207,18 @@ module tb_estimator;
     for (int c = 0; c < cases; c++) begin
       base_word    = c * WORDS;
       stream_delay = 1 + (c % 4);
-      window_first = 24'(word(0) - 1);
-      est_peak     = 24'(word(0));
+      window_first = word(0)[23:0] - 24'd1;
+      est_peak     = word(0)[23:0];
+      est_prefix   = word(0)[24];
+      prefix_cases += int'(est_prefix);
       for (int w = 0; w < 8; w++) begin
         sig[32 * w +: 32] = word(1 + w);
       end
       est_start = 1'b1;
       @(negedge clk);
-      est_start = 1'b0;
-      est_peak  = '0;
+      est_start  = 1'b0;
+      est_peak   = '0;
+      est_prefix = 1'b0;
       cycles = 1;
       while (!est_done) begin
         @(negedge clk);
@@ -226,8 +233,8 @@ module tb_estimator;
           || est_dop !== word(11 + SPAN)[15:0] || est_amp_i !== word(12 + SPAN)[15:0]
           || est_amp_q !== word(13 + SPAN)[15:0]) begin
         errors++;
-        $display("MISMATCH case %0d: rtl %06x %0d %04x %04x %04x model %06x %0d %04x %04x %04x", c,
-                 est_t_floor, est_frac, est_dop, est_amp_i, est_amp_q,
+        $display("MISMATCH case %0d prefix %0d: rtl %06x %0d %04x %04x %04x model %06x %0d %04x %04x %04x", c,
+                 word(0)[24], est_t_floor, est_frac, est_dop, est_amp_i, est_amp_q,
                  word(9 + SPAN)[23:0], word(10 + SPAN)[4:0], word(11 + SPAN)[15:0],
                  word(12 + SPAN)[15:0], word(13 + SPAN)[15:0]);
       end
@@ -238,7 +245,8 @@ module tb_estimator;
       end
     end
 
-    $display("cases %0d, latency %0d to %0d cycles (stream delay 1 to 4)", cases, latency_min, latency_max);
+    $display("cases %0d (%0d with prefix), latency %0d to %0d cycles (stream delay 1 to 4)", cases, prefix_cases,
+             latency_min, latency_max);
     if (errors == 0 && request_errors == 0) begin
       $display("PASS");
     end else begin
