@@ -210,8 +210,11 @@ the bolan_rrx specification, and run names to its section 11.1.
      - serious
      - An offset can become the pass peak only if its spread metric, twice
        the smaller half of its metric, passes the window test against the
-       power of its own 256 samples (section 4.1).
-     - +test=sidelobe, model case sidelobe
+       power of its own 256 samples, or if its first two segments pass the
+       prefix test against the power of their spans, in a window whose power
+       is well above the prefix's (section 4.1).
+     - +test=sidelobe, +test=detection, model cases sidelobe and
+       masked_pairs
    * - R19
      - The residual stream was undefined while the block is disabled. If the
        enable stopped the sequencer, whole blocks of 2,048 samples could be

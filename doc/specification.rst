@@ -128,7 +128,13 @@ running sums and a four-digit threshold multiplier, and removes the group
 test. In the flow's synthesis (rel_20, the same script) the design grows from
 72,304 to 73,649 cells, its flop area from 0.334 to 0.346 mm2 and the
 correlator's cell area from 0.394 to 0.409 mm2. The synthesized cells and
-macros cover 45.84% of the core, against 45.62% before.
+macros cover 45.84% of the core, against 45.62% before. The prefix test
+(section 4.1, run record R20) adds a flag loop of 32 bits to each squaring
+unit and two registered prefix powers and a 5-bit field per word of the
+running-sum register to the correlator, and the estimator's block energies
+narrow to 38 bits. The design then synthesizes to 74,740 cells and
+3,068,803 um2 with the macros, 45.99% of the core, against the floorplan
+check's 46%.
 
 ==============================================
 3 Window memory
@@ -343,18 +349,19 @@ F. An offset t is not a candidate when any of the following holds:
 - it lies within three offsets of a valid entry (abs(t - c) <= 3),
 - it lies within 263 offsets of a valid entry (abs(t - c) <= 263) and its
   spread metric is F or less,
-- its spread metric fails the window test below,
+- it fails both the window test and the prefix test below,
 - its index is 2,048 or more.
 
 Every offset with an index below 2,048 counts in the spread sum V_sum (43
 bits), skipped or not. The pass peak V_peak is the largest spread metric of
 the candidates, and a tie keeps the lower offset. When there is no candidate,
-V_peak is 0 and nothing is detected. The window test and the pass decision
-are given below.
+V_peak is 0 and nothing is detected. The window test, the prefix test and
+the pass decision are given below.
 
 .. code-block:: text
 
    window = V(t) * 2^9 > THR_SCALE * Pw(t)
+   prefix = E0(t) * 2^2 > P1(t)  and  (E0(t) + E1(t)) * 2^2 > P2(t)  and  Pw(t) >= 2^(L(P2(t)) + 2)
    det    = (V_peak >= THR_FLOOR) and (V_peak * 2^15 > THR_SCALE * V_sum)
 
 THR_SCALE is unsigned with four fractional bits, so the window test reads
@@ -365,6 +372,31 @@ burst aligned at t in that noise has V/Pw near A^2/(A^2 + N), so at THR_SCALE
 4.0 the window test passes it down to about 0.14 N. The reset value of
 THR_FLOOR, 0x1000, is the metric of a noiseless burst with a chip amplitude of
 64 LSB, and it keeps an empty window after reset from giving a detection.
+
+The prefix test judges an offset by the first two segments of its window.
+E0(t) is the energy of segment 0 and E1(t) that of segment 1, as they enter
+the metric M. For lane j of block b (lanes 8b to 8b+7, b = j div 8), P1(t) is
+the power of the samples from the first sample of lane 8b to sample j+40 of
+the stream, which hold lane j's segment 0, and P2(t) that of the samples from
+the same first sample to j+72, which hold its segments 0 and 1; both are
+differences of the group's running sums in units of 256, like Pw. Each span
+runs 9 samples past the end of the lane's segment, because the correlator
+forms the threshold from the running sum as the lane's sum comes by for its
+test.
+L(P2) is the bit length of lane 8b's P2, the power of the block's first 73
+samples (2^(L-1) <= P2 < 2^L, and 0 for P2 = 0), and the whole block shares
+it. A segment aligned with a burst holds about A^2/(A^2 + N) of the power of
+its own 32 samples, so the two energy tests pass a burst aligned at t from
+about -2 dB SNR, while noise passes the first with a probability of e^-10 or
+less. The first test holds segment 0 to its own span, so that a prefix whose
+second segment alone holds a signal does not pass on the sum. The last test,
+the quiet test, accepts the prefix only when the window power is more than 4
+times the block's P2, and always when it is 8 times or more: 73 of the
+window's 256 samples are that prefix, so the window must be about 1.1 to 2.3
+times as dense in power as the prefix, that is hold a stronger signal further
+on. None of the three depends on THR_SCALE. A peak that passes by the prefix
+test alone is marked, and the estimator takes it from its first 64 samples
+(section 4.2).
 
 A strong burst at offset b gives code sidelobes over every offset t whose
 window overlaps its chips, that is up to 255 offsets either side of it. Those
@@ -381,7 +413,10 @@ offsets 4 to 255 either side), the largest ratio of V to Pw is 0.066 (median),
 0.100 at the 99th percentile and 0.103 at most, below the 0.125 of the window
 test at THR_SCALE 4.0. The same sidelobes measured as M against the burst's own
 metric reach 0.100, 0.201 and 0.254. A THR_SCALE below about 3.3 lets the
-largest of them through.
+largest of them through. The prefix test passes none of these offsets in the
+same run: where the burst's chips fill the first segments of a window they
+are not aligned with the code, and the window is not quiet where they do not
+reach further.
 
 The floors of the skip entries cover what the window test lets through near a
 burst that the epoch has already found. A handled burst has been subtracted,
@@ -420,7 +455,10 @@ window                                                 window power (6 dB)
 burst 9.5 to 14 dB weaker whose samples end 10 to 250  found in 120 of 120 cases
 before a burst of 4,000 to 8,000 LSB 20 to 150 chips
 beyond the last offset
-burst 10 to 16 dB weaker anywhere in the range of a    found in 118 of 120, no false report, with a
+burst 10 to 16 dB weaker whose first chip lies 20 to  found in 116 of 120, no false report
+250 chips before that of a burst of 3,000 to 9,000
+LSB 20 to 150 chips beyond the last offset
+burst 10 to 16 dB weaker anywhere in the range of a    found in 120 of 120, no false report, with a
 burst of 3,000 to 9,000 LSB 0.5 to 230 chips beyond    round limit of 1 or 4
 the last offset
 two bursts of 1,000 to 4,000 LSB 20 to 200 chips       no false report in 120 cases
@@ -432,9 +470,13 @@ the same, 3 to 230 chips beyond                        no false report in 60 cas
 
 A burst beyond the last offset leaves no entry in the epoch, because the pass
 cannot see its peak, and its sidelobes on the last offsets are refused by the
-window test. The two weaker bursts missed in the table lie within 255 chips
-below such a burst, so their windows hold part of it, and the window test sets
-them against that power. Their own epoch is the only one that searches them.
+window test. A weaker burst whose window holds the first chips of such a
+burst fails the window test, because its window power holds them too, and it
+is found by the prefix test when the stronger burst starts about 64 or more
+chips after it. The four weaker bursts missed in the table start 39 to 60
+chips before the stronger one, so that the stronger burst reaches their
+prefix as well. Their own epoch is the only one that searches them, so they
+are lost.
 
 4.2 Estimation
 --------------
@@ -464,9 +506,12 @@ Beyond about one chip the ratio changes sign (with h(1.45) = -0.141,
 h(0.45) = 0.628 and h(2.45) = 0.032 it is about -4.3), so a peak at the last
 or first offset of a range, whose outer neighbour is not searched, could be
 clamped to the wrong side. The second read therefore also sums, for each of
-the lags 0, +1 and -1, the energies of its sixteen block sums, each sum cut by
-three bits before it is squared. The blocks are not derotated, because the
-Doppler estimate of a peak more than a chip from its burst is not reliable.
+the lags 0, +1 and -1, the energies of its first four block sums (the samples
+p-1 to p+63), each sum cut by three bits before it is squared. The blocks are
+not derotated, because the Doppler estimate of a peak more than a chip from
+its burst is not reliable. Only the first four blocks count, because a
+stronger burst that starts further on in the read adds about the same energy
+to every lag and would decide the comparison.
 When a side lag holds more energy than lag 0 (lag +1 where both do and lag +1
 holds at least as much as lag -1), the burst lies over half a chip from p on
 that side, and the timing is clamped there if the ratio gives a fraction of
@@ -476,6 +521,13 @@ t_floor = p-1 and frac = 15, one step beyond half a chip. Otherwise the ratio
 stands. Two bursts under one peak can give a side lag a little more energy
 than lag 0 without either of them lying beyond half a chip, which is why the
 ratio stands where it agrees in sign.
+
+A peak that passed by the prefix test alone (section 4.1) lies in front of a
+stronger signal that starts 64 or more samples further on. For such a peak C0
+and the lag difference also sum the first four blocks alone, and each of
+their block terms counts four times, so that the gain tables still apply. The
+timing and the amplitude then come from samples that the stronger signal does
+not reach. The Doppler estimate still comes from the whole first read.
 
 The complex amplitude A is C0 times a pulse-gain table entry indexed by the
 timing (half a chip for the low clamp) and a Doppler gain that removes the
@@ -1337,7 +1389,7 @@ entry, the estimator and regenerator east of it, control west of it, and the
 interface registers beside their pins. Each unit is fenced into its part of
 the band by an inclusive region. The correlator's and the estimator and
 regenerator's regions are sized for 48% of their units' synthesized cell
-area, and control takes the rest. For the present RTL (rel_20) they are
+area, and control takes the rest. For the RTL of commit 916a71c (rel_20) they are
 1,714 um and 1,012 um wide, and control's 439 um hold its cells at about
 31%. With the former 1,600, 783 and 783 um the estimator and
 regenerator stood at 57% and made the most crowded part of the band: in the
@@ -1482,7 +1534,7 @@ Run                   Covers
 +test=backpressure    report queue full past its depth, residual held off past the limit (R7, R16)
 +test=apb_errors      every PSLVERR case and refused write, disable and signature write in each phase of a round (R6, R19)
 +test=registers       accesses right after reset and between passes, every reset value and field (R4)
-+test=detection       a weaker burst beside one beyond the range, sidelobes of a burst beyond the range or deferred, residues of two overlapping bursts (section 4.1)
++test=detection       a weaker burst beside one beyond the range, also within its window (prefix test), sidelobes of a burst beyond the range or deferred, residues of two overlapping bursts, offsets that the prefix test refuses (section 4.1)
 ====================  =================================================================================================================
 
 11.2 Assertions
@@ -1558,6 +1610,8 @@ masked_fourth        8,192       5        5           7,933  noise 40, four burs
 sidelobe_beyond      6,144       2        2           5,885  noise 40, one round, 6,207 at 3,978.942, 139 chips beyond the range, 1,501 at 2,476.773
 deferred_sidelobe    6,144       1        1           5,885  noise 30, 2,765 at 3,841.313, 1.3 chips beyond the range and deferred
 pair_residue         4,096       6        6           3,837  noise 20, 3,000 at 2,362.470 and 1,545 at 2,450.140, four overlapping bursts near 1,140
+masked_pairs        14,336      10       10          14,077  noise 30, five pairs, each weaker burst 88 to 201 chips before a stronger one 20 to 150 chips beyond the range
+prefix_refused       4,096       3        2           3,837  noise 30, three equal signature words, 3,496 at -30.386 not searched, 1,208 at 1,804.029 57 chips before 5,483 at 1,861.161
 =================  =======  ======  =======  ==============  =========================================================================
 
 The generator compares every detection with the injected bursts and ends with

@@ -63,7 +63,9 @@ writes that lower half as an 11-bit code into a second loop of 32 words, and
 then sums segments 4 to 7 from zero. After the eighth segment the upper half
 and the code of the lower half leave the unit together. The sum of all eight
 segments, the metric M(t) of the bolan_rrx specification, section 4.1, is not
-formed.
+formed. The unit also tests the loop's sum after segment 0 and after segment
+1 for the prefix test (section 3) and carries the result as one flag bit per
+lane in a third loop of 32 bits.
 
 Lanes 8b to 8b + 7 of a group share one window power, formed from the stream.
 Lanes complete in increasing offset order, one per cycle, so a single tracker
@@ -176,6 +178,33 @@ word, and the register moves on by one word. The shift register therefore
 always presents the base of the next block to complete. The power register
 holds each power for eight samples.
 
+The prefix test reads the same running sums. From sample L on, the shift
+register rotates once every eight samples, its oldest word becoming its
+newest, ceil(9 / (L/8)) x L/8 times, a multiple of its length, so that it is
+back in order before sample 255. Every word thus stands at the position given
+by the number of eight-sample steps since it was pushed, modulo L/8: the word
+of 8b at position 5 mod (L/8) while the running sum goes from sample 8b + 41
+to 8b + 48, and at position 9 mod (L/8) from 8b + 73 to 8b + 80. In each cycle
+the current sum less the word at each of the two positions gives P1 and P2 of
+the lane whose test comes in the next cycle, taken modulo 2^30, which is exact
+because neither reaches 2^30. Both are registered, and bits 29:2 of each go
+to the squaring units as the two thresholds. In the cycle after lane 8b's
+second test the bit length of its P2 (5 bits) is written beside the word of
+8b, which carries it to the window's end. There
+the window power's bit length is compared with it for the quiet test, and the
+result goes to the tracker with the power.
+
+In a squaring unit a lane's loop sum reaches the fifth register of the loop
+five cycles after its segment is added: E0 after segment 0 and E0 + E1 after
+segment 1. Lane 8b + i reaches it in the cycle after the running sum reaches
+sample 8b + 41 + i (segment 0) or 8b + 73 + i (segment 1), so the powers of
+the eight lanes of a block are taken in the eight cycles in which the word of
+8b stands at one position. Lane j's segment 0 and lane j - 32's segment 1 are
+tested in the same cycle in two different units, so each unit selects P1 / 4
+or P2 / 4 by its own tap marks. The test on segment 0 writes the lane's flag
+and the test on segment 1 clears it on failure. The flag loop carries the
+flag to the lane's metric, and the tracker reads it with the metric.
+
 3 Detection rule
 ----------------
 
@@ -190,18 +219,29 @@ following holds:
   (``skip_index``, signed), that is abs(t - pass_t0 - e) <= 3,
 - its index lies within 263 of e and its spread metric is not above the
   entry's ``skip_floor``,
-- its spread metric fails the window test below,
+- it fails both the window test and the prefix test below,
 - its index is 2,048 or more.
 
 The window test sets the spread metric against the window power of the
-offset's block.
+offset's block. The prefix test sets the energy of segment 0, E0, against the
+power P1 of the samples from lane 8b's first one to the ninth after the
+lane's segment 0, and the sum of segments 0 and 1 against the power P2 of the
+samples from the same start to the ninth after its segment 1, each in units
+of 256, and asks that the window power be at least 2^(L + 2) for a P2 of L
+bits in lane 8b (the quiet test). It does not depend on THR_SCALE: its ratios
+are fixed, so that the power differences serve as thresholds without a
+multiplier.
 
 .. code-block:: text
 
    window test = V(t) * 2^9 > THR_SCALE * Pw(t)
+   prefix test = E0 * 2^2 > P1  and  (E0 + E1) * 2^2 > P2  and  Pw(t) >= 2^(L(P2) + 2)
 
-THR_SCALE carries 4 fractional bits, so the test reads
+THR_SCALE carries 4 fractional bits, so the window test reads
 V > (THR_SCALE / 16) x Pw / 32. In noise alone Pw / 32 is the expected metric.
+The prefix test finds a burst whose window also holds the first chips of a
+stronger burst beyond the last offset, when that burst starts about 64 or
+more chips later (bolan_rrx specification, section 4.1).
 
 Every offset with an index below 2,048 adds its spread metric to the spread
 sum V_sum, candidate or not. The sum has 43 bits and cannot overflow. The
@@ -210,6 +250,8 @@ offset replaces it only when its spread metric is strictly larger, so the
 lowest offset wins a tie. The window power of the peak's block is kept with
 it and leaves the correlator as ``peak_power``, from which the control unit
 sets the floor of the skip entry (bolan_rrx specification, section 4.2).
+``peak_prefix`` is set when the peak passed by the prefix test alone, and the
+estimator then takes the peak from its first 64 samples.
 
 After the last offset the pass decision is formed from V_peak and V_sum:
 
@@ -237,7 +279,8 @@ control unit at the start of an epoch and held through the pass.
    * - THR_SCALE
      - 16 bits unsigned, 4 fractional bits
      - Ratio of the spread metric to Pw / 32 in the window test, and of the
-       peak to the mean spread metric in the pass decision
+       peak to the mean spread metric in the pass decision; the prefix test
+       does not use it
      - 0x0040 (4.0)
    * - THR_FLOOR
      - 32 bits unsigned, metric units

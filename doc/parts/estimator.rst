@@ -126,14 +126,22 @@ rounded to 1/32 chip and clamped to plus or minus 16/32. A zero ``C0`` gives
 After its eight derotation products each block takes six more: the squares
 of the real and imaginary parts of its lag 0, +1 and -1 sums, each shifted
 right by three bits (floor) so that a sum of 17 samples fits 17 magnitude
-bits. They add into the block energies ``E0``, ``E+`` and ``E-`` (40 bits),
-which are not derotated. ``E+`` is the side energy when ``E+ > E0`` and
+bits. Those of the first four blocks add into the block energies ``E0``,
+``E+`` and ``E-`` (40 bits), which are not derotated, and those of later
+blocks are computed but not added, because a stronger burst further on in the
+read would add about the same energy to every lag. ``E+`` is the side energy when ``E+ > E0`` and
 ``E+ >= E-``, else ``E-`` when ``E- > E0``. With a side energy, ``tau`` is
 replaced by +16/32 (lag +1) or -17/32 (lag -1) when the ratio gave ``tau`` of
 the other sign or the side energy exceeds ``2 E0``. A ``tau`` of -17/32 gives
 ``t_floor = t - 1`` and ``frac = 15`` and takes the pulse gain of 16/32. The
 fourteen products of a block fit in the 16 cycles that its samples take, and
 only those of the last block lengthen the read, by six cycles.
+
+When ``est_prefix`` is set, the peak passed the correlator's prefix test
+alone, and a stronger signal starts 64 or more samples after it. The lag 0
+and lag difference sums of the second read then take the first four blocks
+alone, each block's terms shifted left by two bits, so that the gain tables
+and the timing map apply unchanged.
 
 3.3 Amplitude
 -------------

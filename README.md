@@ -17,7 +17,8 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The RTL, the constraints and the documents on main hold the repairs of run
 record R15, which the RTL freeze allows (specification, section 1.3):
 
-- Detection (specification, sections 4.1 and 4.2; run record R18). Each
+- Detection (specification, sections 4.1 and 4.2; run records R18 and
+  R20). Each
   offset is judged by its spread metric, twice the smaller of the sums of
   its segments 0 to 3 and 4 to 7 (each rounded down to six significant
   bits), against THR_SCALE times the power of 256 samples that start 0 to
@@ -29,8 +30,13 @@ record R15, which the RTL freeze allows (specification, section 1.3):
   offsets either side and carries a floor, taken from the window power at
   the peak, for the 263 offsets either side. A timing beyond half a chip of
   the peak is clamped to the side of the burst, so that a burst more than a
-  chip beyond the last offset is deferred. The model's cases give no false
-  report, no burst handled twice and no missed burst.
+  chip beyond the last offset is deferred. An offset whose window power holds
+  the first chips of a stronger burst beyond the last offset passes instead
+  by its prefix test (run record R20): its first segment and its first two
+  segments against the power of their spans, when the window's power is
+  well above that of its block's first 73 samples. The estimator then takes
+  its timing and amplitude from its first 64 samples. The model's cases give
+  no false report, no burst handled twice and no missed burst.
 - Window and sequencer (sections 3.3, 3.4 and 3.6). The write-back floor is
   loaded when the sequencer starts the epoch, a waiting residual range
   follows the one before without idle cycles, and a sample at or above the
@@ -53,7 +59,9 @@ first pass. The make eco changes that rel_19's first pass asked for
 (commits 5136c19, b93ddab, 4647a29 and 0074a55) were tried only on parts of
 its databases. rel_20, a `make signoff` of the present RTL in a fresh clone,
 is described in run record R19, which gives the stage that it reached. The
-present RTL therefore has no signed-off layout, views or own checks.
+prefix test of run record R20 changed the RTL after rel_20, and no layout of
+the present RTL has been finished, so it has no signed-off layout, views or
+own checks.
 
 ## Release 1.1
 
@@ -265,7 +273,7 @@ figures that chip integration needs, from eco_9.
 ## Status
 
 The RTL was frozen at commit 6463df4 (specification, section 1.3), and the
-repairs of run record R15 (commit 3b3664f) are its only changes since. The
+repairs of run records R15, R18 and R20 are its only changes since. The
 die outline is 3,185.72 x 2,130.72 um (6,787,877 um2). Besides the misses above,
 these items are open or limited:
 
@@ -303,13 +311,29 @@ these items are open or limited:
   (specification, section 4.2), and no model case reaches it.
 - Detection near a burst that an epoch does not subtract (specification,
   section 4.1). In the reference model (model/stress.py, default scenes),
-  with noise of 30 LSB per component, a burst 10 to 16 dB weaker than one of
-  3,000 to 9,000 LSB lying 0.5 to 230 chips beyond the last offset was missed
-  in 2 of 120 scenes, both within 255 chips below the strong burst, so that
-  their windows hold part of it. No scene of the model gave a false report.
-  A burst 24 dB weaker than a handled one and 6 to 250 chips from it was
-  found in 6 of 30 scenes, and 28 dB weaker in none, because the floor of a
-  handled entry is 2^-8 of the window power at its peak.
+  with noise of 30 LSB per component, a burst 10 to 16 dB weaker whose first
+  chip lies 20 to 250 chips before that of a burst of 3,000 to 9,000 LSB
+  lying 20 to 150 chips beyond the last offset was missed in 4 of 120
+  scenes. All four start 39 to 60 chips before the strong burst, which then
+  reaches their first 64 samples, so neither the window test nor the prefix
+  test passes them. No scene of the model gave a false report. A burst 24
+  dB weaker than a handled one and 6 to 250 chips from it was found in 6 of
+  30 scenes, and 28 dB weaker in none, because the floor of a handled entry
+  is 2^-8 of the window power at its peak.
+- Estimation beside a burst that an epoch does not subtract (specification,
+  section 4.2). A burst found by the prefix test takes its timing and
+  amplitude from its first 64 samples, but its Doppler estimate still comes
+  from all 256, which the stronger burst reaches. In the model case
+  masked_pairs such bursts were reported with Doppler errors of 1.1 to
+  7.8 kHz and amplitude errors of 8 to 45%, and one left a residue 2.5 dB
+  above the burst it was meant to remove. A weaker burst that passes the
+  window test beside such a burst is estimated from all its samples, with
+  amplitude errors up to 95% in the same case.
+- The estimator's block sums are 20 bits wide. Sixteen input samples of
+  -32768 lined up with the signature's chips sum to +524,288, one above the
+  largest value, and the estimate is then wrong (seen in the estimator's
+  unit bench with such vectors). The unit bench's vectors stay within
+  plus or minus 32,767, and no check holds the input away from -32768.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
 - Specification section 4.3: the last write-back, window done and done rows
