@@ -109,6 +109,10 @@ rel_19     99c8f8d                       rebuild of rel_18         route, extrac
 rel_20a    0cd088b                       spread detection          floorplan         -         -          -         -         -    FLW-0924, 47.5% synth.
 rel_20b    ab3d0b0                       shared window power       clock tree        -0.12 ns  -          -         -         -    45.92% synthesized
 rel_20     916a71c                       digit product register    clock tree        +0.00 ns  -          -         -         -    45.84% synth., in grt
+syn_21a    c7e87cd with working changes  prefix test, first form   synthesis         -         -          -         -         -    46.26% synthesized
+syn_21b    c7e87cd with working changes  block prefix powers       synthesis         -         -          -         -         -    46.00% synthesized
+syn_21c    c7e87cd with working changes  per-lane prefix spans     synthesis         -         -          -         -         -    45.98% synthesized
+syn_21d    c7e87cd with working changes  spans registered          synthesis         -         -          -         -         -    45.99% synthesized
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -217,5 +221,8 @@ rebuild of the same layout that repeated rel_18 to the end of detailed
 routing, the first pass of its make eco, and sign-off checks on its finish
 stage. r18_detection.rst covers the detection change that rel_20a
 to rel_20 lay out, and r19_layout.rst those layouts; rel_20b's WNS is the
-tree step's after its repair (placement parasitics). The placement figures come from
+tree step's after its repair (placement parasitics). r20_prefix.rst covers
+the prefix test and the syntheses syn_21a to syn_21d of its forms, each a
+`make synth` of the working tree in a clone of its own; syn_21d is the
+committed RTL. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.
