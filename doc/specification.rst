@@ -404,7 +404,9 @@ sidelobes fall on the segments of t that hold the burst's chips: the upper half
 alone when b - t is 128 or more, and the lower half alone when t - b is. The
 spread metric of such an offset holds no more than its other half gives, so a
 burst whose window overlaps a stronger one by fewer than 128 chips, or not at
-all, is judged on its own samples. Where both halves hold chips of the burst,
+all, is judged on its own samples: by the half of its metric that the stronger
+burst does not reach, and, where the stronger burst's chips still raise its
+window power, by the prefix test. Where both halves hold chips of the burst,
 the window test sets the sidelobe against the power of the chips in the
 window, and a burst that the pass cannot see whole, beyond the last offset or
 below the first, adds to Pw only the chips that give its sidelobes. For
