@@ -295,7 +295,8 @@ these items are open or limited:
   step, so the sink groups that the tree builder balanced are no longer
   exactly its own. Its clock report is the project's measure of the result.
 - Mutant survivors: three of the last draw's 50 (29 of 30 caught, 18 of 20
-  in control; survivors 10, 93 and 108 of run record R18), argued below to
+  in control; survivors 10, 93 and 108, the same in run records R18 and R20,
+  from the CI dry run of commit 9d1fee7), argued below to
   change no output of the whole design. The
   sign-off's proof did not settle either within its time. Regenerator base_q would
   load outside IDLE only if regen_start came while the regenerator was busy.
@@ -315,8 +316,12 @@ these items are open or limited:
   chip lies 20 to 250 chips before that of a burst of 3,000 to 9,000 LSB
   lying 20 to 150 chips beyond the last offset was missed in 4 of 120
   scenes. All four start 39 to 60 chips before the strong burst, which then
-  reaches their first 64 samples, so neither the window test nor the prefix
-  test passes them. No scene of the model gave a false report. A burst 24
+  reaches their first segments, so neither the window test nor the prefix
+  test passes them. No default scene gave a false report. With 600 scenes a
+  family (run record R20) the same family missed 23 weaker bursts and gave
+  2 false reports, one of them the weaker burst reported 0.89 chip early,
+  and the family of a weaker burst anywhere in range beside one beyond it
+  missed 4 of 600. A burst 24
   dB weaker than a handled one and 6 to 250 chips from it was found in 6 of
   30 scenes, and 28 dB weaker in none, because the floor of a handled entry
   is 2^-8 of the window power at its peak.
