@@ -113,6 +113,9 @@ syn_21a    c7e87cd with working changes  prefix test, first form   synthesis    
 syn_21b    c7e87cd with working changes  block prefix powers       synthesis         -         -          -         -         -    46.00% synthesized
 syn_21c    c7e87cd with working changes  per-lane prefix spans     synthesis         -         -          -         -         -    45.98% synthesized
 syn_21d    c7e87cd with working changes  spans registered          synthesis         -         -          -         -         -    45.99% synthesized
+rel_21     9d1fee7                       prefix test               placement         +0.17 ns  0          -         -         -    49.9% placed
+rel_21     as rel_21                     as rel_21                 clock tree        +0.02 ns  -          -         -         -    496 hold buffers
+rel_21     as rel_21                     as rel_21                 global route      -         -          -         0         -    one clock rule off
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -224,5 +227,6 @@ to rel_20 lay out, and r19_layout.rst those layouts; rel_20b's WNS is the
 tree step's after its repair (placement parasitics). r20_prefix.rst covers
 the prefix test and the syntheses syn_21a to syn_21d of its forms, each a
 `make synth` of the working tree in a clone of its own; syn_21d is the
-committed RTL. The placement figures come from
+committed RTL. It also covers the first stages of rel_21, a `make signoff`
+of that RTL; its clock tree WNS is the stage's after its repair. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.

@@ -151,8 +151,29 @@ that passes the prefix test.
   cases failed +test=detection on masked_pairs (residual word 3,761, where
   the model subtracts the weaker burst at 3,765.441 and that RTL does not).
 
-6 Not done here
+6 Layout rel_21
 ===============
 
-No layout of this RTL has been made. Its timing, routing and sign-off are
-open, and the syn_21d figures above are synthesis figures only.
+rel_21 is a `make signoff` of commit 9d1fee7 in a fresh clone with an empty
+HOME at eight threads, started at 07:45 UTC on 2027-01-01, beside a dry run
+of the CI on the same commit for its first 48 minutes.
+
+- Floorplan check (in the CI dry run, same netlist): every item passed, the
+  synthesized cells and macros at 45.99% of the core and the placed ones at
+  49.9%.
+- Placement (3_place.odb, OpenSTA, slow corner, placement parasitics, ideal
+  clocks): worst setup slack +0.17 ns at u_corr/u_track/scale_digit_product,
+  no negative slack. The prefix test's own paths had +0.72 ns (block_quiet),
+  +1.24 ns (first_quarter), +1.54 ns (prefix_held) and +3.80 ns (the units'
+  flag registers).
+- Tree step: the latest core_clk pin at 3.393 ns against the tree builder's
+  aim of 3.415 ns (FLW-0956, placement parasitics). The stage's repair
+  started from -0.133 ns on two endpoints (scale_digit_product) and ended at
+  +0.017 ns, with 496 hold buffers.
+- Global route: no overflow (met1 34.4%, met2 32.7%, met3 29.4%, met4
+  13.2%), 7.63 m of wire, 87,054 nets. The router took the trunk rule off
+  one net, clock_sram_root_read46_net (GRT-0273), which rel_18 and rel_20
+  did not do.
+
+The later stages of rel_21 had not run when this record was written, so no
+routed, extracted or signed-off figure of this RTL exists here.
