@@ -457,8 +457,8 @@ window                                                 window power (6 dB)
 burst 9.5 to 14 dB weaker whose samples end 10 to 250  found in 120 of 120 cases
 before a burst of 4,000 to 8,000 LSB 20 to 150 chips
 beyond the last offset
-burst 10 to 16 dB weaker whose first chip lies 20 to  found in 116 of 120, no false report
-250 chips before that of a burst of 3,000 to 9,000
+burst 10 to 16 dB weaker whose first chip lies 20      found in 116 of 120, no false report
+to 250 chips before that of a burst of 3,000 to 9,000
 LSB 20 to 150 chips beyond the last offset
 burst 10 to 16 dB weaker anywhere in the range of a    found in 120 of 120, no false report, with a
 burst of 3,000 to 9,000 LSB 0.5 to 230 chips beyond    round limit of 1 or 4

@@ -110,7 +110,7 @@ rel_20a    0cd088b                       spread detection          floorplan    
 rel_20b    ab3d0b0                       shared window power       clock tree        -0.12 ns  -          -         -         -    45.92% synthesized
 rel_20     916a71c                       digit product register    clock tree        +0.00 ns  -          -         -         -    45.84% synth., in grt
 syn_21a    c7e87cd with working changes  prefix test, first form   synthesis         -         -          -         -         -    46.26% synthesized
-syn_21b    c7e87cd with working changes  block prefix powers       synthesis         -         -          -         -         -    46.00% synthesized
+syn_21b    c7e87cd with working changes  block prefix powers       synthesis         -         -          -         -         -    46.002% synthesized
 syn_21c    c7e87cd with working changes  per-lane prefix spans     synthesis         -         -          -         -         -    45.98% synthesized
 syn_21d    c7e87cd with working changes  spans registered          synthesis         -         -          -         -         -    45.99% synthesized
 rel_21     9d1fee7                       prefix test               placement         +0.17 ns  0          -         -         -    49.9% placed

@@ -64,19 +64,19 @@ core (6,672,368 um2, so 3,069,289 um2). Commit c7e87cd synthesizes to
 3,058,942 um2 (45.84%). Every figure below is from `make synth` of the
 working tree in a clone of its own (the flow's synthesis, LANES = 64).
 
-============  =====================================================  ============  =======
+============  =====================================================  ============  ========
 Try           Prefix hardware                                        Synthesized   Core
-============  =====================================================  ============  =======
-syn_21a       per-lane segment powers over eight more running sums,  3,086,866     46.26%
+============  =====================================================  ============  ========
+syn_21a       per-lane segment powers over eight more running sums,  3,086,866     46.26% 
               a multiplier by THR_SCALE, flat and quiet tests on
               the block's two 32-sample powers
-syn_21b       two block powers over 40 and 72 samples, registered    3,069,392     46.00%
+syn_21b       two block powers over 40 and 72 samples, registered    3,069,392     46.002%
               for eight cycles, no THR_SCALE
-syn_21c       per-lane spans from the running sum in the test's      3,067,662     45.98%
+syn_21c       per-lane spans from the running sum in the test's      3,067,662     45.98% 
               cycle, no threshold register
-syn_21d       as syn_21c with the two powers registered for one      3,068,803   SYN21D_PCT
+syn_21d       as syn_21c with the two powers registered for one      3,068,803     45.99% 
               cycle (the committed RTL)
-============  =====================================================  ============  =======
+============  =====================================================  ============  ========
 
 syn_21a tested each segment against the power of its own samples, rounded to
 six significant bits and scaled by 3 x THR_SCALE, with a flat test (the
@@ -158,7 +158,8 @@ rel_21 is a `make signoff` of commit 9d1fee7 in a fresh clone with an empty
 HOME at eight threads, started at 07:45 UTC on 2027-01-01, beside a dry run
 of the CI on the same commit for its first 48 minutes.
 
-- Floorplan check (in the CI dry run, same netlist): every item passed, the
+- Floorplan check (scripts/check_floorplan.tcl on rel_21's 3_place.odb, and
+  in the CI dry run on its own placement): every item passed, the
   synthesized cells and macros at 45.99% of the core and the placed ones at
   49.9%.
 - Placement (3_place.odb, OpenSTA, slow corner, placement parasitics, ideal
