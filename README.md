@@ -325,6 +325,12 @@ these items are open or limited:
   dB weaker than a handled one and 6 to 250 chips from it was found in 6 of
   30 scenes, and 28 dB weaker in none, because the floor of a handled entry
   is 2^-8 of the window power at its peak.
+- The prefix test's ratios are fixed (specification, section 4.1):
+  THR_SCALE, which scales the window test and the pass decision, does not
+  scale it, so a higher THR_SCALE does not make it stricter. A form with a
+  THR_SCALE multiplier (syn_21a, run record R20) synthesized to 46.26% of
+  the core, over the floorplan check's 46%. The present RTL synthesizes to
+  45.99%, which leaves about 490 um2 for any later repair.
 - Estimation beside a burst that an epoch does not subtract (specification,
   section 4.2). A burst found by the prefix test takes its timing and
   amplitude from its first 64 samples, but its Doppler estimate still comes
