@@ -127,10 +127,11 @@ After its eight derotation products each block takes six more: the squares
 of the real and imaginary parts of its lag 0, +1 and -1 sums, each shifted
 right by three bits (floor) so that a sum of 17 samples fits 17 magnitude
 bits. Those of the first four blocks add into the block energies ``E0``,
-``E+`` and ``E-`` (40 bits), which are not derotated, and those of later
-blocks are computed but not added, because a stronger burst further on in the
-read would add about the same energy to every lag. ``E+`` is the side energy when ``E+ > E0`` and
-``E+ >= E-``, else ``E-`` when ``E- > E0``. With a side energy, ``tau`` is
+``E+`` and ``E-`` (38 bits, enough for four blocks of eight squares of 17-bit
+magnitudes), which are not derotated, and those of later blocks are computed
+but not added, because a stronger burst further on in the read would add
+about the same energy to every lag. ``E+`` is the side energy when
+``E+ > E0`` and ``E+ >= E-``, else ``E-`` when ``E- > E0``. With a side energy, ``tau`` is
 replaced by +16/32 (lag +1) or -17/32 (lag -1) when the ratio gave ``tau`` of
 the other sign or the side energy exceeds ``2 E0``. A ``tau`` of -17/32 gives
 ``t_floor = t - 1`` and ``frac = 15`` and takes the pulse gain of 16/32. The
