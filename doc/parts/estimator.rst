@@ -127,8 +127,8 @@ After its eight derotation products each block takes six more: the squares
 of the real and imaginary parts of its lag 0, +1 and -1 sums, each shifted
 right by three bits (floor) so that a sum of 17 samples fits 17 magnitude
 bits. Those of the first four blocks add into the block energies ``E0``,
-``E+`` and ``E-`` (38 bits, enough for four blocks of eight squares of 17-bit
-magnitudes), which are not derotated, and those of later blocks are computed
+``E+`` and ``E-`` (38 bits, enough for the eight squares of 17-bit
+magnitudes of four blocks), which are not derotated, and those of later blocks are computed
 but not added, because a stronger burst further on in the read would add
 about the same energy to every lag. ``E+`` is the side energy when
 ``E+ > E0`` and ``E+ >= E-``, else ``E-`` when ``E- > E0``. With a side energy, ``tau`` is
