@@ -59,8 +59,10 @@ first pass. The make eco changes that rel_19's first pass asked for
 (commits 5136c19, b93ddab, 4647a29 and 0074a55) were tried only on parts of
 its databases. rel_20, a `make signoff` of the present RTL in a fresh clone,
 is described in run record R19, which gives the stage that it reached. The
-prefix test of run record R20 changed the RTL after rel_20, and no layout of
-the present RTL has been finished, so it has no signed-off layout, views or
+prefix test of run record R20 changed the RTL after rel_20. rel_21, a `make
+signoff` of the present RTL in a fresh clone, is described in run record
+R20: it routed globally with no overflow and was in detailed routing when its
+run ended, so the present RTL has no finished or signed-off layout, views or
 own checks.
 
 ## Release 1.1
