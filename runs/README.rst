@@ -116,7 +116,7 @@ syn_21d    c7e87cd with working changes  spans registered          synthesis    
 rel_21     9d1fee7                       prefix test               placement         +0.17 ns  0          -         -         -    49.9% placed
 rel_21     as rel_21                     as rel_21                 clock tree        +0.02 ns  -          -         -         -    496 hold buffers
 rel_21     as rel_21                     as rel_21                 global route      -         -          -         0         -    one clock rule off
-rel_21     as rel_21                     as rel_21                 detailed route    -         -          -         -         -    33,846 at 3rd iter.
+rel_21     as rel_21                     as rel_21                 detailed route    -         -          -         -         -    6,423 at 4th iter.
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -230,7 +230,7 @@ the prefix test and the syntheses syn_21a to syn_21d of its forms, each a
 `make synth` of the working tree in a clone of its own; syn_21d is the
 committed RTL. It also covers the first stages of rel_21, a `make signoff`
 of that RTL; its clock tree WNS is the stage's after its repair, and its
-detailed route row gives the router's violation count after its third
-iteration, where the session ended the run. layout_rel21_grt.png shows
+detailed route row gives the router's violation count after its fourth
+iteration; the session ended the run in its fifth. layout_rel21_grt.png shows
 rel_21's global route database. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.

@@ -180,11 +180,11 @@ of the CI on the same commit for its first 48 minutes.
   to -0.021 ns on two (scale_digit_product), with 25 buffers and 50 hold
   buffers; the antenna repair then left one net over the ratio.
 - Detailed route: the router's own count was 86,097 violations after its
-  first iteration, 36,852 after the second and 33,846 after the third,
-  mostly met1 shorts (20,608) and met1 spacing (6,196), each iteration
-  taking about 20 minutes. rel_18's started at 77,202 and was at 257 by its
-  fifth iteration, so rel_21 converges more slowly. The run was in its
-  fourth iteration at 11:18 UTC and ended with the session.
+  first iteration, 36,852 after the second, 33,846 after the third (mostly
+  met1 shorts, 20,608, and met1 spacing, 6,196) and 6,423 after the fourth,
+  each iteration taking about 20 minutes. rel_18's started at 77,202 and was
+  at 257 by its fifth iteration. The run was in its fifth iteration at 11:33
+  UTC and ended with the session.
 
 runs/layout_rel21_grt.png shows rel_21's global route database
 (5_1_grt.odb, drawn by scripts/layout_dump.tcl and
