@@ -1530,7 +1530,7 @@ Run                   Covers
 +test=boundary        bursts within half a chip of each epoch boundary, exactly one report each (R5, R15), then the edge_twice case, and the pause case with the input stopped at the first tick
 +test=residual_paced  res_ready paced at the sample rate, an epoch without detection, every sample in the residual (R3, R4), then the held_tick case with its second tick held, and rounds off at one sample a cycle with every waiting range sent straight after the one before
 +test=sidelobe        strong burst just beyond the search range without false detection, first epoch after reset (R13, R18), then the strong, boundary_sidelobe, beyond_range and unsubtracted cases
-+test=reset_core      core reset alone in mid-traffic at the minimum length from a random state, access in the first cycle after it
++test=reset_core      core reset alone in mid-traffic at the minimum length from a random state, access in the first cycle after it, then a core reset in the cycle of the estimator's first stream request and of the regenerator's subtract stream request of a round, and in the cycle on either side of each, each reset followed by a first round whose report must come in time and match the model
 +test=reset_apb       APB reset alone in each core_clk cycle of a register write (R8)
 +test=reset_both      both resets together at the minimum lengths from a random state, in each cycle of a transfer between the clocks
 +test=backpressure    report queue full past its depth, residual held off past the limit (R7, R16)

@@ -71,6 +71,18 @@ module bolan_rrx_tb;
   localparam int  REPORT_TO_READ    = 92;
   localparam int  REPORT_TO_DONE    = 362;
 
+  // Edges from the edge that takes sample 2047 to the end of the cycle of
+  // the estimator's first stream request, less the pass; edges from the
+  // edge that takes a round's report to the end of the cycle of its
+  // subtract stream request (cycle 90 of the regeneration); the cycles on
+  // either side of each that also get a core reset; and the bound on the
+  // edges from sample 2047 to the workload case's first report, less the
+  // pass
+  localparam int  REQUEST_EST       = 7;
+  localparam int  REQUEST_REGEN     = 89;
+  localparam int  REQUEST_SPAN      = 1;
+  localparam int  REQUEST_TO_REPORT = 2000;
+
   localparam int SMP_DEPTH = 32768;
   localparam int RES_DEPTH = 32768;
   localparam int RPT_DEPTH = 512;
@@ -1642,6 +1654,102 @@ module bolan_rrx_tb;
     program_case();
     play_case(EPOCH_SAMPLES + 600);
     check_clean_finish(EPOCH_SAMPLES + 600);
+
+    reset_in_stream_requests();
+  endtask
+
+  // ==========================================================================
+  // Core reset at a stream request
+  // ==========================================================================
+
+  // A unit's stream request is a one-cycle pulse from a unit behind a
+  // regional gate, and the gate closes as the core reset is asserted, so only
+  // the reset itself can clear a pulse that it meets. A request left high
+  // would be taken again in every cycle after the release, until the unit's
+  // clock runs again.
+  //
+  // Each trial restarts the workload case, whose first pass detects a burst,
+  // and asserts a core reset in the middle of one cycle near one of the
+  // first round's stream requests:
+  // - the estimator's first, P(L) + REQUEST_EST edges after the edge that
+  //   takes sample 2047: the epoch start and the sequencer's cycle to
+  //   pass_start (specification, section 5.3), the pass of P(L) cycles
+  //   (section 5.2), two cycles from pass_done to est_start (section 5.3)
+  //   and the request's register;
+  // - the regenerator's subtract stream request, REQUEST_REGEN edges after
+  //   the edge that takes the round's report, which is pushed in the cycle
+  //   of regen_start (sections 4.3 and 5.3).
+  // The cycle of each request and REQUEST_SPAN cycles on either side each
+  // get a trial, estimator and regenerator in turn. A regenerator trial
+  // checks its report against the model before its reset, and a last first
+  // round follows the last trial, so every reset is followed by a first
+  // round that must report in time and match the model.
+
+  localparam int REQ_EST   = 0;
+  localparam int REQ_REGEN = 1;
+
+  string resets_unchecked;
+
+  function automatic string request_name(int unit, int offset);
+    return $sformatf("%s, offset %0d cycles",
+                     unit == REQ_EST ? "the estimator's first stream request" : "the regenerator's subtract stream request",
+                     offset);
+  endfunction
+
+  // The first epoch of the workload case from a core reset, with its first
+  // report checked against the model or not checked, and the wait for that
+  // report when it is checked
+  task automatic first_round(input bit check);
+    longint limit;
+    restart_case("workload");
+    res_check = 1'b0;
+    rpt_check = check;
+    res_mode = READY_ALWAYS;
+    rpt_mode = READY_ALWAYS;
+    feed_fast = EPOCH_SAMPLES;
+    feed_limit = EPOCH_SAMPLES + 400;
+    feed_mode = FEED_CASE;
+    wait_accepted(EPOCH_SAMPLES, EPOCH_SAMPLES * 40);
+    if (check) begin
+      limit = accept_cycle[EPOCH_SAMPLES - 1] + longint'(pass_length() + REQUEST_TO_REPORT);
+      while (rpt_count == 0 && core_cycle < limit) @(posedge core_clk);
+      if (rpt_count == 0)
+        report_error($sformatf("no report within %0d cycles of sample %0d after the core resets at: %s",
+                               pass_length() + REQUEST_TO_REPORT, EPOCH_SAMPLES - 1, resets_unchecked));
+      else
+        resets_unchecked = "";
+    end
+  endtask
+
+  task automatic reset_in_request(input int unit, input int offset);
+    longint target;
+    first_round(unit == REQ_REGEN);
+    if (unit == REQ_REGEN) begin
+      if (rpt_count == 0) return;
+      target = rpt_cycle[0] + longint'(REQUEST_REGEN + offset);
+    end else begin
+      target = accept_cycle[EPOCH_SAMPLES - 1] + longint'(pass_length() + REQUEST_EST + offset);
+    end
+    do @(negedge core_clk); while (core_cycle < target);
+    if (unit == REQ_EST && rpt_count != 0)
+      report_error($sformatf("a report came before the core reset at %s", request_name(unit, offset)));
+    feed_mode = FEED_IDLE;
+    core_reset_pulse();
+    settle_after_core_reset();
+    if (resets_unchecked != "") resets_unchecked = {resets_unchecked, "; "};
+    resets_unchecked = {resets_unchecked, request_name(unit, offset)};
+  endtask
+
+  task automatic reset_in_stream_requests();
+    resets_unchecked = "";
+    for (int offset = -REQUEST_SPAN; offset <= REQUEST_SPAN; offset++) begin
+      reset_in_request(REQ_EST, offset);
+      reset_in_request(REQ_REGEN, offset);
+    end
+    first_round(1'b1);
+    feed_mode = FEED_IDLE;
+    $display("core resets within %0d cycles of the estimator's and the regenerator's stream requests: %0d trials, each followed by a first round checked against the model",
+             REQUEST_SPAN, 2 * (2 * REQUEST_SPAN + 1));
   endtask
 
   // APB reset alone, with the case checked throughout
