@@ -234,3 +234,5 @@ detailed route row gives the router's violation count after its fourth
 iteration; the session ended the run in its fifth. layout_rel21_grt.png shows
 rel_21's global route database. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.
+r21_reset_requests.rst covers the testbench's core resets at stream
+requests and its probe runs; it has no flow run.

@@ -347,6 +347,18 @@ these items are open or limited:
   largest value, and the estimate is then wrong (seen in the estimator's
   unit bench with such vectors). The unit bench's vectors stay within
   plus or minus 32,767, and no check holds the input away from -32768.
+- A core reset that meets a stream request: the testbench's reset_core run
+  asserts one in the cycle of the estimator's first stream request and of
+  the regenerator's subtract stream request, and in the cycle on either
+  side of each, each followed by a first round checked against the model
+  (run record R21). With the reset line of either unit's strm_start
+  removed, that run fails. The correlator's requests get no such trial.
+  With its strm_start reset line removed, trials at its first request and
+  at its request of group 16 (followed by a first round, or by an epoch
+  with rounds off) passed with assertions off. With assertions on, the
+  group 16 trials failed on the window's stream_overlap assertion, which
+  the mutant runs leave out. No output that shows that fault was found,
+  and it was not shown that none exists.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
 - Specification section 4.3: the last write-back, window done and done rows
