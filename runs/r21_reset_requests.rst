@@ -101,3 +101,20 @@ second form. With assertions off, neither form failed. So no output that
 shows this fault was found, and it was not shown that none exists. The
 trials were left out of the testbench because they catch nothing that the
 mutant runs see. The README lists the fault under Status.
+
+5 Continuous integration
+========================
+
+`.ci/run` ran on a fresh clone of commit 9364585 with an empty HOME, from
+01:02 to 02:03 UTC on 2 January 2027, about 61 minutes, and ended with
+exit 0. Its sign-off parts gave these results:
+
+- bench: 17 of 17 items passed. The sign-off notes that the runs took 66 s
+  in all, against its aim of 40 s, over which gate simulation and the
+  mutant runs slow down.
+- coverage: 3 of 3 items passed, with 98.3% of lines and 98.0% of branches.
+- mutants: 2 of 2 items passed, 96.7% over all modules and 90.0% in control
+  logic. The survivors were 10, 93 and 108, as in run records R18 and R20.
+  The draw did not hold the fault of section 1.
+- The flow through placement, the early sign-off and the floorplan check
+  all passed.

@@ -358,7 +358,9 @@ these items are open or limited:
   with rounds off) passed with assertions off. With assertions on, the
   group 16 trials failed on the window's stream_overlap assertion, which
   the mutant runs leave out. No output that shows that fault was found,
-  and it was not shown that none exists.
+  and it was not shown that none exists. With these trials, the
+  testbench's runs took 66 s in all in the CI dry run of 9364585, over the
+  sign-off's aim of 40 s.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
 - Specification section 4.3: the last write-back, window done and done rows
