@@ -20,7 +20,9 @@ POWER_BLOCK = 8              # lanes that share one window power
 SIGNIFICANT = 6              # bits kept of each half of the metric
 FIRST_REACH = 41             # lane j's first-segment power: samples 8b to j+40
 PREFIX_REACH = 73            # lane j's prefix power: samples 8b to j+72
-PREFIX_SHIFT = 2             # prefix test: energy x 2^2 above the power of its span
+FIRST_SHIFT = 3              # prefix test: the first segment's energy above q + floor(q / 2^2),
+FIRST_EXTRA = 2              # q = floor(P1 / 2^3), about 5/32 of the power of its span,
+PREFIX_SHIFT = 2             # and the first two segments' energy x 2^2 above the power of theirs
 QUIET_SHIFT = 2              # window power at least 2^2 x 2^(bit length of lane 8b's prefix power)
 
 PassResult = namedtuple("PassResult", "det peak_t peak_metric peak_power metric_sum peak_prefix")
@@ -106,9 +108,10 @@ def prefix_tests(power, energies, window, lanes, group_count):
     from 8b to j+40, which hold its first segment, and P2 that of the samples
     from 8b to j+72, which hold its first two, both differences of the
     group's running sums in units of 256. An offset passes when its first
-    segment's energy E0 and the sum E0+E1 of its first two each exceed a
-    quarter of P1 and P2, and its window power is at least 2^QUIET_SHIFT
-    times the power of two above lane 8b's P2 (2^L for a P2 of L bits).
+    segment's energy E0 exceeds q + floor(q/4), with q the floor of P1/8
+    (about 5/32 of P1), the sum E0+E1 of its first two exceeds a quarter of
+    P2, and its window power is at least 2^QUIET_SHIFT times the power of
+    two above lane 8b's P2 (2^L for a P2 of L bits).
     """
     assert lanes % POWER_BLOCK == 0
     count = group_count * lanes
@@ -126,7 +129,8 @@ def prefix_tests(power, energies, window, lanes, group_count):
         prefix_power = running[lane + PREFIX_REACH] - running[start]
         block_power = running[start + PREFIX_REACH] - running[start]
         lengths = np.frexp(block_power.astype(np.float64))[1]
-        passed[span] = (((first[span] << PREFIX_SHIFT) > first_power)
+        first_eighth = first_power >> FIRST_SHIFT
+        passed[span] = ((first[span] > first_eighth + (first_eighth >> FIRST_EXTRA))
                         & ((both[span] << PREFIX_SHIFT) > prefix_power)
                         & (window[span] >= (np.int64(1) << (lengths + QUIET_SHIFT))))
     return passed

@@ -108,8 +108,11 @@ def normalize_shift(real, imag):
 # ----------------------------------------------------------------------------
 
 
-def first_read(x, peak, chips):
-    """Lag-16 and lag-32 products of the sixteen 16-chip sums."""
+def first_read(x, peak, chips, prefix=False):
+    """Lag-16 and lag-32 products of the 16-chip sums.
+
+    Every block counts, or after a prefix pass the first PREFIX_BLOCKS alone.
+    """
     sums = []
     for block in range(BLOCKS):
         total_i = 0
@@ -123,7 +126,7 @@ def first_read(x, peak, chips):
     for lag in (1, 2):
         real = 0
         imag = 0
-        for block in range(lag, BLOCKS):
+        for block in range(lag, PREFIX_BLOCKS if prefix else BLOCKS):
             a_i, a_q = sums[block]
             b_i = round_shift(sums[block - lag][0], SUM_SHIFT)
             b_q = round_shift(sums[block - lag][1], SUM_SHIFT)
@@ -202,7 +205,7 @@ def estimate(x, peak, sig_bits, trace=None, prefix=False):
     chips = chip_signs(sig_bits)
 
     # Doppler
-    (p16_re, p16_im), (p32_re, p32_im) = first_read(x, peak, chips)
+    (p16_re, p16_im), (p32_re, p32_im) = first_read(x, peak, chips, prefix)
     angle16 = arctangent(p16_re, p16_im)
     angle32 = arctangent(p32_re, p32_im)
     dop = doppler(angle16, angle32)

@@ -393,6 +393,45 @@ def prefix_refused():
     return detection_case(bursts, 30.0, words, 83702)
 
 
+def masked_half():
+    # Five pairs as in masked_pairs, with the weaker bursts at 7,933.5 and
+    # 12,029.5 half a chip from the offsets, 102 and 98 chips before the
+    # stronger one. With this signature the first segment of either offset
+    # holds about 0.4 of the energy of the second.
+    bursts = [(3709.4045, -15134.0, 409.0 + 752.5j),
+              (3934.7610, -12939.0, -2818.0 - 3754.9j),
+              (5875.4194, -1719.0, 568.6 + 142.2j),
+              (6008.0692, -8570.0, 2057.2 + 2712.5j),
+              (7933.5000, 11098.0, 918.5 - 25.4j),
+              (8035.6362, 10693.0, -4883.2 + 1882.5j),
+              (9900.6856, -1246.0, 508.5 - 2122.5j),
+              (10102.7039, 1877.0, 2595.3 + 6545.7j),
+              (12029.5000, -1886.0, 795.5 + 755.6j),
+              (12127.7266, 17878.0, -6150.3 - 2412.1j)]
+    words = [0xdb96aac6, 0xdcdc0467, 0x49d18555, 0x8c97260b,
+             0x711463b5, 0x34709cf4, 0xfa0e36dd, 0xc3c01d07]
+    return detection_case(bursts, 30.0, words, 4931)
+
+
+def prefix_doppler():
+    # Five pairs whose weaker bursts are found by the prefix test alone; the
+    # stronger burst fills the last 100 to 190 samples of the weaker one's
+    # first read
+    bursts = [(3837.5000, -1980.0, 1781.9 + 743.8j),
+              (3970.0544, 14676.0, -1258.8 - 7506.8j),
+              (5689.2030, -2406.0, -1603.7 - 755.6j),
+              (5935.3544, 17027.0, 3133.1 - 7266.3j),
+              (7933.5000, -13487.0, 92.0 + 1119.8j),
+              (8048.7613, -1623.0, 2840.4 + 3867.8j),
+              (9944.8496, -2780.0, -1842.9 - 186.6j),
+              (10132.6634, -17105.0, -6611.5 - 2603.5j),
+              (12029.5000, -6900.0, -573.1 + 205.0j),
+              (12167.4680, -10818.0, 2247.4 - 2687.2j)]
+    words = [0xa61c1080, 0x154408ad, 0xc68dcedc, 0xf664c66c,
+             0x9e7e3058, 0x7cbe7173, 0x26db4680, 0xa68e8515]
+    return detection_case(bursts, 30.0, words, 4941)
+
+
 CASES = {
     "workload":          workload,
     "timing_sweep":      timing_sweep,
@@ -416,6 +455,8 @@ CASES = {
     "pair_residue":      pair_residue,
     "masked_pairs":      masked_pairs,
     "prefix_refused":    prefix_refused,
+    "masked_half":       masked_half,
+    "prefix_doppler":    prefix_doppler,
 }
 
 
@@ -490,8 +531,9 @@ def print_summary(name, case, result, rows):
     print("%s: %d samples, %d bursts, %d reports, %d residual words"
           % (name, case["samples"], len(case["bursts"]), len(result.reports), len(result.residual)))
     for entry in result.rounds:
-        print("  epoch %5d round %d  peak %5d  rounded %5d  %s"
-              % (entry["head"], entry["round"], entry["peak"], entry["rounded"], entry["outcome"]))
+        print("  epoch %5d round %d  peak %5d  rounded %5d  %s%s"
+              % (entry["head"], entry["round"], entry["peak"], entry["rounded"], entry["outcome"],
+                 ", by the prefix test alone" if entry["prefix"] else ""))
     for row in rows:
         print("  burst %9.3f  %+8.0f Hz  timing %+.3f  Doppler %+7.1f Hz  amplitude %5.1f%%  depth %5.1f dB"
               % (row["time"], row["doppler_hz"], row["timing_error"], row["doppler_error"],
@@ -544,6 +586,7 @@ class PausedReceiver(Receiver):
 # ----------------------------------------------------------------------------
 
 TIME_TOLERANCE   = 0.5        # chips between a report and its burst
+DOPPLER_TOLERANCE = 10e3      # Hz between a handled burst's Doppler estimate and its burst
 REPEAT_TOLERANCE = 2.5        # chips within which a handled time takes part of a burst's main lobe
 
 
@@ -621,6 +664,24 @@ def repeated_bursts(name, case, result):
     return lines
 
 
+def far_estimates(name, case, result):
+    """Handled bursts whose Doppler estimate lies far from that of their burst."""
+    lines = []
+    for entry in result.rounds:
+        if not handled(entry):
+            continue
+        time = refined_time(entry)
+        nearest = nearest_burst(case, time)
+        if nearest is None or abs(nearest[0] - time) > TIME_TOLERANCE:
+            continue
+        dop_hz = signed(entry["est"]["dop"], 16) * SAMPLE_RATE / (1 << 20)
+        if abs(dop_hz - nearest[1]) > DOPPLER_TOLERANCE:
+            lines.append("%s: burst %.3f (%+.0f Hz) handled in round %d of the epoch with head %d at %.3f with a "
+                         "Doppler estimate of %+.0f Hz" % (name, nearest[0], nearest[1], entry["round"],
+                                                           entry["head"], time, dop_hz))
+    return lines
+
+
 def owner_head(time):
     """Head of the epoch whose offset range holds the rounded time."""
     rounded = math.floor(time + 0.5)
@@ -680,7 +741,7 @@ def make(name, out_dir, summary):
     if summary:
         print_summary(name, case, result, quality(sig_bits, case["bursts"], result, pulse))
     return (false_reports(name, case, result, passes) + repeated_bursts(name, case, result)
-            + missed_bursts(name, case, result, passes))
+            + missed_bursts(name, case, result, passes) + far_estimates(name, case, result))
 
 
 def main():
@@ -699,9 +760,9 @@ def main():
     for line in failures:
         print("FAIL " + line)
     if failures:
-        print("FAIL %d finding(s): a report more than %.1f chip from every injected burst, a burst handled twice "
-              "or a real burst missed while its epoch had rounds left; all case files are written"
-              % (len(failures), TIME_TOLERANCE))
+        print("FAIL %d finding(s): a report more than %.1f chip from every injected burst, a burst handled twice, "
+              "a real burst missed while its epoch had rounds left, or a Doppler estimate more than %.0f kHz "
+              "off; all case files are written" % (len(failures), TIME_TOLERANCE, DOPPLER_TOLERANCE / 1e3))
         sys.exit(1)
 
 

@@ -164,7 +164,7 @@ class Receiver:
                     deferred_now.remove(match[0])
 
             self.rounds.append({"head": head, "round": round_index, "peak": peak,
-                                "metric": found.peak_metric, "est": est,
+                                "metric": found.peak_metric, "prefix": found.peak_prefix, "est": est,
                                 "rounded": t0 + relative, "outcome": outcome})
 
             if outcome in (OWNED, ACCEPTED):

@@ -384,16 +384,18 @@ module correlator #(
 
   // The power since the sum before sample 8b, read at a fixed position,
   // is taken when the running sum reaches sample 8b+41+i and 8b+73+i, and
-  // registered; a quarter of it is the threshold with which a squaring unit
-  // tests lane 8b+i's first segment, and its first two, in the next cycle
-  // (corr_energy). Both fall in the steps given above. In the cycle after
-  // lane 8b's second test the bit length of its power is written beside the
-  // sum before sample 8b, which carries it to the window's end for the
-  // quiet test.
+  // registered. In the next cycle a squaring unit tests lane 8b+i's first
+  // segment against q + floor(q/4), with q an eighth of the first power,
+  // and its first two segments against a quarter of the second power
+  // (corr_energy). The add follows the register, where the path to the
+  // units' flags has room for it. Both powers fall in the steps given
+  // above. In the cycle after lane 8b's second test the bit length of its
+  // power is written beside the sum before sample 8b, which carries it to
+  // the window's end for the quiet test.
 
   logic [29:0] first_power;
   logic [29:0] prefix_power;
-  logic [27:0] first_quarter;
+  logic [26:0] first_eighth;
   logic [29:0] prefix_held;
   logic        length_due;
   logic [31:0] window_next;
@@ -412,7 +414,7 @@ module correlator #(
 
   assign first_power = energy_before[37:8] - power_base[FIRST_READ];
   assign prefix_power = energy_before[37:8] - power_base[PREFIX_READ];
-  assign first_threshold = first_quarter;
+  assign first_threshold = 28'(first_eighth) + 28'(first_eighth[26:2]);
   assign prefix_threshold = prefix_held[29:2];
   assign length_due = energy_valid[1] & (energy_index[2:0] == 3'd2) &
                       (energy_index >= 9'd74) & (energy_index <= 9'(LANES + 66));
@@ -423,7 +425,7 @@ module correlator #(
       energy_sum <= energy_before + 40'(sample_power);
       energy_count <= energy_index + 9'd1;
     end
-    first_quarter <= first_power[29:2];
+    first_eighth <= first_power[29:3];
     prefix_held <= prefix_power;
     if (power_push | power_rotate | power_due) begin
       power_base[0] <= power_rotate ? power_base[BLOCKS-1] : energy_before[37:8];

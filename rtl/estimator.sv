@@ -935,14 +935,15 @@ module estimator
   assign op_b_imag = op_index[0];
 
   // The block count already includes the block under operation, so blocks
-  // 0 to 3 run while it is at most 4. The second read squares only those
-  // blocks, and after a prefix pass derotates only those blocks.
+  // 0 to 3 run while it is at most 4. After a prefix pass the first read
+  // forms its lag products from those blocks alone. The second read squares
+  // only those blocks, and after a prefix pass derotates only those blocks.
   assign head_block = (blocks <= 5'(PREFIX_BLOCKS));
 
   always_comb begin
     block_op_enable = 1'b0;
     if (state == READ1 && ops_active) begin
-      block_op_enable = op_group ? (blocks >= 5'd3) : (blocks >= 5'd2);
+      block_op_enable = (op_group ? (blocks >= 5'd3) : (blocks >= 5'd2)) && (head_block || !prefix);
     end else if (state == READ2 && ops_active) begin
       block_op_enable = head_block || (!energy_op && !prefix);
     end

@@ -1192,10 +1192,13 @@ module bolan_rrx_tb;
   // whose residues stay after they are handled. The masked_pairs case finds
   // weaker bursts by the prefix test, and the prefix_refused case holds
   // offsets that pass the prefix's energy tests in a window that is not
-  // quiet, or pass on their first two segments but not on the first.
+  // quiet, or pass on their first two segments but not on the first. In
+  // masked_half two weaker bursts lie half a chip from the offsets, and in
+  // prefix_doppler the bursts found by the prefix test alone take their
+  // Doppler from the samples in front of the stronger burst.
   task automatic test_detection();
-    // The eight cases take about 1.33 million cycles
-    watchdog_cycles = 1600000;
+    // The ten cases take about 2.07 million cycles
+    watchdog_cycles = 2500000;
     test_model_case("masked_beyond");
     test_model_case("masked_first");
     test_model_case("masked_fourth");
@@ -1204,6 +1207,8 @@ module bolan_rrx_tb;
     test_model_case("pair_residue");
     test_model_case("masked_pairs");
     test_model_case("prefix_refused");
+    test_model_case("masked_half");
+    test_model_case("prefix_doppler");
   endtask
 
   task automatic test_workload();
