@@ -213,8 +213,8 @@ the bolan_rrx specification, and run names to its section 11.1.
        power of its own 256 samples, or if its first two segments pass the
        prefix test against the power of their spans, in a window whose power
        is well above the prefix's (section 4.1).
-     - +test=sidelobe, +test=detection, model cases sidelobe and
-       masked_pairs
+     - +test=sidelobe, +test=detection, model cases sidelobe,
+       masked_pairs, masked_half and prefix_doppler
    * - R19
      - The residual stream was undefined while the block is disabled. If the
        enable stopped the sequencer, whole blocks of 2,048 samples could be

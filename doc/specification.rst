@@ -132,9 +132,12 @@ macros cover 45.84% of the core, against 45.62% before. The prefix test
 (section 4.1, run record R20) adds a flag loop of 32 bits to each squaring
 unit and two registered prefix powers and a 5-bit field per word of the
 running-sum register to the correlator, and the estimator's block energies
-narrow to 38 bits. The design then synthesizes to 74,740 cells and
-3,068,803 um2 with the macros, 45.99% of the core, against the floorplan
-check's 46%.
+narrow to 38 bits. The design then synthesized to 74,740 cells and
+3,068,803 um2 with the macros. The prefix test's threshold of about 5/32 of
+P1 and the estimator's Doppler from the first four blocks after a prefix
+pass (run record R22) bring it to 74,791 cells and 3,068,981 um2, 45.995% of
+the core, against the floorplan check's 46% (syn_22a, the flow's synthesis
+of the committed RTL in a clone of its own).
 
 ==============================================
 3 Window memory
@@ -361,7 +364,8 @@ the pass decision are given below.
 .. code-block:: text
 
    window = V(t) * 2^9 > THR_SCALE * Pw(t)
-   prefix = E0(t) * 2^2 > P1(t)  and  (E0(t) + E1(t)) * 2^2 > P2(t)  and  Pw(t) >= 2^(L(P2(t)) + 2)
+   prefix = E0(t) > q1 + floor(q1 / 2^2)  and  (E0(t) + E1(t)) * 2^2 > P2(t)  and  Pw(t) >= 2^(L(P2(t)) + 2)
+            with q1 = floor(P1(t) / 2^3)
    det    = (V_peak >= THR_FLOOR) and (V_peak * 2^15 > THR_SCALE * V_sum)
 
 THR_SCALE is unsigned with four fractional bits, so the window test reads
@@ -385,10 +389,21 @@ forms the threshold from the running sum as the lane's sum comes by for its
 test.
 L(P2) is the bit length of lane 8b's P2, the power of the block's first 73
 samples (2^(L-1) <= P2 < 2^L, and 0 for P2 = 0), and the whole block shares
-it. A segment aligned with a burst holds about A^2/(A^2 + N) of the power of
-its own 32 samples, so the two energy tests pass a burst aligned at t from
-about -2 dB SNR, while noise passes the first with a probability of e^-10 or
-less. The first test holds segment 0 to its own span, so that a prefix whose
+it. The two energy tests set E0 against about 5/32 of P1 and E0 + E1
+against a quarter of P2. A segment aligned with a burst holds about
+A^2/(A^2 + N) of the power of its own 32 samples, so the two tests pass a
+burst aligned at t from about -3 dB SNR, while noise passes the first with a
+probability of e^-6.4 or less and both with about 2 x 10^-7 or less. A
+burst half a chip from t puts about h(0.5) of two neighbouring chips in each
+sample, and a segment's energy then rests on how many neighbouring chips of
+its 32 agree: where more of them differ, the segment's sum falls faster than
+the power of its samples. In the reference model (model/half_chip.py,
+noiseless bursts shaped as the regenerator rebuilds them, 10,000 random
+signatures, the first segment at any lane), the better of the two offsets
+beside the burst passes both energy tests for every burst 0.4 chip or less
+from an offset, and misses 0.50% of the bursts 0.45 chip from one and 9.63%
+of those exactly half a chip from one, most of them on the test of E0 + E1.
+The first test holds segment 0 to its own span, so that a prefix whose
 second segment alone holds a signal does not pass on the sum. The last test,
 the quiet test, accepts the prefix only when the window power is more than 4
 times the block's P2, and always when it is 8 times or more: 73 of the
@@ -474,11 +489,15 @@ A burst beyond the last offset leaves no entry in the epoch, because the pass
 cannot see its peak, and its sidelobes on the last offsets are refused by the
 window test. A weaker burst whose window holds the first chips of such a
 burst fails the window test, because its window power holds them too, and it
-is found by the prefix test when the stronger burst starts about 64 or more
-chips after it. The four weaker bursts missed in the table start 39 to 60
-chips before the stronger one, so that the stronger burst reaches their
-prefix as well. Their own epoch is the only one that searches them, so they
-are lost.
+is found by the prefix test when the stronger burst starts about 70 or more
+chips after it, so that its chips stay out of the spans of P1 and P2, which
+run 9 samples past the first two segments. The four weaker bursts missed in
+the table start 39 to 60 chips before the stronger one, so that the stronger
+burst reaches their prefix as well. Their own epoch is the only one that
+searches them, so they are lost. With 600 scenes of that family the model
+misses 20 weaker bursts and gives no false report. All but one start 30 to
+70 chips before the stronger one; the other lies 0.512 chip from an offset
+and fails the test of E0 + E1 (see above).
 
 4.2 Estimation
 --------------
@@ -525,11 +544,15 @@ than lag 0 without either of them lying beyond half a chip, which is why the
 ratio stands where it agrees in sign.
 
 A peak that passed by the prefix test alone (section 4.1) lies in front of a
-stronger signal that starts 64 or more samples further on. For such a peak C0
-and the lag difference also sum the first four blocks alone, and each of
-their block terms counts four times, so that the gain tables still apply. The
-timing and the amplitude then come from samples that the stronger signal does
-not reach. The Doppler estimate still comes from the whole first read.
+stronger signal that starts about 64 or more samples further on. For such a peak the
+lag-16 and lag-32 sums of the first read take the first four 16-chip sums
+alone (three lag-16 products and two lag-32 products), and C0 and the lag
+difference also sum the first four blocks alone, each of their block terms
+counting four times, so that the gain tables still apply. The Doppler
+estimate, the timing and the amplitude then come from samples that the
+stronger signal does not reach. Its chips, despread at the wrong offset,
+would give 16-chip sums at random phases as large as the weaker burst's own
+or larger, and would set the angle of the lag sums.
 
 The complex amplitude A is C0 times a pulse-gain table entry indexed by the
 timing (half a chip for the low clamp) and a Doppler gain that removes the
@@ -1536,7 +1559,7 @@ Run                   Covers
 +test=backpressure    report queue full past its depth, residual held off past the limit (R7, R16)
 +test=apb_errors      every PSLVERR case and refused write, disable and signature write in each phase of a round (R6, R19)
 +test=registers       accesses right after reset and between passes, every reset value and field (R4)
-+test=detection       a weaker burst beside one beyond the range, also within its window (prefix test), sidelobes of a burst beyond the range or deferred, residues of two overlapping bursts, offsets that the prefix test refuses (section 4.1)
++test=detection       a weaker burst beside one beyond the range, also within its window (prefix test), also half a chip from the offsets, with its Doppler from its own samples, sidelobes of a burst beyond the range or deferred, residues of two overlapping bursts, offsets that the prefix test refuses (sections 4.1 and 4.2)
 ====================  =================================================================================================================
 
 11.2 Assertions
@@ -1614,6 +1637,8 @@ deferred_sidelobe    6,144       1        1           5,885  noise 30, 2,765 at 
 pair_residue         4,096       6        6           3,837  noise 20, 3,000 at 2,362.470 and 1,545 at 2,450.140, four overlapping bursts near 1,140
 masked_pairs        14,336      10       10          14,077  noise 30, five pairs, each weaker burst 88 to 201 chips before a stronger one 20 to 150 chips beyond the range
 prefix_refused       4,096       3        2           3,837  noise 30, three equal signature words, 3,496 at -30.386 not searched, 1,208 at 1,804.029 57 chips before 5,483 at 1,861.161
+masked_half         14,336      10       10          14,077  noise 30, five pairs as in masked_pairs, 919 at 7,933.5 and 1,097 at 12,029.5 half a chip from the offsets, 102 and 98 chips before the stronger burst
+prefix_doppler      14,336      10       10          14,077  noise 30, five pairs, 1,931 at 3,837.5, 1,124 at 7,933.5 and 608 at 12,029.5 found by the prefix test alone, 115 to 138 chips before the stronger burst
 =================  =======  ======  =======  ==============  =========================================================================
 
 The generator compares every detection with the injected bursts and ends with
@@ -1629,6 +1654,8 @@ time lies within 2.5 chips of it.
   the epoch that owns its rounded time ran fewer rounds on injected bursts than
   its round limit allows. The 85 kHz burst and the second of the pair in the
   doppler case and the burst of 12,025 in the strong case are exempt.
+* A handled burst that takes part of an injected burst within half a chip
+  with a Doppler estimate more than 10 kHz from that burst's.
 
 With the present detection the generator finds none of these in any case and
 ends with exit status 0.

@@ -117,6 +117,8 @@ rel_21     9d1fee7                       prefix test               placement    
 rel_21     as rel_21                     as rel_21                 clock tree        +0.02 ns  -          -         -         -    496 hold buffers
 rel_21     as rel_21                     as rel_21                 global route      -         -          -         0         -    one clock rule off
 rel_21     as rel_21                     as rel_21                 detailed route    -         -          -         -         -    6,423 at 4th iter.
+syn_22a    de5debf with working changes  first bound 5/32          synthesis         -         -          -         -         -    45.995% synthesized
+syn_22b    de5debf with working changes  and second bound 3/16     synthesis         -         -          -         -         -    46.02% synthesized
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -236,3 +238,6 @@ rel_21's global route database. The placement figures come from
 OpenSTA on 3_place.odb at the slow corner with placement parasitics.
 r21_reset_requests.rst covers the testbench's core resets at stream
 requests and its probe runs; it has no flow run.
+r22_half_chip.rst covers the prefix test's first bound and the Doppler
+estimate of a prefix peak, and the syntheses syn_22a (the committed RTL) and
+syn_22b, each a `make synth` of the working tree in a clone of its own.

@@ -187,8 +187,10 @@ of 8b at position 5 mod (L/8) while the running sum goes from sample 8b + 41
 to 8b + 48, and at position 9 mod (L/8) from 8b + 73 to 8b + 80. In each cycle
 the current sum less the word at each of the two positions gives P1 and P2 of
 the lane whose test comes in the next cycle, taken modulo 2^30, which is exact
-because neither reaches 2^30. Both are registered, and bits 29:2 of each go
-to the squaring units as the two thresholds. In the cycle after lane 8b's
+because neither reaches 2^30. Both are registered. The first segment's
+threshold follows its register, q1 + floor(q1 / 4) with q1 bits 29:3 of P1
+(a 28-bit sum, about 5/32 of P1), and bits 29:2 of P2 are the threshold of
+the first two. In the cycle after lane 8b's
 second test the bit length of its P2 (5 bits) is written beside the word of
 8b, which carries it to the window's end. There
 the window power's bit length is compared with it for the quiet test, and the
@@ -200,8 +202,8 @@ segment 1. Lane 8b + i reaches it in the cycle after the running sum reaches
 sample 8b + 41 + i (segment 0) or 8b + 73 + i (segment 1), so the powers of
 the eight lanes of a block are taken in the eight cycles in which the word of
 8b stands at one position. Lane j's segment 0 and lane j - 32's segment 1 are
-tested in the same cycle in two different units, so each unit selects P1 / 4
-or P2 / 4 by its own tap marks. The test on segment 0 writes the lane's flag
+tested in the same cycle in two different units, so each unit selects the
+first or the second threshold by its own tap marks. The test on segment 0 writes the lane's flag
 and the test on segment 1 clears it on failure. The flag loop carries the
 flag to the lane's metric, and the tracker reads it with the metric.
 
@@ -223,25 +225,28 @@ following holds:
 - its index is 2,048 or more.
 
 The window test sets the spread metric against the window power of the
-offset's block. The prefix test sets the energy of segment 0, E0, against the
-power P1 of the samples from lane 8b's first one to the ninth after the
-lane's segment 0, and the sum of segments 0 and 1 against the power P2 of the
-samples from the same start to the ninth after its segment 1, each in units
-of 256, and asks that the window power be at least 2^(L + 2) for a P2 of L
-bits in lane 8b (the quiet test). It does not depend on THR_SCALE: its ratios
+offset's block. The prefix test sets the energy of segment 0, E0, against
+about 5/32 of the power P1 of the samples from lane 8b's first one to the
+ninth after the lane's segment 0, and the sum of segments 0 and 1 against a
+quarter of the power P2 of the samples from the same start to the ninth
+after its segment 1, each in units of 256, and asks that the window power be
+at least 2^(L + 2) for a P2 of L bits in lane 8b (the quiet test). It does not depend on THR_SCALE: its ratios
 are fixed, so that the power differences serve as thresholds without a
 multiplier.
 
 .. code-block:: text
 
    window test = V(t) * 2^9 > THR_SCALE * Pw(t)
-   prefix test = E0 * 2^2 > P1  and  (E0 + E1) * 2^2 > P2  and  Pw(t) >= 2^(L(P2) + 2)
+   prefix test = E0 > q1 + floor(q1 / 4)  and  (E0 + E1) * 2^2 > P2  and  Pw(t) >= 2^(L(P2) + 2)
+                 with q1 = floor(P1 / 8)
 
 THR_SCALE carries 4 fractional bits, so the window test reads
 V > (THR_SCALE / 16) x Pw / 32. In noise alone Pw / 32 is the expected metric.
 The prefix test finds a burst whose window also holds the first chips of a
-stronger burst beyond the last offset, when that burst starts about 64 or
-more chips later (bolan_rrx specification, section 4.1).
+stronger burst beyond the last offset, when that burst starts about 70 or
+more chips later. A burst half a chip from the offsets loses energy in both
+segments; the specification gives the share that the test misses (bolan_rrx
+specification, section 4.1).
 
 Every offset with an index below 2,048 adds its spread metric to the spread
 sum V_sum, candidate or not. The sum has 43 bits and cannot overflow. The

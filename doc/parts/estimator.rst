@@ -139,10 +139,12 @@ fourteen products of a block fit in the 16 cycles that its samples take, and
 only those of the last block lengthen the read, by six cycles.
 
 When ``est_prefix`` is set, the peak passed the correlator's prefix test
-alone, and a stronger signal starts 64 or more samples after it. The lag 0
-and lag difference sums of the second read then take the first four blocks
-alone, each block's terms shifted left by two bits, so that the gain tables
-and the timing map apply unchanged.
+alone, and a stronger signal starts about 64 or more samples after it. The lag-16
+and lag-32 products of the first read then take blocks 0 to 3 alone (the
+block operations of later blocks are not issued), and the lag 0 and lag
+difference sums of the second read take the first four blocks alone, each
+block's terms shifted left by two bits, so that the gain tables and the
+timing map apply unchanged. The read and its cycle count are the same.
 
 3.3 Amplitude
 -------------

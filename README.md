@@ -32,11 +32,13 @@ record R15, which the RTL freeze allows (specification, section 1.3):
   the peak is clamped to the side of the burst, so that a burst more than a
   chip beyond the last offset is deferred. An offset whose window power holds
   the first chips of a stronger burst beyond the last offset passes instead
-  by its prefix test (run record R20): its first segment and its first two
-  segments against the power of their spans, when the window's power is
-  well above that of its block's first 73 samples. The estimator then takes
-  its timing and amplitude from its first 64 samples. The model's cases give
-  no false report, no burst handled twice and no missed burst.
+  by its prefix test (run records R20 and R22): its first segment against
+  about 5/32 of the power of its span and its first two segments against a
+  quarter of theirs, when the window's power is well above that of its
+  block's first 73 samples. The estimator then takes its Doppler, timing
+  and amplitude from its first 64 samples. The model's cases give no false
+  report, no burst handled twice, no missed burst and no Doppler estimate
+  more than 10 kHz off.
 - Window and sequencer (sections 3.3, 3.4 and 3.6). The write-back floor is
   loaded when the sequencer starts the epoch, a waiting residual range
   follows the one before without idle cycles, and a sample at or above the
@@ -275,7 +277,7 @@ figures that chip integration needs, from eco_9.
 ## Status
 
 The RTL was frozen at commit 6463df4 (specification, section 1.3), and the
-repairs of run records R15, R18 and R20 are its only changes since. The
+repairs of run records R15, R18, R20 and R22 are its only changes since. The
 die outline is 3,185.72 x 2,130.72 um (6,787,877 um2). Besides the misses above,
 these items are open or limited:
 
@@ -320,10 +322,19 @@ these items are open or limited:
   scenes. All four start 39 to 60 chips before the strong burst, which then
   reaches their first segments, so neither the window test nor the prefix
   test passes them. No default scene gave a false report. With 600 scenes a
-  family (run record R20) the same family missed 23 weaker bursts and gave
-  2 false reports, one of them the weaker burst reported 0.89 chip early,
-  and the family of a weaker burst anywhere in range beside one beyond it
-  missed 4 of 600. A burst 24
+  family (run record R22) the same family missed 20 weaker bursts and gave
+  no false report, and the family of a weaker burst anywhere in range beside
+  one beyond it missed 4 of 600. All but one of these start 24 to 70 chips
+  before the strong burst.
+- The prefix test half a chip from the offsets (specification, section
+  4.1). For noiseless bursts and random signatures (model/half_chip.py,
+  run record R22) it misses 9.63% of the bursts exactly half a chip from an
+  offset and 0.50% of those 0.45 chip from one, most of them on its test of
+  the first two segments against a quarter of their power. A bound of about
+  3/16 there would miss 2.65%, but its adder took the synthesized design to
+  46.02% of the core, over the floorplan check's 46% (syn_22b). The one
+  weaker burst of the 600 masked scenes that starts more than 70 chips
+  before the strong burst and is missed lies 0.512 chip from an offset. A burst 24
   dB weaker than a handled one and 6 to 250 chips from it was found in 6 of
   30 scenes, and 28 dB weaker in none, because the floor of a handled entry
   is 2^-8 of the window power at its peak.
@@ -332,16 +343,17 @@ these items are open or limited:
   scale it, so a higher THR_SCALE does not make it stricter. A form with a
   THR_SCALE multiplier (syn_21a, run record R20) synthesized to 46.26% of
   the core, over the floorplan check's 46%. The present RTL synthesizes to
-  45.99%, which leaves about 490 um2 for any later repair.
+  45.995% (syn_22a, run record R22), which leaves about 310 um2 for any
+  later repair.
 - Estimation beside a burst that an epoch does not subtract (specification,
-  section 4.2). A burst found by the prefix test takes its timing and
-  amplitude from its first 64 samples, but its Doppler estimate still comes
-  from all 256, which the stronger burst reaches. In the model case
-  masked_pairs such bursts were reported with Doppler errors of 1.1 to
-  7.8 kHz and amplitude errors of 8 to 45%, and one left a residue 2.5 dB
-  above the burst it was meant to remove. A weaker burst that passes the
-  window test beside such a burst is estimated from all its samples, with
-  amplitude errors up to 95% in the same case.
+  section 4.2). A burst found by the prefix test alone takes its Doppler,
+  timing and amplitude from its first 64 samples. In the model cases
+  masked_pairs, masked_half and prefix_doppler such bursts were reported
+  with Doppler errors of 45 Hz to 0.92 kHz and amplitude errors of 1.8 to
+  14.3%, and left residues 12.9 to 32.9 dB below the burst. A weaker burst
+  that passes the window test beside such a burst is estimated from all its
+  samples, with an amplitude error of 95% and a residue 4.9 dB below it for
+  the burst at 11,953.442 in masked_pairs.
 - The estimator's block sums are 20 bits wide. Sixteen input samples of
   -32768 lined up with the signature's chips sum to +524,288, one above the
   largest value, and the estimate is then wrong (seen in the estimator's
