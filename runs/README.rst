@@ -119,6 +119,12 @@ rel_21     as rel_21                     as rel_21                 global route 
 rel_21     as rel_21                     as rel_21                 detailed route    -         -          -         -         -    6,423 at 4th iter.
 syn_22a    de5debf with working changes  first bound 5/32          synthesis         -         -          -         -         -    45.995% synthesized
 syn_22b    de5debf with working changes  and second bound 3/16     synthesis         -         -          -         -         -    46.02% synthesized
+place_22   a28bc66                       CI dry run's placement    placement         -1.86 ns  -6.82 ns   -         -         -    49.9% placed
+cts_22     place_22, 8 threads           tree step                 clock tree        -0.13 ns  -          -         -         -    498 hold buffers
+g1         a28bc66, add in the units     threshold add moved       synthesis         -         -          -         -         -    46.02% synthesized
+g3         a28bc66, de5debf correlator   first bound a quarter     placement         +0.06 ns  0          -         -         -    45.98% synthesized
+rel_22     a28bc66                       prefix bound and Doppler  clock tree        -0.13 ns  -          -         -         -    498 hold buffers
+grt_22     cts_22, 5 threads             global route trial        global route      -         -          -         94        -    trunk rule off 5 nets
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed
@@ -239,5 +245,9 @@ OpenSTA on 3_place.odb at the slow corner with placement parasitics.
 r21_reset_requests.rst covers the testbench's core resets at stream
 requests and its probe runs; it has no flow run.
 r22_half_chip.rst covers the prefix test's first bound and the Doppler
-estimate of a prefix peak, and the syntheses syn_22a (the committed RTL) and
-syn_22b, each a `make synth` of the working tree in a clone of its own.
+estimate of a prefix peak, the syntheses syn_22a (the committed RTL) and
+syn_22b, each a `make synth` of the working tree in a clone of its own, the
+placement of the CI dry run of a28bc66 (place_22) and the tree step run on
+it (cts_22), the trials g1 and g3, each a `make place` in a clone of its
+own, rel_22, whose tree step ended with cts_22's database, and the global
+route trial grt_22 on that database; layout_cts22.png shows it.

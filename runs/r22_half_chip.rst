@@ -5,9 +5,9 @@
    estimate of a peak found by the prefix test alone
    ----------------------------------------------------------------------------
 
-#######################################################################
+########################################################################
 R22 The prefix test half a chip from the offsets, and the prefix Doppler
-#######################################################################
+########################################################################
 
 These changes to the RTL after the freeze are allowed by specification
 section 1.3. Their reason is two faults of the detection and estimation of
@@ -114,10 +114,37 @@ E0 + E1, which is not changed. Section 3 gives the reason.
 
 rtl/correlator.sv registers bits 29:3 of P1 (27 bits, where bits 29:2 were
 registered) and adds a quarter of that register to it after the register,
-on the path to the squaring units' flags, which had 3.80 ns of slack on
-rel_21's placement. rtl/estimator.sv issues the first read's block
-operations of blocks 4 to 15 only without a prefix pass. The estimation's
-cycle count does not change.
+on the path to the squaring units' flags. rtl/estimator.sv issues the first
+read's block operations of blocks 4 to 15 only without a prefix pass. The
+estimation's cycle count does not change.
+
+Timing. On rel_21's placement the path from the prefix power registers to
+the squaring units' flags had 3.80 ns of slack (run record R20), so the add
+was put there. The synthesis does not see that path whole: the add ends at
+the correlator's output and the comparison begins at the squaring unit's
+input, and the add was mapped as a carry chain of about 7.7 ns. On the
+placement of the CI dry run of a28bc66 (OpenSTA, slow corner, placement
+parasitics, ideal clocks) the worst setup slack is -1.86 ns, at the flag
+register of unit 0 (first_eighth through the add, the threshold select and
+the comparison), and the correlator's other prefix paths lost about 2 ns
+against rel_21 in the same synthesis: prefix_held -0.68 ns, first_eighth
+-0.50 ns and block_quiet -0.89 ns. The flow's tree step on that placement
+(`make cts` at eight threads in the same clone) repaired the design from
+-2.006 ns to -0.129 ns on one endpoint (the same flag register), and added
+498 hold buffers; its latest core_clk pin was 3.530 ns against the tree
+builder's aim of 3.557 ns.
+
+Two more forms were synthesized and placed (`make place` at seven threads
+in clones of their own):
+
+==========  ====================================================  ============  ===============
+Trial       Form                                                  Synthesized   Placement WNS
+==========  ====================================================  ============  ===============
+g1          the add in each squaring unit, beside its comparison  3,070,805     stopped
+            (46.02%, over the floorplan check's 46%)
+g3          the correlator of de5debf (first bound a quarter of   3,068,101     +0.06 ns
+            P1) with this estimator
+==========  ====================================================  ============  ===============
 
 `make synth` of the committed RTL in a clone of its own (syn_22a) gives
 74,791 cells and 3,068,981 um2 with the macros, 45.995% of the core, 178
@@ -175,7 +202,45 @@ scenes 125 and 185) are gone; in scene 185 the report was the weaker burst
 7 Layout rel_22
 ===============
 
-rel_22 is a `make signoff` of commit a28bc66, which holds these changes and
-the mends of run records R15 to R20 (the RTL, the constraints and the
-flow), in a fresh clone with an empty HOME at ten threads, started at
-03:56 UTC on 2027-01-02 beside a dry run of the CI on the same commit.
+rel_22 is a `make signoff` of the RTL of a28bc66 (from a clone of e2520f0,
+which adds documents only), with the mends of run records R15 to R20 (the
+RTL, the constraints and the flow), in a fresh clone with an empty HOME at
+ten threads. A first start at 03:56 UTC on 2027-01-02 was stopped at about
+04:42 UTC, after its placement, when the placement of the CI dry run
+(place_22) showed the timing of section 4. It was started again at 05:31
+UTC; its synthesis and placement have the digests of the CI dry run's
+(1_synth d06d5e4c, 3_5_place_dp 756be45b). Beside it, the flow's global
+route stage ran on cts_22's database in the CI dry run's clone at five
+threads.
+
+============================  ===============================================
+Stage                         rel_22 (and the trials on the CI dry run's clone)
+============================  ===============================================
+Synthesis                     3,068,981 um2, 45.995% of the core (syn_22a)
+Placement                     -1.86 ns, TNS -6.82 ns (place_22, section 4)
+Tree step                     -0.129 ns on one endpoint after repair, 498 hold
+                              buffers, latest core_clk pin 3.530 ns (rel_22
+                              and cts_22 end with the same database, digest
+                              f9f9bd20)
+Global route (trial grt_22)   94 overflow (met1 29, met2 12, met3 46, met4 7),
+                              8.05 m of wire; the router took the trunk rule
+                              off five clock nets (GRT-0273)
+============================  ===============================================
+
+The global route trial ran the flow's global route stage on cts_22's
+database, which equals rel_22's. The router took the trunk rule off
+clock_sram_root_read810_net, clock_free_gap_0_net, clock_win_gap_0_net,
+clock_free_channel_1_net and clock_win_channel_1_net, one after another,
+each after 30 extra iterations, and then finished with congestion
+(GRT-0115). The congestion report lists 78 regions of overflow 1 to 4 (33
+of them in cells of no capacity), all in the channel between the two macro
+rows (y = 1,000 to 1,300 um):
+42 at x = 800 to 900 um, where the gap between the first and second macro
+columns meets the channel, and 36 at x = 1,300 to 1,400 um, among window,
+APB and clock trunk nets. rel_21, of the RTL before this change,
+routed globally with no overflow and took the rule off one net (run record
+R20). Both its latest clock pin (3.393 ns) and its wire length (7.63 m) were
+lower, so the tree step and the placement differ beyond the correlator's
+few added cells; no cause was isolated. runs/layout_cts22.png shows cts_22's
+database (scripts/layout_dump.tcl and scripts/layout_picture.py).
+

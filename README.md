@@ -59,13 +59,27 @@ while ten apb_clk pins ramp up to 1.400 ns and the apb_clk skew is 1.134 ns
 against 0.8 ns (runs/clock_report_rel18_route.md). Both ended in make eco's
 first pass. The make eco changes that rel_19's first pass asked for
 (commits 5136c19, b93ddab, 4647a29 and 0074a55) were tried only on parts of
-its databases. rel_20, a `make signoff` of the present RTL in a fresh clone,
-is described in run record R19, which gives the stage that it reached. The
-prefix test of run record R20 changed the RTL after rel_20. rel_21, a `make
-signoff` of the present RTL in a fresh clone, is described in run record
-R20: it routed globally with no overflow and was in detailed routing when its
-run ended, so the present RTL has no finished or signed-off layout, views or
-own checks.
+its databases. rel_20, a `make signoff` of the RTL of run record R18 in a
+fresh clone, is described in run record R19, which gives the stage that it
+reached. The prefix test of run record R20 changed the RTL after rel_20.
+rel_21, a `make signoff` of that RTL in a fresh clone, is described in run
+record R20: it routed globally with no overflow and was in detailed routing
+when its run ended. The prefix bound and the prefix Doppler of run record
+R22 changed the RTL after rel_21. rel_22, a `make signoff` of the present
+RTL (commit a28bc66) in a fresh clone, is described in run record R22,
+section 7: it was in the flow's global route stage when this was written,
+and a trial of that stage on the same tree-step database (grt_22) finished
+with 94 overflow in the channel between the macro rows, after the router
+took the trunk rule off five clock nets, where rel_21 had none. The
+present RTL therefore has no finished or signed-off layout, views or own
+checks. The last finished layout is release
+1.1 (commit a4b4760, build eco_14), of the RTL before all these repairs.
+On the placement of the present RTL the prefix test's first threshold, an
+add after a register, leaves -1.86 ns of setup slack (placement parasitics),
+and the flow's tree step repairs it to -0.129 ns on one endpoint (run record
+R22, section 4); whether the later stages and make eco close it is not yet
+known. The same correlator with a quarter of P1 as the first bound and the
+present estimator (trial g3) places at +0.06 ns.
 
 ## Release 1.1
 
@@ -370,9 +384,11 @@ these items are open or limited:
   with rounds off) passed with assertions off. With assertions on, the
   group 16 trials failed on the window's stream_overlap assertion, which
   the mutant runs leave out. No output that shows that fault was found,
-  and it was not shown that none exists. With these trials, the
-  testbench's runs took 66 s in all in the CI dry run of 9364585, over the
-  sign-off's aim of 40 s.
+  and it was not shown that none exists.
+- Bench time: the testbench's runs took 46 s in all in the CI dry run of
+  a28bc66 (66 s in that of 9364585), over the sign-off's aim of 40 s. The
+  two model cases of run record R22 add about 0.74 million core cycles to
+  +test=detection.
 - The reset X-check leaves out scan_out, which shows the unreset last flop of
   each chain in functional mode.
 - Specification section 4.3: the last write-back, window done and done rows
