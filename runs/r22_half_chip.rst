@@ -171,6 +171,13 @@ floorplan check's 46%. syn_22b (section 3) gave 3,070,792 um2.
   report of masked_pairs, the burst at 3,765.441 found by the prefix test
   alone, carries a Doppler word of -1,281 where the model gives -1,842, and
   the run stops there.
+- CI dry run of a28bc66 (`.ci/run` in a fresh clone with an empty HOME,
+  from 03:56 to 04:39 UTC): exit 0. Bench 17 of 17, the runs taking 46 s
+  in all against the sign-off's aim of 40 s; coverage 3 of 3 (98.3% of
+  lines, 98.0% of branches); mutants 29 of 30 and 18 of 20 in control,
+  with the survivors 10, 93 and 108 of run records R18 and R20; placement,
+  the early sign-off and the floorplan check passed, the synthesized cells
+  and macros at 3,068,981 um2 (46.00% as the check rounds it, at most 46%).
 - The correlator's unit bench (prefix flag of each of the 2,048 offsets
   against the model, at LANES = 56, 64 and 96) and the estimator's unit bench
   (400 vectors, half of the kinds with a prefix pass) pass.
@@ -211,7 +218,10 @@ ten threads. A first start at 03:56 UTC on 2027-01-02 was stopped at about
 UTC; its synthesis and placement have the digests of the CI dry run's
 (1_synth d06d5e4c, 3_5_place_dp 756be45b). Beside it, the flow's global
 route stage ran on cts_22's database in the CI dry run's clone at five
-threads.
+threads. rel_22's tree step ended with the same database as cts_22, so its
+global route would repeat that trial; it was stopped at 06:40 UTC in its
+global route stage, and its cores went to the tree step and global route of
+trial g3.
 
 ============================  ===============================================
 Stage                         rel_22 (and the trials on the CI dry run's clone)

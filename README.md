@@ -67,10 +67,10 @@ record R20: it routed globally with no overflow and was in detailed routing
 when its run ended. The prefix bound and the prefix Doppler of run record
 R22 changed the RTL after rel_21. rel_22, a `make signoff` of the present
 RTL (commit a28bc66) in a fresh clone, is described in run record R22,
-section 7: it was in the flow's global route stage when this was written,
-and a trial of that stage on the same tree-step database (grt_22) finished
+section 7: it was stopped in the flow's global route stage, because a
+trial of that stage on the same tree-step database (grt_22) had finished
 with 94 overflow in the channel between the macro rows, after the router
-took the trunk rule off five clock nets, where rel_21 had none. The
+took the trunk rule off five clock nets (rel_21: no overflow, one net). The
 present RTL therefore has no finished or signed-off layout, views or own
 checks. The last finished layout is release
 1.1 (commit a4b4760, build eco_14), of the RTL before all these repairs.
