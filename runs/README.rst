@@ -125,6 +125,8 @@ g1         a28bc66, add in the units     threshold add moved       synthesis    
 g3         a28bc66, de5debf correlator   first bound a quarter     placement         +0.06 ns  0          -         -         -    45.98% synthesized
 rel_22     a28bc66                       prefix bound and Doppler  clock tree        -0.13 ns  -          -         -         -    498 hold buffers
 grt_22     cts_22, 5 threads             global route trial        global route      -         -          -         94        -    trunk rule off 5 nets
+g3         as g3, 9 threads              tree step                 clock tree        +0.01 ns  -          -         -         -    452 hold buffers
+g3         as g3, 9 threads              global route              global route      -         -          -         0         -    7.72 m, rules kept
 =========  ============================  ========================  ================  ========  =========  ========  ========  ===  ====================
 
 place_7  to place_10 were timed with the project's own script on the placed

@@ -254,3 +254,12 @@ lower, so the tree step and the placement differ beyond the correlator's
 few added cells; no cause was isolated. runs/layout_cts22.png shows cts_22's
 database (scripts/layout_dump.tcl and scripts/layout_picture.py).
 
+Trial g3 (the correlator of de5debf with the present estimator, section 4)
+then ran the tree step and the global route stage in its own clone at nine
+threads. Its tree step ended at +0.008 ns after repair, with 452 hold
+buffers and the latest core_clk pin at 3.371 ns against the tree builder's
+aim of 3.410 ns. Its global route finished with no overflow (met1 34.9%,
+met2 33.5%, met3 29.1%, met4 13.4%), 7.72 m of wire, and kept the trunk
+rule on every clock net. That run and grt_22 were stopped in the stage's
+repair, at the session's end; no detailed route of either exists.
+

@@ -79,7 +79,11 @@ add after a register, leaves -1.86 ns of setup slack (placement parasitics),
 and the flow's tree step repairs it to -0.129 ns on one endpoint (run record
 R22, section 4); whether the later stages and make eco close it is not yet
 known. The same correlator with a quarter of P1 as the first bound and the
-present estimator (trial g3) places at +0.06 ns.
+present estimator (trial g3) places at +0.06 ns, ends its tree step at
++0.008 ns and routes globally with no overflow, keeping the trunk rule on
+every clock net (run record R22, section 7). Carrying case (a)'s mend into
+a layout therefore needs a first threshold whose add the synthesis maps
+within the cycle and the floorplan check's area, which is open.
 
 ## Release 1.1
 
